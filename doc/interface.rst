@@ -1,0 +1,364 @@
+Interface of tsf_slice
+======================
+
+This page specifies what you see at the ports and registers of ``tsf_slice``.
+It is complete enough to build a testbench from. Sizes follow the parameter
+``SLOTS`` (timeslots per frame, 32 to 64) and ``SLOT_BITS``, the width of a
+slot number, which is 6 for 33 to 64 slots and 5 for 32.
+
+Parameters
+----------
+
+================== ======= =========================================================
+Parameter          Default Meaning
+================== ======= =========================================================
+``SLOTS``          48      Timeslots per fabric frame; a frame is ``SLOTS`` cycles
+``MANUFACTURER``   0       11-bit JEDEC manufacturer code in IDCODE, set by the chip
+================== ======= =========================================================
+
+Ports
+-----
+
+Every port is a plain digital signal. Inputs are sampled and outputs launched
+by the rising edge of the clock named in the table, except the TAP's TDO pair,
+which changes on the falling edge of ``tck``.
+
+Ingress (west edge)
+~~~~~~~~~~~~~~~~~~~
+
+================= ===== ====== =========================================================
+Port              Width Clock  Function
+================= ===== ====== =========================================================
+``ing_data``      96    clk    Byte of ingress port p in bits 8p+7:8p
+``ing_fp``        12    clk    Frame pulse of port p, high with the byte of slot 0
+``ing_fabric_fp`` 1     clk    Fabric frame reference, one cycle every ``SLOTS`` cycles
+================= ===== ====== =========================================================
+
+Egress (east edge)
+~~~~~~~~~~~~~~~~~~
+
+============ ===== ===== ====================================================
+Port         Width Clock Function
+============ ===== ===== ====================================================
+``egr_data`` 32    clk   Byte of egress port e in bits 8e+7:8e
+``egr_fp``   4     clk   Frame pulse of egress port e, high with egress slot 0
+============ ===== ===== ====================================================
+
+AXI4-Lite (north edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slave follows the AXI4-Lite protocol with 12-bit byte addresses and
+32-bit data. ``AxPROT`` is not present because the slave ignores it.
+
+=============== ===== ========= ==================================================
+Port            Width Direction Function
+=============== ===== ========= ==================================================
+``aclk``        1     in        70 MHz bus clock, half of ``clk`` and aligned with it
+``aresetn``     1     in        Bus reset, active low, asynchronous assertion
+``axi_awaddr``  12    in        Write address
+``axi_awvalid`` 1     in
+``axi_awready`` 1     out
+``axi_wdata``   32    in
+``axi_wstrb``   4     in        Byte lanes of the write
+``axi_wvalid``  1     in
+``axi_wready``  1     out
+``axi_bresp``   2     out       ``OKAY`` (0) or ``SLVERR`` (2)
+``axi_bvalid``  1     out
+``axi_bready``  1     in
+``axi_araddr``  12    in        Read address
+``axi_arvalid`` 1     in
+``axi_arready`` 1     out
+``axi_rdata``   32    out
+``axi_rresp``   2     out       ``OKAY`` (0) or ``SLVERR`` (2)
+``axi_rvalid``  1     out
+``axi_rready``  1     in
+=============== ===== ========= ==================================================
+
+Test and clocks (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ===== ========= ===========================================================
+Port          Width Direction Function
+============= ===== ========= ===========================================================
+``clk``       1     in        Core clock, 140 MHz
+``rst_n``     1     in        Core reset, active low, asynchronous assertion
+``tck``       1     in        TAP clock, up to 20 MHz, asynchronous to ``clk``
+``tms``       1     in        TAP mode select, sampled on the rising edge of ``tck``
+``tdi``       1     in        TAP data in, sampled on the rising edge of ``tck``
+``tdo``       1     out       TAP data out, changes on the falling edge of ``tck``
+``tdo_en``    1     out       High while ``tdo`` carries data (Shift-IR and Shift-DR)
+``trst_n``    1     in        TAP reset, active low
+``test_mode`` 1     in        High during scan test; low in service and during BIST
+``scan_en``   1     in        Scan shift enable
+``scan_in``   16    in        Scan chain inputs
+``scan_out``  16    out       Scan chain outputs
+============= ===== ========= ===========================================================
+
+``test_mode`` and ``scan_en`` must be low in service. The RTL ties
+``scan_out`` low and leaves ``scan_in`` unread; the scan step connects them.
+
+Clocks
+------
+
+``aclk`` must be derived from the same source as ``clk`` and rise together
+with every second rising edge of ``clk``. Registers exchange data between the
+two clocks without synchronizers, so the chip must keep the skew between the
+``clk`` and ``aclk`` pins within 100 ps at every corner. The block's
+constraints add these 100 ps to the uncertainty of every path between the two
+clocks. ``tck`` has no relation to either clock.
+
+Fabric timing
+-------------
+
+A fabric frame has ``SLOTS`` slots, one per ``clk`` cycle. ``ing_fabric_fp``
+marks slot 0 of the fabric frame. Each ingress port p marks its own slot 0 with
+``ing_fp[p]``, which may come 0 to 4 cycles after the reference. The slice
+measures this offset once per frame and delays the port so that all 12 ports
+are in step.
+
+============================================================== ===============
+Event, counted in cycles after the reference pulse at the pins Cycle
+============================================================== ===============
+slot 0 of a port with offset 0 at ``ing_data``                  0
+slot 0 of a port with offset d at ``ing_data``                  d
+slot 0 of the fabric frame written to the slot memory           9
+egress slot 0 of the next frame at ``egr_data``, with ``egr_fp`` ``SLOTS`` + 12
+============================================================== ===============
+
+The distance from an ingress frame pulse to the egress frame pulse that
+carries the same frame is therefore ``SLOTS`` + 12 - d cycles for a port with
+offset d. The limit is ``SLOTS`` + 16.
+
+Egress slot s of frame F+1 carries, for each egress port e, the byte that the
+active map entry (e, s) names: ingress port p, slot t of frame F. All four
+egress ports are in step. The active entry selects the idle byte instead when
+its unequipped flag is set, its port is 12 or more, or its slot is ``SLOTS``
+or more. A byte may be sent to any number of egress slots and ports.
+
+Alignment rules
+~~~~~~~~~~~~~~~
+
+The reference sets the fabric slot counter to 0. Without a reference the
+counter wraps from ``SLOTS`` - 1 to 0. A reference that comes at any other
+count than the wrap restarts the counter and sets the reference alarm.
+
+The slot memory has two pages, written and read alternately. The write page
+changes when the counter returns to slot 0, by a wrap or by a restart at slot
+``SLOTS``/2 or later. A restart earlier in the frame keeps the page. The page
+therefore never changes twice within ``SLOTS``/2 cycles. The read side always
+uses the other page, so a read and a write never meet on one address.
+
+For each port, a frame pulse that comes 0 to 4 cycles after the reference sets
+that port's offset. A pulse at any other time, or a frame of ``SLOTS`` cycles
+after the reference without a pulse, sets the port's alarm and keeps the last
+good offset. A port's offset is 0 after reset.
+
+Connection maps and changeover
+------------------------------
+
+Each egress port has a shadow map and an active map of ``SLOTS`` entries. You
+write the shadow maps over AXI4-Lite and request a changeover by writing 1 to
+``CHANGEOVER`` bit 0. The request sets the pending flag. At the next frame
+boundary at which the flag is already set, all four active maps copy their
+shadow maps at once. Egress slot 0 of the following egress frame is then the
+first slot to use the new maps, on all four ports. The copy clears the pending
+flag and adds one to the changeover count.
+
+================================================ ===========================================
+Case                                             Outcome
+================================================ ===========================================
+shadow write in the same cycle as the copy       the copy takes the old entry; the new value
+                                                 stays in the shadow map for the next copy
+changeover request while one is pending          merged: one copy, the count rises by one
+changeover request in the cycle of the copy      waits for the next frame boundary
+shadow write and changeover in the same access   not possible: they are different registers
+================================================ ===========================================
+
+Both maps reset to all entries unequipped, so the egress ports send the idle
+byte until you load a map and request a changeover.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Address bits 1:0 are ignored. Fields not
+listed read 0. An access to an address that is not in the table, or a write to
+a read-only register, completes with ``SLVERR`` and changes nothing; its read
+data is 0. A write applies each field whose byte lane is enabled in
+``axi_wstrb``; a write with no lane enabled completes with ``OKAY`` and
+changes nothing.
+
+================== =========================== ====== ============ ===================================================
+Address            Name                        Access Reset        Fields
+================== =========================== ====== ============ ===================================================
+0x000              DESIGN_ID                   RO     0x5453_4601  fixed value
+0x004              FRAME_SLOTS                 RO     ``SLOTS``    [7:0] slots per frame
+0x008              CHANGEOVER                  RW     0            write [0] = 1 requests a changeover, 0 does nothing;
+                                                                   read [0] pending, [31:16] changeover count
+                                                                   (wraps at 65,536)
+0x00C              IDLE_BYTE                   RW     0x00         [7:0] byte sent in unequipped slots
+0x010              ALARMS                      RW1C   0            [11:0] ingress port alarms, [12] reference alarm;
+                                                                   write 1 clears a bit
+0x014              OFFSETS_LOW                 RO     0            offset of port p (0 to 7) in [4p+2:4p]
+0x018              OFFSETS_HIGH                RO     0            offset of port p (8 to 11) in [4(p-8)+2:4(p-8)]
+0x020              BIST_STATUS                 RO     0            [0] busy, [1] done, [2] pass, [3] 0,
+                                                                   [15:4] fail map, bit 4+m for macro m
+0x400 + 0x100e     SHADOW_MAP(e, s)            RW     0x0001_0000  [16] unequipped, [11:8] source port,
++ 4s, s < SLOTS                                                    [SLOT_BITS-1:0] source slot
+0x800 + 0x100e     ACTIVE_MAP(e, s)            RO     0x0001_0000  as SHADOW_MAP
++ 4s, s < SLOTS
+================== =========================== ====== ============ ===================================================
+
+A map entry's byte lanes are independent: lane 0 writes the source slot, lane 1
+the source port and lane 2 the unequipped flag. An entry keeps what was written
+even where it is out of range; it is then sent as unequipped. An alarm that is
+set in the same cycle as a write clears it stays set.
+
+Macro m is bank b of copy c with m = 3c + b. Copy c serves egress port c, and
+bank b holds ingress ports 4b to 4b + 3.
+
+Bus behaviour
+~~~~~~~~~~~~~
+
+The slave handles one access at a time. It accepts a write address and write
+data in either order, or together, and applies the write once it holds both.
+``axi_bvalid`` follows once the write has been applied, so a read accepted
+after a write response always returns the written value. When a complete write
+and a read address are waiting in the same ``aclk`` cycle, the write goes
+first. The slave never accepts a second access before the master has taken the
+response of the first.
+
+Each access reaches the core as one ``clk`` cycle. Registers change only at
+that cycle, so an access never acts twice.
+
+Resets
+------
+
+Each reset acts on its own domain. While a domain is in reset, no port in front
+of it accepts a transfer.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+Asserting ``rst_n`` clears the datapath, the offsets, both maps (all entries
+unequipped), the changeover flag and count, the idle byte, the alarms and the
+BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
+while the core is in reset.
+
+The AXI4-Lite slave keeps running. It holds ``axi_awready``, ``axi_wready``
+and ``axi_arready`` low while the core is in reset and for a few ``aclk``
+cycles after it. An access that was accepted but not answered when the core
+reset began completes with ``SLVERR`` (read data 0); a write so completed may
+or may not have been applied. The TAP keeps running; BIST_STATUS shows the
+core in reset, and a BIST request is not taken while it does.
+
+The core leaves reset at most three ``clk`` cycles after ``rst_n`` rises. The slot
+counter then runs from slot 0 and is restarted by the first reference.
+Egress frames start from the counter, with idle bytes in every slot.
+
+``aresetn`` alone
+~~~~~~~~~~~~~~~~~
+
+Asserting ``aresetn`` resets the AXI4-Lite slave at once: ``axi_bvalid``,
+``axi_rvalid`` and all three ready outputs go low. A write whose address and
+data were both accepted before the reset is applied, and gets no response. A
+write of which only one part was accepted is dropped whole. A read that was
+accepted gets no response. Maps, traffic, the changeover flag and a running
+BIST are not affected. The slave accepts accesses again at most three ``aclk``
+cycles after ``aresetn`` rises.
+
+``trst_n`` alone
+~~~~~~~~~~~~~~~~
+
+Asserting ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE selected
+and clears its BIST request. A running BIST finishes and its result stays
+readable. The TAP follows ``tms`` from the first rising edge of ``tck`` after
+``trst_n`` rises.
+
+Access right after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ =================================================
+Case                                         Outcome
+============================================ =================================================
+AXI access offered in the first ``aclk``     waits with ready low, then completes normally
+cycle after ``rst_n`` rises
+AXI access offered in the first ``aclk``     waits with ready low for up to three cycles,
+cycle after ``aresetn`` rises                then completes normally
+TAP operation starting at the first ``tck``  acts normally, for example an IDCODE read
+edge after ``trst_n`` rises
+BIST request in the first ``tck`` cycle      not taken while BIST_STATUS still shows the core
+after ``rst_n`` rises                        in reset; retry after it shows the core ready
+============================================ =================================================
+
+TAP
+---
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register. Capture-IR loads 0b0001. Data registers shift least significant bit
+first. Unused instruction codes select BYPASS.
+
+====== =========== ====== =========================================================
+Code   Instruction Length Data register
+====== =========== ====== =========================================================
+0x1    IDCODE      32     {4'h1, 16'h5446, ``MANUFACTURER``, 1'b1}; selected at reset
+0x2    BIST_CTRL   1      Update-DR with 1 requests a BIST run; Capture-DR loads
+                          1 while a request waits for the engine
+0x3    BIST_STATUS 16     Capture-DR only: [0] busy, [1] done, [2] pass,
+                          [3] core in reset, [15:4] fail map
+0x4    SCAN_CTRL   2      [0] clock gates open during capture, [1] memories idle
+                          during capture; both 0 after ``trst_n``; Capture-DR
+                          loads the current settings
+0xF    BYPASS      1      captures 0
+====== =========== ====== =========================================================
+
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is high
+in Shift-IR and Shift-DR, for exactly the half-cycles in which ``tdo`` carries
+data, and ``tdo`` is 0 while ``tdo_en`` is low.
+
+SCAN_CTRL acts only while ``test_mode`` is high. Bit 0 holds every clock gate
+open during capture. Bit 1 holds every memory enable low during capture. While
+``scan_en`` is high every memory enable is low, whatever SCAN_CTRL holds.
+
+Memory BIST
+-----------
+
+A BIST run tests all 12 macros at once at the ``clk`` rate, in two parts:
+
+1. March C- on the macros' BIST ports over all 256 words, with solid
+   backgrounds (all 0 and all 1): write through port A, read through port B,
+   one operation per cycle, never a read and a write of one address in one
+   cycle.
+2. A pass through the functional ports that checks the connections from the
+   write registers and read address registers to every macro: the words at
+   functional addresses 0 to 127 are written with pattern D(a) and read back,
+   then written with the complement and read back, where D(a) repeats the low
+   8 address bits in each byte.
+
+Each macro has a comparator that checks every word read from the functional
+output registers one cycle after they load, against the expected word. A
+mismatch sets that macro's fail bit, which stays set until the next run starts
+or ``rst_n``.
+
+================================================== ========================================
+Case                                               Outcome
+================================================== ========================================
+BIST request over the TAP, core out of reset, idle run starts; busy rises; done and fail map
+                                                   clear
+run ends                                           busy falls, done rises, pass = fail map
+                                                   is 0
+BIST request while busy                            ignored; the request is acknowledged
+                                                   and the run goes on
+BIST request while the core is in reset            not taken by the TAP
+``rst_n`` during a run                             run stops, results clear, no rerun after
+                                                   reset
+request still set when the core leaves reset       acknowledged without a run, so a request
+(for example ``tck`` stopped after Update-DR)      never reruns BIST after a core reset
+``trst_n`` during a run                            run finishes, results stay readable
+================================================== ========================================
+
+During a run and for two frames after it, every egress slot carries the idle
+byte and ingress traffic is not written, because the run overwrites the slot
+memory. Frame pulses continue.
+
+A run takes about 10 x 256 + 4 x 128 cycles plus a few cycles between
+elements: about 22 us at 140 MHz.
