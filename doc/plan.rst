@@ -1,0 +1,213 @@
+Design plan of tsf_slice
+========================
+
+``tsf_slice`` is one slice of a broadcast-and-select TDM fabric for a
+video-distribution SONET/OTN cross-connect. It is one flat block in IHP SG13G2,
+clocked at 140 MHz. The chip carries three slices. Each slice receives all 12
+byte-wide ingress ports from the line framers and drives 4 of the 12 egress
+ports, one byte per ``clk`` cycle on every port, which is 13.44 Gb/s in and
+4.48 Gb/s out. Any egress slot can take any ingress slot, with unlimited
+fanout.
+
+The slice writes every aligned ingress byte into four copies of a slot memory,
+one copy for each egress port. Each egress port reads its own copy through a
+double-buffered connection map and sends one byte per slot, or an idle byte
+where the slot is unequipped. Production test is part of the design from the
+first RTL: full scan with clock gating, memory BIST on all 12 macros at once,
+and an IEEE 1149.1 TAP.
+
+This page specifies how the slice is built. The ports, registers, resets and
+TAP instructions, and everything else that you see from outside, are specified
+in *Interface of tsf_slice*. Where the two touch, that page governs.
+
+Sizes
+-----
+
+``SLOTS``, the number of timeslots in a fabric frame, is the parameter that
+moves the size most. A frame is ``SLOTS`` cycles of ``clk``. The first
+synthesis uses 48 slots. ``SLOTS`` is then set once, between 32 and 64, to the
+value at which the synthesized instance count comes nearest 32,000. The count
+includes every instance of the synthesized netlist: logic, flops, clock gates,
+buffers, ties and the 12 macros. The placed count is reported beside it.
+Channels and the power grid are sized for 64 slots until ``SLOTS`` is set.
+
+A map entry holds an unequipped flag, a 4-bit source port and a source slot of
+``SLOT_BITS`` = ceil(log2 ``SLOTS``) bits.
+
+================================ =============================== ====== ====== ======
+Quantity                         Formula                         32     48     64
+================================ =============================== ====== ====== ======
+``SLOT_BITS``                    ceil(log2 ``SLOTS``)            5      6      6
+Map entry bits                   1 + 4 + ``SLOT_BITS``           10     11     11
+Map flops                        4 x 2 x ``SLOTS`` x entry bits  2,560  4,224  5,632
+SRAM words used in each macro    2 x ``SLOTS``                   64     96     128
+Frame period                     ``SLOTS`` x 7.142 ns            229 ns 343 ns 457 ns
+================================ =============================== ====== ====== ======
+
+The map flops are the largest single group. At 48 slots the first estimate is
+about 6,800 flops and 15,000 to 18,000 synthesized cells before repair and
+clock tree. The first synthesis replaces this estimate.
+
+Units
+-----
+
+================== ============================================== ==========================
+Unit               Module and contents                            Place
+================== ============================================== ==========================
+Ingress aligner    ``tsf_ingress_align``: input registers, offset  West column
+                   measurement, 5-entry delay line per port,
+                   aligned register, alarms
+Frame timing       ``tsf_frame_timer``: fabric slot counter,       West column
+                   write page, lookup index
+Slot memory        ``tsf_slot_memory``: write registers W1 and     W1 in the west column,
+                   W2, 12 ``tsf_sram_2p`` macros, read address     the rest in the channels
+                   registers, DOUT registers
+Connection maps    ``tsf_connection_map``, one per egress port:    Channels
+                   shadow and active arrays, lookup
+Select             ``tsf_select``, one per egress port: byte       Channels and east column
+                   select, bank merge, idle insertion, egress
+                   output register
+Control            ``tsf_axi_slave`` (``aclk``),                   North band
+                   ``tsf_registers`` (``clk``)
+Test               ``tsf_tap``, ``tsf_mbist`` engine,              South band, comparators
+                   ``tsf_mbist_compare`` (12)                      in the channels
+Wrappers           ``tsf_sram_2p``, ``tsf_clock_gate``
+                   (sg13g2_slgcp_1), ``tsf_sync``,
+                   ``tsf_reset_sync``
+================== ============================================== ==========================
+
+The RTL instantiates the SRAMs, clock gates and synchronizers only through
+these wrappers.
+
+Data flow
+---------
+
+Ingress alignment
+~~~~~~~~~~~~~~~~~
+
+Every ingress port is registered at the pins. The aligner measures each port's
+frame pulse against the fabric reference ``ing_fabric_fp``. A pulse 0 to 4
+cycles after the reference sets that port's offset d, and the port is read from
+its delay line at tap 4 - d, so all 12 ports leave the aligner in step. A pulse
+outside this window, or a missing pulse, sets the port's alarm and keeps the
+last good offset.
+
+The frame timer's slot counter is restarted by the reference and otherwise
+wraps at ``SLOTS``. It also gives the write page and the lookup index. The
+exact rules for restarts, the write page and the alarms are in *Interface of
+tsf_slice*, section *Alignment rules*.
+
+Slot memory
+~~~~~~~~~~~
+
+The slot memory holds 12 macros of type RM_IHPSG13_2P_256x32_c2_bm_bist, each
+256 words of 32 bits with a write port A and a read port B. Macro m is bank b
+of copy c, with m = 3c + b. Bank b holds ingress ports 4b to 4b + 3, port 4b in
+bits 7:0, and copy c serves egress port c.
+
+Every aligned cycle writes 96 bits, slot s of frame F, into all four copies
+through port A, at macro address {0, F mod 2, s} with s extended to 6 bits.
+In the same cycle, port B reads for egress slot s from page (F - 1) mod 2. A
+page is therefore read exactly one frame after it was written, and rewritten
+one frame after that. The macro has no handling of a read and a write on one
+address. This fixed offset of one frame is the only guard, and it holds
+because the write and read pipelines take their slot numbers from the same
+counter.
+
+For egress port e and egress slot s, the active map entry gives an unequipped
+flag, a source port p and a source slot t. Copy e reads address
+{0, (F - 1) mod 2, t} in bank p / 4 only. The other two banks of the copy, and
+all three for an unequipped slot, keep their enables low, which saves most of
+the read power. An entry whose port is 12 or more, or whose slot is ``SLOTS``
+or more, is kept as written and read as unequipped.
+
+============================================ =================================================
+Macro pins                                   Use
+============================================ =================================================
+``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN``  functional write, driven by W2
+``A_BM``                                     tied high, so that whole words are written
+``A_REN``                                    tied low, because port A never reads in function
+``B_ADDR``, ``B_MEN``, ``B_REN``             functional read, driven by the read address
+                                             registers
+``B_DOUT``                                   DOUT registers at the pins
+``B_DIN``, ``B_BM``, ``B_WEN``               tied low, because port B never writes
+``A_BIST_*``, ``B_BIST_*``, ``*_BIST_EN``    BIST engine: port A writes, port B reads
+``A_DLY``, ``B_DLY``                         tied high, as the datasheet requires
+``A_CLK``, ``B_CLK``, ``*_BIST_CLK``         ``clk``, balanced with the DOUT registers
+============================================ =================================================
+
+While ``scan_en`` is high, every memory enable (functional and BIST) is held
+low inside ``tsf_sram_2p``, so scan shift never writes a macro.
+
+Select and egress
+~~~~~~~~~~~~~~~~~
+
+The DOUT registers capture the read word of each bank at the macro pins. The
+select stage of each copy picks byte p mod 4 from the bank that was read,
+merges the three banks' bytes in the channel beside bank 2 and registers the
+result there. Only one byte per copy travels on to the east column, 8 bits per
+copy and 32 in all. The east column replaces the byte of an unequipped slot
+with the idle byte and registers the egress byte and frame pulse at the pins.
+
+Pipeline
+~~~~~~~~
+
+The table counts rising ``clk`` edges after the reference pulse is at the pins,
+for slot 0 of a port with offset 0. ``S`` stands for ``SLOTS``.
+
+================================================================ ===============
+Stage                                                            Edge
+================================================================ ===============
+Input registers (the port delivers slot 0 in cycle 0)            1
+Delay line, four stages for offset 0                             2 to 5
+Aligned register                                                 6
+Write register W1 (west column, one set per channel)             7
+Write register W2 (beside each bank)                             8
+SRAM write of slot 0                                             9
+Lookup register of egress slot 0 in the next frame               S + 7
+Read address register                                            S + 8
+SRAM read of egress slot 0                                       S + 9
+DOUT register                                                    S + 10
+Byte select and bank merge register, beside bank 2               S + 11
+Egress output register with ``egr_fp``                           S + 12
+================================================================ ===============
+
+Ingress slot t of frame F is written at edge 9 + t, and the last slot at edge
+8 + S, one edge before the first read of that page at S + 9. The next write to
+the same page starts at edge 9 + 2S, one edge after its last read at 8 + 2S. A
+port with offset d delivers its slot 0 in cycle d and passes 4 - d delay
+stages, so it reaches the aligned register at the same edge as a port with
+offset 0.
+
+The lookup index is taken from the frame timer's slot counter at a fixed lead,
+modulo ``SLOTS``, so lookup, read and write stay locked together.
+
+Latency
+~~~~~~~
+
+The egress frame pulse that carries frame F leaves at cycle S + 12 after the
+reference. For a port with offset d, whose own frame pulse came d cycles after
+the reference, the distance is S + 12 - d cycles. The largest distance, for
+offset 0, is S + 12 (60 cycles at 48 slots) against the limit of S + 16 (64).
+The 4 spare cycles are kept for register stages that placement may prove
+necessary on the long west-to-east paths.
+
+Connection maps and changeover
+------------------------------
+
+Each egress port has a shadow map and an active map of ``SLOTS`` entries, both
+flop arrays. You write the shadow maps over AXI4-Lite and request a changeover,
+which sets a pending flag. All four active maps load their shadow maps at the
+``clk`` edge that ends the lookup of slot ``SLOTS`` - 1. The lookup of slot 0
+is then the first to read the new maps, and all four egress ports change at
+egress slot 0 of the same frame. The copy clears the pending flag and increments
+the changeover count.
+
+Each shadow entry has its own clock gate, enabled by a write to that entry. The
+active array is clocked through gates enabled by the copy. A shadow write in
+the same cycle as the copy lands after the copy, so the copy takes the old
+entry. Each AXI access reaches the register file as a single ``clk`` cycle
+pulse, never as a level that two ``clk`` edges could sample. Both maps reset to
+all entries unequipped. The outcome of every case in which a write and a copy
+meet is listed in *Interface of tsf_slice*, section *Connection maps and
+changeover*.
