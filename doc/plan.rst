@@ -211,3 +211,196 @@ pulse, never as a level that two ``clk`` edges could sample. Both maps reset to
 all entries unequipped. The outcome of every case in which a write and a copy
 meet is listed in *Interface of tsf_slice*, section *Connection maps and
 changeover*.
+
+Clocks
+------
+
+====== ================== ==========================================================
+Clock  Period             Drives
+====== ================== ==========================================================
+clk    7.142 ns (140 MHz) datapath, maps, register file, BIST engine, all 12 macros
+aclk   14.284 ns (70 MHz) AXI4-Lite slave only
+tck    50 ns (20 MHz)     TAP
+====== ================== ==========================================================
+
+The chip makes ``aclk`` from the same source as ``clk``, and each rising edge
+of ``aclk`` comes with every second rising edge of ``clk``. The two clocks are
+therefore related. Registers pass data between them without synchronizers, and
+these paths are timed at one ``clk`` period with no multicycle exception. The
+chip keeps the skew between the ``clk`` and ``aclk`` pins within 100 ps at every
+corner. The constraints add these 100 ps to the setup and hold uncertainty of
+every path between ``clk`` and ``aclk``, in every mode, on top of the 210 ps
+setup and 50 ps hold uncertainty that applies to every clock.
+
+The AXI slave hands each access to the register file as a set of registers
+that stay stable until the access is answered. The register file turns it into
+a pulse of exactly one ``clk`` cycle, so that an access acts once. Read data
+and the completion go back the same way.
+
+``tck`` is asynchronous to both. Every single-bit crossing to or from ``tck``
+goes through a ``tsf_sync`` wrapper of two flops: the BIST request, the BIST
+acknowledge, the core-in-reset flag, and the BIST busy and done flags. The
+pass bit and the fail map cross as a qualified bus, which the TAP copies only
+while its synchronized busy or done flag shows that the bus is stable. The
+SCAN_CTRL settings are static ``tck`` registers that act only while
+``test_mode`` is high. The constraints bound the delay of every ``tck``
+crossing to one ``clk`` period rather than leaving it unconstrained.
+
+Clock gating uses ``tsf_clock_gate`` wrappers around sg13g2_slgcp_1. Each
+shadow map entry has a gate enabled by a write to it, and the active maps are
+clocked through gates enabled by the changeover copy. The clock tree balances
+the macros' clock pins with the clock pins of the DOUT registers, because the
+read path has no margin for skew between them, and it balances the ``aclk``
+tree with the ``clk`` tree at the registers that exchange data.
+
+Resets
+------
+
+Each clock domain has its own reset, and each reset acts on its own domain.
+*Interface of tsf_slice*, section *Resets*, states exactly what you see when
+each reset is asserted alone and what happens to an access in the first cycle
+after it. In summary:
+
+* ``rst_n`` alone clears the datapath, the offsets, both maps, the changeover
+  flag and count, the idle byte, the alarms and the BIST results, and stops a
+  running BIST. The egress ports drive 0. The AXI slave keeps running with its
+  ready outputs low, and answers an accepted access that the reset interrupts
+  with ``SLVERR``. The TAP keeps running, shows the core in reset and takes no
+  BIST request.
+* ``aresetn`` alone resets the AXI slave. A write whose address and data were
+  both accepted is applied without a response, and a write of which only one
+  part was accepted is dropped whole. Maps, traffic, a pending changeover and
+  a running BIST are not affected.
+* ``trst_n`` alone puts the TAP into Test-Logic-Reset with IDCODE selected and
+  clears its BIST request. A running BIST finishes and its result stays
+  readable.
+
+``rst_n`` is asserted asynchronously and released through a
+``tsf_reset_sync`` of two flops on ``clk``. While ``test_mode`` is high the
+synchronizer is bypassed and the pin resets the core directly, so that the
+tester controls reset in scan.
+
+An asynchronous clear must never reach a register whose value is sampled by
+the other clock of the ``clk``/``aclk`` pair, because reset-tree skew could
+then present a request with its valid bit set and its address half cleared.
+The hand-off registers, and every flop that feeds a ``clk``/``aclk`` crossing,
+are therefore cleared synchronously by a reset that is synchronized both on
+assertion and on release. Only the handshake outputs of the AXI slave
+(``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid``) are cleared directly by ``aresetn``. The BIST results clear so
+that done falls before the result bits change.
+
+``trst_n`` resets the TAP directly, on assertion and on release, as IEEE
+1149.1 expects. It is timed against ``tck`` like the other TAP pins, so that
+the TAP follows ``tms`` from the first ``tck`` edge after release.
+
+Modes
+-----
+
+The design is timed in five modes. The mode names, clock names and port
+prefixes are fixed, because the sign-off limits use them.
+
+======= ============================ ================================ =================================================
+Mode    Clocks                       Case analysis                    Checks
+======= ============================ ================================ =================================================
+func    ``clk``, ``aclk`` and        ``test_mode`` 0, ``scan_en`` 0,  every functional path, the ingress, egress and
+        ``tck`` at their periods     macro ``BIST_EN`` pins 0         AXI port budgets, the ``clk``/``aclk`` crossings
+shift   all three at 40 ns (25 MHz)  ``test_mode`` 1, ``scan_en`` 1   scan chains through the lockup latches, scan
+                                                                      pins at 40% of 40 ns
+capture as func                      ``test_mode`` 1, ``scan_en`` 0   at-speed capture with resets from the pins,
+                                                                      clock gates forced open or not
+bist    as func                      ``test_mode`` 0, ``scan_en`` 0,  engine to the macro BIST pins, engine to W1
+                                     macro ``BIST_EN`` pins 1         and the read address registers, DOUT
+                                                                      registers to the comparators
+tap     as func                      ``test_mode`` 0, ``scan_en`` 0   TAP pins at 40% of 50 ns, ``trst_n`` recovery
+                                                                      and removal, the ``tck`` domain and crossings
+======= ============================ ================================ =================================================
+
+In every mode the paths between ``clk`` and ``aclk`` carry the extra 100 ps of
+uncertainty described under *Clocks*. Setup and hold must be met in all five
+modes, at the slow corner (1.08 V, 125 C) and, for hold, also at the fast
+corner.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop except the TAP state machine, its instruction
+register, the falling-edge flops of ``tdo`` and ``tdo_en``, and the SCAN_CTRL
+bits. Shifting those would change the TAP state or the test settings in the
+middle of a pattern. Scan flops replace the functional flops after the
+floorplan. After global placement a script stitches 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``, in placement order. The longest chain must
+be within 2% of the shortest. At about 6,790 scan flops a chain holds 424 or
+425 flops, so the rule leaves a spread of 8 flops. A pattern shifts in about
+425 cycles, or 17 us at 25 MHz.
+
+A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one of
+``clk``, ``aclk`` and ``tck`` to another, or between separately balanced
+branches of one clock tree. The latch is transparent while the clock of the
+launching flop is low, so the next flop sees the bit half a shift period
+later, which covers any skew between the branches. No chain ends on the first
+stage of a synchronizer.
+
+Every clock gate is a ``tsf_clock_gate``, whose test enable is ``scan_en``, or
+``test_mode`` together with SCAN_CTRL bit 0. Every gate is therefore open in
+shift, and in capture when you choose. Every memory enable is held low while
+``scan_en`` is high, and in capture when SCAN_CTRL bit 1 is set.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST engine in the south band tests all 12 macros at once at the ``clk``
+rate. A run has two parts:
+
+1. March C- over all 256 words on the macros' BIST pins, with solid
+   backgrounds, writing through port A and reading through port B. March C-
+   takes 10 operations per word, 2,560 cycles. The engine never reads and
+   writes one address in the same cycle, and holds ``MEN`` and ``BIST_MEN``
+   low for one cycle before and after each change of ``BIST_EN``, as the
+   datasheet requires.
+2. A pass through the functional pins with ``BIST_EN`` low. The engine
+   replaces the aligned write at the input of W1 and the lookup result at the
+   input of the read address registers, and reads all 12 banks together. It
+   writes functional addresses 0 to 127 with a pattern that repeats the low
+   address bits in each byte, reads them back, then does the same with the
+   complement, which takes 4 x 128 = 512 cycles. This pass toggles every
+   data, address and enable bit from W1 and W2, and from the read address
+   registers, to the macro pins. Neither scan nor the March part reaches these
+   connections.
+
+Each macro has a comparator ``tsf_mbist_compare`` in the channel beside it. It
+compares the functional DOUT register, one cycle after it loads, with the
+expected word, and a mismatch sets the macro's sticky fail bit. For a read
+launched by the engine at edge k - 1, the macro samples at edge k, the DOUT
+register loads at k + 1 and the comparator decides at k + 2. In the
+functional pass the read address register adds one edge. The compare cannot
+work from the macro pins, because the read path leaves too little time (see
+*Budgets*). The read path of port A is unused in function and is not tested.
+
+A run takes 3,072 cycles plus a few idle cycles between elements, about 22 us,
+which is 64 frames at 48 slots. During the run and for two frames after it,
+ingress bytes are not written and every egress slot carries the idle byte,
+because the run overwrites the slot memory.
+
+You start a run from the TAP. The TAP holds the request until it sees the
+engine's synchronized acknowledge. The engine acknowledges a request when it
+has started a run or refused it, and drops the acknowledge once the request is
+low again. After a core reset the engine starts a run only on a request that
+it has first seen low and then high. A request that is already high when the
+core leaves reset is acknowledged without a run, so that a request left set
+(for example because ``tck`` stopped after Update-DR) never runs BIST again
+after a core reset. Busy, done, pass and the fail map are readable through the
+TAP and through AXI4-Lite.
+
+TAP
+~~~
+
+The TAP implements the IEEE 1149.1 state machine with a 4-bit instruction
+register holding IDCODE (selected at reset), BYPASS, BIST_CTRL, BIST_STATUS
+and SCAN_CTRL. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``,
+and ``tdo_en`` is high in Shift-IR and Shift-DR, for the chip's TDO driver.
+The IDCODE manufacturer field is the parameter ``MANUFACTURER``, which the chip
+sets. Codes, lengths and fields are in *Interface of tsf_slice*, section *TAP*.
