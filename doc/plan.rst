@@ -404,3 +404,198 @@ and SCAN_CTRL. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``,
 and ``tdo_en`` is high in Shift-IR and Shift-DR, for the chip's TDO driver.
 The IDCODE manufacturer field is the parameter ``MANUFACTURER``, which the chip
 sets. Codes, lengths and fields are in *Interface of tsf_slice*, section *TAP*.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as tall. Its area is fixed at
+RTL freeze from 52% utilization, counting cells and macros over the core area
+(see *Outline* under *Budgets*). The 12 macros stand in four rows, one row per
+copy, with banks 0, 1 and 2 from west to east. The rows face each other in
+pairs across two channels, so each channel holds the pins of two copies and
+the logic that serves them.
+
+======================== ==============================================================
+Region, north to south   Contents
+======================== ==============================================================
+North band               AXI slave, register file, AXI pins centred on the north edge
+Row 0 (R0, pins down)    copy 0
+Channel A                pins of rows 0 and 1, maps 0 and 1, W2, read address and
+                         DOUT registers, byte selects and merge, 6 BIST comparators
+Row 1 (MX, pins up)      copy 1
+Back-to-back gap         halos only, between the pinless edges of rows 1 and 2
+Row 2 (R0, pins down)    copy 2
+Channel B                as channel A, for copies 2 and 3
+Row 3 (MX, pins up)      copy 3
+South band               TAP, BIST engine, test pins, ``clk`` and ``rst_n``
+======================== ==============================================================
+
+A west column, beside all four rows, holds the input registers, the aligner,
+the frame timer and W1. An east column holds the idle insertion and the egress
+output registers. Ingress pins are on the west edge, facing the framers, and
+egress pins on the east edge, facing the output serializers.
+
+The gaps between the banks of a row are at least 40 um wide. Below Metal5 they
+are the only vertical routes across a macro row, apart from the two columns.
+A 40 um gap gives about 83 tracks on each of the vertical layers Metal2 and
+Metal4, against roughly 75 map write and read signals from the north band and
+50 BIST signals from the south band that must reach the far channel.
+
+The write bus leaves W1 at the west end of each channel and runs east along
+it, shrinking at each bank. The read data is registered at the macro pins
+(384 bits), reduced to one byte per bank, and merged beside bank 2, so only 16
+bits per channel, 32 in all, reach the east column. The channel height comes
+from the first placement, not from this plan.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so only
+Metal5, which runs horizontally, crosses a macro row outside the gaps.
+
+The grid has three layers:
+
+* Metal1 followpins along the standard-cell rows.
+* Metal5 straps, horizontal, across the whole block. Over each macro they land
+  on its Metal4 supply pins, and every macro needs straps over both its
+  periphery supply (``VDD``, the 47 um band at the pin edge) and its array
+  supply (``VDDARRAY``, the band beyond it), which are separate pins of the
+  same rail, and over ``VSS``.
+* TopMetal1 straps, vertical, across the whole block.
+
+TopMetal2 belongs to the chip. Each rail is fed at six taps, three on the north
+edge and three on the south edge. Each tap is a TopMetal1 pad placed on a
+group of its own rail's straps, and the other rail's straps stop short of it.
+Both rails' straps share TopMetal1, so no rail may have a continuous TopMetal1
+bus along an edge, because it would cut every strap of the other rail. Where a
+wide shape of one rail must pass the other rail's straps, it drops to Metal5.
+The taps are the sources of the IR analysis, and the strap widths come from an
+IR estimate at 1.25 times the peak power.
+
+Budgets
+-------
+
+Every figure below is at the slow corner (1.08 V, 125 C) unless it says
+otherwise. The macro figures come from the kit's slow and fast Liberty of the
+macro. Figures marked as estimates are replaced by the first synthesis,
+placement or IR run.
+
+Macro area
+~~~~~~~~~~
+
+One macro is 702.83 x 136.97 um, 96,267 um2. The 12 macros take 1.155 mm2,
+which the sign-off limits hold as a minimum.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Clock to ``B_DOUT`` is 5.39 ns at a typical load and slew, 5.66 ns with the 5%
+derate. The DOUT register (sg13g2_sdfrbpq_1) needs about 0.34 ns of setup.
+What is left for the wire from the pin to the register and for clock skew is
+
+   7.142 - 0.21 - 5.66 - 0.34 = 0.93 ns.
+
+The DOUT registers therefore sit at the pins, with their clock balanced with
+the macro clock, and nothing else fits in this cycle. A 32-bit compare with an
+OR tree and a sticky bit needs 1.0 to 1.9 ns, which is why the BIST comparators
+work one cycle later.
+
+SRAM inputs
+~~~~~~~~~~~
+
+Input setup is 0.3 to 0.85 ns. Input hold is up to about 1.0 ns at the slow
+corner and 0.4 ns at the fast corner. W2 and the read address registers sit
+beside each bank, and hold is met with delay cells near the macro pins. About
+620 functional input pins need one or two sg13g2_dlygate4sd3_1 (16.3 um2)
+each, 0.01 to 0.02 mm2 or 2 to 4% of the cell area, inside the limit of 8% for
+hold buffers (estimate).
+
+Long paths
+~~~~~~~~~~
+
+W1 sits at the west end of each channel, and the farthest W2 beside the last
+data pins of bank 2, 2 x (702.83 + 40) + 691 = 2,180 um away, about 2.2 mm. One
+cycle leaves 7.142 - 0.21 - 0.34 - 0.5 (clock to output) = 6.1 ns, or 2.8 ns per
+mm. A Metal3 or Metal4 wire with a sg13g2_buf_8 every 0.5 mm takes about 0.3 ns
+a segment, about 1.3 ns over 2.2 mm (estimate), so the write bus needs one
+buffered cycle and no further stage.
+
+The longest read-side path runs from the DOUT registers of bank 0 through the
+byte select to the merge register beside bank 2, also up to about 2.2 mm. With
+about 0.6 ns of select and merge logic it takes about 2 ns of the same 6.1 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+============ ======================== ===================================================
+Ports        Budget                   What is left inside the block
+============ ======================== ===================================================
+``ing_*``    input delay 2.9 ns       3.7 ns to the input registers, which sit at the pins
+``egr_*``    output delay 3.2 ns      3.7 ns for clock, register and pin wire; registers at
+                                      the pins
+``axi_*``    7.1 ns each way on       about 6.6 ns; registers at the pins
+             14.284 ns
+TAP pins     40% of 50 ns             30 ns for ``tms`` and ``tdi``; 5 ns from the falling
+                                      edge for ``tdo`` and ``tdo_en``
+``scan_*``   40% of 40 ns (shift)     24 ns each way
+============ ======================== ===================================================
+
+The 5 ns for ``tdo`` is the tightest of these. It covers the ``tck`` tree, the
+falling-edge flop and the wire to the pin, so the TDO flops sit at the south
+edge.
+
+Latency
+~~~~~~~
+
+Ingress frame pulse to egress frame pulse is ``SLOTS`` + 12 cycles for a port
+with offset 0, and less for later ports (see *Pipeline*). The limit is
+``SLOTS`` + 16, so 4 cycles are spare for register stages that placement may
+add.
+
+IR drop
+~~~~~~~
+
+The limit is a static drop of 2% on each rail at 1.25 times the peak workload.
+Static drop scales with current, so this is 1.6% at the workload itself, which
+is what sign-off judges. On the 1.2 V supply that is 24 mV at 1.25 times the
+peak, or 19.2 mV at the peak. The peak is the largest of three measured
+workloads: full traffic with random payload, scan shift, and BIST on all 12
+macros. If scan shift is the peak, the project's own IR run at 1.25 times its
+power stands beside sign-off's, because the testbench has no scan netlist.
+
+The first estimate is 100 to 130 mW in function, most of it in the macros. At
+1.25 times 130 mW each rail carries 135 mA, so the grid must keep the
+effective resistance from the taps to the worst point below 0.18 ohm on each
+rail, and each of the six taps carries about 23 mA (estimate). The 2% counts
+from the taps inward. The drop in the chip's grid up to the taps adds to it
+and belongs to the chip's share of the limit.
+
+Outline
+~~~~~~~
+
+The core area is the macro area plus the placed cell area, over 0.52. The cell
+area is taken at RTL freeze from the placed netlist after the scan flop swap,
+with clock gates and lockup latches, not from the synthesized netlist. A scan
+flop (sg13g2_sdfrbpq_1, 63.5 um2) is 14.5 um2 larger than sg13g2_dfrbpq_1, so
+at 6,800 flops the swap adds 0.099 mm2, about 3 points of utilization.
+
+At 48 slots the first estimate is 0.43 mm2 of scan flops and about 0.12 mm2 of
+logic and clock gates, about 0.55 mm2 of cells. The core area is then
+(1.155 + 0.55) / 0.52 = 3.28 mm2, which at two to one is about 2.56 x 1.28 mm
+(estimate). A macro row takes 3 x 702.83 + 2 x 40 = 2,188 um, which leaves
+about 370 um across for the two columns and the halos. The four rows take
+548 um of height, which leaves about 730 um for the two channels, the gap and
+the two bands. ``SLOTS`` of 64 instead of 48 adds 1,408 map flops and their
+lookup logic, about 8% of the outline.
+
+Sign-off figures
+----------------
+
+The testbench prints ``FIGURE egress_gbps``, ``FIGURE latency_cycles`` (the
+largest ingress-to-egress frame pulse distance seen) and ``FIGURE frame_slots``
+(``SLOTS``, read from the FRAME_SLOTS register). The sign-off limits hold the
+egress throughput, the latency against ``SLOTS`` + 16, the macro area, the IR
+drop, the routing layers, and the clock and port budgets of each mode. The
+project's own scripts measure utilization, chain balance, hold buffer area,
+clock skew and insertion delay, and hold the placed design to the floorplan and
+scan rules of this page.
