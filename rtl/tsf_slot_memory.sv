@@ -1,0 +1,151 @@
+// Slot memory
+
+module tsf_slot_memory #(
+  parameter  int SLOTS     = 48,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      mem_hold,
+  input  logic                      traffic_hold,
+  input  logic [95:0]               aligned_data,
+  input  logic [SLOT_BITS-1:0]      write_slot,
+  input  logic                      write_page,
+  input  logic [3:0]                lookup_equipped,
+  input  logic [3:0][3:0]           lookup_port,
+  input  logic [3:0][SLOT_BITS-1:0] lookup_slot,
+  output logic [11:0][31:0]         read_data,
+  input  logic                      bist_en,
+  input  logic                      bist_a_men,
+  input  logic                      bist_a_wen,
+  input  logic [7:0]                bist_a_addr,
+  input  logic                      bist_a_data,
+  input  logic                      bist_b_men,
+  input  logic                      bist_b_ren,
+  input  logic [7:0]                bist_b_addr,
+  input  logic                      bist_func,
+  input  logic                      bist_w_valid,
+  input  logic [6:0]                bist_w_addr,
+  input  logic [7:0]                bist_w_byte,
+  input  logic                      bist_r_valid,
+  input  logic [6:0]                bist_r_addr,
+  input  logic                      cmp_clear,
+  input  logic                      cmp_valid,
+  input  logic [7:0]                cmp_byte,
+  output logic [11:0]               cmp_fail
+);
+
+  logic             write_valid_next;
+  logic [6:0]       write_address_next;
+  logic [95:0]      write_data_next;
+  logic [1:0]       w1_valid;
+  logic [1:0][6:0]  w1_address;
+  logic [1:0][95:0] w1_data;
+
+  // Choose traffic or the BIST functional pass
+  assign write_valid_next = bist_func ? bist_w_valid : ~traffic_hold;
+  assign write_address_next = bist_func ? bist_w_addr : {write_page, 6'(write_slot)};
+  assign write_data_next = bist_func ? {12{bist_w_byte}} : aligned_data;
+
+  // Register the write bus in the west column, once per channel
+  for (genvar channel = 0; channel < 2; channel++) begin : west
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w1_valid[channel] <= 1'b0;
+        w1_address[channel] <= '0;
+        w1_data[channel] <= '0;
+      end else begin
+        w1_valid[channel] <= write_valid_next;
+        w1_address[channel] <= write_address_next;
+        w1_data[channel] <= write_data_next;
+      end
+    end
+
+  end
+
+  // Macro m is bank m % 3 of copy m / 3, in channel m / 6
+  for (genvar m = 0; m < 12; m++) begin : macro
+
+    localparam int COPY = m / 3;
+    localparam int BANK = m % 3;
+    localparam int CHANNEL = m / 6;
+
+    logic        read_enable_next;
+    logic [6:0]  read_address_next;
+    logic        w2_valid;
+    logic [6:0]  w2_address;
+    logic [31:0] w2_data;
+    logic        read_enable;
+    logic [6:0]  read_address;
+    logic [31:0] macro_data;
+
+    // Register the bank's share of the write bus beside the bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w2_valid <= 1'b0;
+        w2_address <= '0;
+        w2_data <= '0;
+      end else begin
+        w2_valid <= w1_valid[CHANNEL];
+        w2_address <= w1_address[CHANNEL];
+        w2_data <= w1_data[CHANNEL][32*BANK +: 32];
+      end
+    end
+
+    // Read the other page than the one written, from the bank of the source port
+    assign read_enable_next = bist_func ? bist_r_valid : lookup_equipped[COPY] & (lookup_port[COPY][3:2] == 2'(BANK));
+    assign read_address_next = bist_func ? bist_r_addr : {~w1_address[CHANNEL][6], 6'(lookup_slot[COPY])};
+
+    // Register the read address beside the bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_enable <= 1'b0;
+        read_address <= '0;
+      end else begin
+        read_enable <= read_enable_next;
+        read_address <= read_address_next;
+      end
+    end
+
+    tsf_sram_2p sram (
+      .clk                (clk),
+      .mem_hold           (mem_hold),
+      .write_enable       (w2_valid),
+      .write_address      ({1'b0, w2_address}),
+      .write_data         (w2_data),
+      .read_enable        (read_enable),
+      .read_address       ({1'b0, read_address}),
+      .read_data          (macro_data),
+      .bist_enable        (bist_en),
+      .bist_write_select  (bist_a_men),
+      .bist_write_enable  (bist_a_wen),
+      .bist_write_address (bist_a_addr),
+      .bist_write_data    ({32{bist_a_data}}),
+      .bist_read_select   (bist_b_men),
+      .bist_read_enable   (bist_b_ren),
+      .bist_read_address  (bist_b_addr)
+    );
+
+    // Capture the read data straight from the macro pins
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_data[m] <= '0;
+      end else begin
+        read_data[m] <= macro_data;
+      end
+    end
+
+    tsf_mbist_compare compare (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .read_data     (read_data[m]),
+      .compare_clear (cmp_clear),
+      .compare_valid (cmp_valid),
+      .compare_byte  (cmp_byte),
+      .fail          (cmp_fail[m])
+    );
+
+  end
+
+endmodule
