@@ -1,0 +1,123 @@
+// Connection map of one egress port
+
+module tsf_connection_map #(
+  parameter  int SLOTS      = 48,
+  parameter  int EGRESS     = 0,
+  localparam int SLOT_BITS  = $clog2(SLOTS),
+  localparam int ENTRY_BITS = 5 + SLOT_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+  input  logic                  map_wr,
+  input  logic [1:0]            map_wr_egress,
+  input  logic [SLOT_BITS-1:0]  map_wr_slot,
+  input  logic [ENTRY_BITS-1:0] map_wr_entry,
+  input  logic [2:0]            map_wr_lanes,
+  input  logic [SLOT_BITS-1:0]  map_rd_slot,
+  input  logic                  map_rd_active,
+  output logic [ENTRY_BITS-1:0] map_rd_entry,
+  input  logic                  map_copy,
+  input  logic                  traffic_hold,
+  input  logic [SLOT_BITS-1:0]  lookup_index,
+  output logic                  lookup_equipped,
+  output logic [3:0]            lookup_port,
+  output logic [SLOT_BITS-1:0]  lookup_slot,
+  output logic                  lookup_first
+);
+
+  localparam logic [ENTRY_BITS-1:0] UNEQUIPPED = {1'b1, {(ENTRY_BITS-1){1'b0}}};
+  localparam logic [SLOT_BITS:0]    SLOT_LIMIT = (SLOT_BITS+1)'(SLOTS);
+
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] shadow;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] active;
+  logic [ENTRY_BITS-1:0]            lane_mask;
+  logic                             write_this_port;
+  logic                             active_clk;
+  logic [ENTRY_BITS-1:0]            lookup_entry;
+  logic                             lookup_in_range;
+  logic                             read_in_range;
+  logic [ENTRY_BITS-1:0]            read_entry;
+
+  // Expand the byte lanes to entry fields
+  assign lane_mask = {map_wr_lanes[2], {4{map_wr_lanes[1]}}, {SLOT_BITS{map_wr_lanes[0]}}};
+  assign write_this_port = map_wr & (map_wr_egress == 2'(EGRESS));
+
+  // Write shadow entries through one clock gate each
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : entry
+
+    logic                  write_hit;
+    logic                  shadow_clk;
+    logic [ENTRY_BITS-1:0] value;
+
+    assign write_hit = write_this_port & (map_wr_slot == SLOT_BITS'(slot));
+
+    tsf_clock_gate shadow_gate (
+      .clk         (clk),
+      .enable      (write_hit),
+      .test_enable (test_enable),
+      .gated_clk   (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= UNEQUIPPED;
+      end else begin
+        value <= (map_wr_entry & lane_mask) | (value & ~lane_mask);
+      end
+    end
+
+    assign shadow[slot] = value;
+
+  end
+
+  // Copy every shadow entry into the active map at a frame boundary
+  tsf_clock_gate active_gate (
+    .clk         (clk),
+    .enable      (map_copy),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= {SLOTS{UNEQUIPPED}};
+    end else begin
+      active <= shadow;
+    end
+  end
+
+  // Route out-of-range entries and held traffic as unequipped
+  assign lookup_entry = active[lookup_index];
+  assign lookup_in_range = (lookup_entry[SLOT_BITS +: 4] < 4'd12) & ({1'b0, lookup_entry[SLOT_BITS-1:0]} < SLOT_LIMIT);
+
+  // Register the lookup of the next egress slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_equipped <= 1'b0;
+      lookup_port <= '0;
+      lookup_slot <= '0;
+      lookup_first <= 1'b0;
+    end else begin
+      lookup_equipped <= ~lookup_entry[ENTRY_BITS-1] & lookup_in_range & ~traffic_hold;
+      lookup_port <= lookup_entry[SLOT_BITS +: 4];
+      lookup_slot <= lookup_entry[SLOT_BITS-1:0];
+      lookup_first <= (lookup_index == '0);
+    end
+  end
+
+  // Register the read-back of either map
+  assign read_in_range = ({1'b0, map_rd_slot} < SLOT_LIMIT);
+  assign read_entry = map_rd_active ? active[map_rd_slot] : shadow[map_rd_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_rd_entry <= '0;
+    end else if (read_in_range) begin
+      map_rd_entry <= read_entry;
+    end else begin
+      map_rd_entry <= '0;
+    end
+  end
+
+endmodule
