@@ -1,0 +1,75 @@
+// Fabric frame timer
+
+module tsf_frame_timer #(
+  parameter  int SLOTS     = 48,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 reference_pulse,
+  output logic [SLOT_BITS-1:0] slot,
+  output logic                 page,
+  output logic                 frame_boundary,
+  output logic                 ref_alarm_set
+);
+
+  localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(SLOTS - 1);
+  localparam logic [SLOT_BITS-1:0] SLOT_HALF = SLOT_BITS'(SLOTS / 2);
+
+  logic [3:0]           reference_delay;
+  logic                 restart;
+  logic                 wrap;
+  logic                 frame_start;
+  logic [SLOT_BITS-1:0] slot_next;
+
+  // Delay the reference as far as an offset-0 port, so that slot 0 meets the aligned register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_delay <= '0;
+    end else begin
+      reference_delay <= {reference_delay[2:0], reference_pulse};
+    end
+  end
+
+  assign restart = reference_delay[3];
+  assign wrap = (slot == SLOT_LAST);
+  assign frame_start = restart | wrap;
+  assign slot_next = frame_start ? '0 : slot + 1'b1;
+
+  // Count slots, restarted by the reference_pulse
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot_next;
+    end
+  end
+
+  // Toggle the page on a wrap or on a restart in the second half of the frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page <= 1'b0;
+    end else if (frame_start & (slot >= SLOT_HALF)) begin
+      page <= ~page;
+    end
+  end
+
+  // Flag a reference_pulse away from the wrap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_alarm_set <= 1'b0;
+    end else begin
+      ref_alarm_set <= restart & ~wrap;
+    end
+  end
+
+  // Mark the cycle before slot 0, one cycle ahead so that it leaves a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_boundary <= 1'b0;
+    end else begin
+      frame_boundary <= reference_delay[2] | (slot_next == SLOT_LAST);
+    end
+  end
+
+endmodule

@@ -1,0 +1,126 @@
+// Ingress aligner
+
+module tsf_ingress_align #(
+  parameter  int SLOTS      = 48,
+  localparam int PHASE_BITS = $clog2(SLOTS + 1)
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [95:0] ing_data,
+  input  logic [11:0] ing_fp,
+  input  logic        ing_fabric_fp,
+  output logic        reference_pulse,
+  output logic [95:0] aligned_data,
+  output logic [2:0]  port_offset [12],
+  output logic [11:0] port_alarm_set
+);
+
+  localparam logic [PHASE_BITS-1:0] PHASE_LIMIT = PHASE_BITS'(SLOTS);
+  localparam logic [PHASE_BITS-1:0] PHASE_LAST = PHASE_BITS'(SLOTS - 1);
+  localparam logic [PHASE_BITS-1:0] WINDOW_LAST = PHASE_BITS'(4);
+
+  logic [95:0]           data_in;
+  logic [11:0]           fp_in;
+  logic [3:0][95:0]      delay;
+  logic [PHASE_BITS-1:0] phase_count;
+  logic [PHASE_BITS-1:0] phase;
+  logic                  in_window;
+  logic                  frame_end;
+
+  // Register the ingress pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_in <= '0;
+      fp_in <= '0;
+      reference_pulse <= 1'b0;
+    end else begin
+      data_in <= ing_data;
+      fp_in <= ing_fp;
+      reference_pulse <= ing_fabric_fp;
+    end
+  end
+
+  // Delay every port by four more cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else begin
+      delay <= {delay[2:0], data_in};
+    end
+  end
+
+  // Count cycles since the reference_pulse, saturating at one frame
+  assign phase = reference_pulse ? '0 : phase_count;
+  assign in_window = (phase <= WINDOW_LAST);
+  assign frame_end = (phase == PHASE_LAST);
+
+  // Start saturated so that a pulse before the first reference_pulse is out of the window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_count <= PHASE_LIMIT;
+    end else if (phase == PHASE_LIMIT) begin
+      phase_count <= PHASE_LIMIT;
+    end else begin
+      phase_count <= phase + 1'b1;
+    end
+  end
+
+  for (genvar p = 0; p < 12; p++) begin : port
+
+    logic       good_pulse;
+    logic       bad_pulse;
+    logic       seen;
+    logic [2:0] offset;
+
+    assign good_pulse = fp_in[p] & in_window;
+    assign bad_pulse = fp_in[p] & ~in_window;
+
+    // Take a new offset in the frame whose pulse measured it
+    assign offset = good_pulse ? phase[2:0] : port_offset[p];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_offset[p] <= '0;
+      end else begin
+        port_offset[p] <= offset;
+      end
+    end
+
+    // Note a pulse anywhere in the frame
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seen <= 1'b0;
+      end else if (reference_pulse) begin
+        seen <= fp_in[p];
+      end else begin
+        seen <= seen | fp_in[p];
+      end
+    end
+
+    // Flag a pulse out of the window or a frame without a pulse
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_alarm_set[p] <= 1'b0;
+      end else begin
+        port_alarm_set[p] <= bad_pulse | (frame_end & ~seen);
+      end
+    end
+
+    // Read the delay line at tap 4 - offset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        aligned_data[8*p +: 8] <= '0;
+      end else begin
+        case (offset)
+          3'd0:    aligned_data[8*p +: 8] <= delay[3][8*p +: 8];
+          3'd1:    aligned_data[8*p +: 8] <= delay[2][8*p +: 8];
+          3'd2:    aligned_data[8*p +: 8] <= delay[1][8*p +: 8];
+          3'd3:    aligned_data[8*p +: 8] <= delay[0][8*p +: 8];
+          default: aligned_data[8*p +: 8] <= data_in[8*p +: 8];
+        endcase
+      end
+    end
+
+  end
+
+endmodule
