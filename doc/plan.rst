@@ -243,8 +243,9 @@ acknowledge, the core-in-reset flag, and the BIST busy and done flags. The
 pass bit and the fail map cross as a qualified bus, which the TAP copies only
 while its synchronized busy or done flag shows that the bus is stable. The
 SCAN_CTRL settings are static ``tck`` registers that act only while
-``test_mode`` is high. The constraints bound the delay of every ``tck``
-crossing to one ``clk`` period rather than leaving it unconstrained.
+``test_mode`` is high. The constraints give every ``tck`` crossing, and the
+reset inputs, a maximum delay instead of a clock group, so that no crossing is
+left untimed.
 
 Clock gating uses ``tsf_clock_gate`` wrappers around sg13g2_slgcp_1. Each
 shadow map entry has a gate enabled by a write to it, and the active maps are
@@ -303,8 +304,8 @@ prefixes are fixed, because the sign-off limits use them.
 ======= ============================ ================================ =================================================
 Mode    Clocks                       Case analysis                    Checks
 ======= ============================ ================================ =================================================
-func    ``clk``, ``aclk`` and        ``test_mode`` 0, ``scan_en`` 0,  every functional path, the ingress, egress and
-        ``tck`` at their periods     macro ``BIST_EN`` pins 0         AXI port budgets, the ``clk``/``aclk`` crossings
+func    ``clk``, ``aclk`` and        ``test_mode`` 0, ``scan_en`` 0   every functional path, the ingress, egress and
+        ``tck`` at their periods                                      AXI port budgets, the ``clk``/``aclk`` crossings
 shift   all three at 40 ns (25 MHz)  ``test_mode`` 1, ``scan_en`` 1   scan chains through the lockup latches, scan
                                                                       pins at 40% of 40 ns
 capture as func                      ``test_mode`` 1, ``scan_en`` 0   at-speed capture with resets from the pins,
