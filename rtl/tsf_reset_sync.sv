@@ -1,0 +1,26 @@
+// Reset synchronizer
+
+module tsf_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic released;
+
+  // Assert at once, release after two clk edges
+  tsf_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) release_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (released)
+  );
+
+  // Give scan test the pin itself
+  assign rst_sync_n = test_mode ? rst_n : released;
+
+endmodule
