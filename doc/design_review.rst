@@ -3,7 +3,7 @@ Design review of tsf_slice
 
 Before design work the plan was reviewed against the requirements by working
 concrete cases through it: area against the floorplan, timing budgets, clocks,
-power and the design's own hazards. Each fault below was shown with a failing
+power and the hazards of the design. Each fault below was shown with a failing
 case, and the plan was fixed. DR1 to DR9 come from the review of the first
 plan, and DR10 to DR14 from the review of the changed architecture. The
 adopted rules at the end were suspected but not shown to fail, and the plan
@@ -69,7 +69,7 @@ Findings
        straps and short the supplies, and TopMetal2 is not available to
        bridge them.
      - high
-     - Each tap is a TopMetal1 pad on a group of its own rail's straps. No
+     - Each tap is a TopMetal1 pad on a group of straps of its rail. No
        rail has a continuous TopMetal1 edge bus, and a wide shape that must
        pass the other rail's straps drops to Metal5.
      - sign-off grid, routing and LVS checks, IR run on the three workloads
@@ -96,7 +96,7 @@ Findings
        reset (completed in DR10).
      - test=bist_reset (planned)
    * - DR8
-     - With the bank merge in the east column, the byte of every bank
+     - With the bank merge in the east column, the byte of each bank
        travelled east, 48 bits at the busy end of each channel instead of
        16.
      - medium
@@ -110,7 +110,7 @@ Findings
        pick 40 to 48, a choice that moves 1,408 flops and about 8% of the
        outline.
      - medium
-     - The count is every instance of the synthesized netlist, buffers, ties,
+     - The count is all instances of the synthesized netlist, buffers, ties,
        clock gates and macros included, with the placed count beside it.
        Channels and grid are sized for 64 slots until ``SLOTS`` is set.
      - run record of the first synthesis, with the count at 48 slots and the
@@ -126,7 +126,7 @@ Findings
      - test=bist_reset (planned)
    * - DR11
      - A core reset during an accepted AXI access leaves the master waiting
-       for a response that the register file, now in reset, never gives.
+       for a response that the register file, now in reset, does not give.
      - high
      - The AXI slave, which ``rst_n`` does not reset, completes every accepted
        access that a core reset interrupts with ``SLVERR``.
@@ -137,7 +137,7 @@ Findings
        ``aresetn`` then changes them inside the window in which the hand-off
        registers sample them, and a map write is torn.
      - high
-     - The hand-off registers, and every flop that feeds a ``clk``/``aclk``
+     - The hand-off registers, and all flops that feed a ``clk``/``aclk``
        crossing, are cleared by a reset synchronized on assertion and
        release. ``axi_bvalid`` and ``axi_rvalid`` are cleared directly by
        ``aresetn``.
@@ -150,7 +150,7 @@ Findings
      - high
      - A second BIST part with ``BIST_EN`` low writes and reads through W1,
        W2, the read address registers and the functional pins, and toggles
-       every data, address and enable bit.
+       each data, address and enable bit.
      - test=bist and test=bist_fault (planned)
    * - DR14
      - The ``clk``/``aclk`` crossings are timed as synchronous paths, but
@@ -159,7 +159,7 @@ Findings
      - high
      - The interface allows at most 100 ps between the ``clk`` and ``aclk``
        pins, and the constraints add 100 ps to the setup and hold uncertainty
-       of every ``clk``/``aclk`` path in every mode.
+       of all ``clk``/``aclk`` paths in all modes.
      - sign-off slack in every mode (planned)
 
 Adopted rules
@@ -177,7 +177,7 @@ Adopted rules
    * - AR1
      - A scan shift pattern toggles a memory enable and writes the macros.
      - none shown
-     - Every memory enable is low while ``scan_en`` is high.
+     - All memory enables are low while ``scan_en`` is high.
      - scan shift simulation through every chain (planned)
    * - AR2
      - A map entry with a source port of 12 or more, or a source slot of
@@ -206,7 +206,7 @@ Adopted rules
      - test=tap (planned)
    * - AR6
      - The falling-edge TDO flop on a chain adds a half-period hop to the
-       chain and toggles ``tdo`` during every shift.
+       chain and toggles ``tdo`` during shift.
      - none shown
      - The falling-edge TDO flops are not on a chain.
      - scan shift simulation through every chain (planned)
@@ -219,7 +219,7 @@ Adopted rules
      - sign-off grid check, IR run (planned)
    * - AR8
      - An ``aclk`` tree built apart from the ``clk`` tree adds its insertion
-       difference to every ``clk``/``aclk`` path.
+       difference to the ``clk``/``aclk`` paths.
      - none shown
      - The ``clk`` and ``aclk`` trees are balanced at the registers that
        exchange data.

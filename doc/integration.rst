@@ -24,7 +24,7 @@ South  ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,      TAP pins 40%
        ``scan_in[15:0]``, ``scan_out[15:0]``                        shift period
 ====== ============================================================ ==================================
 
-Every port is timed with an sg13g2_buf_2 as its driver and a load of 20 fF.
+Each port is timed with an sg13g2_buf_2 as its driver and a load of 20 fF.
 The LEF gives the pin positions.
 
 The framers must deliver each port's frame pulse 0 to 4 cycles after
@@ -38,7 +38,7 @@ Clocks
 source as ``clk`` so that each rising edge of ``aclk`` comes with every second
 rising edge of ``clk``. The block passes data between the two clocks without
 synchronizers, so the skew between the ``clk`` and ``aclk`` pins must stay
-within 100 ps at every corner, in both directions. The block's constraints
+within 100 ps at all corners, in both directions. The block's constraints
 already spend these 100 ps on setup and hold. ``tck`` runs at up to 20 MHz and
 has no relation to either clock.
 
@@ -51,7 +51,7 @@ Resets
 
 The block has three active-low resets, one for each clock domain, and you can
 assert each alone. ``rst_n`` and ``aresetn`` may be asserted at any time.
-The block releases them through its own synchronizers: the core is ready at
+The block releases them through synchronizers of its own. The core is ready at
 most three ``clk`` cycles after ``rst_n`` rises, and the AXI slave accepts
 accesses again at most three ``aclk`` cycles after ``aresetn`` rises. While
 ``test_mode`` is high, ``rst_n`` resets the core directly.
@@ -71,13 +71,13 @@ Supply
 
 The block has one supply net of each polarity, ``VDD`` and ``VSS``. Each is
 fed at six taps, three on the north edge and three on the south edge. Each tap
-is a TopMetal1 pad. TopMetal2 over the block belongs to the chip: connect the
-chip's grid to every pad through TopVia2, and do not draw TopMetal1 over the
+is a TopMetal1 pad. TopMetal2 over the block belongs to the chip. Connect the
+chip's grid to each pad through TopVia2, and do not draw TopMetal1 over the
 block. The LEF gives the pads' positions.
 
 The block's IR limit is 2% on each rail at 1.25 times its peak workload,
 counted from the taps inward. The drop in the chip's grid up to the taps adds
-to it and must fit into the chip's own share. The first estimate of the
+to it and must fit into the chip's share. The first estimate of the
 block's power is 100 to 130 mW in function, most of it in the macros. The
 measured power of each workload comes with the hand-off.
 

@@ -5,12 +5,12 @@ Design plan of tsf_slice
 video-distribution SONET/OTN cross-connect. It is one flat block in IHP SG13G2,
 clocked at 140 MHz. The chip carries three slices. Each slice receives all 12
 byte-wide ingress ports from the line framers and drives 4 of the 12 egress
-ports, one byte per ``clk`` cycle on every port, which is 13.44 Gb/s in and
+ports, one byte per ``clk`` cycle on each port, which is 13.44 Gb/s in and
 4.48 Gb/s out. Any egress slot can take any ingress slot, with unlimited
 fanout.
 
-The slice writes every aligned ingress byte into four copies of a slot memory,
-one copy for each egress port. Each egress port reads its own copy through a
+The slice writes each aligned ingress byte into four copies of a slot memory,
+one copy for each egress port. Each egress port reads its copy through a
 double-buffered connection map and sends one byte per slot, or an idle byte
 where the slot is unequipped. Production test is part of the design from the
 first RTL: full scan with clock gating, memory BIST on all 12 macros at once,
@@ -85,7 +85,7 @@ Data flow
 Ingress alignment
 ~~~~~~~~~~~~~~~~~
 
-Every ingress port is registered at the pins. The aligner measures each port's
+The ingress ports are registered at the pins. The aligner measures each port's
 frame pulse against the fabric reference ``ing_fabric_fp``. A pulse 0 to 4
 cycles after the reference sets that port's offset d, and the port is read from
 its delay line at tap 4 - d, so all 12 ports leave the aligner in step. A pulse
@@ -105,10 +105,10 @@ The slot memory holds 12 macros of type RM_IHPSG13_2P_256x32_c2_bm_bist, each
 of copy c, with m = 3c + b. Bank b holds ingress ports 4b to 4b + 3, port 4b in
 bits 7:0, and copy c serves egress port c.
 
-Every aligned cycle writes 96 bits, slot s of frame F, into all four copies
+Each aligned cycle writes 96 bits, slot s of frame F, into all four copies
 through port A, at macro address {0, F mod 2, s} with s extended to 6 bits.
 In the same cycle, port B reads for egress slot s from page (F - 1) mod 2. A
-page is therefore read exactly one frame after it was written, and rewritten
+page is therefore read one frame after it was written, and rewritten
 one frame after that. The macro has no handling of a read and a write on one
 address. This fixed offset of one frame is the only guard, and it holds
 because the write and read pipelines take their slot numbers from the same
@@ -131,13 +131,14 @@ Macro pins                                   Use
                                              registers
 ``B_DOUT``                                   DOUT registers at the pins
 ``B_DIN``, ``B_BM``, ``B_WEN``               tied low, because port B never writes
-``A_BIST_*``, ``B_BIST_*``, ``*_BIST_EN``    BIST engine: port A writes, port B reads
+``A_BIST_*``, ``B_BIST_*``, ``*_BIST_EN``    BIST engine, which writes through port A and
+                                             reads through port B
 ``A_DLY``, ``B_DLY``                         tied high, as the datasheet requires
 ``A_CLK``, ``B_CLK``, ``*_BIST_CLK``         ``clk``, balanced with the DOUT registers
 ============================================ =================================================
 
-While ``scan_en`` is high, every memory enable (functional and BIST) is held
-low inside ``tsf_sram_2p``, so scan shift never writes a macro.
+While ``scan_en`` is high, all memory enables (functional and BIST) are held
+low inside ``tsf_sram_2p``, so scan shift cannot write a macro.
 
 Select and egress
 ~~~~~~~~~~~~~~~~~
@@ -179,14 +180,14 @@ port with offset d delivers its slot 0 in cycle d and passes 4 - d delay
 stages, so it reaches the aligned register at the same edge as a port with
 offset 0.
 
-The lookup index is taken from the frame timer's slot counter at a fixed lead,
+The lookup index is the frame timer's slot counter plus a fixed offset,
 modulo ``SLOTS``, so lookup, read and write stay locked together.
 
 Latency
 ~~~~~~~
 
 The egress frame pulse that carries frame F leaves at cycle S + 12 after the
-reference. For a port with offset d, whose own frame pulse came d cycles after
+reference. For a port with offset d, whose frame pulse came d cycles after
 the reference, the distance is S + 12 - d cycles. The largest distance, for
 offset 0, is S + 12 (60 cycles at 48 slots) against the limit of S + 16 (64).
 The 4 spare cycles are kept for register stages that placement may prove
@@ -203,12 +204,12 @@ is then the first to read the new maps, and all four egress ports change at
 egress slot 0 of the same frame. The copy clears the pending flag and increments
 the changeover count.
 
-Each shadow entry has its own clock gate, enabled by a write to that entry. The
+Each shadow entry has a clock gate, enabled by a write to that entry. The
 active array is clocked through gates enabled by the copy. A shadow write in
 the same cycle as the copy lands after the copy, so the copy takes the old
 entry. Each AXI access reaches the register file as a single ``clk`` cycle
-pulse, never as a level that two ``clk`` edges could sample. Both maps reset to
-all entries unequipped. The outcome of every case in which a write and a copy
+pulse, not as a level that two ``clk`` edges could sample. Both maps reset to
+all entries unequipped. The outcome of each case in which a write and a copy
 meet is listed in *Interface of tsf_slice*, section *Connection maps and
 changeover*.
 
@@ -227,23 +228,23 @@ The chip makes ``aclk`` from the same source as ``clk``, and each rising edge
 of ``aclk`` comes with every second rising edge of ``clk``. The two clocks are
 therefore related. Registers pass data between them without synchronizers, and
 these paths are timed at one ``clk`` period with no multicycle exception. The
-chip keeps the skew between the ``clk`` and ``aclk`` pins within 100 ps at every
-corner. The constraints add these 100 ps to the setup and hold uncertainty of
-every path between ``clk`` and ``aclk``, in every mode, on top of the 210 ps
-setup and 50 ps hold uncertainty that applies to every clock.
+chip keeps the skew between the ``clk`` and ``aclk`` pins within 100 ps at all
+corners. The constraints add these 100 ps to the setup and hold uncertainty of
+all paths between ``clk`` and ``aclk``, in all modes, on top of the 210 ps
+setup and 50 ps hold uncertainty of each clock.
 
 The AXI slave hands each access to the register file as a set of registers
 that stay stable until the access is answered. The register file turns it into
-a pulse of exactly one ``clk`` cycle, so that an access acts once. Read data
+a pulse of one ``clk`` cycle, so that an access acts once. Read data
 and the completion go back the same way.
 
-``tck`` is asynchronous to both. Every single-bit crossing to or from ``tck``
+``tck`` is asynchronous to both. Each single-bit crossing to or from ``tck``
 goes through a ``tsf_sync`` wrapper of two flops: the BIST request, the BIST
 acknowledge, the core-in-reset flag, and the BIST busy and done flags. The
 pass bit and the fail map cross as a qualified bus, which the TAP copies only
 while its synchronized busy or done flag shows that the bus is stable. The
 SCAN_CTRL settings are static ``tck`` registers that act only while
-``test_mode`` is high. The constraints give every ``tck`` crossing, and the
+``test_mode`` is high. The constraints give each ``tck`` crossing, and the
 reset inputs, a maximum delay instead of a clock group, so that no crossing is
 left untimed.
 
@@ -257,8 +258,8 @@ tree with the ``clk`` tree at the registers that exchange data.
 Resets
 ------
 
-Each clock domain has its own reset, and each reset acts on its own domain.
-*Interface of tsf_slice*, section *Resets*, states exactly what you see when
+Each clock domain has a reset of its own, which acts on that domain alone.
+*Interface of tsf_slice*, section *Resets*, states what you see when
 each reset is asserted alone and what happens to an access in the first cycle
 after it. In summary:
 
@@ -281,10 +282,10 @@ after it. In summary:
 synchronizer is bypassed and the pin resets the core directly, so that the
 tester controls reset in scan.
 
-An asynchronous clear must never reach a register whose value is sampled by
+An asynchronous clear must not reach a register whose value is sampled by
 the other clock of the ``clk``/``aclk`` pair, because reset-tree skew could
 then present a request with its valid bit set and its address half cleared.
-The hand-off registers, and every flop that feeds a ``clk``/``aclk`` crossing,
+The hand-off registers, and all flops that feed a ``clk``/``aclk`` crossing,
 are therefore cleared synchronously by a reset that is synchronized both on
 assertion and on release. Only the handshake outputs of the AXI slave
 (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
@@ -317,7 +318,7 @@ tap     as func                      ``test_mode`` 0, ``scan_en`` 0   TAP pins a
                                                                       and removal, the ``tck`` domain and crossings
 ======= ============================ ================================ =================================================
 
-In every mode the paths between ``clk`` and ``aclk`` carry the extra 100 ps of
+In all modes the paths between ``clk`` and ``aclk`` carry the extra 100 ps of
 uncertainty described under *Clocks*. Setup and hold must be met in all five
 modes, at the slow corner (1.08 V, 125 C) and, for hold, also at the fast
 corner.
@@ -328,7 +329,7 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop except the TAP state machine, its instruction
+All flops are scan flops except the TAP state machine, its instruction
 register, the falling-edge flops of ``tdo`` and ``tdo_en``, and the SCAN_CTRL
 bits. Shifting those would change the TAP state or the test settings in the
 middle of a pattern. Scan flops replace the functional flops after the
@@ -342,13 +343,14 @@ A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one of
 ``clk``, ``aclk`` and ``tck`` to another, or between separately balanced
 branches of one clock tree. The latch is transparent while the clock of the
 launching flop is low, so the next flop sees the bit half a shift period
-later, which covers any skew between the branches. No chain ends on the first
+later, which covers skew of up to half a period between the branches. No chain ends on the first
 stage of a synchronizer.
 
-Every clock gate is a ``tsf_clock_gate``, whose test enable is ``scan_en``, or
-``test_mode`` together with SCAN_CTRL bit 0. Every gate is therefore open in
-shift, and in capture when you choose. Every memory enable is held low while
-``scan_en`` is high, and in capture when SCAN_CTRL bit 1 is set.
+The clock gates are ``tsf_clock_gate`` wrappers, whose test enable is
+``scan_en``, or ``test_mode`` together with SCAN_CTRL bit 0. The gates are
+therefore open in shift, and in capture when you choose. The memory enables
+are held low while ``scan_en`` is high, and in capture when SCAN_CTRL bit 1 is
+set.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -358,8 +360,8 @@ rate. A run has two parts:
 
 1. March C- over all 256 words on the macros' BIST pins, with solid
    backgrounds, writing through port A and reading through port B. March C-
-   takes 10 operations per word, 2,560 cycles. The engine never reads and
-   writes one address in the same cycle, and holds ``MEN`` and ``BIST_MEN``
+   takes 10 operations per word, 2,560 cycles. The engine does not read and
+   write one address in the same cycle, and holds ``MEN`` and ``BIST_MEN``
    low for one cycle before and after each change of ``BIST_EN``, as the
    datasheet requires.
 2. A pass through the functional pins with ``BIST_EN`` low. The engine
@@ -367,7 +369,7 @@ rate. A run has two parts:
    input of the read address registers, and reads all 12 banks together. It
    writes functional addresses 0 to 127 with a pattern that repeats the low
    address bits in each byte, reads them back, then does the same with the
-   complement, which takes 4 x 128 = 512 cycles. This pass toggles every
+   complement, which takes 4 x 128 = 512 cycles. This pass toggles each
    data, address and enable bit from W1 and W2, and from the read address
    registers, to the macro pins. Neither scan nor the March part reaches these
    connections.
@@ -383,7 +385,7 @@ work from the macro pins, because the read path leaves too little time (see
 
 A run takes 3,072 cycles plus a few idle cycles between elements, about 22 us,
 which is 64 frames at 48 slots. During the run and for two frames after it,
-ingress bytes are not written and every egress slot carries the idle byte,
+ingress bytes are not written and all egress slots carry the idle byte,
 because the run overwrites the slot memory.
 
 You start a run from the TAP. The TAP holds the request until it sees the
@@ -392,7 +394,7 @@ has started a run or refused it, and drops the acknowledge once the request is
 low again. After a core reset the engine starts a run only on a request that
 it has first seen low and then high. A request that is already high when the
 core leaves reset is acknowledged without a run, so that a request left set
-(for example because ``tck`` stopped after Update-DR) never runs BIST again
+(for example because ``tck`` stopped after Update-DR) cannot run BIST again
 after a core reset. Busy, done, pass and the fail map are readable through the
 TAP and through AXI4-Lite.
 
@@ -403,8 +405,8 @@ The TAP implements the IEEE 1149.1 state machine with a 4-bit instruction
 register holding IDCODE (selected at reset), BYPASS, BIST_CTRL, BIST_STATUS
 and SCAN_CTRL. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``,
 and ``tdo_en`` is high in Shift-IR and Shift-DR, for the chip's TDO driver.
-The IDCODE manufacturer field is the parameter ``MANUFACTURER``, which the chip
-sets. Codes, lengths and fields are in *Interface of tsf_slice*, section *TAP*.
+The IDCODE manufacturer field is the parameter ``MANUFACTURER``. Its value is
+built into the hard block, as *Integration of tsf_slice* explains. Codes, lengths and fields are in *Interface of tsf_slice*, section *TAP*.
 
 Floorplan
 ---------
@@ -458,7 +460,7 @@ The grid has three layers:
 
 * Metal1 followpins along the standard-cell rows.
 * Metal5 straps, horizontal, across the whole block. Over each macro they land
-  on its Metal4 supply pins, and every macro needs straps over both its
+  on its Metal4 supply pins, and each macro needs straps over both its
   periphery supply (``VDD``, the 47 um band at the pin edge) and its array
   supply (``VDDARRAY``, the band beyond it), which are separate pins of the
   same rail, and over ``VSS``.
@@ -466,9 +468,9 @@ The grid has three layers:
 
 TopMetal2 belongs to the chip. Each rail is fed at six taps, three on the north
 edge and three on the south edge. Each tap is a TopMetal1 pad placed on a
-group of its own rail's straps, and the other rail's straps stop short of it.
+group of straps of the same rail, and the other rail's straps stop short of it.
 Both rails' straps share TopMetal1, so no rail may have a continuous TopMetal1
-bus along an edge, because it would cut every strap of the other rail. Where a
+bus along an edge, because it would cut the straps of the other rail. Where a
 wide shape of one rail must pass the other rail's straps, it drops to Metal5.
 The taps are the sources of the IR analysis, and the strap widths come from an
 IR estimate at 1.25 times the peak power.
@@ -476,7 +478,7 @@ IR estimate at 1.25 times the peak power.
 Budgets
 -------
 
-Every figure below is at the slow corner (1.08 V, 125 C) unless it says
+The figures below are at the slow corner (1.08 V, 125 C) unless stated
 otherwise. The macro figures come from the kit's slow and fast Liberty of the
 macro. Figures marked as estimates are replaced by the first synthesis,
 placement or IR run.
@@ -532,11 +534,11 @@ Port budgets
 Ports        Budget                   What is left inside the block
 ============ ======================== ===================================================
 ``ing_*``    input delay 2.9 ns       3.7 ns to the input registers, which sit at the pins
-``egr_*``    output delay 3.2 ns      3.7 ns for clock, register and pin wire; registers at
-                                      the pins
-``axi_*``    7.1 ns each way on       about 6.6 ns; registers at the pins
+``egr_*``    output delay 3.2 ns      3.7 ns for clock, register and pin wire, with the
+                                      registers at the pins
+``axi_*``    7.1 ns each way on       about 6.6 ns, with the registers at the pins
              14.284 ns
-TAP pins     40% of 50 ns             30 ns for ``tms`` and ``tdi``; 5 ns from the falling
+TAP pins     40% of 50 ns             30 ns for ``tms`` and ``tdi``, 5 ns from the falling
                                       edge for ``tdo`` and ``tdo_en``
 ``scan_*``   40% of 40 ns (shift)     24 ns each way
 ============ ======================== ===================================================
@@ -561,7 +563,7 @@ Static drop scales with current, so this is 1.6% at the workload itself, which
 is what sign-off judges. On the 1.2 V supply that is 24 mV at 1.25 times the
 peak, or 19.2 mV at the peak. The peak is the largest of three measured
 workloads: full traffic with random payload, scan shift, and BIST on all 12
-macros. If scan shift is the peak, the project's own IR run at 1.25 times its
+macros. If scan shift is the peak, the project's IR run at 1.25 times its
 power stands beside sign-off's, because the testbench has no scan netlist.
 
 The first estimate is 100 to 130 mW in function, most of it in the macros. At
@@ -597,6 +599,6 @@ largest ingress-to-egress frame pulse distance seen) and ``FIGURE frame_slots``
 (``SLOTS``, read from the FRAME_SLOTS register). The sign-off limits hold the
 egress throughput, the latency against ``SLOTS`` + 16, the macro area, the IR
 drop, the routing layers, and the clock and port budgets of each mode. The
-project's own scripts measure utilization, chain balance, hold buffer area,
+project's scripts measure utilization, chain balance, hold buffer area,
 clock skew and insertion delay, and hold the placed design to the floorplan and
 scan rules of this page.
