@@ -290,10 +290,11 @@ are therefore cleared synchronously by a reset that is synchronized both on
 assertion and on release. Only the handshake outputs of the AXI slave
 (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid``) are cleared directly by ``aresetn``. The synchronized reset
-reaches the hand-off registers two ``aclk`` cycles after ``aresetn`` falls. A
-write accepted in full before the reset must be taken by the register file
-within that time, because the interface requires it to be applied. The BIST
-results clear so that done falls before the result bits change.
+reaches the hand-off registers no earlier than two ``aclk`` cycles after
+``aresetn`` falls. A write accepted in full before the reset must be taken by
+the register file within that time, because the interface requires it to be
+applied. The BIST results clear so that done falls before the result bits
+change.
 
 ``trst_n`` resets the TAP directly, on assertion and on release, as IEEE
 1149.1 expects. It is timed against ``tck`` like the other TAP pins, so that
