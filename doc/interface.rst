@@ -19,9 +19,11 @@ Parameter          Default Meaning
 Ports
 -----
 
-Every port is a plain digital signal. Inputs are sampled and outputs launched
-by the rising edge of the clock named in the table, except the TAP's TDO pair,
-which changes on the falling edge of ``tck``.
+Every port is a plain digital signal. Ingress and egress ports are timed by
+``clk``, the AXI4-Lite ports by ``aclk``, and the TAP pins by ``tck``. Inputs
+are sampled and outputs launched by the rising edge, except ``tdo`` and
+``tdo_en``, which change on the falling edge of ``tck``. The scan pins are
+timed by the clock of the chain's first and last flop during shift.
 
 Ingress (west edge)
 ~~~~~~~~~~~~~~~~~~~
@@ -116,14 +118,14 @@ marks slot 0 of the fabric frame. Each ingress port p marks its own slot 0 with
 measures this offset once per frame and delays the port so that all 12 ports
 are in step.
 
-============================================================== ===============
-Event, counted in cycles after the reference pulse at the pins Cycle
-============================================================== ===============
-slot 0 of a port with offset 0 at ``ing_data``                  0
-slot 0 of a port with offset d at ``ing_data``                  d
-slot 0 of the fabric frame written to the slot memory           9
-egress slot 0 of the next frame at ``egr_data``, with ``egr_fp`` ``SLOTS`` + 12
-============================================================== ===============
+================================================================= =============
+Event, counted in cycles after the reference pulse at the pins    Cycle
+================================================================= =============
+slot 0 of a port with offset 0 at ``ing_data``                    0
+slot 0 of a port with offset d at ``ing_data``                    d
+slot 0 of the fabric frame written to the slot memory             9
+egress slot 0 of the next frame at ``egr_data``, with ``egr_fp``  ``SLOTS`` + 12
+================================================================= =============
 
 The distance from an ingress frame pulse to the egress frame pulse that
 carries the same frame is therefore ``SLOTS`` + 12 - d cycles for a port with
@@ -140,7 +142,9 @@ Alignment rules
 
 The reference sets the fabric slot counter to 0. Without a reference the
 counter wraps from ``SLOTS`` - 1 to 0. A reference that comes at any other
-count than the wrap restarts the counter and sets the reference alarm.
+count than the wrap restarts the counter and sets the reference alarm, except
+the first reference after the core leaves reset, which restarts the counter
+without an alarm.
 
 The slot memory has two pages, written and read alternately. The write page
 changes when the counter returns to slot 0, by a wrap or by a restart at slot
@@ -151,7 +155,8 @@ uses the other page, so a read and a write never meet on one address.
 For each port, a frame pulse that comes 0 to 4 cycles after the reference sets
 that port's offset. A pulse at any other time, or a frame of ``SLOTS`` cycles
 after the reference without a pulse, sets the port's alarm and keeps the last
-good offset. A port's offset is 0 after reset.
+good offset. A port's offset is 0 after reset, and its measurement starts at
+the first reference after the core leaves reset.
 
 Connection maps and changeover
 ------------------------------
@@ -245,8 +250,8 @@ BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
 while the core is in reset.
 
 The AXI4-Lite slave keeps running. It holds ``axi_awready``, ``axi_wready``
-and ``axi_arready`` low while the core is in reset and for a few ``aclk``
-cycles after it. An access that was accepted but not answered when the core
+and ``axi_arready`` low while the core is in reset and for at most eight
+``aclk`` cycles after ``rst_n`` rises. An access that was accepted but not answered when the core
 reset began completes with ``SLVERR`` (read data 0); a write so completed may
 or may not have been applied. The TAP keeps running; BIST_STATUS shows the
 core in reset, and a BIST request is not taken while it does.
