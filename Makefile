@@ -1,0 +1,90 @@
+# Build of tsf_slice
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include flow/config.mk
+
+# Kit views
+PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STDCELL_LEF = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SRAM_LEF = $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+export STDCELL_SLOW_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_SLOW_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Sources and build folders
+export FLOW_DIR = flow
+export RTL_FILES = rtl/files.f
+export FLOW_SDC ?= constraints/flow.sdc
+export SYNTH_SDC ?= $(FLOW_SDC)
+export SIGNOFF_SDC_DIR = /opt/signoff
+BUILD = build
+export SYNTH_DIR = $(BUILD)/synth
+export LAYOUT_DIR = $(BUILD)/flow
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) 2>/dev/null | \
+    while read -r word rest; do [ -n "$$word" ] && { [ -e "$$word" ] && echo "$$word" || echo "rtl/$$word"; }; done)
+SDC_SOURCES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+SCENE_SDC = constraints/func.sdc constraints/capture.sdc constraints/bist.sdc
+
+# Settings that each stage reads
+COMMON_VARS = DESIGN THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
+SYNTH_VARS = DESIGN SLOTS SYNTH_DONT_USE SYNTH_RESETS SYNTH_SDC
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y NORTH_BAND SOUTH_BAND WEST_COLUMN BANK_GAP \
+    MIN_BANK_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL AXI_PIN_SPAN MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE
+SCAN_VARS = SCAN_TAP_INSTANCE SCAN_KEEP_PLAIN
+PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_STEP PDN_TM1_PITCH PDN_TM1_GROUP TAP_SIZE MACRO_HALO
+GLOBAL_PLACE_VARS = PLACE_DENSITY SCAN_CHAINS
+PLACE_VARS = PLACE_DENSITY
+
+# Write the hash of a stage's inputs, and touch it only when they changed
+# $(1) files, $(2) names of settings
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place ci early clean FORCE
+all: place
+
+synth: $(NETLIST)
+floorplan: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.check
+place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.png
+ci: $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+
+# Judge the placed design's constraints and taps before routing
+early: $(LAYOUT_DIR)/4_global_place.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call hash_inputs,tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES),$(SYNTH_VARS))
+
+$(LAYOUT_DIR)/1_floorplan.sha: FORCE
+	$(call hash_inputs,$(NETLIST) flow/load.tcl flow/floorplan.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FLOORPLAN_VARS))
+
+$(LAYOUT_DIR)/2_scan_swap.sha: FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl $(SDC_SOURCES),$(COMMON_VARS) $(SCAN_VARS))
+
+$(LAYOUT_DIR)/3_pdn.sha: FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/2_scan_swap.odb flow/load.tcl flow/pdn.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PDN_VARS))
+
+$(LAYOUT_DIR)/4_global_place.sha: FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/3_pdn.odb flow/load.tcl flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_SOURCES),$(COMMON_VARS) $(GLOBAL_PLACE_VARS))
+
+$(LAYOUT_DIR)/5_place.sha: FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl $(SDC_SOURCES) $(SCENE_SDC),$(COMMON_VARS) $(PLACE_VARS))
+
+$(LAYOUT_DIR)/%.check.sha: FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS))
+
+include tools/flow.mk
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

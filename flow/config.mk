@@ -1,0 +1,61 @@
+# Flow settings of tsf_slice
+
+export DESIGN = tsf_slice
+export SLOTS ?= 48
+export THREADS = 8
+
+# Synthesis
+# Scan flops and lockup latches come from the scan steps, delay cells from hold repair,
+# and clock gates only from the wrapper.
+export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+export SYNTH_RESETS = rst_n aresetn trst_n
+
+# Layout cells that repair must not use
+export FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
+
+# Floorplan
+# The outline holds cells and macros at CORE_UTILIZATION percent, every flop counted as its scan twin.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT = 2.0
+# Margins keep the core on whole sites and rows from the die's corner
+export CORE_MARGIN_X = 9.6
+export CORE_MARGIN_Y = 11.34
+export NORTH_BAND = 90
+export SOUTH_BAND = 110
+export WEST_COLUMN = 170
+export BANK_GAP = 48
+export MACRO_HALO = 4
+export MIN_BANK_GAP = 40
+export CHECK_UTILIZATION_TOLERANCE = 1.0
+
+# Pins
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export AXI_PIN_SPAN = 0.3
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# Scan
+# TAP flops that stay plain: state machine, instruction register, falling-edge TDO flop and
+# the data register bits that hold test settings.
+export SCAN_TAP_INSTANCE = tap
+export SCAN_KEEP_PLAIN = state* instruction* tdo* scan_ctrl_*
+export SCAN_CHAINS = 16
+
+# Power grid
+export PDN_M5_WIDTH = 2.4
+export PDN_M5_CORE_WIDTH = 1.6
+export PDN_M5_PITCH = 22.68
+export PDN_TM1_WIDTH = 4
+export PDN_TM1_STEP = 8
+export PDN_TM1_PITCH = 100
+export PDN_TM1_GROUP = 2
+export TAP_SIZE = 24
+
+# Placement
+export PLACE_DENSITY = 0.60

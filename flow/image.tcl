@@ -1,0 +1,18 @@
+# Picture of a layout
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(DEF_IN)
+
+# Frame the die and show cells, macros and pins without the wiring
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -width 1600 [file normalize $::env(IMAGE_OUT)]
+exit
