@@ -1,0 +1,273 @@
+// Register file
+
+module tsf_registers #(
+  parameter int SLOTS      = 48,
+  parameter int SLOT_BITS  = $clog2(SLOTS),
+  parameter int ENTRY_BITS = 5 + SLOT_BITS
+) (
+  input  logic                  clk,
+  // verilator lint_off SYNCASYNCNET
+  input  logic                  rst_n,
+  // verilator lint_on SYNCASYNCNET
+  output logic                  core_ready,
+  input  logic                  bus_ready,
+  input  logic                  request_toggle,
+  input  logic                  request_write,
+  input  logic [9:0]            request_address,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]           request_data,
+  input  logic [3:0]            request_strobe,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                  answer_toggle,
+  output logic                  answer_error,
+  output logic [31:0]           answer_data,
+  output logic                  map_wr,
+  output logic [1:0]            map_wr_egress,
+  output logic [SLOT_BITS-1:0]  map_wr_slot,
+  output logic [ENTRY_BITS-1:0] map_wr_entry,
+  output logic [2:0]            map_wr_lanes,
+  output logic [SLOT_BITS-1:0]  map_rd_slot,
+  output logic                  map_rd_active,
+  input  logic [ENTRY_BITS-1:0] map_rd_entry [4],
+  input  logic                  frame_boundary,
+  output logic                  map_copy,
+  output logic [7:0]            idle_byte,
+  input  logic [11:0]           port_alarm_set,
+  input  logic                  ref_alarm_set,
+  input  logic [2:0]            port_offset [12],
+  input  logic                  bist_busy,
+  input  logic                  bist_done,
+  input  logic                  bist_pass,
+  input  logic [11:0]           bist_fail
+);
+
+  localparam logic [31:0] DESIGN_ID = 32'h5453_4601;
+  localparam logic [6:0]  SLOT_LIMIT = 7'(SLOTS);
+
+  // Word addresses
+  localparam logic [9:0] ADDRESS_DESIGN_ID    = 10'h000;
+  localparam logic [9:0] ADDRESS_FRAME_SLOTS  = 10'h001;
+  localparam logic [9:0] ADDRESS_CHANGEOVER   = 10'h002;
+  localparam logic [9:0] ADDRESS_IDLE_BYTE    = 10'h003;
+  localparam logic [9:0] ADDRESS_ALARMS       = 10'h004;
+  localparam logic [9:0] ADDRESS_OFFSETS_LOW  = 10'h005;
+  localparam logic [9:0] ADDRESS_OFFSETS_HIGH = 10'h006;
+  localparam logic [9:0] ADDRESS_BIST_STATUS  = 10'h008;
+
+  logic                  handoff_clear;
+  logic                  request_sample;
+  logic                  request_last;
+  logic                  access;
+  logic                  reply;
+  logic                  map_window;
+  logic                  shadow_window;
+  logic                  active_window;
+  logic                  slot_in_range;
+  logic                  register_readable;
+  logic                  register_writable;
+  logic                  access_error;
+  logic                  write_access;
+  logic                  changeover_request;
+  logic                  changeover_pending;
+  logic [15:0]           changeover_count;
+  logic [12:0]           alarms;
+  logic [12:0]           alarm_clear;
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic [31:0]           read_value;
+  logic [31:0]           offsets_low;
+  logic [31:0]           offsets_high;
+
+  // Synchronize the core reset for the hand-off registers
+  tsf_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) core_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_ready)
+  );
+
+  // Clear the hand-off while either side is in reset
+  assign handoff_clear = ~core_ready | ~bus_ready;
+
+  // Sample the bus request toggle, a timed path from aclk
+  always_ff @(posedge clk) begin
+    if (handoff_clear) begin
+      request_sample <= 1'b0;
+      request_last <= 1'b0;
+    end else begin
+      request_sample <= request_toggle;
+      request_last <= request_sample;
+    end
+  end
+
+  // Turn each toggle into one access cycle
+  assign access = request_sample ^ request_last;
+
+  // Decode the held address
+  assign map_window = (request_address[9:8] == 2'b01) | (request_address[9:8] == 2'b10);
+  assign shadow_window = (request_address[9:8] == 2'b01);
+  assign active_window = (request_address[9:8] == 2'b10);
+  assign slot_in_range = (request_address[5:0] < SLOT_LIMIT[5:0]) | SLOT_LIMIT[6];
+
+  always_comb begin
+    register_readable = 1'b0;
+    register_writable = 1'b0;
+    case (request_address)
+      ADDRESS_DESIGN_ID,
+      ADDRESS_FRAME_SLOTS,
+      ADDRESS_OFFSETS_LOW,
+      ADDRESS_OFFSETS_HIGH,
+      ADDRESS_BIST_STATUS: register_readable = 1'b1;
+      ADDRESS_CHANGEOVER,
+      ADDRESS_IDLE_BYTE,
+      ADDRESS_ALARMS: begin
+        register_readable = 1'b1;
+        register_writable = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    if (map_window) begin
+      access_error = ~slot_in_range | (request_write & active_window);
+    end else if (request_write) begin
+      access_error = ~register_writable;
+    end else begin
+      access_error = ~register_readable;
+    end
+  end
+
+  assign write_access = access & request_write & ~access_error;
+
+  // Apply register writes in the access cycle
+  assign changeover_request = write_access & (request_address == ADDRESS_CHANGEOVER) & request_strobe[0] & request_data[0];
+  assign alarm_clear[7:0] = (write_access & (request_address == ADDRESS_ALARMS) & request_strobe[0]) ? request_data[7:0] : 8'h00;
+  assign alarm_clear[12:8] = (write_access & (request_address == ADDRESS_ALARMS) & request_strobe[1]) ? request_data[12:8] : 5'h00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_byte <= 8'h00;
+    end else if (write_access & (request_address == ADDRESS_IDLE_BYTE) & request_strobe[0]) begin
+      idle_byte <= request_data[7:0];
+    end
+  end
+
+  // Keep alarms until cleared, a new event winning over the clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alarms <= '0;
+    end else begin
+      alarms <= (alarms & ~alarm_clear) | {ref_alarm_set, port_alarm_set};
+    end
+  end
+
+  // Copy the maps at the first frame boundary that finds the request pending
+  assign map_copy = changeover_pending & frame_boundary;
+
+  // Let a request in the copy cycle wait for the next boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      changeover_pending <= 1'b0;
+    end else if (changeover_request) begin
+      changeover_pending <= 1'b1;
+    end else if (map_copy) begin
+      changeover_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      changeover_count <= '0;
+    end else if (map_copy) begin
+      changeover_count <= changeover_count + 1'b1;
+    end
+  end
+
+  // Register the shadow map write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_wr <= 1'b0;
+      map_wr_egress <= '0;
+      map_wr_slot <= '0;
+      map_wr_entry <= '0;
+      map_wr_lanes <= '0;
+    end else begin
+      map_wr <= write_access & shadow_window & (|request_strobe[2:0]);
+      map_wr_egress <= request_address[7:6];
+      map_wr_slot <= request_address[SLOT_BITS-1:0];
+      map_wr_entry <= {request_data[16], request_data[11:8], request_data[SLOT_BITS-1:0]};
+      map_wr_lanes <= request_strobe[2:0];
+    end
+  end
+
+  // Point the map read-back at the held address, one cycle ahead of the answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_rd_slot <= '0;
+      map_rd_active <= 1'b0;
+    end else begin
+      map_rd_slot <= request_address[SLOT_BITS-1:0];
+      map_rd_active <= active_window;
+    end
+  end
+
+  // Gather the read value
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      offsets_low[4*port +: 4] = {1'b0, port_offset[port]};
+    end
+    offsets_high = '0;
+    for (int port = 8; port < 12; port++) begin
+      offsets_high[4*(port-8) +: 4] = {1'b0, port_offset[port]};
+    end
+  end
+
+  assign read_entry = map_rd_entry[request_address[7:6]];
+
+  always_comb begin
+    read_value = '0;
+    if (map_window) begin
+      read_value[16] = read_entry[ENTRY_BITS-1];
+      read_value[11:8] = read_entry[SLOT_BITS +: 4];
+      read_value[SLOT_BITS-1:0] = read_entry[SLOT_BITS-1:0];
+    end else begin
+      case (request_address)
+        ADDRESS_DESIGN_ID: read_value = DESIGN_ID;
+        ADDRESS_FRAME_SLOTS: read_value[7:0] = 8'(SLOTS);
+        ADDRESS_CHANGEOVER: read_value = {changeover_count, 15'h0000, changeover_pending};
+        ADDRESS_IDLE_BYTE: read_value[7:0] = idle_byte;
+        ADDRESS_ALARMS: read_value[12:0] = alarms;
+        ADDRESS_OFFSETS_LOW: read_value = offsets_low;
+        ADDRESS_OFFSETS_HIGH: read_value = offsets_high;
+        ADDRESS_BIST_STATUS: read_value[15:0] = {bist_fail, 1'b0, bist_pass, bist_done, bist_busy};
+        default: ;
+      endcase
+    end
+  end
+
+  // Answer one cycle after the access, when the map entry has arrived
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply <= 1'b0;
+    end else begin
+      reply <= access;
+    end
+  end
+
+  // Hand the answer to the bus side, cleared with the hand-off
+  always_ff @(posedge clk) begin
+    if (handoff_clear) begin
+      answer_toggle <= 1'b0;
+      answer_error <= 1'b0;
+      answer_data <= '0;
+    end else if (reply) begin
+      answer_toggle <= request_last;
+      answer_error <= access_error;
+      answer_data <= (request_write | access_error) ? '0 : read_value;
+    end
+  end
+
+endmodule
