@@ -1,0 +1,304 @@
+// Memory BIST engine
+
+module tsf_mbist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+  input  logic        bist_request,
+  output logic        bist_ack,
+  output logic        bist_busy,
+  output logic        bist_done,
+  output logic        bist_pass,
+  output logic [11:0] bist_fail,
+  output logic        bist_en,
+  output logic        bist_a_men,
+  output logic        bist_a_wen,
+  output logic [7:0]  bist_a_addr,
+  output logic        bist_a_data,
+  output logic        bist_b_men,
+  output logic        bist_b_ren,
+  output logic [7:0]  bist_b_addr,
+  output logic        bist_func,
+  output logic        bist_w_valid,
+  output logic [6:0]  bist_w_addr,
+  output logic [7:0]  bist_w_byte,
+  output logic        bist_r_valid,
+  output logic [6:0]  bist_r_addr,
+  output logic        cmp_clear,
+  output logic        cmp_valid,
+  output logic [7:0]  cmp_byte,
+  input  logic [11:0] cmp_fail,
+  output logic        write_hold,
+  output logic        traffic_hold,
+  input  logic        frame_boundary
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DRAIN,
+    ENTER,
+    MARCH,
+    LEAVE,
+    SWITCH,
+    FUNCTIONAL,
+    FINISH
+  } phase_t;
+
+  // Cycles for the traffic pipeline to empty, and for the last compare to land
+  localparam logic [7:0] DRAIN_LAST  = 8'd7;
+  localparam logic [7:0] FINISH_LAST = 8'd5;
+
+  logic       request_seen;
+  logic       fresh;
+  logic       take;
+  logic       start;
+  logic       finish;
+  phase_t     phase;
+  phase_t     phase_next;
+  logic [2:0] element;
+  logic [2:0] element_next;
+  logic       step;
+  logic       step_next;
+  logic [7:0] address;
+  logic [7:0] address_next;
+  logic       march_down;
+  logic       march_two_ops;
+  logic       march_last_address;
+  logic       march_write_next;
+  logic       march_read_next;
+  logic       function_write_next;
+  logic       function_read_next;
+  logic [7:0] pattern_next;
+  logic       march_write;
+  logic       march_read;
+  logic [7:0] pattern;
+  logic       compare_valid_2;
+  logic [7:0] compare_byte_2;
+  logic       compare_valid_3;
+  logic [7:0] compare_byte_3;
+  logic       frame_seen;
+
+  // Synchronize the TAP request, kept through core reset so that a stale request is seen
+  tsf_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (bist_request),
+    .q     (request_seen)
+  );
+
+  // Acknowledge every request level while the core is ready
+  always_ff @(posedge clk) begin
+    bist_ack <= core_ready & request_seen;
+  end
+
+  assign take = core_ready & request_seen & ~bist_ack;
+
+  // Run only for a request raised after the core left reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else if (!request_seen) begin
+      fresh <= 1'b1;
+    end
+  end
+
+  assign start = take & fresh & (phase == IDLE);
+  assign finish = (phase == FINISH) & (address == FINISH_LAST);
+
+  // March C- over the BIST ports: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
+  assign march_down = (element == 3'd3) | (element == 3'd4);
+  assign march_two_ops = (element != 3'd0) & (element != 3'd5);
+  assign march_last_address = march_down ? (address == 8'h00) : (address == 8'hFF);
+
+  // Step through phases, elements and addresses
+  always_comb begin
+    phase_next = phase;
+    element_next = element;
+    step_next = 1'b0;
+    address_next = address + 1'b1;
+    case (phase)
+      IDLE: begin
+        address_next = '0;
+        if (start) begin
+          phase_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (address == DRAIN_LAST) begin
+          phase_next = ENTER;
+        end
+      end
+      ENTER: begin
+        phase_next = MARCH;
+        element_next = '0;
+        address_next = '0;
+      end
+      MARCH: begin
+        if (march_two_ops & ~step) begin
+          step_next = 1'b1;
+          address_next = address;
+        end else if (march_last_address) begin
+          element_next = element + 1'b1;
+          address_next = ((element == 3'd2) | (element == 3'd3)) ? 8'hFF : 8'h00;
+          if (element == 3'd5) begin
+            phase_next = LEAVE;
+          end
+        end else if (march_down) begin
+          address_next = address - 1'b1;
+        end
+      end
+      LEAVE: begin
+        phase_next = SWITCH;
+      end
+      SWITCH: begin
+        phase_next = FUNCTIONAL;
+        element_next = '0;
+        address_next = '0;
+      end
+      FUNCTIONAL: begin
+        if (address == 8'd127) begin
+          element_next = element + 1'b1;
+          address_next = '0;
+          if (element == 3'd3) begin
+            phase_next = FINISH;
+          end
+        end
+      end
+      FINISH: begin
+        if (finish) begin
+          phase_next = IDLE;
+        end
+      end
+      default: phase_next = IDLE;
+    endcase
+  end
+
+  // Choose the operation of the next cycle
+  assign march_write_next = (phase_next == MARCH) & ((element_next == 3'd0) | step_next);
+  assign march_read_next = (phase_next == MARCH) & (element_next != 3'd0) & ~step_next;
+  assign function_write_next = (phase_next == FUNCTIONAL) & ~element_next[0];
+  assign function_read_next = (phase_next == FUNCTIONAL) & element_next[0];
+
+  // Write odd elements with ones and read them back as zeros; the pass writes the address byte, then its complement
+  always_comb begin
+    if (phase_next == MARCH) begin
+      pattern_next = {8{march_write_next ~^ element_next[0]}};
+    end else begin
+      pattern_next = {1'b0, address_next[6:0]} ^ {8{element_next[1]}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      element <= '0;
+      step <= 1'b0;
+      address <= '0;
+    end else begin
+      phase <= phase_next;
+      element <= element_next;
+      step <= step_next;
+      address <= address_next;
+    end
+  end
+
+  // Register every macro-side output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_func <= 1'b0;
+      march_write <= 1'b0;
+      march_read <= 1'b0;
+      bist_w_valid <= 1'b0;
+      bist_r_valid <= 1'b0;
+      pattern <= '0;
+      cmp_clear <= 1'b0;
+    end else begin
+      bist_en <= (phase_next == ENTER) | (phase_next == MARCH) | (phase_next == LEAVE);
+      bist_func <= (phase_next == SWITCH) | (phase_next == FUNCTIONAL) | (phase_next == FINISH);
+      march_write <= march_write_next;
+      march_read <= march_read_next;
+      bist_w_valid <= function_write_next;
+      bist_r_valid <= function_read_next;
+      pattern <= pattern_next;
+      cmp_clear <= start;
+    end
+  end
+
+  assign bist_a_men = march_write;
+  assign bist_a_wen = march_write;
+  assign bist_a_addr = address;
+  assign bist_a_data = pattern[0];
+  assign bist_b_men = march_read;
+  assign bist_b_ren = march_read;
+  assign bist_b_addr = address;
+  assign bist_w_addr = address[6:0];
+  assign bist_w_byte = pattern;
+  assign bist_r_addr = address[6:0];
+
+  // Delay the expected word to the DOUT registers: two edges for BIST port reads, three for functional reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid_2 <= 1'b0;
+      compare_byte_2 <= '0;
+      compare_valid_3 <= 1'b0;
+      compare_byte_3 <= '0;
+      cmp_valid <= 1'b0;
+      cmp_byte <= '0;
+    end else begin
+      compare_valid_2 <= bist_r_valid;
+      compare_byte_2 <= pattern;
+      compare_valid_3 <= compare_valid_2 | march_read;
+      compare_byte_3 <= compare_valid_2 ? compare_byte_2 : pattern;
+      cmp_valid <= compare_valid_3;
+      cmp_byte <= compare_byte_3;
+    end
+  end
+
+  // Hold ingress writes for the run, and egress traffic until two frame boundaries after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_hold <= 1'b0;
+      traffic_hold <= 1'b0;
+      frame_seen <= 1'b0;
+    end else if (start) begin
+      write_hold <= 1'b1;
+      traffic_hold <= 1'b1;
+      frame_seen <= 1'b0;
+    end else begin
+      if (finish) begin
+        write_hold <= 1'b0;
+      end
+      if ((phase == IDLE) & traffic_hold & frame_boundary) begin
+        frame_seen <= 1'b1;
+        traffic_hold <= ~frame_seen;
+      end
+    end
+  end
+
+  // Publish the result, dropping done one cycle before the data clears on core reset
+  always_ff @(posedge clk) begin
+    if (!core_ready) begin
+      bist_busy <= 1'b0;
+      bist_done <= 1'b0;
+      if (!bist_done) begin
+        bist_pass <= 1'b0;
+        bist_fail <= '0;
+      end
+    end else if (start) begin
+      bist_busy <= 1'b1;
+      bist_done <= 1'b0;
+      bist_pass <= 1'b0;
+      bist_fail <= '0;
+    end else if (finish) begin
+      bist_busy <= 1'b0;
+      bist_done <= 1'b1;
+      bist_pass <= ~|cmp_fail;
+      bist_fail <= cmp_fail;
+    end
+  end
+
+endmodule
