@@ -172,7 +172,6 @@ module tsf_mbist (
           phase_next = IDLE;
         end
       end
-      default: phase_next = IDLE;
     endcase
   end
 
