@@ -37,10 +37,17 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha $(LAYOUT_DIR)/4_global_plac
 
 $(LAYOUT_DIR)/5_place.def: $(LAYOUT_DIR)/5_place.odb
 
+# Slow corner timing of the placed design in one mode
+$(LAYOUT_DIR)/reports/%.timing: $(LAYOUT_DIR)/5_place.odb constraints/%.sdc flow/timing.tcl flow/load.tcl
+	@echo "== $* timing"
+	@mkdir -p $(@D)
+	DB_IN=$(LAYOUT_DIR)/5_place.odb FLOW_SDC=constraints/$*.sdc MODE=$* REPORT_OUT=$@ \
+	  $(LAYOUT_TOOL) flow/timing.tcl 2>&1 | tee $@.log
+
 # Floorplan and scan targets, held to a database
 $(LAYOUT_DIR)/%.check: $(LAYOUT_DIR)/%.check.sha $(LAYOUT_DIR)/%.odb
 	@echo "== floorplan check of $*"
-	DB_IN=$(LAYOUT_DIR)/$*.odb CHECK_CHAINS=$(if $(and $(filter 4_% 5_%,$*),$(wildcard flow/scan_stitch.tcl)),1,0) \
+	DB_IN=$(LAYOUT_DIR)/$*.odb CHECK_STAGE=$* SCAN_CHAIN_FILE=$(LAYOUT_DIR)/$*.chains CHECK_CHAINS=$(if $(and $(filter 4_% 5_%,$*),$(wildcard flow/scan_stitch.tcl)),1,0) \
 	  $(LAYOUT_TOOL) flow/check_floorplan.tcl 2>&1 | tee $@.log
 	cp $@.log $@
 
