@@ -30,17 +30,17 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) 2>/dev/null | \
     while read -r word rest; do [ -n "$$word" ] && { [ -e "$$word" ] && echo "$$word" || echo "rtl/$$word"; }; done)
 SDC_SOURCES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-SCENE_SDC = constraints/func.sdc constraints/capture.sdc constraints/bist.sdc
+TIMING_MODES = func capture bist
 
 # Settings that each stage reads
 COMMON_VARS = DESIGN THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
 SYNTH_VARS = DESIGN SLOTS SYNTH_DONT_USE SYNTH_RESETS SYNTH_SDC
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y NORTH_BAND SOUTH_BAND WEST_COLUMN BANK_GAP \
     MIN_BANK_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL AXI_PIN_SPAN MIN_ROUTING_LAYER \
-    MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE
+    MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE CHECK_UTILIZATION_GROWTH
 SCAN_VARS = SCAN_TAP_INSTANCE SCAN_KEEP_PLAIN
 PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_STEP PDN_TM1_PITCH PDN_TM1_GROUP TAP_SIZE MACRO_HALO
-GLOBAL_PLACE_VARS = PLACE_DENSITY SCAN_CHAINS
+GLOBAL_PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
 PLACE_VARS = PLACE_DENSITY
 
 # Write the hash of a stage's inputs, and touch it only when they changed
@@ -56,7 +56,8 @@ all: place
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.check
-place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.png
+place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.check $(LAYOUT_DIR)/5_place.png \
+    $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/reports/$(mode).timing)
 ci: $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
 
 # Judge the placed design's constraints and taps before routing
@@ -79,10 +80,10 @@ $(LAYOUT_DIR)/4_global_place.sha: FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/3_pdn.odb flow/load.tcl flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_SOURCES),$(COMMON_VARS) $(GLOBAL_PLACE_VARS))
 
 $(LAYOUT_DIR)/5_place.sha: FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl $(SDC_SOURCES) $(SCENE_SDC),$(COMMON_VARS) $(PLACE_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
 
 include tools/flow.mk
 

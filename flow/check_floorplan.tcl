@@ -50,12 +50,15 @@ foreach inst $cells {
 }
 set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%%" \
   $utilization $cell_area $macro_area $core_area $::env(CORE_UTILIZATION)]
+set placed_stage [expr {[lsearch -exact {1_floorplan 2_scan_swap 3_pdn} $::env(CHECK_STAGE)] < 0}]
 if {$scan_flops == 0} {
   fail "no scan flops: utilization is measured on the scan netlist"
-} elseif {abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
-  fail $message
+} elseif {!$placed_stage && abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
+  fail "scan netlist $message"
+} elseif {$placed_stage && $utilization > $::env(CORE_UTILIZATION) + $::env(CHECK_UTILIZATION_GROWTH)} {
+  fail "placed $message, with more repair than the outline allows for"
 } else {
-  pass "$message, $scan_flops scan flops and $plain_flops plain"
+  pass "[expr {$placed_stage ? "placed" : "scan netlist"}] $message, $scan_flops scan flops and $plain_flops plain"
 }
 
 # Check the outline's shape
@@ -152,8 +155,10 @@ foreach inst $cells {
     }
   }
 }
-if {$row_hits || $cell_hits} {
+if {$row_hits || ($cell_hits && $::env(CHECK_STAGE) ne "4_global_place")} {
   fail "keep-outs: $row_hits rows within a halo, $cell_hits cells on a macro"
+} elseif {$cell_hits} {
+  pass "keep-outs: no row within [microns $halo] um of a macro, $cell_hits unlegalized cells on one"
 } else {
   pass "keep-outs: no row within [microns $halo] um of a macro, no cell on one"
 }
@@ -259,7 +264,7 @@ foreach net_name {VDD VSS} {
 
 # Check the scan chains once they are stitched
 if {$::env(CHECK_CHAINS)} {
-  source $::env(FLOW_DIR)/check_chains.tcl
+  source $::env(FLOW_DIR)/scan_chains.tcl
 } else {
   puts "check_floorplan: chains are not stitched at this stage"
 }

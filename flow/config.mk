@@ -27,7 +27,8 @@ export WEST_COLUMN = 170
 export BANK_GAP = 48
 export MACRO_HALO = 4
 export MIN_BANK_GAP = 40
-export CHECK_UTILIZATION_TOLERANCE = 1.0
+export CHECK_UTILIZATION_TOLERANCE = 0.5
+export CHECK_UTILIZATION_GROWTH = 4
 
 # Pins
 export PIN_LAYER_HORIZONTAL = Metal3
@@ -46,6 +47,9 @@ export TRACK_PITCH_Y = 0.42
 export SCAN_TAP_INSTANCE = tap
 export SCAN_KEEP_PLAIN = state* instruction* tdo* scan_ctrl_*
 export SCAN_CHAINS = 16
+export SCAN_BAND = 15.12
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_SYNC_FIRST = *.stage\[0\]*
 
 # Power grid
 export PDN_M5_WIDTH = 2.4
