@@ -109,7 +109,7 @@ module tsf_registers #(
   assign map_window = (request_address[9:8] == 2'b01) | (request_address[9:8] == 2'b10);
   assign shadow_window = (request_address[9:8] == 2'b01);
   assign active_window = (request_address[9:8] == 2'b10);
-  assign slot_in_range = (request_address[5:0] < SLOT_LIMIT[5:0]) | SLOT_LIMIT[6];
+  assign slot_in_range = ({1'b0, request_address[5:0]} < SLOT_LIMIT);
 
   always_comb begin
     register_readable = 1'b0;
