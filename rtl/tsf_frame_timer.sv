@@ -17,6 +17,7 @@ module tsf_frame_timer #(
   localparam logic [SLOT_BITS-1:0] SLOT_HALF = SLOT_BITS'(SLOTS / 2);
 
   logic [3:0]           reference_delay;
+  logic                 reference_seen;
   logic                 restart;
   logic                 wrap;
   logic                 frame_start;
@@ -36,7 +37,7 @@ module tsf_frame_timer #(
   assign frame_start = restart | wrap;
   assign slot_next = frame_start ? '0 : slot + 1'b1;
 
-  // Count slots, restarted by the reference_pulse
+  // Count slots, restarted by the reference
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
@@ -54,12 +55,21 @@ module tsf_frame_timer #(
     end
   end
 
-  // Flag a reference_pulse away from the wrap
+  // Note the first reference after reset, which sets no alarm
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_seen <= 1'b0;
+    end else if (restart) begin
+      reference_seen <= 1'b1;
+    end
+  end
+
+  // Flag a later reference away from the wrap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_alarm_set <= 1'b0;
     end else begin
-      ref_alarm_set <= restart & ~wrap;
+      ref_alarm_set <= restart & ~wrap & reference_seen;
     end
   end
 

@@ -24,6 +24,7 @@ module tsf_ingress_align #(
   logic [3:0][95:0]      delay;
   logic [PHASE_BITS-1:0] phase_count;
   logic [PHASE_BITS-1:0] phase;
+  logic                  measuring;
   logic                  in_window;
   logic                  frame_end;
 
@@ -49,12 +50,21 @@ module tsf_ingress_align #(
     end
   end
 
-  // Count cycles since the reference_pulse, saturating at one frame
+  // Count cycles since the reference, saturating at one frame
   assign phase = reference_pulse ? '0 : phase_count;
   assign in_window = (phase <= WINDOW_LAST);
   assign frame_end = (phase == PHASE_LAST);
 
-  // Start saturated so that a pulse before the first reference_pulse is out of the window
+  // Start measuring at the first reference after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measuring <= 1'b0;
+    end else if (reference_pulse) begin
+      measuring <= 1'b1;
+    end
+  end
+
+  // Start saturated so that no pulse before the first reference sets an offset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_count <= PHASE_LIMIT;
@@ -73,7 +83,7 @@ module tsf_ingress_align #(
     logic [2:0] offset;
 
     assign good_pulse = fp_in[p] & in_window;
-    assign bad_pulse = fp_in[p] & ~in_window;
+    assign bad_pulse = fp_in[p] & ~in_window & measuring;
 
     // Take a new offset in the frame whose pulse measured it
     assign offset = good_pulse ? phase[2:0] : port_offset[p];

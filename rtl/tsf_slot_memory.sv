@@ -7,7 +7,7 @@ module tsf_slot_memory #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      mem_hold,
-  input  logic                      traffic_hold,
+  input  logic                      write_hold,
   input  logic [95:0]               aligned_data,
   input  logic [SLOT_BITS-1:0]      write_slot,
   input  logic                      write_page,
@@ -43,7 +43,7 @@ module tsf_slot_memory #(
   logic [1:0][95:0] w1_data;
 
   // Choose traffic or the BIST functional pass
-  assign write_valid_next = bist_func ? bist_w_valid : ~traffic_hold;
+  assign write_valid_next = bist_func ? bist_w_valid : ~write_hold;
   assign write_address_next = bist_func ? bist_w_addr : {write_page, 6'(write_slot)};
   assign write_data_next = bist_func ? {12{bist_w_byte}} : aligned_data;
 

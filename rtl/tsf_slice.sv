@@ -1,0 +1,360 @@
+// TDM fabric slice
+
+module tsf_slice #(
+  parameter int          SLOTS        = 48,
+  parameter logic [10:0] MANUFACTURER = 11'h000
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [95:0] ing_data,
+  input  logic [11:0] ing_fp,
+  input  logic        ing_fabric_fp,
+  output logic [31:0] egr_data,
+  output logic [3:0]  egr_fp,
+  input  logic        aclk,
+  input  logic        aresetn,
+  input  logic [11:0] axi_awaddr,
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  output logic [1:0]  axi_bresp,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  input  logic [11:0] axi_araddr,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  input  logic        tck,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  output logic        tdo_en,
+  input  logic        trst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [15:0] scan_out
+);
+
+  localparam int SLOT_BITS  = $clog2(SLOTS);
+  localparam int ENTRY_BITS = 5 + SLOT_BITS;
+
+  logic                      core_rst_n;
+  logic                      core_ready;
+  logic                      bus_ready;
+  logic                      request_toggle;
+  logic                      request_write;
+  logic [9:0]                request_address;
+  logic [31:0]               request_data;
+  logic [3:0]                request_strobe;
+  logic                      answer_toggle;
+  logic                      answer_error;
+  logic [31:0]               answer_data;
+  logic                      bist_request;
+  logic                      bist_ack;
+  logic                      scan_ctrl_gates_open;
+  logic                      scan_ctrl_mem_idle;
+  logic                      test_enable;
+  logic                      mem_hold;
+
+  logic                      reference_pulse;
+  logic [95:0]               aligned_data;
+  logic [2:0]                port_offset [12];
+  logic [11:0]               port_alarm_set;
+  logic [SLOT_BITS-1:0]      slot;
+  logic                      page;
+  logic                      frame_boundary;
+  logic                      ref_alarm_set;
+
+  logic                      map_wr;
+  logic [1:0]                map_wr_egress;
+  logic [SLOT_BITS-1:0]      map_wr_slot;
+  logic [ENTRY_BITS-1:0]     map_wr_entry;
+  logic [2:0]                map_wr_lanes;
+  logic [SLOT_BITS-1:0]      map_rd_slot;
+  logic                      map_rd_active;
+  logic [ENTRY_BITS-1:0]     map_rd_entry [4];
+  logic                      map_copy;
+  logic [7:0]                idle_byte;
+
+  logic                      bist_en;
+  logic                      bist_a_men;
+  logic                      bist_a_wen;
+  logic [7:0]                bist_a_addr;
+  logic                      bist_a_data;
+  logic                      bist_b_men;
+  logic                      bist_b_ren;
+  logic [7:0]                bist_b_addr;
+  logic                      bist_func;
+  logic                      bist_w_valid;
+  logic [6:0]                bist_w_addr;
+  logic [7:0]                bist_w_byte;
+  logic                      bist_r_valid;
+  logic [6:0]                bist_r_addr;
+  logic                      cmp_clear;
+  logic                      cmp_valid;
+  logic [7:0]                cmp_byte;
+  logic [11:0]               cmp_fail;
+  logic                      write_hold;
+  logic                      traffic_hold;
+  logic                      bist_busy;
+  logic                      bist_done;
+  logic                      bist_pass;
+  logic [11:0]               bist_fail;
+
+  logic [3:0]                lookup_equipped;
+  logic [3:0][3:0]           lookup_port;
+  logic [3:0][SLOT_BITS-1:0] lookup_slot;
+  logic [3:0]                lookup_first;
+  logic [11:0][31:0]         read_data;
+
+  // Release the core reset in step with clk
+  tsf_reset_sync core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_n)
+  );
+
+  // Open the clock gates in shift and, on request, in capture.
+  // They also stay open during core reset, because a reset that is low from power-up
+  // has no falling edge in a two-state simulation, and the gated map registers then
+  // take their reset value only at a clock edge.
+  assign test_enable = scan_en | (test_mode & scan_ctrl_gates_open) | ~core_rst_n;
+
+  // Idle the macros in shift and, on request, in capture
+  assign mem_hold = scan_en | (test_mode & scan_ctrl_mem_idle);
+
+  // The scan step connects the chains
+  assign scan_out = '0;
+
+  tsf_ingress_align #(
+    .SLOTS (SLOTS)
+  ) ingress_align (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .ing_data        (ing_data),
+    .ing_fp          (ing_fp),
+    .ing_fabric_fp   (ing_fabric_fp),
+    .reference_pulse (reference_pulse),
+    .aligned_data    (aligned_data),
+    .port_offset     (port_offset),
+    .port_alarm_set  (port_alarm_set)
+  );
+
+  tsf_frame_timer #(
+    .SLOTS (SLOTS)
+  ) frame_timer (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .reference_pulse (reference_pulse),
+    .slot            (slot),
+    .page            (page),
+    .frame_boundary  (frame_boundary),
+    .ref_alarm_set   (ref_alarm_set)
+  );
+
+  tsf_slot_memory #(
+    .SLOTS (SLOTS)
+  ) slot_memory (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .mem_hold        (mem_hold),
+    .write_hold      (write_hold),
+    .aligned_data    (aligned_data),
+    .write_slot      (slot),
+    .write_page      (page),
+    .lookup_equipped (lookup_equipped),
+    .lookup_port     (lookup_port),
+    .lookup_slot     (lookup_slot),
+    .read_data       (read_data),
+    .bist_en         (bist_en),
+    .bist_a_men      (bist_a_men),
+    .bist_a_wen      (bist_a_wen),
+    .bist_a_addr     (bist_a_addr),
+    .bist_a_data     (bist_a_data),
+    .bist_b_men      (bist_b_men),
+    .bist_b_ren      (bist_b_ren),
+    .bist_b_addr     (bist_b_addr),
+    .bist_func       (bist_func),
+    .bist_w_valid    (bist_w_valid),
+    .bist_w_addr     (bist_w_addr),
+    .bist_w_byte     (bist_w_byte),
+    .bist_r_valid    (bist_r_valid),
+    .bist_r_addr     (bist_r_addr),
+    .cmp_clear       (cmp_clear),
+    .cmp_valid       (cmp_valid),
+    .cmp_byte        (cmp_byte),
+    .cmp_fail        (cmp_fail)
+  );
+
+  // Map, lookup and select of each egress port
+  for (genvar e = 0; e < 4; e++) begin : egress
+
+    tsf_connection_map #(
+      .SLOTS  (SLOTS),
+      .EGRESS (e)
+    ) map (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .test_enable     (test_enable),
+      .map_wr          (map_wr),
+      .map_wr_egress   (map_wr_egress),
+      .map_wr_slot     (map_wr_slot),
+      .map_wr_entry    (map_wr_entry),
+      .map_wr_lanes    (map_wr_lanes),
+      .map_rd_slot     (map_rd_slot),
+      .map_rd_active   (map_rd_active),
+      .map_rd_entry    (map_rd_entry[e]),
+      .map_copy        (map_copy),
+      .traffic_hold    (traffic_hold),
+      .lookup_index    (slot),  // two cycles ahead of the same slot at W2
+      .lookup_equipped (lookup_equipped[e]),
+      .lookup_port     (lookup_port[e]),
+      .lookup_slot     (lookup_slot[e]),
+      .lookup_first    (lookup_first[e])
+    );
+
+    tsf_select select (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .lookup_equipped (lookup_equipped[e]),
+      .lookup_port     (lookup_port[e]),
+      .lookup_first    (lookup_first[e]),
+      .read_data       (read_data[3*e +: 3]),
+      .idle_byte       (idle_byte),
+      .egress_data     (egr_data[8*e +: 8]),
+      .egress_fp       (egr_fp[e])
+    );
+
+  end
+
+  tsf_axi_slave axi_slave (
+    .aclk            (aclk),
+    .aresetn         (aresetn),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_araddr      (axi_araddr),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .bus_ready       (bus_ready),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .request_strobe  (request_strobe),
+    .core_ready      (core_ready),
+    .answer_toggle   (answer_toggle),
+    .answer_error    (answer_error),
+    .answer_data     (answer_data)
+  );
+
+  tsf_registers #(
+    .SLOTS (SLOTS)
+  ) registers (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .core_ready      (core_ready),
+    .bus_ready       (bus_ready),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .request_strobe  (request_strobe),
+    .answer_toggle   (answer_toggle),
+    .answer_error    (answer_error),
+    .answer_data     (answer_data),
+    .map_wr          (map_wr),
+    .map_wr_egress   (map_wr_egress),
+    .map_wr_slot     (map_wr_slot),
+    .map_wr_entry    (map_wr_entry),
+    .map_wr_lanes    (map_wr_lanes),
+    .map_rd_slot     (map_rd_slot),
+    .map_rd_active   (map_rd_active),
+    .map_rd_entry    (map_rd_entry),
+    .frame_boundary  (frame_boundary),
+    .map_copy        (map_copy),
+    .idle_byte       (idle_byte),
+    .port_alarm_set  (port_alarm_set),
+    .ref_alarm_set   (ref_alarm_set),
+    .port_offset     (port_offset),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_pass       (bist_pass),
+    .bist_fail       (bist_fail)
+  );
+
+  tsf_mbist mbist (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .core_ready      (core_ready),
+    .bist_request    (bist_request),
+    .bist_ack        (bist_ack),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_pass       (bist_pass),
+    .bist_fail       (bist_fail),
+    .bist_en         (bist_en),
+    .bist_a_men      (bist_a_men),
+    .bist_a_wen      (bist_a_wen),
+    .bist_a_addr     (bist_a_addr),
+    .bist_a_data     (bist_a_data),
+    .bist_b_men      (bist_b_men),
+    .bist_b_ren      (bist_b_ren),
+    .bist_b_addr     (bist_b_addr),
+    .bist_func       (bist_func),
+    .bist_w_valid    (bist_w_valid),
+    .bist_w_addr     (bist_w_addr),
+    .bist_w_byte     (bist_w_byte),
+    .bist_r_valid    (bist_r_valid),
+    .bist_r_addr     (bist_r_addr),
+    .cmp_clear       (cmp_clear),
+    .cmp_valid       (cmp_valid),
+    .cmp_byte        (cmp_byte),
+    .cmp_fail        (cmp_fail),
+    .write_hold      (write_hold),
+    .traffic_hold    (traffic_hold),
+    .frame_boundary  (frame_boundary)
+  );
+
+  tsf_tap #(
+    .MANUFACTURER (MANUFACTURER)
+  ) tap (
+    .tck                  (tck),
+    .trst_n               (trst_n),
+    .tms                  (tms),
+    .tdi                  (tdi),
+    .tdo                  (tdo),
+    .tdo_en               (tdo_en),
+    .bist_request         (bist_request),
+    .bist_ack             (bist_ack),
+    .bist_busy            (bist_busy),
+    .bist_done            (bist_done),
+    .bist_pass            (bist_pass),
+    .bist_fail            (bist_fail),
+    .core_ready           (core_ready),
+    .scan_ctrl_gates_open (scan_ctrl_gates_open),
+    .scan_ctrl_mem_idle   (scan_ctrl_mem_idle)
+  );
+
+endmodule
