@@ -79,6 +79,7 @@ module tsf_slot_memory #(
     logic        read_enable;
     logic [6:0]  read_address;
     logic [31:0] macro_data;
+    logic [31:0] dout;
 
     // Register the bank's share of the write bus beside the bank
     always_ff @(posedge clk or negedge rst_n) begin
@@ -130,16 +131,18 @@ module tsf_slot_memory #(
     // Capture the read data straight from the macro pins
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        read_data[m] <= '0;
+        dout <= '0;
       end else begin
-        read_data[m] <= macro_data;
+        dout <= macro_data;
       end
     end
+
+    assign read_data[m] = dout;
 
     tsf_mbist_compare compare (
       .clk           (clk),
       .rst_n         (rst_n),
-      .read_data     (read_data[m]),
+      .read_data     (dout),
       .compare_clear (cmp_clear),
       .compare_valid (cmp_valid),
       .compare_byte  (cmp_byte),
