@@ -1,4 +1,3 @@
-// Source files of tsf_slice in compile order
 rtl/tsf_sync.sv
 rtl/tsf_reset_sync.sv
 rtl/tsf_clock_gate.sv
