@@ -32,6 +32,7 @@ $(LAYOUT_DIR)/4_global_place.def: $(LAYOUT_DIR)/4_global_place.odb
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha $(LAYOUT_DIR)/4_global_place.odb
 	@echo "== placement"
+	@mkdir -p $(LAYOUT_DIR)/reports
 	DB_IN=$(LAYOUT_DIR)/4_global_place.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/5_place.def \
 	  REPORT_DIR=$(LAYOUT_DIR)/reports $(LAYOUT_TOOL) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/5_place.log
 
