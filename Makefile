@@ -40,8 +40,9 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y NORTH_
     MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE CHECK_UTILIZATION_GROWTH
 SCAN_VARS = SCAN_TAP_INSTANCE SCAN_KEEP_PLAIN
 PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_STEP PDN_TM1_PITCH PDN_TM1_GROUP TAP_SIZE MACRO_HALO
-GLOBAL_PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
-PLACE_VARS = PLACE_DENSITY
+GLOBAL_PLACE_VARS = CHECK_SETUP_ARGS SEED_NORTH_BAND SEED_CHANNEL_A SEED_CHANNEL_B SEED_SOUTH_BAND \
+    SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_FANOUT_LIMIT SEED_PASSES PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
+PLACE_VARS = PLACE_DENSITY ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
 
 # Write the hash of a stage's inputs, and touch it only when they changed
 # $(1) files, $(2) names of settings
@@ -67,22 +68,22 @@ early: $(LAYOUT_DIR)/4_global_place.def
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call hash_inputs,tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES),$(SYNTH_VARS))
 
-$(LAYOUT_DIR)/1_floorplan.sha: FORCE
+$(LAYOUT_DIR)/1_floorplan.sha: $(NETLIST) FORCE
 	$(call hash_inputs,$(NETLIST) flow/load.tcl flow/floorplan.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FLOORPLAN_VARS))
 
-$(LAYOUT_DIR)/2_scan_swap.sha: FORCE
+$(LAYOUT_DIR)/2_scan_swap.sha: $(LAYOUT_DIR)/1_floorplan.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl $(SDC_SOURCES),$(COMMON_VARS) $(SCAN_VARS))
 
-$(LAYOUT_DIR)/3_pdn.sha: FORCE
+$(LAYOUT_DIR)/3_pdn.sha: $(LAYOUT_DIR)/2_scan_swap.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/2_scan_swap.odb flow/load.tcl flow/pdn.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PDN_VARS))
 
-$(LAYOUT_DIR)/4_global_place.sha: FORCE
+$(LAYOUT_DIR)/4_global_place.sha: $(LAYOUT_DIR)/3_pdn.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/3_pdn.odb flow/load.tcl flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_SOURCES),$(COMMON_VARS) $(GLOBAL_PLACE_VARS))
 
-$(LAYOUT_DIR)/5_place.sha: FORCE
+$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
 
-$(LAYOUT_DIR)/%.check.sha: FORCE
+$(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
 
 include tools/flow.mk

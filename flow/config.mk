@@ -21,8 +21,8 @@ export CORE_ASPECT = 2.0
 # Margins keep the core on whole sites and rows from the die's corner
 export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 11.34
-export NORTH_BAND = 90
-export SOUTH_BAND = 110
+export NORTH_BAND = 40
+export SOUTH_BAND = 60
 export WEST_COLUMN = 170
 export BANK_GAP = 48
 export MACRO_HALO = 4
@@ -62,4 +62,20 @@ export PDN_TM1_GROUP = 2
 export TAP_SIZE = 24
 
 # Placement
+# Registers seeded in each part of the floorplan before global placement; ? stands for a bracket
+export SEED_NORTH_BAND = axi_slave.* registers.*
+export SEED_CHANNEL_A = egress?[01]?.map.*
+export SEED_CHANNEL_B = egress?[23]?.map.*
+export SEED_SOUTH_BAND = tap.* mbist.*
+export SEED_WEST_COLUMN = ingress_align.* frame_timer.* slot_memory.w1_*
+export SEED_EAST_COLUMN = egress*.select.egress_*
+export SEED_FANOUT_LIMIT = 40
+export SEED_PASSES = 20
+# The constraints must pass every check of check_setup, as sign-off asks; a list of its options narrows it.
+export CHECK_SETUP_ARGS =
 export PLACE_DENSITY = 0.60
+
+# Global routing, from the placement stage's congestion map on
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER = 0.15

@@ -55,49 +55,84 @@ if {$flop_count < $chain_count} {
   error "scan_stitch: $flop_count scan flops for $chain_count chains"
 }
 
-# Order each clock's flops along a serpentine of horizontal bands, south to north, and the
-# clocks by where their flops lie, so that a chain changes clock twice at most
+# Order the main clock's flops along a serpentine of horizontal bands, south to north
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
-set domain_y [dict create]
-set domain_count [dict create]
-foreach flop $flops {
-  lassign $flop inst x y domain
-  dict incr domain_count $domain
-  dict set domain_y $domain [expr {[dict exists $domain_y $domain] ? [dict get $domain_y $domain] + $y : $y}]
-}
-set domains {}
-dict for {domain count} $domain_count {
-  lappend domains [list $domain [expr {[dict get $domain_y $domain] / double($count)}]]
-}
-set rank [dict create]
-set index 0
-foreach item [lsort -real -index 1 $domains] {
-  dict set rank [lindex $item 0] $index
-  incr index
-}
-set keyed {}
-foreach flop $flops {
-  lassign $flop inst x y domain
-  set row [expr {$y / $band}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list [dict get $rank $domain] $row $along $flop]
-}
-set ordered {}
-foreach item [lsort -command {apply {{a b} {
-  foreach field {0 1 2} {
-    set order [expr {[lindex $a $field] - [lindex $b $field]}]
-    if {$order != 0} { return [expr {$order < 0 ? -1 : 1}] }
+proc path_order {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
-  return 0
-}}} $keyed] {
-  lappend ordered [lindex $item 3]
+  set ordered {}
+  foreach item [lsort -command {apply {{a b} {
+    foreach field {0 1} {
+      set order [expr {[lindex $a $field] - [lindex $b $field]}]
+      if {$order != 0} { return [expr {$order < 0 ? -1 : 1}] }
+    }
+    return 0
+  }}} $keyed] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+set by_clock [dict create]
+foreach flop $flops {
+  dict lappend by_clock [lindex $flop 3] $flop
+}
+set main_clock ""
+dict for {clock members} $by_clock {
+  if {$main_clock eq "" || [llength $members] > [llength [dict get $by_clock $main_clock]]} {
+    set main_clock $clock
+  }
+}
+set ordered [path_order [dict get $by_clock $main_clock] $band]
+
+# Splice each other clock's flops in as one run where the path passes nearest to them, inside
+# one chain, so that every chain begins and ends on the main clock and changes clock twice at most
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend lengths [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+}
+dict for {clock members} $by_clock {
+  if {$clock eq $main_clock} continue
+  set run [path_order $members $band]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $run {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set centre_x [expr {$sum_x / [llength $run]}]
+  set centre_y [expr {$sum_y / [llength $run]}]
+  set best 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $ordered]} {incr index} {
+    lassign [lindex $ordered $index] inst x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set start 0
+  foreach length $lengths {
+    if {$best < $start + $length} break
+    incr start $length
+  }
+  if {[llength $run] > $length - 2} {
+    error "scan_stitch: $clock has [llength $run] flops, more than one chain holds"
+  }
+  set first [expr {$start + 1}]
+  set last [expr {$start + $length - 1 - [llength $run]}]
+  set at [expr {min(max($best, $first), $last)}]
+  set ordered [linsert $ordered $at {*}$run]
 }
 
 # Cut the path into chains that differ by one flop at most
 set chains {}
 set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+foreach length $lengths {
   lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 }
