@@ -242,6 +242,22 @@ if {[llength $layer_faults]} {
   pass "routing layers: signals to $::env(MAX_ROUTING_LAYER), nothing on TopMetal2"
 }
 
+# Check that every supply pin joins its net, cells added by the scan steps included
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies]} {
+  fail "supplies: [llength $open_supplies] pins join no net, such as [lrange $open_supplies 0 4]"
+} else {
+  pass "supplies: every supply pin joins its net"
+}
+
 # Check supply taps: three a rail on each of the north and south edges
 foreach net_name {VDD VSS} {
   set term [$block findBTerm $net_name]

@@ -55,11 +55,15 @@ export SCAN_SYNC_FIRST = *.stage\[0\]*
 export PDN_M5_WIDTH = 2.4
 export PDN_M5_CORE_WIDTH = 1.6
 export PDN_M5_PITCH = 22.68
-export PDN_TM1_WIDTH = 4
-export PDN_TM1_STEP = 8
+export PDN_TM1_WIDTH = 8
+export PDN_TM1_STEP = 12
 export PDN_TM1_PITCH = 100
-export PDN_TM1_GROUP = 2
+export PDN_TM1_GROUP = 3
+# Narrow rail via stacks leave Metal2 to Metal4 tracks free under the TopMetal1 straps
+export PDN_RAIL_VIA_COLUMNS = 4
 export TAP_SIZE = 24
+# Taps sit where the logic is: the ingress column and the channels' west ends draw the most
+export TAP_SHARES = 0.1 0.4 0.75
 
 # Placement
 # Registers seeded in each part of the floorplan before global placement; ? stands for a bracket

@@ -2,11 +2,12 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-# IR estimate for the strap widths, at 1.25 x 130 mW = 163 mW, 135 mA a rail at 1.2 V, on a
-# 2.6 x 1.3 mm core fed at three taps an edge. TopMetal1 groups of 3 x 4 um every 100 um give
-# 0.21 ohm/sq upright, Metal5 straps of 2.4 um every 25.2 um give 1.08 ohm/sq across. Spreading
-# from a 24 um tap into that mesh costs about 9 mV and the run to the middle of the core 2 mV,
-# so the grid drops about 11 mV (0.9%) against the 24 mV (2%) allowed.
+# Strap widths for 1.25 x 130 mW = 163 mW, 135 mA a rail at 1.2 V, fed at three taps an edge
+# TopMetal1 groups of three 8 um straps every 100 um give 0.09 ohm/sq upright, and Metal5 straps
+# of 1.6 um every 22.68 um with the rails give 0.9 ohm/sq across. By hand, spreading from a tap
+# costs about 7 mV and the run to the middle of the core 1 mV. The grid analysis of the placed
+# design found more, 12 mV on VDD and 13 mV on VSS at 60 mW, in the densest logic beside the
+# macro rows. Wider Metal5 straps cost more routing than they saved in drop.
 
 # Join every supply pin, the SRAM's array supply included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -37,7 +38,7 @@ set row_height 3.78
 set m5_core_width $::env(PDN_M5_CORE_WIDTH)
 add_pdn_stripe -grid core -layer Metal5 -width $m5_core_width -pitch $m5_pitch \
   -offset [expr {$row_height / 2}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Name the parallel pair too, or the grid builder takes every row for an unjoined channel
@@ -101,7 +102,7 @@ foreach net_name {VDD VSS} {
   $term setIoType INOUT
   set wire [odb::dbSWire_create $net ROUTED]
   set sources {}
-  foreach share {0.1667 0.5 0.8333} {
+  foreach share $::env(TAP_SHARES) {
     set target [expr {$die_width * $share}]
     set best {}
     foreach group $groups {

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/load.tcl
 # Repair slew, capacitance and fanout on placement wires
 estimate_parasitics -placement
 repair_design
+global_connect
 
 # Legalize and tidy
 detailed_placement

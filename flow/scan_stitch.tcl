@@ -244,4 +244,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $output_port connect $net
   puts [format "scan_stitch: chain %2d, %d flops, from %s" $chain [llength $members] [lindex $members 0 3]]
 }
+global_connect
 puts "scan_stitch: $flop_count flops in $chain_count chains, $lockups lockup latches"
