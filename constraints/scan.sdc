@@ -11,11 +11,12 @@ set_output_delay {*}$scan_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$scan_edge -min 0.0 $scan_outputs
 
 # Bound the chain hops between tck and the core clocks outside shift, because the clocks are asynchronous there and the
-# hops carry data only while scan_en is high; the lockup latches exist once the chains are stitched
+# hops carry data only while scan_en is high; each hop starts at a lockup latch on the launching clock
 if {$sdc_mode ne "shift" && [llength [get_cells -quiet scan_lockup_*]] > 0} {
-    set lockup_outputs [get_pins scan_lockup_*/Q]
-    set_max_delay 7.142 -ignore_clock_latency -from [get_clocks tck] -through $lockup_outputs -to [get_clocks {clk aclk}]
-    set_false_path -hold -from [get_clocks tck] -through $lockup_outputs -to [get_clocks {clk aclk}]
-    set_max_delay 7.142 -ignore_clock_latency -from [get_clocks {clk aclk}] -through $lockup_outputs -to [get_clocks tck]
-    set_false_path -hold -from [get_clocks {clk aclk}] -through $lockup_outputs -to [get_clocks tck]
+    set tap_lockups [all_registers -clock tck -level_sensitive -cells]
+    set core_lockups [all_registers -clock {clk aclk} -level_sensitive -cells]
+    set_max_delay 7.142 -ignore_clock_latency -from $tap_lockups -to [get_clocks {clk aclk}]
+    set_false_path -hold -from $tap_lockups -to [get_clocks {clk aclk}]
+    set_max_delay 7.142 -ignore_clock_latency -from $core_lockups -to [get_clocks tck]
+    set_false_path -hold -from $core_lockups -to [get_clocks tck]
 }
