@@ -87,6 +87,7 @@ $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
 
 include tools/flow.mk
+include tools/equiv.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
