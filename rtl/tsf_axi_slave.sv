@@ -38,6 +38,7 @@ module tsf_axi_slave (
   input  logic [31:0] answer_data
 );
 
+  logic bus_live;
   logic address_held;
   logic data_held;
   logic busy;
@@ -83,20 +84,24 @@ module tsf_axi_slave (
   assign respond_error = interrupted | answer_error;
 
   // Offer ready for one cycle to a waiting valid, a whole write before a read
-  assign accepting = bus_ready & core_ready & ~busy & ~axi_bvalid & ~axi_rvalid & ~axi_awready & ~axi_wready & ~axi_arready;
+  assign accepting = bus_live & core_ready & ~busy & ~axi_bvalid & ~axi_rvalid & ~axi_awready & ~axi_wready & ~axi_arready;
   assign offer_address = accepting & axi_awvalid & ~address_held & (data_held | axi_wvalid | ~axi_arvalid);
   assign offer_data = accepting & axi_wvalid & ~data_held & (address_held | axi_awvalid | ~axi_arvalid);
   assign offer_read = accepting & axi_arvalid & ~address_held & ~data_held & ~(axi_awvalid & axi_wvalid);
 
-  // Drive the handshake outputs, cleared by the bus reset pin itself
+  // Drive the handshake outputs, cleared by the bus reset pin itself. bus_live rises at the first
+  // edge after release, so the first ready leaves one edge before the hand-off clear ends and the
+  // first access is taken at the third edge. This relies on aresetn rising in step with aclk.
   always_ff @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin
+      bus_live <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_arready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
+      bus_live <= 1'b1;
       axi_awready <= offer_address;
       axi_wready <= offer_data;
       axi_arready <= offer_read;
