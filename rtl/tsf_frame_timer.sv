@@ -73,7 +73,7 @@ module tsf_frame_timer #(
     end
   end
 
-  // Mark the cycle before slot 0, one cycle ahead so that it leaves a register
+  // Mark the last lookup of a frame, decoded a cycle early so that it leaves a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_boundary <= 1'b0;

@@ -35,7 +35,7 @@ module tsf_select (
   end
 
   // Pick the source byte in every bank
-  for (genvar bank = 0; bank < 3; bank++) begin : lane
+  for (genvar bank = 0; bank < 3; bank++) begin : bank_byte_select
     assign bank_byte[bank] = read_data[bank][8*port[2][1:0] +: 8];
   end
 
