@@ -58,6 +58,7 @@ module tsf_registers #(
   logic                  request_sample;
   logic                  request_last;
   logic                  access;
+  logic                  reply_wait;
   logic                  reply;
   logic                  map_window;
   logic                  shadow_window;
@@ -203,7 +204,7 @@ module tsf_registers #(
     end
   end
 
-  // Point the map read-back at the held address, one cycle ahead of the answer
+  // Point the map read-back at the held address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_rd_slot <= '0;
@@ -248,12 +249,15 @@ module tsf_registers #(
     end
   end
 
-  // Answer one cycle after the access, when the map entry has arrived
+  // Answer two cycles after the access. map_rd_slot follows the held address from the cycle
+  // before the access, so the map read-back may take two register stages across the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reply_wait <= 1'b0;
       reply <= 1'b0;
     end else begin
-      reply <= access;
+      reply_wait <= access;
+      reply <= reply_wait;
     end
   end
 
