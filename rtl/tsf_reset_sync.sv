@@ -20,7 +20,8 @@ module tsf_reset_sync (
     .q     (released)
   );
 
-  // Give scan test the pin itself
-  assign rst_sync_n = test_mode ? rst_n : released;
+  // Give scan test the pin itself. An AND instead of a multiplexer keeps the reset net free of
+  // glitches, because released is already low whenever the pin is low.
+  assign rst_sync_n = rst_n & (released | test_mode);
 
 endmodule
