@@ -20,8 +20,9 @@ module tsf_reset_sync (
     .q     (released)
   );
 
-  // Give scan test the pin itself. An AND instead of a multiplexer keeps the reset net free of
-  // glitches, because released is already low whenever the pin is low.
-  assign rst_sync_n = rst_n & (released | test_mode);
+  // Give scan test the pin itself. An AND-OR instead of a multiplexer keeps the reset net free of
+  // glitches, because released is already low whenever the pin is low, and test_mode low still
+  // blocks the pin in service.
+  assign rst_sync_n = released | (test_mode & rst_n);
 
 endmodule
