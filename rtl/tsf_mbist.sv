@@ -72,10 +72,10 @@ module tsf_mbist (
   logic       march_write;
   logic       march_read;
   logic [7:0] pattern;
-  logic       compare_valid_2;
-  logic [7:0] compare_byte_2;
-  logic       compare_valid_3;
-  logic [7:0] compare_byte_3;
+  logic       function_expect_valid;
+  logic [7:0] function_expect_byte;
+  logic       expect_valid;
+  logic [7:0] expect_byte;
   logic       frame_seen;
 
   // Synchronize the TAP request, kept through core reset so that a stale request is seen
@@ -108,7 +108,7 @@ module tsf_mbist (
   assign start = take & fresh & (phase == IDLE);
   assign finish = (phase == FINISH) & (address == FINISH_LAST);
 
-  // March C- over the BIST ports: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
+  // March C- elements 0 to 5 are w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0
   assign march_down = (element == 3'd3) | (element == 3'd4);
   assign march_two_ops = (element != 3'd0) & (element != 3'd5);
   assign march_last_address = march_down ? (address == 8'h00) : (address == 8'hFF);
@@ -181,7 +181,7 @@ module tsf_mbist (
   assign function_write_next = (phase_next == FUNCTIONAL) & ~element_next[0];
   assign function_read_next = (phase_next == FUNCTIONAL) & element_next[0];
 
-  // Write odd elements with ones and read them back as zeros; the pass writes the address byte, then its complement
+  // Set the March background, or the address byte or its complement in the functional pass
   always_comb begin
     if (phase_next == MARCH) begin
       pattern_next = {8{march_write_next ~^ element_next[0]}};
@@ -238,22 +238,22 @@ module tsf_mbist (
   assign bist_w_byte = pattern;
   assign bist_r_addr = address[6:0];
 
-  // Delay the expected word to the DOUT registers: two edges for BIST port reads, three for functional reads
+  // Delay the expected word by two edges after a BIST port read and by three after a functional read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_valid_2 <= 1'b0;
-      compare_byte_2 <= '0;
-      compare_valid_3 <= 1'b0;
-      compare_byte_3 <= '0;
+      function_expect_valid <= 1'b0;
+      function_expect_byte <= '0;
+      expect_valid <= 1'b0;
+      expect_byte <= '0;
       cmp_valid <= 1'b0;
       cmp_byte <= '0;
     end else begin
-      compare_valid_2 <= bist_r_valid;
-      compare_byte_2 <= pattern;
-      compare_valid_3 <= compare_valid_2 | march_read;
-      compare_byte_3 <= compare_valid_2 ? compare_byte_2 : pattern;
-      cmp_valid <= compare_valid_3;
-      cmp_byte <= compare_byte_3;
+      function_expect_valid <= bist_r_valid;
+      function_expect_byte <= pattern;
+      expect_valid <= function_expect_valid | march_read;
+      expect_byte <= function_expect_valid ? function_expect_byte : pattern;
+      cmp_valid <= expect_valid;
+      cmp_byte <= expect_byte;
     end
   end
 
