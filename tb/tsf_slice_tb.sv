@@ -1,0 +1,296 @@
+// Testbench of the fabric slice
+
+`timescale 1ns / 1ps
+
+module tsf_slice_tb;
+
+  import tsf_model_pkg::*;
+  import tsf_tb_pkg::*;
+
+  tsf_tb_if pins ();
+
+  tsf_slice dut (
+    .clk          (pins.clk),
+    .rst_n        (pins.rst_n),
+    .ing_data     (pins.ing_data),
+    .ing_fp       (pins.ing_fp),
+    .ing_fabric_fp(pins.ing_fabric_fp),
+    .egr_data     (pins.egr_data),
+    .egr_fp       (pins.egr_fp),
+    .aclk         (pins.aclk),
+    .aresetn      (pins.aresetn),
+    .axi_awaddr   (pins.axi_awaddr),
+    .axi_awvalid  (pins.axi_awvalid),
+    .axi_awready  (pins.axi_awready),
+    .axi_wdata    (pins.axi_wdata),
+    .axi_wstrb    (pins.axi_wstrb),
+    .axi_wvalid   (pins.axi_wvalid),
+    .axi_wready   (pins.axi_wready),
+    .axi_bresp    (pins.axi_bresp),
+    .axi_bvalid   (pins.axi_bvalid),
+    .axi_bready   (pins.axi_bready),
+    .axi_araddr   (pins.axi_araddr),
+    .axi_arvalid  (pins.axi_arvalid),
+    .axi_arready  (pins.axi_arready),
+    .axi_rdata    (pins.axi_rdata),
+    .axi_rresp    (pins.axi_rresp),
+    .axi_rvalid   (pins.axi_rvalid),
+    .axi_rready   (pins.axi_rready),
+    .tck          (pins.tck),
+    .tms          (pins.tms),
+    .tdi          (pins.tdi),
+    .tdo          (pins.tdo),
+    .tdo_en       (pins.tdo_en),
+    .trst_n       (pins.trst_n),
+    .test_mode    (pins.test_mode),
+    .scan_en      (pins.scan_en),
+    .scan_in      (pins.scan_in),
+    .scan_out     (pins.scan_out)
+  );
+
+  real      period_ns = 7.142;
+  bit       trace = $test$plusargs("trace");
+  tsf_model model;
+  tsf_bench bench;
+
+  // Make clk, and aclk rising with every second clk rising edge
+  initial begin
+    real half;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half = period_ns / 2.0;
+    #(half);
+    forever begin
+      pins.clk = 1'b1;
+      pins.aclk = 1'b1;
+      #(half);
+      pins.clk = 1'b0;
+      #(half);
+      pins.clk = 1'b1;
+      pins.aclk = 1'b0;
+      #(half);
+      pins.clk = 1'b0;
+      #(half);
+    end
+  end
+
+  // Make tck at 50 ns with no relation to clk; a test may stop it low
+  initial begin
+    #(13.3);
+    forever begin
+      if (pins.tck_run) begin
+        pins.tck = 1'b1;
+        #(25.0);
+        pins.tck = 1'b0;
+        #(25.0);
+      end else begin
+        #(5.0);
+      end
+    end
+  end
+
+  always @(posedge pins.clk) begin
+    pins.cycle <= pins.cycle + 1;
+    report::now = pins.cycle + 1;
+  end
+
+  // Drive the reference, the port pulses and random bytes for this cycle
+  function automatic void drive_traffic();
+    logic [95:0] data;
+    logic [11:0] pulses;
+    for (int i = 0; i < 3; i++) data[32 * i +: 32] = $urandom();
+    pulses = '0;
+    if (!pins.traffic_on) begin
+      pins.ing_fabric_fp = 1'b0;
+      pins.ing_fp = '0;
+      pins.ing_data = data;
+      pins.gen_slot = -1;
+      return;
+    end
+    pins.gen_slot++;
+    if (pins.gen_slot >= pins.gen_period) pins.gen_slot = 0;
+    if (pins.gen_slot == 0) begin
+      pins.gen_period = (pins.gen_next_period > 0) ? pins.gen_next_period : pins.slots;
+      pins.gen_next_period = 0;
+      pins.gen_frame_cycle = pins.cycle;
+      pins.gen_frames++;
+      for (int p = 0; p < 12; p++) begin
+        pins.pulse_at[p] = pins.skip_next[p] ? -1 : pins.port_offset[p];
+        pins.extra_at[p] = pins.extra_next[p];
+        pins.skip_next[p] = 0;
+        pins.extra_next[p] = -1;
+      end
+    end
+    for (int p = 0; p < 12; p++)
+      if (pins.gen_slot == pins.pulse_at[p] || pins.gen_slot == pins.extra_at[p]) pulses[p] = 1'b1;
+    pins.ing_fabric_fp = (pins.gen_slot == 0);
+    pins.ing_fp = pulses;
+    pins.ing_data = data;
+  endfunction
+
+  // Sample the pins in mid-cycle, drive the next ingress and advance the model
+  always @(negedge pins.clk) begin
+    logic [31:0] seen_data;
+    logic [3:0]  seen_fp;
+    seen_data = pins.egr_data;
+    seen_fp = pins.egr_fp;
+    if (trace) $display("trace %0d ref %b fp %h egr %h %b rst %b", pins.cycle, pins.ing_fabric_fp, pins.ing_fp, seen_data, seen_fp, pins.rst_n);
+    drive_traffic();
+    if (model != null) begin
+      model.record(pins.cycle, pins.ing_data, pins.ing_fp, pins.ing_fabric_fp, pins.rst_n, seen_data, seen_fp);
+      model.advance();
+      while (model.errors.size() > 0) report::error(model.errors.pop_front());
+    end
+  end
+
+  // Check the slave's side of the bus before every aclk edge
+  always @(negedge pins.clk) begin
+    bit aw_take;
+    bit w_take;
+    bit ar_take;
+    if (pins.aclk === 1'b0 && pins.monitor_on) begin
+      if (pins.aresetn !== 1'b1) begin
+        if (pins.axi_awready !== 1'b0 || pins.axi_wready !== 1'b0 || pins.axi_arready !== 1'b0 || pins.axi_bvalid !== 1'b0 ||
+            pins.axi_rvalid !== 1'b0)
+          report::error("AXI ready or valid outputs not low during aresetn");
+        pins.seen_aw = 0;
+        pins.seen_w = 0;
+        pins.owe_b = 0;
+        pins.owe_r = 0;
+        pins.b_shown = 0;
+        pins.r_shown = 0;
+        pins.core_hit_write = 0;
+        pins.core_hit_read = 0;
+        pins.live_cycles = 0;
+      end else begin
+        if (pins.rst_n === 1'b1) pins.live_cycles++;
+        else pins.live_cycles = 0;
+        if (pins.rst_n !== 1'b1) pins.core_low_edges++;
+        else pins.core_low_edges = 0;
+
+        // no unknown outputs
+        if ($isunknown({pins.axi_awready, pins.axi_wready, pins.axi_arready, pins.axi_bvalid, pins.axi_rvalid}))
+          report::error("AXI handshake output unknown");
+
+        // readys stay low while the core is in reset
+        if (pins.core_low_edges > 1 && (pins.axi_awready === 1'b1 || pins.axi_wready === 1'b1 || pins.axi_arready === 1'b1))
+          report::error("AXI ready high while the core is in reset");
+
+        // write response
+        if (pins.axi_bvalid === 1'b1) begin
+          if (!pins.owe_b) report::error("BVALID without an accepted write");
+          if ($isunknown(pins.axi_bresp)) report::error("BRESP unknown");
+          if (pins.b_shown && pins.axi_bresp !== pins.shown_bresp) report::error("BRESP changed while BVALID waited");
+          if (pins.core_hit_write && pins.axi_bresp !== 2'b10) report::error("write interrupted by a core reset did not end with SLVERR");
+          pins.b_shown = 1;
+          pins.shown_bresp = pins.axi_bresp;
+        end else if (pins.b_shown) begin
+          report::error("BVALID fell before BREADY");
+        end
+
+        // read response
+        if (pins.axi_rvalid === 1'b1) begin
+          if (!pins.owe_r) report::error("RVALID without an accepted read");
+          if ($isunknown(pins.axi_rresp)) report::error("RRESP unknown");
+          if (pins.r_shown && (pins.axi_rresp !== pins.shown_rresp || pins.axi_rdata !== pins.shown_rdata))
+            report::error("RDATA or RRESP changed while RVALID waited");
+          if (pins.core_hit_read && (pins.axi_rresp !== 2'b10 || pins.axi_rdata !== 32'h0))
+            report::error("read interrupted by a core reset did not end with SLVERR and data 0");
+          pins.r_shown = 1;
+          pins.shown_rresp = pins.axi_rresp;
+          pins.shown_rdata = pins.axi_rdata;
+        end else if (pins.r_shown) begin
+          report::error("RVALID fell before RREADY");
+        end
+
+        if (pins.axi_bvalid === 1'b1 && pins.axi_bready === 1'b1) begin
+          pins.owe_b = 0;
+          pins.b_shown = 0;
+          pins.core_hit_write = 0;
+        end
+        if (pins.axi_rvalid === 1'b1 && pins.axi_rready === 1'b1) begin
+          pins.owe_r = 0;
+          pins.r_shown = 0;
+          pins.core_hit_read = 0;
+        end
+
+        // requests
+        aw_take = pins.axi_awvalid && pins.axi_awready === 1'b1;
+        w_take = pins.axi_wvalid && pins.axi_wready === 1'b1;
+        ar_take = pins.axi_arvalid && pins.axi_arready === 1'b1;
+        if ((aw_take || w_take || ar_take) && pins.rst_n !== 1'b1) report::error("AXI transfer accepted while the core is in reset");
+        if (aw_take && (pins.seen_aw || pins.owe_b || pins.owe_r)) report::error("write address accepted during another access");
+        if (w_take && (pins.seen_w || pins.owe_b || pins.owe_r)) report::error("write data accepted during another access");
+        if (ar_take && (pins.seen_aw || pins.seen_w || aw_take || w_take || pins.owe_b || pins.owe_r))
+          report::error("read address accepted during another access");
+        if (ar_take && (pins.axi_awvalid || pins.seen_aw) && (pins.axi_wvalid || pins.seen_w))
+          report::error("read accepted ahead of a complete write that was waiting");
+        if (aw_take) pins.seen_aw = 1;
+        if (w_take) pins.seen_w = 1;
+        if (pins.seen_aw && pins.seen_w) begin
+          pins.seen_aw = 0;
+          pins.seen_w = 0;
+          pins.owe_b = 1;
+        end
+        if (ar_take) pins.owe_r = 1;
+
+        // an access that the core reset meets before it is answered ends with SLVERR
+        if (pins.rst_n !== 1'b1 && pins.owe_b && !pins.b_shown && !(aw_take || w_take)) pins.core_hit_write = 1;
+        if (pins.rst_n !== 1'b1 && pins.owe_r && !pins.r_shown && !ar_take) pins.core_hit_read = 1;
+      end
+    end
+  end
+
+
+  // Follow the TAP state machine from the pins
+  always @(posedge pins.tck or negedge pins.trst_n) begin
+    if (pins.trst_n !== 1'b1) pins.tap_state <= int'(TLR);
+    else pins.tap_state <= int'(tap_next(tap_state_t'(pins.tap_state), pins.tms));
+  end
+
+  // tdo_en must mark Shift-IR and Shift-DR, changing on the falling edge
+  always @(negedge pins.tck or negedge pins.trst_n) begin
+    if (pins.trst_n !== 1'b1) pins.shift_expected <= 1'b0;
+    else pins.shift_expected <= (pins.tap_state == int'(SHIFT_DR) || pins.tap_state == int'(SHIFT_IR));
+  end
+
+  always @(posedge pins.tck) begin
+    if (pins.tap_checks && pins.trst_n === 1'b1) begin
+      if (pins.tdo_en !== pins.shift_expected)
+        report::error($sformatf("tdo_en is %b in TAP state %s, expected %b", pins.tdo_en, state_name(pins.tap_state), pins.shift_expected));
+      if (pins.tdo_en !== 1'b1 && pins.tdo !== 1'b0) report::error($sformatf("tdo is %b while tdo_en is low", pins.tdo));
+    end
+  end
+
+
+  // Stop a run that hangs
+  initial begin
+    longint watchdog_ns;
+    watchdog_ns = 2_000_000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(real'(watchdog_ns));
+    if (!report::finished) begin
+      report::finished = 1;
+      $display("ERROR at %0t: watchdog, the run did not finish", $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Run the test named by +test
+  initial begin
+    string test_name;
+    int seed;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    report::test = test_name;
+    model = new(48, period_ns);
+    bench = new(pins, model);
+    report::note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+    bench.run(test_name);
+  end
+
+endmodule

@@ -1,0 +1,1331 @@
+// Tests of the testbench, selected by +test
+
+  logic [31:0] plan[4][64];
+
+  function logic [31:0] make_entry(bit unequipped, int port, int slot);
+    logic [31:0] value;
+    value = '0;
+    value[16] = unequipped;
+    value[11:8] = port[3:0];
+    value[5:0] = slot[5:0];
+    return value;
+  endfunction
+
+  // Fill the plan with random sources, a quarter of them from three popular ones
+  function void plan_random(int idle_percent);
+    int hot_port[3];
+    int hot_slot[3];
+    int pick;
+    for (int i = 0; i < 3; i++) begin
+      hot_port[i] = $urandom_range(11);
+      hot_slot[i] = $urandom_range(vif.slots - 1);
+    end
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < 64; s++) begin
+        pick = $urandom_range(3);
+        if (s >= vif.slots) plan[e][s] = ENTRY_RESET;
+        else if ($urandom_range(99) < idle_percent) plan[e][s] = make_entry(1, $urandom_range(15), $urandom_range(63));
+        else if (pick == 0) plan[e][s] = make_entry(0, hot_port[s % 3], hot_slot[s % 3]);
+        else plan[e][s] = make_entry(0, $urandom_range(11), $urandom_range(vif.slots - 1));
+      end
+  endfunction
+
+  // Write the entries of the plan that differ from the shadow maps
+  task load_plan();
+    int writes;
+    writes = 0;
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++)
+        if (plan[e][s] !== reg_shadow[e][s]) begin
+          map_write(e, s, plan[e][s]);
+          writes++;
+        end
+    settle();
+    note($sformatf("wrote %0d map entries", writes));
+  endtask
+
+  task load_and_switch();
+    load_plan();
+    changeover();
+    note("changeover done");
+  endtask
+
+  // Wait until the generator shows slot position, counted on from the start of this frame
+  task wait_position(int position);
+    if (position >= vif.slots) begin
+      wait_slot(0);
+      if (position > vif.slots) wait_slot(position - vif.slots);
+    end else if (vif.gen_slot < position) begin
+      wait_slot(position);
+    end else begin
+      wait_slot(0);
+      if (position > 0) wait_slot(position);
+    end
+  endtask
+
+  // Bring the slice out of reset, read its frame size and start the traffic
+  task startup();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    wait_cycles(6);
+    vif.monitor_on = 1;
+    @(posedge vif.aclk);
+    #(1.0);
+    vif.aresetn = 1'b1;
+    tap_release();
+    vif.tap_checks = 1;
+    @(posedge vif.clk);
+    #(1.0);
+    vif.rst_n = 1'b1;
+    note("resets released");
+    repeat (RESET_READY_LIMIT + 4) post_edge();
+    axi_read_timed(ADDR_FRAME_SLOTS, 0, data, resp, accepted, answered);
+    if (resp !== 2'b00 || $isunknown(data) || data < 32 || data > 64) begin
+      error($sformatf("FRAME_SLOTS read %b 0x%08h, not a frame size from 32 to 64", resp, data));
+      data = 48;
+    end
+    vif.slots = int'(data);
+    model.set_slots(vif.slots);
+    read_done(ADDR_FRAME_SLOTS, data, resp, accepted, answered);
+    note($sformatf("frame of %0d slots", vif.slots));
+    axi_check(ADDR_DESIGN_ID);
+    start_traffic();
+    wait_frames(2);
+  endtask
+
+  // Hold rst_n low for a while, then release it ten cycles before a reference
+  task core_reset_assert();
+    @(posedge vif.clk);
+    #(1.0);
+    vif.rst_n = 1'b0;
+    note("rst_n asserted");
+    clear_bus_registers();
+    model.idle_change(vif.cycle, vif.cycle, 8'h00);
+  endtask
+
+  task core_reset_release();
+    if (vif.traffic_on) wait_slot(vif.slots - 10);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.rst_n = 1'b1;
+    note("rst_n released");
+  endtask
+
+  // Finish: let the model catch up, then print figures and the verdict
+  task finish_test();
+    note("draining the model");
+    wait_cycles(LAG + 2 * SETTLE + 24);
+    model.drain();
+    while (model.errors.size() > 0) error(model.errors.pop_front());
+    if (model.reads.size() > 0) error($sformatf("bench: %0d register reads left unchecked", model.reads.size()));
+    if (model.events.size() > 0) error($sformatf("bench: %0d model events never reached", model.events.size()));
+    note($sformatf("%0d data bytes and %0d idle bytes checked, %0d frame pulses", model.checked_bytes,
+                   model.idle_bytes, model.fp_seen));
+    if (model.latency_samples > 0) $display("FIGURE latency_cycles %0d", model.max_latency);
+    report::finished = 1;
+    if (report::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Sustained traffic: random payload, every slot equipped, a random map with fanout
+  task test_workload();
+    longint from_cycle;
+    longint to_cycle;
+    startup();
+    plan_random(0);
+    load_and_switch();
+    wait_frames(1);
+    wait_slot(0);
+    from_cycle = vif.cycle + EGRESS_DELAY;
+    model.measure(from_cycle, from_cycle + 1_000_000);
+    note("measuring 40 frames");
+    for (int frame = 0; frame < 40; frame++) begin
+      wait_slot(ZONE_AFTER + 2);
+      if (frame % 8 == 0) axi_check(active_addr(frame % 4, $urandom_range(vif.slots - 1)));
+      wait_slot(0);
+    end
+    settle();
+    to_cycle = vif.cycle + EGRESS_DELAY - 1;
+    model.measure(from_cycle, to_cycle);
+    $display("FIGURE frame_slots %0d", vif.slots);
+    wait_cycles(LAG + 2 * SETTLE + 24);
+    model.drain();
+    if (model.measured_bytes != 4 * model.measured_cycles)
+      error($sformatf("only %0d of %0d egress bytes were data checked against the model", model.measured_bytes,
+                      4 * model.measured_cycles));
+    $display("FIGURE egress_gbps %0.4f", model.egress_gbps());
+    note($sformatf("%0d bytes in %0d cycles", model.measured_bytes, model.measured_cycles));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Changeover: slots 0 and SLOTS-1 on all four ports, merged requests, writes at the copy edge
+  task test_changeover();
+    startup();
+    plan_random(0);
+    load_and_switch();
+    wait_frames(2);
+
+    note("new map for egress slots 0 and SLOTS-1 of every port");
+    for (int e = 0; e < 4; e++) begin
+      plan[e][0] = make_entry(0, (int'(plan[e][0][11:8]) + 1 + e) % 12, (int'(plan[e][0][5:0]) + 7) % vif.slots);
+      plan[e][vif.slots - 1] = make_entry(0, (int'(plan[e][vif.slots - 1][11:8]) + 5) % 12,
+                                      (int'(plan[e][vif.slots - 1][5:0]) + 11) % vif.slots);
+    end
+    load_plan();
+    for (int e = 0; e < 4; e++) begin
+      axi_check(shadow_addr(e, 0));
+      axi_check(active_addr(e, 0));
+      axi_check(active_addr(e, vif.slots - 1));
+    end
+
+    note("two requests in one frame");
+    wait_quiet();
+    axi_write(ADDR_CHANGEOVER, 32'h1);
+    second_request();
+    wait_slot(ZONE_AFTER + 4);
+    axi_check(ADDR_CHANGEOVER);
+    for (int e = 0; e < 4; e++) begin
+      axi_check(active_addr(e, 0));
+      axi_check(active_addr(e, vif.slots - 1));
+    end
+    wait_frames(2);
+
+    sweep_shadow_write();
+    sweep_request();
+    wait_frames(2);
+  endtask
+
+  // A request while one is pending; it may end close to the boundary, so its outcome is read back
+  task second_request();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    longint boundary;
+    boundary = vif.gen_frame_cycle + vif.slots;
+    axi_write_timed(ADDR_CHANGEOVER, 32'h1, 4'hF, 0, 0, 0, resp, accepted, answered);
+    write_done(ADDR_CHANGEOVER, 32'h1, 4'hF, resp, accepted, answered, 0);
+    while (vif.cycle < boundary + ZONE_AFTER + 6) @(posedge vif.clk);
+    axi_read_timed(ADDR_CHANGEOVER, 0, data, resp, accepted, answered);
+    if (data[0] === 1'b0) begin
+      note("the second request merged with the first: one copy");
+      model.request(boundary - 1, boundary - 1, boundary - 1, 1);
+    end else begin
+      note("the second request came after the copy, so it was not merged");
+      model.request(boundary + 1, boundary + 1, boundary + 1, 1);
+      wait_slot(ZONE_AFTER + 4);
+    end
+    read_done(ADDR_CHANGEOVER, data, resp, accepted, answered);
+  endtask
+
+  // A shadow write that lands around the copy edge goes in before or after the copy, never both
+  task sweep_shadow_write();
+    int trials;
+    bit seen_after;
+    int before_count;
+    int after_count;
+    trials = 16;
+    seen_after = 0;
+    before_count = 0;
+    after_count = 0;
+    note("shadow writes around the copy edge");
+    for (int k = 0; k < trials; k++) begin
+      int egress;
+      int slot;
+      logic [31:0] old_entry;
+      logic [31:0] new_entry;
+      logic [31:0] data;
+      logic [1:0] resp;
+      longint accepted;
+      longint answered;
+      longint boundary;
+      egress = k % 4;
+      slot = 1 + (3 * k) % (vif.slots - 2);
+      old_entry = reg_shadow[egress][slot];
+      new_entry = make_entry(0, (int'(old_entry[11:8]) + 1 + k % 5) % 12, (int'(old_entry[5:0]) + 3) % vif.slots);
+      wait_quiet();
+      axi_write(ADDR_CHANGEOVER, 32'h1);
+      boundary = vif.gen_frame_cycle + vif.slots;
+      wait_position(vif.slots - 12 + 2 * k);
+      axi_write_timed(shadow_addr(egress, slot), new_entry, 4'hF, 0, 0, 0, resp, accepted, answered);
+      write_done(shadow_addr(egress, slot), new_entry, 4'hF, resp, accepted, answered, 0);
+      while (vif.cycle < boundary + ZONE_AFTER + 6) @(posedge vif.clk);
+      axi_read_timed(active_addr(egress, slot), 0, data, resp, accepted, answered);
+      if (data === new_entry) begin
+        model.shadow_write(boundary - 1, boundary - 1, boundary - 1, egress, slot, new_entry, 4'hF, 1);
+        before_count++;
+        if (seen_after) error($sformatf("shadow write %0d cycles from the boundary went in before the copy, an earlier one after",
+                                        int'(accepted - boundary)));
+      end else if (data === old_entry) begin
+        model.shadow_write(boundary + 1, boundary + 1, boundary + 1, egress, slot, new_entry, 4'hF, 1);
+        after_count++;
+        seen_after = 1;
+      end else begin
+        error($sformatf("ACTIVE_MAP(%0d, %0d) read 0x%08h after a copy, neither 0x%08h nor 0x%08h", egress, slot, data,
+                        old_entry, new_entry));
+      end
+      read_done(active_addr(egress, slot), data, resp, accepted, answered);
+      axi_check(shadow_addr(egress, slot));
+    end
+    settle();
+    note($sformatf("%0d writes went into the copy, %0d stayed for the next", before_count, after_count));
+    if (before_count == 0 || after_count == 0) error("bench: the shadow write sweep did not cross the copy edge");
+  endtask
+
+  // A request that lands around the copy edge is taken at this boundary or at the next one
+  task sweep_request();
+    int trials;
+    bit seen_after;
+    int before_count;
+    int after_count;
+    trials = 16;
+    seen_after = 0;
+    before_count = 0;
+    after_count = 0;
+    note("changeover requests around the copy edge");
+    for (int k = 0; k < trials; k++) begin
+      int egress;
+      int slot;
+      logic [31:0] data;
+      logic [1:0] resp;
+      longint accepted;
+      longint answered;
+      longint boundary;
+      egress = (k + 1) % 4;
+      slot = (5 * k + 2) % vif.slots;
+      wait_quiet();
+      map_write(egress, slot, make_entry(0, (int'(reg_shadow[egress][slot][11:8]) + 3) % 12,
+                                         (int'(reg_shadow[egress][slot][5:0]) + 1) % vif.slots));
+      boundary = vif.gen_frame_cycle + vif.slots;
+      wait_position(vif.slots - 12 + 2 * k);
+      axi_write_timed(ADDR_CHANGEOVER, 32'h1, 4'hF, 0, 0, 0, resp, accepted, answered);
+      write_done(ADDR_CHANGEOVER, 32'h1, 4'hF, resp, accepted, answered, 0);
+      while (vif.cycle < boundary + ZONE_AFTER + 6) @(posedge vif.clk);
+      axi_read_timed(ADDR_CHANGEOVER, 0, data, resp, accepted, answered);
+      if (data[0] === 1'b0) begin
+        model.request(boundary - 1, boundary - 1, boundary - 1, 1);
+        before_count++;
+        if (seen_after) error("a later changeover request was taken at the boundary, an earlier one was not");
+      end else begin
+        model.request(boundary + 1, boundary + 1, boundary + 1, 1);
+        after_count++;
+        seen_after = 1;
+      end
+      read_done(ADDR_CHANGEOVER, data, resp, accepted, answered);
+      wait_slot(ZONE_AFTER + 4);
+      if (data[0] === 1'b1) axi_check(ADDR_CHANGEOVER);
+    end
+    settle();
+    note($sformatf("%0d requests taken at their boundary, %0d at the next", before_count, after_count));
+    if (before_count == 0 || after_count == 0) error("bench: the request sweep did not cross the copy edge");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Boundary cases of the maps and the idle byte
+  task test_boundary();
+    startup();
+    axi_write(ADDR_IDLE_BYTE, 32'hA5);
+    axi_check(ADDR_IDLE_BYTE);
+
+    note("first and last slots, unequipped and out-of-range entries");
+    plan_random(0);
+    for (int e = 0; e < 4; e++) begin
+      plan[e][0] = make_entry(0, 3 * e, vif.slots - 1);
+      plan[e][vif.slots - 1] = make_entry(0, 11 - e, 0);
+      plan[e][1] = make_entry(1, 5, 7);
+      plan[e][2] = make_entry(0, 12 + e, 3);
+      plan[e][3] = make_entry(0, 2 + e, (vif.slots + e < (vif.slots > 32 ? 64 : 32)) ? vif.slots + e : 63);
+      plan[e][4] = make_entry(0, 15, 63);
+      plan[e][5] = make_entry(1, 15, 63);
+      plan[e][6] = make_entry(1, 0, 0);
+      plan[e][vif.slots - 2] = make_entry(0, 0, 0);
+      plan[e][vif.slots / 2] = make_entry(0, 11, vif.slots - 1);
+    end
+    load_and_switch();
+    wait_frames(2);
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < 7; s++) begin
+        axi_check(shadow_addr(e, s));
+        axi_check(active_addr(e, s));
+      end
+    axi_check(active_addr(3, vif.slots - 1));
+
+    note("idle byte changes under traffic");
+    wait_slot(20);
+    axi_write(ADDR_IDLE_BYTE, 32'h00);
+    wait_frames(2);
+    wait_slot(7);
+    axi_write(ADDR_IDLE_BYTE, 32'hFF);
+    wait_frames(2);
+    axi_write(ADDR_IDLE_BYTE, 32'h5A);
+    axi_check(ADDR_IDLE_BYTE);
+    wait_frames(1);
+
+    note("one source to every slot of every port");
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++) plan[e][s] = make_entry(0, 7, vif.slots - 1);
+    load_and_switch();
+    wait_frames(3);
+
+    note("every slot unequipped");
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++) plan[e][s] = make_entry(1, 7, vif.slots - 1);
+    load_and_switch();
+    wait_frames(2);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Port skew, pulse alarms, a moving reference, OFFSETS and ALARMS
+  task test_skew();
+    int offsets[12] = '{0, 4, 1, 2, 3, 4, 0, 0, 4, 2, 1, 3};
+    for (int p = 0; p < 12; p++) vif.port_offset[p] = offsets[p];
+    startup();
+    plan_random(0);
+    load_and_switch();
+    wait_frames(1);
+    axi_write(ADDR_ALARMS, 32'h1FFF);
+    wait_frames(1);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_check(ADDR_OFFSETS_HIGH);
+    axi_check(ADDR_ALARMS);
+
+    note("port 3 pulses at 5, out of its window");
+    vif.skip_next[3] = 1;
+    vif.extra_next[3] = 5;
+    wait_frames(2);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_ALARMS);
+    axi_check(ADDR_OFFSETS_LOW);
+    note("writing 0 clears nothing, writing 1 clears the bit");
+    axi_write(ADDR_ALARMS, 32'h0);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'h1 << 3);
+    axi_check(ADDR_ALARMS);
+
+    note("port 7 misses a pulse");
+    vif.skip_next[7] = 1;
+    wait_frames(2);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_ALARMS);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_write(ADDR_ALARMS, 32'h1 << 7, 4'b0001);
+    axi_check(ADDR_ALARMS);
+
+    note("offsets change: port 1 from 4 to 0, port 6 from 0 to 4, port 10 from 1 to 3");
+    vif.port_offset[1] = 0;
+    vif.port_offset[6] = 4;
+    vif.port_offset[10] = 3;
+    wait_frames(3);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_check(ADDR_OFFSETS_HIGH);
+    axi_check(ADDR_ALARMS);
+
+    note("reference early in the frame: restart keeps the page");
+    vif.gen_next_period = vif.slots / 2 - 8;
+    wait_frames(3);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'h1000, 4'b0010);
+    axi_check(ADDR_ALARMS);
+
+    note("reference late in the frame: restart changes the page");
+    vif.gen_next_period = vif.slots / 2 + 8;
+    wait_frames(3);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'h1FFF);
+
+    note("reference five cycles after the wrap");
+    vif.gen_next_period = vif.slots + 5;
+    wait_frames(3);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'h1FFF);
+    wait_frames(2);
+    wait_slot(ZONE_AFTER + 2);
+    axi_check(ADDR_ALARMS);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_check(ADDR_OFFSETS_HIGH);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // rst_n alone: egress 0, maps cleared, interrupted accesses end with SLVERR
+  task test_reset_core();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    logic [15:0] status;
+    startup();
+    plan_random(10);
+    load_and_switch();
+    axi_write(ADDR_IDLE_BYTE, 32'h3C);
+    wait_frames(2);
+
+    note("rst_n right after a read address is accepted");
+    post_edge();
+    vif.axi_araddr = ADDR_CHANGEOVER;
+    vif.axi_arvalid = 1'b1;
+    wait_ready(2, accepted);
+    vif.rst_n = 1'b0;
+    note("rst_n asserted");
+    clear_bus_registers();
+    model.idle_change(vif.cycle, vif.cycle, 8'h00);
+    wait_response(1, 0, resp, data, answered);
+    if (resp !== 2'b10 || data !== 32'h0) error($sformatf("interrupted read answered %b 0x%08h, expected SLVERR and 0", resp, data));
+
+    note("a read offered during reset waits");
+    fork
+      begin
+        axi_read_timed(active_addr(1, 3), 0, data, resp, accepted, answered);
+        read_done(active_addr(1, 3), data, resp, accepted, answered);
+      end
+      begin
+        tap_bist_status(status);
+        if (status !== 16'h0008) error($sformatf("BIST_STATUS through the TAP during rst_n is 0x%04h, expected 0x0008", status));
+        wait_cycles(20);
+        core_reset_release();
+      end
+    join
+    wait_frames(1);
+    tap_bist_status(status);
+    if (status !== 16'h0000) error($sformatf("BIST_STATUS through the TAP after rst_n is 0x%04h, expected 0", status));
+
+    note("maps, changeover count, idle byte cleared");
+    for (int e = 0; e < 4; e++) begin
+      axi_check(shadow_addr(e, e));
+      axi_check(active_addr(e, vif.slots - 1 - e));
+    end
+    axi_check(ADDR_CHANGEOVER);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_check(ADDR_OFFSETS_HIGH);
+    axi_write(ADDR_ALARMS, 32'h1FFF);
+    axi_check(ADDR_ALARMS);
+
+    note("traffic again");
+    plan_random(10);
+    load_and_switch();
+    axi_write(ADDR_IDLE_BYTE, 32'hC3);
+    wait_frames(2);
+
+    note("rst_n right after a write is accepted");
+    post_edge();
+    vif.axi_awaddr = shadow_addr(2, 9);
+    vif.axi_awvalid = 1'b1;
+    vif.axi_wdata = make_entry(0, 4, 4);
+    vif.axi_wstrb = 4'hF;
+    vif.axi_wvalid = 1'b1;
+    fork
+      wait_ready(0, accepted);
+      wait_ready(1, accepted);
+    join
+    vif.rst_n = 1'b0;
+    note("rst_n asserted");
+    clear_bus_registers();
+    shadow_open[2][9] = 1;
+    model.idle_change(vif.cycle, vif.cycle, 8'h00);
+    wait_response(0, 0, resp, data, answered);
+    if (resp !== 2'b10) error($sformatf("interrupted write answered %b, expected SLVERR", resp));
+    wait_cycles(40);
+    core_reset_release();
+
+    note("write offered in the first aclk cycle after rst_n rises");
+    axi_write_timed(ADDR_IDLE_BYTE, 32'h66, 4'hF, 0, 0, 0, resp, accepted, answered);
+    write_done(ADDR_IDLE_BYTE, 32'h66, 4'hF, resp, accepted, answered, 1);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_read_timed(shadow_addr(2, 9), 0, data, resp, accepted, answered);
+    shadow_open[2][9] = 0;
+    if (data === make_entry(0, 4, 4)) begin
+      note("the interrupted write was applied");
+      reg_shadow[2][9] = data;
+      model.shadow_write(accepted, accepted, accepted, 2, 9, data, 4'hF, 1);
+    end else if (data !== ENTRY_RESET) begin
+      error($sformatf("SHADOW_MAP(2, 9) read 0x%08h after an interrupted write", data));
+    end
+    read_done(shadow_addr(2, 9), data, resp, accepted, answered);
+    wait_frames(1);
+    axi_write(ADDR_ALARMS, 32'h1FFF);
+
+    note("traffic after the second reset");
+    plan_random(10);
+    load_and_switch();
+    wait_frames(3);
+    axi_check(ADDR_ALARMS);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // aresetn alone at every phase of a write; traffic and maps go on
+  task bus_reset(int phase);
+    case (phase)
+      0: #(1.0);
+      1: begin
+        @(negedge vif.clk);
+        #(1.0);
+      end
+      default: begin
+        pre_edge();
+        #(2.0);
+      end
+    endcase
+    vif.aresetn = 1'b0;
+    vif.axi_awvalid = 1'b0;
+    vif.axi_wvalid = 1'b0;
+    vif.axi_arvalid = 1'b0;
+    vif.axi_bready = 1'b0;
+    vif.axi_rready = 1'b0;
+    note($sformatf("aresetn asserted, phase %0d", phase));
+  endtask
+
+  // Release aresetn after an edge, offer a read at once; it must be taken within three aclk cycles
+  task bus_release_and_read(logic [11:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    int edges;
+    repeat (3) post_edge();
+    vif.aresetn = 1'b1;
+    note("aresetn released");
+    vif.axi_araddr = addr;
+    vif.axi_arvalid = 1'b1;
+    edges = 0;
+    forever begin
+      pre_edge();
+      edges++;
+      if (vif.axi_arready === 1'b1) break;
+      if (edges == 3) error("AXI read not accepted within three aclk cycles of aresetn rising");
+      post_edge();
+    end
+    post_edge();
+    accepted = vif.cycle;
+    vif.axi_arvalid = 1'b0;
+    wait_response(1, 0, resp, data, answered);
+    read_done(addr, data, resp, accepted, answered);
+  endtask
+
+  task test_reset_axi();
+    logic [31:0] entry;
+    longint accepted;
+    longint answered;
+    logic [31:0] data;
+    logic [1:0] resp;
+    startup();
+    plan_random(0);
+    load_and_switch();
+    wait_frames(1);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      note($sformatf("write address accepted alone, phase %0d", phase));
+      entry = make_entry(0, phase + 1, phase + 2);
+      wait_quiet();
+      post_edge();
+      vif.axi_awaddr = shadow_addr(0, 10 + phase);
+      vif.axi_awvalid = 1'b1;
+      wait_ready(0, accepted);
+      bus_reset(phase);
+      bus_release_and_read(shadow_addr(0, 10 + phase));
+
+      note($sformatf("write data accepted alone, phase %0d", phase));
+      post_edge();
+      vif.axi_wdata = entry;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_wvalid = 1'b1;
+      wait_ready(1, accepted);
+      bus_reset(phase);
+      bus_release_and_read(shadow_addr(1, 10 + phase));
+
+      note($sformatf("address and data accepted, reset before the response, phase %0d", phase));
+      wait_quiet();
+      post_edge();
+      vif.axi_awaddr = shadow_addr(2, 10 + phase);
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wdata = entry;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_wvalid = 1'b1;
+      fork
+        wait_ready(0, answered);
+        wait_ready(1, accepted);
+      join
+      if (answered > accepted) accepted = answered;
+      bus_reset(phase);
+      reg_shadow[2][10 + phase] = entry;
+      model.shadow_write(accepted, accepted, accepted + 12, 2, 10 + phase, entry, 4'hF, 0);
+      bus_release_and_read(shadow_addr(2, 10 + phase));
+
+      note($sformatf("response waiting for BREADY, phase %0d", phase));
+      wait_quiet();
+      post_edge();
+      vif.axi_awaddr = shadow_addr(3, 10 + phase);
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wdata = entry;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_wvalid = 1'b1;
+      fork
+        wait_ready(0, answered);
+        wait_ready(1, accepted);
+      join
+      if (answered > accepted) accepted = answered;
+      do pre_edge(); while (vif.axi_bvalid !== 1'b1);
+      post_edge();
+      bus_reset(phase);
+      reg_shadow[3][10 + phase] = entry;
+      model.shadow_write(accepted, accepted, vif.cycle, 3, 10 + phase, entry, 4'hF, 0);
+      bus_release_and_read(shadow_addr(3, 10 + phase));
+
+      note($sformatf("read accepted, reset before the response, phase %0d", phase));
+      post_edge();
+      vif.axi_araddr = ADDR_DESIGN_ID;
+      vif.axi_arvalid = 1'b1;
+      wait_ready(2, accepted);
+      bus_reset(phase);
+      bus_release_and_read(ADDR_FRAME_SLOTS);
+    end
+
+    note("aresetn while a changeover waits");
+    plan[1][4] = make_entry(0, 9, 9);
+    plan[2][vif.slots - 1] = make_entry(1, 9, 9);
+    load_plan();
+    wait_quiet();
+    axi_write(ADDR_CHANGEOVER, 32'h1);
+    post_edge();
+    bus_reset(0);
+    bus_release_and_read(ADDR_CHANGEOVER);
+    wait_slot(ZONE_AFTER + 4);
+    axi_check(ADDR_CHANGEOVER);
+    axi_check(active_addr(1, 4));
+    axi_check(active_addr(2, vif.slots - 1));
+
+    note("write right after aresetn rises");
+    repeat (2) post_edge();
+    bus_reset(1);
+    repeat (3) post_edge();
+    pre_edge();
+    #(1.0);
+    vif.aresetn = 1'b1;
+    note("aresetn released");
+    axi_write_timed(ADDR_IDLE_BYTE, 32'h99, 4'hF, 0, 0, 0, resp, accepted, answered);
+    write_done(ADDR_IDLE_BYTE, 32'h99, 4'hF, resp, accepted, answered, 1);
+    axi_check(ADDR_IDLE_BYTE);
+    wait_frames(2);
+    for (int e = 0; e < 4; e++) axi_check(active_addr(e, 0));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // trst_n alone: traffic goes on, a running BIST finishes, IDCODE from the first edge
+  task test_reset_tap();
+    logic [63:0] data_out;
+    logic [15:0] status;
+    logic waiting;
+    longint busy_at;
+    longint done_at;
+    logic [31:0] result;
+    startup();
+    plan_random(0);
+    load_and_switch();
+
+    note("SCAN_CTRL set, then trst_n in mid-traffic");
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h3, data_out);
+    tap_pulse_reset();
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE after trst_n read 0x%08h", data_out[31:0]));
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h0, data_out);
+    if (data_out[1:0] !== 2'b00) error($sformatf("SCAN_CTRL after trst_n read %b, expected 00", data_out[1:0]));
+    wait_frames(2);
+
+    note("trst_n during a BIST run");
+    bist_start(busy_at);
+    wait_cycles(600);
+    tap_pulse_reset();
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE after trst_n read 0x%08h", data_out[31:0]));
+    bist_finish(busy_at, 1, 12'h000, result, done_at);
+    tap_bist_status(status);
+    if (status !== 16'h0006) error($sformatf("BIST_STATUS through the TAP after the run is 0x%04h, expected 0x0006", status));
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b0) error("BIST_CTRL shows a request waiting after the run");
+    wait_frames(5);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // TAP: IDCODE from the first edge, BYPASS, instruction capture, unused codes, SCAN_CTRL
+  task test_tap();
+    logic [63:0] data_out;
+    logic [63:0] pattern;
+    logic out;
+    logic [3:0] captured;
+    logic [3:0] unused_codes[8] = '{4'h0, 4'h5, 4'h6, 4'h7, 4'h8, 4'hA, 4'hC, 4'hE};
+    startup();
+
+    note("TMS 0,1,1,0,0 right after trst_n, then IDCODE");
+    vif.tap_checks = 0;
+    @(negedge vif.tck);
+    vif.trst_n = 1'b0;
+    repeat (2) @(negedge vif.tck);
+    vif.tap_checks = 1;
+    tap_release();
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (vif.tap_state != int'(SHIFT_IR)) error("bench: not in Shift-IR after 0,1,1,0,0");
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, IR_IDCODE[i], out);
+      captured[i] = out;
+    end
+    settle();
+    if (captured !== 4'b0001) error($sformatf("Capture-IR right after trst_n gave %b", captured));
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE read 0x%08h, expected 0x%08h", data_out[31:0], IDCODE));
+
+    note("IDCODE selected by trst_n, read from the first edge");
+    tap_pulse_reset();
+    tap_dr(40, 64'hFF_0000_0000, data_out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE read 0x%08h after trst_n", data_out[31:0]));
+    if (data_out[39:32] !== 8'h00) error("IDCODE register is not 32 bits long");
+
+    note("IDCODE selected by Test-Logic-Reset through TMS");
+    tap_ir(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE read 0x%08h after TMS reset", data_out[31:0]));
+
+    note("BYPASS and unused codes");
+    pattern = 64'h00A5_3C96;
+    tap_ir(IR_BYPASS);
+    tap_dr(24, pattern, data_out);
+    if (data_out[23:0] !== {pattern[22:0], 1'b0}) error($sformatf("BYPASS shifted %h", data_out[23:0]));
+    foreach (unused_codes[i]) begin
+      tap_ir(unused_codes[i]);
+      tap_dr(9, 64'h1B3, data_out);
+      if (data_out[8:0] !== {8'hB3, 1'b0}) error($sformatf("code %h does not act as BYPASS: %b", unused_codes[i], data_out[8:0]));
+    end
+
+    note("IDCODE by instruction, with a pause in the shift");
+    tap_ir(IR_IDCODE);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, 1'b0, out);
+      data_out[i] = out;
+    end
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 16; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, out);
+      data_out[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE with a pause read 0x%08h", data_out[31:0]));
+
+    note("SCAN_CTRL settings read back");
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h1, data_out);
+    if (data_out[1:0] !== 2'b00) error($sformatf("SCAN_CTRL first read %b, expected 00", data_out[1:0]));
+    tap_dr(2, 64'h2, data_out);
+    if (data_out[1:0] !== 2'b01) error($sformatf("SCAN_CTRL read %b, expected 01", data_out[1:0]));
+    tap_dr(2, 64'h3, data_out);
+    if (data_out[1:0] !== 2'b10) error($sformatf("SCAN_CTRL read %b, expected 10", data_out[1:0]));
+    tap_ir(IR_IDCODE);
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h3, data_out);
+    if (data_out[1:0] !== 2'b11) error($sformatf("SCAN_CTRL read %b, expected 11", data_out[1:0]));
+    tap_pulse_reset();
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h0, data_out);
+    if (data_out[1:0] !== 2'b00) error($sformatf("SCAN_CTRL after trst_n read %b, expected 00", data_out[1:0]));
+
+    note("BIST_STATUS and BIST_CTRL at rest");
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(16, 64'hFFFF, data_out);
+    if (data_out[15:0] !== 16'h0000) error($sformatf("BIST_STATUS at rest read 0x%04h", data_out[15:0]));
+    tap_dr(16, 64'h0, data_out);
+    if (data_out[15:0] !== 16'h0000) error($sformatf("BIST_STATUS took shifted bits: 0x%04h", data_out[15:0]));
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 64'h0, data_out);
+    if (data_out[0] !== 1'b0) error("BIST_CTRL at rest shows a request");
+    tap_reset_by_tms();
+    wait_frames(1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // BIST helpers: start through the TAP, follow through AXI, hold the model's egress idle
+
+  task bist_start(output longint busy_at);
+    logic [31:0] status;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    int polls;
+    tap_bist_request();
+    model.bist_phase(update_cycle - 8, BIST_START);
+    polls = 0;
+    do begin
+      axi_read_timed(ADDR_BIST_STATUS, 0, status, resp, accepted, answered);
+      read_done(ADDR_BIST_STATUS, status, resp, accepted, answered);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 12);
+    settle();
+    busy_at = answered;
+    if (status[0] !== 1'b1) begin
+      error("BIST did not start after a request through the TAP");
+      model.bist_phase(answered + LAG, BIST_OFF);
+      return;
+    end
+    note("BIST busy");
+    model.bist_phase(answered, BIST_HOLD);
+    if (status[15:1] !== 15'h0) error($sformatf("BIST_STATUS 0x%08h at the start of a run, done and fail map not clear", status));
+  endtask
+
+  task bist_finish(longint busy_at, bit pass, logic [11:0] fail_map, output logic [31:0] status,
+                             output longint done_at);
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    int polls;
+    polls = 0;
+    do begin
+      wait_cycles(16);
+      axi_read_timed(ADDR_BIST_STATUS, 0, status, resp, accepted, answered);
+      read_done(ADDR_BIST_STATUS, status, resp, accepted, answered);
+      polls++;
+    end while (status[0] === 1'b1 && polls < 400);
+    settle();
+    done_at = answered;
+    model.bist_phase(done_at, BIST_TAIL);
+    model.bist_phase(done_at + 3 * vif.slots + 16, BIST_OFF);
+    note($sformatf("BIST done after about %0d cycles", done_at - busy_at));
+    if (done_at - busy_at < 3000 || done_at - busy_at > 3400)
+      error($sformatf("BIST took %0d cycles, expected about 10 x 256 + 4 x 128", done_at - busy_at));
+    if (status !== {16'h0, fail_map, 1'b0, pass, 2'b10})
+      error($sformatf("BIST_STATUS after the run is 0x%08h, expected 0x%08h", status, {16'h0, fail_map, 1'b0, pass, 2'b10}));
+  endtask
+
+  // Check that no run starts for a while
+  task bist_stays_idle(int cycles, bit done);
+    logic [31:0] status;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    repeat (cycles / 40) begin
+      wait_cycles(24);
+      axi_read_timed(ADDR_BIST_STATUS, 0, status, resp, accepted, answered);
+      read_done(ADDR_BIST_STATUS, status, resp, accepted, answered);
+      if (status[0] !== 1'b0) error("BIST runs although no request was taken");
+      if (status[1] !== done) error($sformatf("BIST_STATUS done is %b, expected %b", status[1], done));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // BIST started from the TAP passes; status through TAP and AXI; traffic held and resumed
+  task test_bist();
+    longint busy_at;
+    longint done_at;
+    logic [31:0] result;
+    logic [15:0] status;
+    logic waiting;
+    startup();
+    plan_random(10);
+    load_and_switch();
+    wait_frames(2);
+    bist_start(busy_at);
+    tap_bist_status(status);
+    if (status !== 16'h0001) error($sformatf("BIST_STATUS through the TAP while busy is 0x%04h, expected 0x0001", status));
+    bist_finish(busy_at, 1, 12'h000, result, done_at);
+    tap_bist_status(status);
+    if (status !== 16'h0006) error($sformatf("BIST_STATUS through the TAP after the run is 0x%04h, expected 0x0006", status));
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b0) error("BIST_CTRL shows a request waiting after the run");
+    bist_stays_idle(200, 1);
+    note("traffic after the run");
+    wait_frames(6);
+    for (int e = 0; e < 4; e++) axi_check(active_addr(e, e + 1));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // A stuck bit in one named macro shows in the fail map, and only there
+  task test_bist_fault();
+    int macro;
+    longint busy_at;
+    longint done_at;
+    logic [31:0] result;
+    logic [15:0] status;
+    logic [11:0] fail_map;
+    macro = -1;
+    void'($value$plusargs("fault_macro=%d", macro));
+    if (macro < 0 || macro > 11) begin
+      error("bench: +fault_macro must name the macro that +sram_fault reaches");
+      return;
+    end
+    fail_map = 12'h1 << macro;
+    startup();
+    note($sformatf("fault in macro %0d", macro));
+    bist_start(busy_at);
+    bist_finish(busy_at, 0, fail_map, result, done_at);
+    tap_bist_status(status);
+    if (status !== {fail_map, 4'b0010})
+      error($sformatf("BIST_STATUS through the TAP is 0x%04h, expected 0x%04h", status, {fail_map, 4'b0010}));
+
+    note("second run clears the results at its start");
+    wait_frames(4);
+    bist_start(busy_at);
+    bist_finish(busy_at, 0, fail_map, result, done_at);
+
+    note("rst_n during a TAP status read");
+    for (int trial = 0; trial < 2; trial++) begin
+      logic out;
+      logic [15:0] captured;
+      tap_ir(IR_BIST_STATUS);
+      tap_step(1'b1, 1'b0, out);
+      if (trial == 0) core_reset_assert();
+      tap_step(1'b0, 1'b0, out);
+      if (trial == 1)
+        fork
+          begin
+            #(44.0);
+            vif.rst_n = 1'b0;
+            note("rst_n asserted just before Capture-DR ends");
+            clear_bus_registers();
+            model.idle_change(vif.cycle, vif.cycle, 8'h00);
+          end
+        join_none
+      tap_step(1'b0, 1'b0, out);
+      for (int i = 0; i < 16; i++) begin
+        tap_step(i == 15, 1'b0, out);
+        captured[i] = out;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      if (captured !== {fail_map, 4'b0010} && captured !== 16'h0008 && captured !== 16'h0000)
+        error($sformatf("BIST_STATUS captured as rst_n came is 0x%04h, neither the result nor cleared", captured));
+      tap_bist_status(status);
+      if (status !== 16'h0008) error($sformatf("BIST_STATUS during rst_n is 0x%04h, expected 0x0008", status));
+      core_reset_release();
+      wait_frames(1);
+      bist_stays_idle(80, 0);
+      if (trial == 0) begin
+        wait_frames(2);
+        bist_start(busy_at);
+        bist_finish(busy_at, 0, fail_map, result, done_at);
+        wait_frames(4);
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // BIST requests around rst_n and while busy
+  task test_bist_reset();
+    longint busy_at;
+    longint done_at;
+    longint run_cycles;
+    logic [31:0] result;
+    logic [15:0] status;
+    logic waiting;
+    logic [63:0] data_out;
+    logic out;
+    startup();
+    plan_random(20);
+    load_and_switch();
+
+    note("request during rst_n is not taken");
+    core_reset_assert();
+    wait_cycles(20);
+    tap_bist_status(status);
+    if (status !== 16'h0008) error($sformatf("BIST_STATUS during rst_n is 0x%04h, expected 0x0008", status));
+    tap_bist_request();
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b0) error("BIST request taken by the TAP while the core is in reset");
+    core_reset_release();
+    bist_stays_idle(400, 0);
+    tap_bist_status(status);
+    if (status !== 16'h0000) error($sformatf("BIST_STATUS after rst_n is 0x%04h, expected 0", status));
+
+    note("rst_n after a finished run does not rerun it");
+    bist_start(busy_at);
+    bist_finish(busy_at, 1, 12'h000, result, done_at);
+    run_cycles = done_at - busy_at;
+    wait_frames(4);
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    bist_stays_idle(400, 0);
+
+    note("request left set while TCK stops, then rst_n");
+    tap_ir(IR_BIST_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b1, 1'b0, out);
+    update_cycle = vif.cycle;
+    @(negedge vif.tck);
+    vif.tms = 1'b0;
+    @(posedge vif.tck);
+    @(negedge vif.tck);
+    vif.tck_run = 0;
+    note("TCK stopped");
+    model.bist_phase(update_cycle - 8, BIST_START);
+    begin
+      logic [31:0] axi_status;
+      logic [1:0] resp;
+      longint accepted;
+      longint answered;
+      int polls;
+      polls = 0;
+      do begin
+        axi_read_timed(ADDR_BIST_STATUS, 0, axi_status, resp, accepted, answered);
+        read_done(ADDR_BIST_STATUS, axi_status, resp, accepted, answered);
+        polls++;
+      end while (axi_status[0] !== 1'b1 && polls < 12);
+      settle();
+      if (axi_status[0] !== 1'b1) error("BIST did not start with TCK stopped after the request");
+      busy_at = answered;
+      model.bist_phase(answered, BIST_HOLD);
+    end
+    bist_finish(busy_at, 1, 12'h000, result, done_at);
+    wait_frames(4);
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    bist_stays_idle(600, 0);
+    vif.tck_run = 1;
+    note("TCK running again");
+    repeat (4) @(posedge vif.tck);
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b0) error("BIST request still waiting after the engine took it");
+    bist_stays_idle(200, 0);
+
+    note("rst_n during a run with TCK stopped");
+    tap_bist_request();
+    @(negedge vif.tck);
+    vif.tck_run = 0;
+    model.bist_phase(update_cycle - 8, BIST_START);
+    wait_cycles(600);
+    core_reset_assert();
+    model.bist_phase(vif.cycle + 2, BIST_OFF);
+    wait_cycles(30);
+    core_reset_release();
+    bist_stays_idle(600, 0);
+    vif.tck_run = 1;
+    repeat (4) @(posedge vif.tck);
+
+    note("request in the first TCK cycle after rst_n rises");
+    core_reset_assert();
+    wait_cycles(20);
+    tap_ir(IR_BIST_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b0, 1'b0, out);
+    if (vif.tap_state != int'(PAUSE_DR)) error("bench: not in Pause-DR");
+    wait_slot(vif.slots - 20);
+    tap_step(1'b1, 1'b0, out);
+    @(negedge vif.tck);
+    vif.rst_n = 1'b1;
+    note("rst_n released, Update-DR next");
+    vif.tms = 1'b1;
+    @(posedge vif.tck);
+    update_cycle = vif.cycle;
+    tap_step(1'b0, 1'b0, out);
+    model.bist_phase(update_cycle - 8, BIST_START);
+    begin
+      logic [31:0] axi_status;
+      logic [1:0] resp;
+      longint accepted;
+      longint answered;
+      bit taken;
+      taken = 0;
+      repeat (8) begin
+        axi_read_timed(ADDR_BIST_STATUS, 0, axi_status, resp, accepted, answered);
+        read_done(ADDR_BIST_STATUS, axi_status, resp, accepted, answered);
+        if (axi_status[0] === 1'b1) taken = 1;
+      end
+      settle();
+      if (taken) begin
+        note("the request was taken");
+        busy_at = answered;
+        model.bist_phase(answered, BIST_HOLD);
+        bist_finish(busy_at, 1, 12'h000, result, done_at);
+      end else begin
+        note("the request was not taken; retry once the status shows the core ready");
+        model.bist_phase(answered, BIST_OFF);
+        tap_bist_ctrl(waiting);
+        if (waiting !== 1'b0) error("BIST request left waiting although it was not taken");
+        tap_bist_status(status);
+        if (status[3] !== 1'b0) error("BIST_STATUS still shows the core in reset");
+        bist_start(busy_at);
+        bist_finish(busy_at, 1, 12'h000, result, done_at);
+      end
+    end
+    wait_frames(4);
+
+    note("request while busy is ignored");
+    bist_start(busy_at);
+    wait_cycles(500);
+    tap_bist_request();
+    tap_bist_ctrl(waiting);
+    bist_finish(busy_at, 1, 12'h000, result, done_at);
+    if (done_at - busy_at > run_cycles + 40)
+      error($sformatf("a request while busy lengthened the run from %0d to %0d cycles", run_cycles, done_at - busy_at));
+    bist_stays_idle(400, 1);
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b0) error("BIST request waiting after a request while busy");
+    wait_frames(6);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // AXI4-Lite: orders of address and data, back-pressure, SLVERR, byte lanes, ordering
+  task test_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    logic [11:0] errors_read[$];
+    logic [11:0] errors_write[$];
+    startup();
+
+    note("register reads, address bits 1:0 ignored");
+    axi_check(ADDR_DESIGN_ID);
+    axi_check(ADDR_FRAME_SLOTS + 12'h1);
+    axi_check(ADDR_FRAME_SLOTS + 12'h3);
+    axi_check(ADDR_CHANGEOVER);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_check(ADDR_BIST_STATUS);
+
+    note("address before data, data before address, both together");
+    axi_write_timed(ADDR_IDLE_BYTE, 32'h11, 4'hF, 0, 3, 0, resp, accepted, answered);
+    write_done(ADDR_IDLE_BYTE, 32'h11, 4'hF, resp, accepted, answered, 1);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_write_timed(ADDR_IDLE_BYTE, 32'h22, 4'hF, 4, 0, 0, resp, accepted, answered);
+    write_done(ADDR_IDLE_BYTE, 32'h22, 4'hF, resp, accepted, answered, 1);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_write_timed(shadow_addr(1, 1), make_entry(0, 3, 4), 4'hF, 1, 1, 0, resp, accepted, answered);
+    write_done(shadow_addr(1, 1), make_entry(0, 3, 4), 4'hF, resp, accepted, answered, 1);
+    axi_check(shadow_addr(1, 1));
+
+    note("back-pressure on B and R");
+    axi_write_timed(ADDR_IDLE_BYTE, 32'h33, 4'hF, 0, 0, 5, resp, accepted, answered);
+    write_done(ADDR_IDLE_BYTE, 32'h33, 4'hF, resp, accepted, answered, 1);
+    axi_read_timed(ADDR_IDLE_BYTE, 7, data, resp, accepted, answered);
+    read_done(ADDR_IDLE_BYTE, data, resp, accepted, answered);
+    axi_read_timed(shadow_addr(1, 1), 3, data, resp, accepted, answered);
+    read_done(shadow_addr(1, 1), data, resp, accepted, answered);
+
+    note("SLVERR for unmapped addresses, read-only registers and slots past the frame");
+    errors_read = '{12'h01C, 12'h024, 12'h3FC, 12'h0FC, 12'hC00, 12'hFFC};
+    errors_write = '{ADDR_DESIGN_ID, ADDR_FRAME_SLOTS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH, ADDR_BIST_STATUS,
+                     12'h800, 12'hA00 + 12'(4 * (vif.slots - 1)), 12'h01C, 12'hC00};
+    if (vif.slots < 64) begin
+      errors_read.push_back(12'h400 + 12'(4 * vif.slots));
+      errors_read.push_back(12'h7FC);
+      errors_read.push_back(12'h800 + 12'(4 * vif.slots));
+      errors_read.push_back(12'hB00 + 12'(4 * vif.slots));
+      errors_write.push_back(12'h400 + 12'(4 * vif.slots));
+      errors_write.push_back(12'h6FC);
+    end
+    foreach (errors_read[i]) axi_check(errors_read[i]);
+    foreach (errors_write[i]) axi_write(errors_write[i], 32'hFFFF_FFFF);
+    axi_check(ADDR_DESIGN_ID);
+    axi_check(ADDR_FRAME_SLOTS);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_check(active_addr(0, 0));
+    axi_check(active_addr(2, vif.slots - 1));
+    axi_check(ADDR_BIST_STATUS);
+
+    note("byte lanes of a map entry and of the registers");
+    map_write(2, 9, ENTRY_RESET);
+    axi_write(shadow_addr(2, 9), 32'h0000_0B2F, 4'b0001);
+    axi_check(shadow_addr(2, 9));
+    axi_write(shadow_addr(2, 9), 32'h0000_0B2F, 4'b0010);
+    axi_check(shadow_addr(2, 9));
+    axi_write(shadow_addr(2, 9), 32'h0000_0000, 4'b0100);
+    axi_check(shadow_addr(2, 9));
+    axi_write(shadow_addr(2, 9), 32'hFFFF_FFFF, 4'b1000);
+    axi_check(shadow_addr(2, 9));
+    axi_write(shadow_addr(2, 9), 32'hFFFF_FFFF, 4'b0000);
+    axi_check(shadow_addr(2, 9));
+    axi_write(shadow_addr(2, 9), 32'hFFFF_FFFF, 4'b0111);
+    axi_check(shadow_addr(2, 9));
+    axi_write(ADDR_IDLE_BYTE, 32'h0000_7700, 4'b0010);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_write(ADDR_IDLE_BYTE, 32'h0000_0044, 4'b0001);
+    axi_check(ADDR_IDLE_BYTE);
+    wait_quiet();
+    axi_write(ADDR_CHANGEOVER, 32'h1, 4'b0000);
+    axi_write(ADDR_CHANGEOVER, 32'h0);
+    axi_write(ADDR_CHANGEOVER, 32'hFFFF_FFFE);
+    axi_check(ADDR_CHANGEOVER);
+    axi_write(ADDR_ALARMS, 32'h1FFF, 4'b0001);
+    axi_write(ADDR_ALARMS, 32'h1FFF, 4'b0010);
+    axi_check(ADDR_ALARMS);
+
+    note("write then read, and a write and a read offered together");
+    for (int s = 0; s < vif.slots; s += 7) begin
+      axi_write(shadow_addr(s % 4, s), make_entry(0, s % 12, vif.slots - 1 - s));
+      axi_check(shadow_addr(s % 4, s));
+    end
+    for (int trial = 0; trial < 3; trial++) begin
+      logic [31:0] entry;
+      logic [31:0] read_data;
+      logic [1:0] read_resp;
+      longint read_accepted;
+      longint read_answered;
+      entry = make_entry(trial == 2, 11 - trial, trial + 20);
+      post_edge();
+      fork
+        begin
+          vif.axi_awaddr = shadow_addr(3, vif.slots - 1);
+          vif.axi_awvalid = 1'b1;
+          vif.axi_wdata = entry;
+          vif.axi_wstrb = 4'hF;
+          vif.axi_wvalid = 1'b1;
+          fork
+            wait_ready(0, answered);
+            wait_ready(1, accepted);
+          join
+          if (answered > accepted) accepted = answered;
+          wait_response(0, trial, resp, data, answered);
+          last_write_answered = answered;
+          write_done(shadow_addr(3, vif.slots - 1), entry, 4'hF, resp, accepted, answered, 1);
+        end
+        begin
+          vif.axi_araddr = shadow_addr(3, vif.slots - 1);
+          vif.axi_arvalid = 1'b1;
+          wait_ready(2, read_accepted);
+          wait_response(1, 0, read_resp, read_data, read_answered);
+        end
+      join
+      if (read_accepted < answered) error("read accepted before the write it waited with was answered");
+      read_done(shadow_addr(3, vif.slots - 1), read_data, read_resp, read_accepted, read_answered);
+    end
+
+    note("maps of all four ports through a changeover");
+    plan_random(30);
+    for (int e = 0; e < 4; e++) begin
+      plan[e][0] = make_entry(0, e, 0);
+      plan[e][vif.slots - 1] = make_entry(0, 11 - e, vif.slots - 1);
+    end
+    load_and_switch();
+    for (int e = 0; e < 4; e++) begin
+      axi_check(active_addr(e, 0));
+      axi_check(active_addr(e, vif.slots - 1));
+      axi_check(active_addr(e, vif.slots / 2));
+    end
+    axi_check(ADDR_CHANGEOVER);
+    wait_frames(2);
+  endtask
