@@ -77,6 +77,11 @@ package tsf_model_pkg;
   } bist_change_t;
 
   typedef struct {
+    longint start;
+    longint stop;
+  } hold_window_t;
+
+  typedef struct {
     logic [11:0] addr;
     logic [31:0] seen;
     longint      time_a;
@@ -142,6 +147,7 @@ package tsf_model_pkg;
     model_event_t events[$];
     idle_change_t idle_changes[$];
     bist_change_t bist_changes[$];
+    hold_window_t holds[$];
     read_check_t  reads[$];
 
     // results
@@ -361,6 +367,24 @@ package tsf_model_pkg;
       item.phase = phase;
       item.switched = 0;
       bist_changes.push_back(item);
+    endfunction
+
+    // Memory enables held low from start to stop: writes do not happen, reads give stale words
+    function void memory_hold(longint start, longint stop);
+      hold_window_t item;
+      if (start <= now + EGRESS_DELAY) fail("bench: memory hold pushed too late");
+      item.start = start;
+      item.stop = stop;
+      holds.push_back(item);
+    endfunction
+
+    // 0: the write happens, 1: it is held off, 2: it may go either way
+    function int held(longint cycle);
+      foreach (holds[i]) begin
+        if (cycle - 3 >= holds[i].start && cycle + 3 <= holds[i].stop) return 1;
+        if (cycle + 3 >= holds[i].start && cycle - 3 <= holds[i].stop) return 2;
+      end
+      return 0;
     endfunction
 
     function void check_read(logic [11:0] addr, logic [31:0] seen, longint first, longint last, longint after_write);
@@ -661,12 +685,12 @@ package tsf_model_pkg;
           memory_spoilt = 1;
         end
         if (phase == BIST_OFF) memory_spoilt = 0;
-        if (phase_known) begin
+        if (phase_known && held(n + 9) != 1) begin
           logic [95:0] word;
           for (int p = 0; p < PORTS; p++) begin
             word = data_at(n + offset[p]);
             mem_data[page][count][p] = word[8 * p +: 8];
-            mem_known[page][count][p] = !write_spoilt && !$isunknown(word[8 * p +: 8]);
+            mem_known[page][count][p] = !write_spoilt && held(n + 9) == 0 && !$isunknown(word[8 * p +: 8]);
           end
           mark_written(page, count);
         end
@@ -742,6 +766,12 @@ package tsf_model_pkg;
           endcase
         end
       end
+
+      // stale words while the memories are held
+      foreach (holds[i])
+        if (m >= holds[i].start && m <= holds[i].stop + 4)
+          for (int e = 0; e < EGRESS; e++)
+            if (is_data[e]) anything[e] = 1;
 
       // compare with what the pins showed
       if (m > recorded) begin

@@ -105,11 +105,14 @@
     model.idle_change(vif.cycle, vif.cycle, 8'h00);
   endtask
 
+  longint release_cycle = 0;
+
   task core_reset_release();
     if (vif.traffic_on) wait_slot(vif.slots - 10);
     @(posedge vif.clk);
     #(1.0);
     vif.rst_n = 1'b1;
+    release_cycle = vif.cycle;
     note("rst_n released");
   endtask
 
@@ -539,6 +542,8 @@
     note("write offered in the first aclk cycle after rst_n rises");
     axi_write_timed(ADDR_IDLE_BYTE, 32'h66, 4'hF, 0, 0, 0, resp, accepted, answered);
     write_done(ADDR_IDLE_BYTE, 32'h66, 4'hF, resp, accepted, answered, 1);
+    note($sformatf("taken %0d cycles after rst_n rose", accepted - release_cycle));
+    if (accepted - release_cycle > 18) error("AXI ready low for more than eight aclk cycles after rst_n rose");
     axi_check(ADDR_IDLE_BYTE);
     axi_read_timed(shadow_addr(2, 9), 0, data, resp, accepted, answered);
     shadow_open[2][9] = 0;
@@ -764,6 +769,8 @@
     logic [3:0] captured;
     logic [3:0] unused_codes[8] = '{4'h0, 4'h5, 4'h6, 4'h7, 4'h8, 4'hA, 4'hC, 4'hE};
     startup();
+    plan_random(10);
+    load_and_switch();
 
     note("TMS 0,1,1,0,0 right after trst_n, then IDCODE");
     vif.tap_checks = 0;
@@ -849,6 +856,16 @@
     tap_dr(2, 64'h0, data_out);
     if (data_out[1:0] !== 2'b00) error($sformatf("SCAN_CTRL after trst_n read %b, expected 00", data_out[1:0]));
 
+    note("SCAN_CTRL memory idle holds the memories only while test_mode is high");
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h2, data_out);
+    wait_frames(2);
+    memory_idle_window(1);
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h0, data_out);
+    if (data_out[1:0] !== 2'b10) error($sformatf("SCAN_CTRL read %b, expected 10", data_out[1:0]));
+    memory_idle_window(0);
+
     note("BIST_STATUS and BIST_CTRL at rest");
     tap_ir(IR_BIST_STATUS);
     tap_dr(16, 64'hFFFF, data_out);
@@ -860,6 +877,23 @@
     if (data_out[0] !== 1'b0) error("BIST_CTRL at rest shows a request");
     tap_reset_by_tms();
     wait_frames(1);
+  endtask
+
+  // Raise test_mode with scan_en low for about a frame; with SCAN_CTRL bit 1 set no write or read happens
+  task memory_idle_window(bit held);
+    longint start;
+    wait_slot(10);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b1;
+    start = vif.cycle;
+    wait_cycles(vif.slots + 12);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b0;
+    if (held) model.memory_hold(start, vif.cycle);
+    note($sformatf("test_mode high for %0d cycles, memories %s", vif.cycle - start, held ? "held" : "running"));
+    wait_frames(3);
   endtask
 
   //--------------------------------------------------------------------------------------------
