@@ -1,7 +1,7 @@
 // Connection map of one egress port
 
 module tsf_connection_map #(
-  parameter  int SLOTS      = 48,
+  parameter  int SLOTS      = 64,
   parameter  int EGRESS     = 0,
   localparam int SLOT_BITS  = $clog2(SLOTS),
   localparam int ENTRY_BITS = 5 + SLOT_BITS
@@ -19,7 +19,7 @@ module tsf_connection_map #(
   output logic [ENTRY_BITS-1:0] map_rd_entry,
   input  logic                  map_copy,
   input  logic                  traffic_hold,
-  input  logic [SLOT_BITS-1:0]  lookup_index,
+  input  logic [SLOT_BITS-1:0]  lookup_index_next,
   output logic                  lookup_equipped,
   output logic [3:0]            lookup_port,
   output logic [SLOT_BITS-1:0]  lookup_slot,
@@ -31,17 +31,38 @@ module tsf_connection_map #(
 
   logic [SLOTS-1:0][ENTRY_BITS-1:0] shadow;
   logic [SLOTS-1:0][ENTRY_BITS-1:0] active;
-  logic [ENTRY_BITS-1:0]            lane_mask;
+  logic                             write_port_match;
+  logic [SLOT_BITS-1:0]             write_slot;
+  logic [ENTRY_BITS-1:0]            write_entry;
+  logic [ENTRY_BITS-1:0]            write_mask;
   logic                             write_this_port;
   logic                             active_clk;
+  logic [SLOT_BITS-1:0]             lookup_index;
   logic [ENTRY_BITS-1:0]            lookup_entry;
   logic                             lookup_in_range;
+  logic [SLOT_BITS-1:0]             read_slot;
+  logic                             read_active;
   logic                             read_in_range;
   logic [ENTRY_BITS-1:0]            read_entry;
 
-  // Expand the byte lanes to entry fields
-  assign lane_mask = {map_wr_lanes[2], {4{map_wr_lanes[1]}}, {SLOT_BITS{map_wr_lanes[0]}}};
-  assign write_this_port = map_wr & (map_wr_egress == 2'(EGRESS));
+  // Copy the write fields beside the map.
+  // The register file holds them from the cycle before map_wr, so the copy is
+  // already valid in the cycle of map_wr and only map_wr itself crosses unregistered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_port_match <= 1'b0;
+      write_slot <= '0;
+      write_entry <= '0;
+      write_mask <= '0;
+    end else begin
+      write_port_match <= (map_wr_egress == 2'(EGRESS));
+      write_slot <= map_wr_slot;
+      write_entry <= map_wr_entry;
+      write_mask <= {map_wr_lanes[2], {4{map_wr_lanes[1]}}, {SLOT_BITS{map_wr_lanes[0]}}};
+    end
+  end
+
+  assign write_this_port = map_wr & write_port_match;
 
   // Write shadow entries through one clock gate each
   for (genvar slot = 0; slot < SLOTS; slot++) begin : entry
@@ -50,7 +71,7 @@ module tsf_connection_map #(
     logic                  shadow_clk;
     logic [ENTRY_BITS-1:0] value;
 
-    assign write_hit = write_this_port & (map_wr_slot == SLOT_BITS'(slot));
+    assign write_hit = write_this_port & (write_slot == SLOT_BITS'(slot));
 
     tsf_clock_gate shadow_gate (
       .clk         (clk),
@@ -63,7 +84,7 @@ module tsf_connection_map #(
       if (!rst_n) begin
         value <= UNEQUIPPED;
       end else begin
-        value <= (map_wr_entry & lane_mask) | (value & ~lane_mask);
+        value <= (write_entry & write_mask) | (value & ~write_mask);
       end
     end
 
@@ -87,6 +108,15 @@ module tsf_connection_map #(
     end
   end
 
+  // Copy the slot counter beside the map, so that its fanout into the lookup stays local
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_index <= '0;
+    end else begin
+      lookup_index <= lookup_index_next;
+    end
+  end
+
   // Route out-of-range entries and held traffic as unequipped
   assign lookup_entry = active[lookup_index];
   assign lookup_in_range = (lookup_entry[SLOT_BITS +: 4] < 4'd12) & ({1'b0, lookup_entry[SLOT_BITS-1:0]} < SLOT_LIMIT);
@@ -106,9 +136,20 @@ module tsf_connection_map #(
     end
   end
 
+  // Copy the read-back address beside the map, so the answer comes two cycles after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+      read_active <= 1'b0;
+    end else begin
+      read_slot <= map_rd_slot;
+      read_active <= map_rd_active;
+    end
+  end
+
   // Register the read-back of either map
-  assign read_in_range = ({1'b0, map_rd_slot} < SLOT_LIMIT);
-  assign read_entry = map_rd_active ? active[map_rd_slot] : shadow[map_rd_slot];
+  assign read_in_range = ({1'b0, read_slot} < SLOT_LIMIT);
+  assign read_entry = read_active ? active[read_slot] : shadow[read_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

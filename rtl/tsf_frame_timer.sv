@@ -1,13 +1,14 @@
 // Fabric frame timer
 
 module tsf_frame_timer #(
-  parameter  int SLOTS     = 48,
+  parameter  int SLOTS     = 64,
   localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 reference_pulse,
   output logic [SLOT_BITS-1:0] slot,
+  output logic [SLOT_BITS-1:0] slot_next,
   output logic                 page,
   output logic                 frame_boundary,
   output logic                 ref_alarm_set
@@ -21,7 +22,6 @@ module tsf_frame_timer #(
   logic                 restart;
   logic                 wrap;
   logic                 frame_start;
-  logic [SLOT_BITS-1:0] slot_next;
 
   // Delay the reference as far as an offset-0 port, so that slot 0 meets the aligned register
   always_ff @(posedge clk or negedge rst_n) begin

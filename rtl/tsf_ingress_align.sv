@@ -1,7 +1,7 @@
 // Ingress aligner
 
 module tsf_ingress_align #(
-  parameter  int SLOTS      = 48,
+  parameter  int SLOTS      = 64,
   localparam int PHASE_BITS = $clog2(SLOTS + 1)
 ) (
   input  logic        clk,

@@ -1,7 +1,7 @@
 // TDM fabric slice
 
 module tsf_slice #(
-  parameter int          SLOTS        = 48,
+  parameter int          SLOTS        = 64,
   parameter logic [10:0] MANUFACTURER = 11'h000
 ) (
   input  logic        clk,
@@ -70,6 +70,7 @@ module tsf_slice #(
   logic [2:0]                port_offset [12];
   logic [11:0]               port_alarm_set;
   logic [SLOT_BITS-1:0]      slot;
+  logic [SLOT_BITS-1:0]      slot_next;
   logic                      page;
   logic                      frame_boundary;
   logic                      ref_alarm_set;
@@ -157,6 +158,7 @@ module tsf_slice #(
     .rst_n           (core_rst_n),
     .reference_pulse (reference_pulse),
     .slot            (slot),
+    .slot_next       (slot_next),
     .page            (page),
     .frame_boundary  (frame_boundary),
     .ref_alarm_set   (ref_alarm_set)
@@ -196,31 +198,31 @@ module tsf_slice #(
     .cmp_fail        (cmp_fail)
   );
 
-  // Map, lookup and select of each egress port
+  // Map, lookup and select of each egress port, looked up two cycles ahead of W2
   for (genvar e = 0; e < 4; e++) begin : egress
 
     tsf_connection_map #(
       .SLOTS  (SLOTS),
       .EGRESS (e)
     ) map (
-      .clk             (clk),
-      .rst_n           (core_rst_n),
-      .test_enable     (test_enable),
-      .map_wr          (map_wr),
-      .map_wr_egress   (map_wr_egress),
-      .map_wr_slot     (map_wr_slot),
-      .map_wr_entry    (map_wr_entry),
-      .map_wr_lanes    (map_wr_lanes),
-      .map_rd_slot     (map_rd_slot),
-      .map_rd_active   (map_rd_active),
-      .map_rd_entry    (map_rd_entry[e]),
-      .map_copy        (map_copy),
-      .traffic_hold    (traffic_hold),
-      .lookup_index    (slot),  // two cycles ahead of the same slot at W2
-      .lookup_equipped (lookup_equipped[e]),
-      .lookup_port     (lookup_port[e]),
-      .lookup_slot     (lookup_slot[e]),
-      .lookup_first    (lookup_first[e])
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .test_enable       (test_enable),
+      .map_wr            (map_wr),
+      .map_wr_egress     (map_wr_egress),
+      .map_wr_slot       (map_wr_slot),
+      .map_wr_entry      (map_wr_entry),
+      .map_wr_lanes      (map_wr_lanes),
+      .map_rd_slot       (map_rd_slot),
+      .map_rd_active     (map_rd_active),
+      .map_rd_entry      (map_rd_entry[e]),
+      .map_copy          (map_copy),
+      .traffic_hold      (traffic_hold),
+      .lookup_index_next (slot_next),
+      .lookup_equipped   (lookup_equipped[e]),
+      .lookup_port       (lookup_port[e]),
+      .lookup_slot       (lookup_slot[e]),
+      .lookup_first      (lookup_first[e])
     );
 
     tsf_select select (

@@ -1,7 +1,7 @@
 // Slot memory
 
 module tsf_slot_memory #(
-  parameter  int SLOTS     = 48,
+  parameter  int SLOTS     = 64,
   localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic                      clk,
