@@ -35,10 +35,10 @@ $(EQUIV_NETLIST): $(LAYOUT_DIR)/$(EQUIV_STAGE).odb tools/equiv_netlist.tcl
 	  $(LAYOUT_TOOL) tools/equiv_netlist.tcl 2>&1 | tee $(EQUIV_DIR)/netlist.log
 
 # Compare from any power-up of the netlist, with registers free
-# Registers cannot be paired one to one: the kit has no flop with an asynchronous set outside
-# its scan cells, so every register that resets to 1 holds its complement, and the checker
-# accepts a complement only where each clear comes straight from one input, which the reset
-# bypass of test mode breaks. Three unrelated clocks need control_rule off.
+# Registers are not paired one to one. The kit's only flops with an asynchronous set are scan
+# cells, so each register that resets to 1 holds its complement, and the checker takes a
+# complement only where every clear comes from one input or synchronizer, which the test mode
+# reset bypass is not. Three unrelated clocks need control_rule off.
 $(EQUIV_DIR)/job.yaml: $(EQUIV_REFERENCE) $(EQUIV_NETLIST) tools/equiv_job.sh tools/equiv.mk
 	@echo "== equivalence job"
 	EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
@@ -46,7 +46,7 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_REFERENCE) $(EQUIV_NETLIST) tools/equiv_job.sh to
 	  tools/equiv_job.sh $(EQUIV_DIR) $(patsubst $(EQUIV_DIR)/%,%,$(EQUIV_REFERENCE) $(EQUIV_NETLIST)) > $@.new
 	mv -f $@.new $@
 
-# Prove the netlist equal to the reference; only exit 0 of the checker passes
+# Prove the netlist equal to the reference, passing on exit 0 of the checker alone
 # The checker refuses a path through a link, so it runs in the real folder.
 $(EQUIV_DIR)/equiv.log: $(EQUIV_DIR)/job.yaml
 	@echo "== equivalence of $(EQUIV_STAGE) with the RTL"
