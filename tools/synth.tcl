@@ -2,7 +2,6 @@
 
 set top $::env(DESIGN)
 set out_dir $::env(SYNTH_DIR)
-set slots $::env(SLOTS)
 
 set_thread_count 8
 
@@ -41,10 +40,10 @@ foreach line [split [read $list_channel] "\n"] {
   }
 }
 close $list_channel
-puts "synth.tcl: [llength $sources] source files, SLOTS=$slots"
+puts "synth.tcl: [llength $sources] source files"
 
 set_reset_inputs $::env(SYNTH_RESETS)
-read_rtl -top $top -parameter SLOTS=$slots {*}$sources
+read_rtl -top $top {*}$sources
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize
@@ -90,7 +89,7 @@ foreach kind [dict keys $counts] {
 }
 puts $count_file [format "%-12s %8d %12.1f" total $total_count $total_area]
 close $count_file
-puts "synth.tcl: instances $total_count, area [format %.1f $total_area] um2 at SLOTS=$slots"
+puts "synth.tcl: instances $total_count, area [format %.1f $total_area] um2"
 foreach kind [dict keys $counts] {
   puts [format "synth.tcl:   %-12s %8d %12.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
