@@ -1,7 +1,6 @@
 # Flow settings of tsf_slice
 
 export DESIGN = tsf_slice
-export SLOTS ?= 48
 export THREADS = 8
 
 # Synthesis
