@@ -105,8 +105,9 @@ reason = "the bus reset reaches the hand-off registers of the slave only through
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
-to = ["axi_slave.axi_awready", "axi_slave.axi_wready", "axi_slave.axi_arready", "axi_slave.axi_bvalid", "axi_slave.axi_rvalid"]
-reason = "the handshake outputs clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK"
+to = ["axi_slave.axi_awready", "axi_slave.axi_wready", "axi_slave.axi_arready", "axi_slave.axi_bvalid", "axi_slave.axi_rvalid",
+      "axi_slave.bus_live"]
+reason = "the handshake outputs and bus_live clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK"
 
 # Scan is stitched after global placement
 [[inserted]]
