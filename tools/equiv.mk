@@ -17,13 +17,14 @@ equiv: $(EQUIV_DIR)/equiv.log
 ci: equiv
 
 $(EQUIV_DIR)/reference.sha: FORCE
-	$(call hash_inputs,$(RTL_FILES) $(RTL_SOURCES) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB),DESIGN SLOTS EQUIV_ADDED_OUTPUTS)
+	$(call hash_inputs,$(RTL_FILES) $(RTL_SOURCES) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB),DESIGN EQUIV_ADDED_OUTPUTS)
 
-# Write the RTL of the file list as a flat reference, without the added outputs
+# Write the RTL of the file list as a flat reference, with its own parameters as synthesis
+# reads it, and without the added outputs
 $(EQUIV_REFERENCE): $(EQUIV_DIR)/reference.sha
-	@echo "== equivalence reference at SLOTS=$(SLOTS)"
+	@echo "== equivalence reference"
 	@mkdir -p $(@D)
-	gatesyn ref --top $(DESIGN) -G SLOTS=$(SLOTS) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	gatesyn ref --top $(DESIGN) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
 	  $(foreach port,$(EQUIV_ADDED_OUTPUTS),--remove-port $(port)) --findings $@.findings \
 	  -o $@ $(RTL_SOURCES) 2>&1 | tee $(EQUIV_DIR)/reference.log
 
