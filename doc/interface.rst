@@ -189,8 +189,9 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored. Fields not
 listed read 0. An access to an address that is not in the table, or a write to
 a read-only register, completes with ``SLVERR`` and changes nothing; its read
 data is 0. A write applies each field whose byte lane is enabled in
-``axi_wstrb``; a write with no lane enabled completes with ``OKAY`` and
-changes nothing.
+``axi_wstrb``. A write with no lane enabled to a writable register completes
+with ``OKAY`` and changes nothing; to any other address it completes with
+``SLVERR``.
 
 ================== =========================== ====== ============ ===================================================
 Address            Name                        Access Reset        Fields
@@ -229,8 +230,9 @@ data in either order, or together, and applies the write once it holds both.
 ``axi_bvalid`` follows once the write has been applied, so a read accepted
 after a write response always returns the written value. When a complete write
 and a read address are waiting in the same ``aclk`` cycle, the write goes
-first. The slave never accepts a second access before the master has taken the
-response of the first.
+first. When a read address waits beside only one half of a write, the read goes
+first. The slave never accepts a second access before the master has taken
+the response of the first.
 
 Each access reaches the core as one ``clk`` cycle. Registers change only at
 that cycle, so an access never acts twice.
@@ -316,7 +318,11 @@ Code   Instruction Length Data register
 0xF    BYPASS      1      captures 0
 ====== =========== ====== =========================================================
 
-``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is high
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. The instruction,
+the BIST request and SCAN_CTRL are loaded on the rising edge of ``tck`` that
+enters Update-IR or Update-DR, half a cycle before the falling edge that IEEE
+1149.1 names. No TDO value changes by this, and a host that stops ``tck`` in
+Update-DR has already made its request. ``tdo_en`` is high
 in Shift-IR and Shift-DR, for exactly the half-cycles in which ``tdo`` carries
 data, and ``tdo`` is 0 while ``tdo_en`` is low.
 
@@ -361,9 +367,13 @@ request still set when the core leaves reset       acknowledged without a run, s
 ``trst_n`` during a run                            run finishes, results stay readable
 ================================================== ========================================
 
-During a run and for two frames after it, every egress slot carries the idle
-byte and ingress traffic is not written, because the run overwrites the slot
-memory. Frame pulses continue.
+During a run, ingress traffic is not written, because the run overwrites the
+slot memory. From the start of a run until the second frame boundary after
+its end, every egress slot carries the idle byte, so the egress ports send
+idle bytes for one to two frames after the run. Frame pulses continue.
+
+Busy reads 1 from the start of a run to its end. The fail map and the pass
+bit read 0 during a run and are loaded when it ends, with done.
 
 A run takes about 10 x 256 + 4 x 128 cycles plus a few cycles between
 elements: about 22 us at 140 MHz.
