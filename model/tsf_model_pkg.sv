@@ -570,6 +570,7 @@ package tsf_model_pkg;
       bit          all_idle;
       bit          good;
       int          data_bytes;
+      int          source_of[EGRESS];
 
       now = n;
       m = n + EGRESS_DELAY;
@@ -586,12 +587,11 @@ package tsf_model_pkg;
         if (in_reset) begin
           in_reset = 0;
           release_time = n;
-          alarm_free = 13'h1FFF;
         end
         if (at_reference && n - release_time <= 3)
-          fail("bench: frame at_reference within three cycles of the reset release");
+          fail("bench: frame reference within three cycles of the reset release");
 
-        // frame counter, page and at_reference alarm
+        // frame counter, page and reference alarm
         if (at_reference) begin
           if (!phase_known) begin
             phase_known = 1;
@@ -634,7 +634,7 @@ package tsf_model_pkg;
 
         // changeover at the boundary
         if (boundary && phase_known) begin
-          if (pending && restart) fail("bench: changeover pending across a at_reference restart");
+          if (pending && restart) fail("bench: changeover pending across a reference restart");
           check_boundary(n, pending);
           if (pending) begin
             for (int e = 0; e < EGRESS; e++)
@@ -645,7 +645,7 @@ package tsf_model_pkg;
           end
         end
 
-        // offsets from the pulses in the window after a at_reference
+        // offsets from the pulses in the window after a reference
         if (at_reference) begin
           for (int p = 0; p < PORTS; p++) begin
             int found;
@@ -658,8 +658,8 @@ package tsf_model_pkg;
             pulse_valid[p] = (found >= 0);
             if (found >= 0) begin
               pulse_time[p] = n + found;
-              // a shorter offset repeats or skips up to four bytes at the end of the frame before
-              if (found < offset[p])
+              // a new offset may take effect on up to four bytes at the end of the frame before
+              if (found != offset[p])
                 for (int i = 0; i < 4; i++)
                   if (written_page[i] >= 0) mem_known[written_page[i]][written_slot[i]][p] = 0;
               offset[p] = found;
@@ -673,7 +673,7 @@ package tsf_model_pkg;
           for (int k = 0; k <= WINDOW; k++)
             if (ref_at(n - k) === 1'b1 && n - k > release_time + 3) in_window = 1;
           pulses = fp_at(n);
-          if (pulses[p] === 1'b1 && !in_window) set_alarm(p, n);
+          if (pulses[p] === 1'b1 && !in_window && phase_known) set_alarm(p, n);
           if (phase_known && n - last_ref == slots - 1 && !pulse_valid[p]) set_alarm(p, n);
         end
 
@@ -733,6 +733,7 @@ package tsf_model_pkg;
           end else begin
             source_port = int'(entry[11:8]);
             source_slot = int'(entry[5:0] & slot_mask[5:0]);
+            source_of[e] = source_port * 256 + source_slot;
             if (!mem_known[!page][source_slot][source_port]) anything[e] = 1;
             accept[e][0] = mem_data[!page][source_slot][source_port];
             accepted[e] = 1;
@@ -798,8 +799,8 @@ package tsf_model_pkg;
           if (byte_seen === accept[e][i]) good = 1;
         if (!good) begin
           if (accepted[e] == 1)
-            fail($sformatf("egress %0d at %0d (slot %0d) is 0x%02h, expected 0x%02h", e, m, count, byte_seen,
-                           accept[e][0]));
+            fail($sformatf("egress %0d at %0d (slot %0d) is 0x%02h, expected 0x%02h from port %0d slot %0d", e, m,
+                           count, byte_seen, accept[e][0], source_of[e] >> 8, source_of[e] & 8'hFF));
           else
             fail($sformatf("egress %0d at %0d (slot %0d) is 0x%02h, expected one of 0x%02h 0x%02h 0x%02h", e, m,
                            count, byte_seen, accept[e][0], accept[e][1], accept[e][2]));
