@@ -41,12 +41,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] a_read;
   logic [31:0] b_read;
 
-  // The fault is off unless +sram_fault names part of this instance's path.
-  // +sram_fault_addr, +sram_fault_bit and +sram_fault_value place it.
+  // A stuck cell is off unless +sram_fault names part of this instance's path;
+  // +sram_fault_addr, +sram_fault_bit and +sram_fault_value place it. A stuck data
+  // pin of port A, seen only by functional writes, is chosen the same way by
+  // +sram_pin_fault, +sram_pin_bit and +sram_pin_value.
   bit   fault_on;
   int   fault_addr;
   int   fault_bit;
   logic fault_value;
+  bit   pin_on;
+  int   pin_bit;
+  logic pin_value;
 
   function automatic bit path_holds(string path, string part);
     if (part.len() == 0 || part.len() > path.len()) return 0;
@@ -68,7 +73,21 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if ($value$plusargs("sram_fault_value=%d", value)) fault_value = value[0];
     if (fault_on)
       $display("sram model: %m holds bit %0d of word 0x%02h stuck at %0d", fault_bit, fault_addr, fault_value);
+    pin_on = 0;
+    pin_bit = 9;
+    pin_value = 1'b0;
+    if ($value$plusargs("sram_pin_fault=%s", part)) pin_on = path_holds($sformatf("%m"), part);
+    if ($value$plusargs("sram_pin_bit=%d", value)) pin_bit = value;
+    if ($value$plusargs("sram_pin_value=%d", value)) pin_value = value[0];
+    if (pin_on) $display("sram model: %m holds A_DIN[%0d] stuck at %0d", pin_bit, pin_value);
   end
+
+  function automatic logic [31:0] pin_data(logic [31:0] word);
+    logic [31:0] result;
+    result = word;
+    if (pin_on) result[pin_bit] = pin_value;
+    return result;
+  endfunction
 
   function automatic logic [31:0] stored(logic [7:0] addr, logic [31:0] word);
     logic [31:0] result;
@@ -98,7 +117,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
   assign a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
   assign a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  assign a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  assign a_din = A_BIST_EN ? A_BIST_DIN : pin_data(A_DIN);
   assign a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
   assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
   assign b_men = B_BIST_EN ? B_BIST_MEN : B_MEN;
