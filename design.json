@@ -13,8 +13,8 @@
     "rtl/tsf_select.sv",
     "rtl/tsf_axi_slave.sv",
     "rtl/tsf_registers.sv",
-    "rtl/tsf_tap.sv",
     "rtl/tsf_mbist.sv",
+    "rtl/tsf_tap.sv",
     "rtl/tsf_slice.sv"
   ],
   "inc": [],
@@ -51,7 +51,7 @@
       "+test=reset_tap +seed=7",
       "+test=tap +seed=8",
       "+test=bist +seed=9",
-      "+test=bist_fault +seed=10 +sram_fault=macro[7] +fault_macro=7",
+      "+test=bist_fault +seed=10 +sram_fault=macro[7] +sram_fault_addr=180 +fault_macro=7 +sram_pin_fault=macro[2] +pin_fault_macro=2",
       "+test=bist_reset +seed=11",
       "+test=axi +seed=12"
     ]

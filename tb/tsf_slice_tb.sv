@@ -53,13 +53,14 @@ module tsf_slice_tb;
   tsf_model model;
   tsf_bench bench;
 
-  // Make clk, and aclk rising with every second clk rising edge
+  // Make clk, and aclk rising with every second clk rising edge; a test may stop both low
   initial begin
     real half;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = period_ns / 2.0;
     #(half);
     forever begin
+      while (!pins.clk_run) #(half);
       pins.clk = 1'b1;
       pins.aclk = 1'b1;
       #(half);

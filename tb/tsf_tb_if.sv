@@ -5,6 +5,7 @@ interface tsf_tb_if;
   // Clocks and resets
   logic clk = 1'b0;
   logic aclk = 1'b0;
+  bit   clk_run = 1;
   logic tck = 1'b0;
   bit   tck_run = 1;
   logic rst_n = 1'b0;

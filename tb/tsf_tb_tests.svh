@@ -107,8 +107,8 @@
 
   longint release_cycle = 0;
 
-  task core_reset_release();
-    if (vif.traffic_on) wait_slot(vif.slots - 10);
+  task core_reset_release(int slot = -1);
+    if (vif.traffic_on) wait_slot(slot < 0 ? vif.slots - 10 : slot);
     @(posedge vif.clk);
     #(1.0);
     vif.rst_n = 1'b1;
@@ -397,17 +397,27 @@
     axi_check(ADDR_OFFSETS_HIGH);
     axi_check(ADDR_ALARMS);
 
-    note("port 3 pulses at 5, out of its window");
-    vif.skip_next[3] = 1;
-    vif.extra_next[3] = 5;
+    note("every port pulses once at 5, in mid-frame, or not at all");
+    for (int p = 0; p < 12; p++) begin
+      vif.skip_next[p] = 1;
+      if (p % 3 == 0) vif.extra_next[p] = 5;
+      if (p % 3 == 1) vif.extra_next[p] = vif.slots / 2 + p;
+    end
     wait_frames(2);
     wait_slot(ZONE_AFTER + 2);
     axi_check(ADDR_ALARMS);
     axi_check(ADDR_OFFSETS_LOW);
-    note("writing 0 clears nothing, writing 1 clears the bit");
+    axi_check(ADDR_OFFSETS_HIGH);
+    note("writing 0 clears nothing, writing 1 clears that bit alone");
     axi_write(ADDR_ALARMS, 32'h0);
     axi_check(ADDR_ALARMS);
     axi_write(ADDR_ALARMS, 32'h1 << 3);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'hF0F, 4'b0001);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'h0F0, 4'b0010);
+    axi_check(ADDR_ALARMS);
+    axi_write(ADDR_ALARMS, 32'h0F0);
     axi_check(ADDR_ALARMS);
 
     note("port 7 misses a pulse");
@@ -419,10 +429,8 @@
     axi_write(ADDR_ALARMS, 32'h1 << 7, 4'b0001);
     axi_check(ADDR_ALARMS);
 
-    note("offsets change: port 1 from 4 to 0, port 6 from 0 to 4, port 10 from 1 to 3");
-    vif.port_offset[1] = 0;
-    vif.port_offset[6] = 4;
-    vif.port_offset[10] = 3;
+    note("every port takes a new offset");
+    for (int p = 0; p < 12; p++) vif.port_offset[p] = (offsets[p] + 2 + p) % 5;
     wait_frames(3);
     wait_slot(ZONE_AFTER + 2);
     axi_check(ADDR_OFFSETS_LOW);
@@ -465,6 +473,7 @@
     longint accepted;
     longint answered;
     logic [15:0] status;
+    for (int p = 0; p < 12; p++) vif.port_offset[p] = (3 * p) % 5;
     startup();
     plan_random(10);
     load_and_switch();
@@ -509,7 +518,6 @@
     axi_check(ADDR_IDLE_BYTE);
     axi_check(ADDR_OFFSETS_LOW);
     axi_check(ADDR_OFFSETS_HIGH);
-    axi_write(ADDR_ALARMS, 32'h1FFF);
     axi_check(ADDR_ALARMS);
 
     note("traffic again");
@@ -537,7 +545,8 @@
     wait_response(0, 0, resp, data, answered);
     if (resp !== 2'b10) error($sformatf("interrupted write answered %b, expected SLVERR", resp));
     wait_cycles(40);
-    core_reset_release();
+    note("release right after a reference; the pulses that follow it wait for the next");
+    core_reset_release(1);
 
     note("write offered in the first aclk cycle after rst_n rises");
     axi_write_timed(ADDR_IDLE_BYTE, 32'h66, 4'hF, 0, 0, 0, resp, accepted, answered);
@@ -556,9 +565,11 @@
     end
     read_done(shadow_addr(2, 9), data, resp, accepted, answered);
     wait_frames(1);
-    axi_write(ADDR_ALARMS, 32'h1FFF);
 
     note("traffic after the second reset");
+    axi_check(ADDR_ALARMS);
+    axi_check(ADDR_OFFSETS_LOW);
+    axi_check(ADDR_OFFSETS_HIGH);
     plan_random(10);
     load_and_switch();
     wait_frames(3);
@@ -896,6 +907,20 @@
     wait_frames(3);
   endtask
 
+  // Stop clk and aclk low between two aclk cycles, and start them again
+  task stop_clock();
+    @(negedge vif.aclk);
+    vif.clk_run = 0;
+    #(4.0 * model.period_ns);
+    note("clk stopped");
+  endtask
+
+  task start_clock();
+    vif.clk_run = 1;
+    @(posedge vif.clk);
+    note("clk running again");
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // BIST helpers: start through the TAP, follow through AXI, hold the model's egress idle
 
@@ -999,15 +1024,18 @@
     logic [31:0] result;
     logic [15:0] status;
     logic [11:0] fail_map;
+    int pin_macro;
     macro = -1;
+    pin_macro = -1;
     void'($value$plusargs("fault_macro=%d", macro));
-    if (macro < 0 || macro > 11) begin
-      error("bench: +fault_macro must name the macro that +sram_fault reaches");
+    void'($value$plusargs("pin_fault_macro=%d", pin_macro));
+    if (macro < 0 || macro > 11 || pin_macro < 0 || pin_macro > 11) begin
+      error("bench: +fault_macro and +pin_fault_macro must name the macros that +sram_fault and +sram_pin_fault reach");
       return;
     end
-    fail_map = 12'h1 << macro;
+    fail_map = (12'h1 << macro) | (12'h1 << pin_macro);
     startup();
-    note($sformatf("fault in macro %0d", macro));
+    note($sformatf("stuck cell in macro %0d, stuck data pin in macro %0d", macro, pin_macro));
     bist_start(busy_at);
     bist_finish(busy_at, 0, fail_map, result, done_at);
     tap_bist_status(status);
@@ -1206,6 +1234,42 @@
         bist_finish(busy_at, 1, 12'h000, result, done_at);
       end
     end
+    wait_frames(4);
+
+    note("a request waits while clk stands still, and trst_n clears it");
+    stop_clock();
+    tap_bist_request();
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b1) error("BIST_CTRL does not show the request waiting while clk stands still");
+    tap_pulse_reset();
+    tap_bist_ctrl(waiting);
+    if (waiting !== 1'b0) error("BIST request still waiting after trst_n");
+    start_clock();
+    bist_stays_idle(400, 1);
+
+    note("a request made while clk stands still starts a run once clk runs");
+    stop_clock();
+    tap_bist_request();
+    start_clock();
+    model.bist_phase(vif.cycle - 4, BIST_START);
+    begin
+      logic [31:0] axi_status;
+      logic [1:0] resp;
+      longint accepted;
+      longint answered;
+      int polls;
+      polls = 0;
+      do begin
+        axi_read_timed(ADDR_BIST_STATUS, 0, axi_status, resp, accepted, answered);
+        read_done(ADDR_BIST_STATUS, axi_status, resp, accepted, answered);
+        polls++;
+      end while (axi_status[0] !== 1'b1 && polls < 12);
+      settle();
+      if (axi_status[0] !== 1'b1) error("BIST did not start when clk ran again");
+      busy_at = answered;
+      model.bist_phase(answered, BIST_HOLD);
+    end
+    bist_finish(busy_at, 1, 12'h000, result, done_at);
     wait_frames(4);
 
     note("request while busy is ignored");
