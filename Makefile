@@ -10,12 +10,13 @@ include flow/config.mk
 
 # Kit views
 PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TECH_LEF = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The platform's technology LEF, which the sign-off reads the layout with
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export STDCELL_LEF = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_LEF = $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 export STDCELL_SLOW_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Sources and build folders
 export FLOW_DIR = flow
@@ -33,8 +34,8 @@ SDC_SOURCES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 TIMING_MODES = func capture bist
 
 # Settings that each stage reads
-COMMON_VARS = DESIGN THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
-SYNTH_VARS = DESIGN SYNTH_DONT_USE SYNTH_RESETS SYNTH_SDC
+COMMON_VARS = DESIGN TECH_LEF THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
+SYNTH_VARS = DESIGN TECH_LEF SYNTH_DONT_USE SYNTH_RESETS SYNTH_SDC
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y NORTH_BAND SOUTH_BAND WEST_COLUMN BANK_GAP \
     MIN_BANK_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL AXI_PIN_SPAN MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE CHECK_UTILIZATION_GROWTH
