@@ -56,3 +56,11 @@ $(LAYOUT_DIR)/%.check: $(LAYOUT_DIR)/%.check.sha $(LAYOUT_DIR)/%.odb
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/image.tcl
 	@echo "== picture of $*"
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/$*.image.log
+
+# Fail at once where a tool of the flow is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: gatesyn laypnr poppy eqcheck"
