@@ -53,18 +53,23 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place ci early clean FORCE
+.PHONY: all synth floorplan place ci function early clean FORCE
 all: place
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.check
 place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.check $(LAYOUT_DIR)/5_place.png \
     $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/reports/$(mode).timing)
-ci: $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+ci: function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+
+# Judge the specification's function checks: lock, design JSON, every bench run and the mutants
+FUNCTION_CHECKS = lock,design,bench,mutants
+function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/$(DESIGN).function
 
 # Judge the placed design's constraints and taps before routing
 early: $(LAYOUT_DIR)/4_global_place.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/$(DESIGN).early
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call hash_inputs,tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES),$(SYNTH_VARS))
