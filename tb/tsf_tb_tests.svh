@@ -574,6 +574,38 @@
     load_and_switch();
     wait_frames(3);
     axi_check(ADDR_ALARMS);
+
+    note("the first egress frame pulse after rst_n, in service and in test mode");
+    begin
+      int service_delay;
+      int test_delay;
+      first_frame_after_reset(0, service_delay);
+      first_frame_after_reset(1, test_delay);
+      note($sformatf("first egress frame pulse %0d cycles after rst_n rose in service, %0d in test mode", service_delay,
+                     test_delay));
+      if (service_delay < 0 || service_delay > EGRESS_DELAY + 4)
+        error($sformatf("the slot counter did not start within three cycles of rst_n rising (%0d)", service_delay));
+      if (test_delay >= service_delay) error("in test mode rst_n does not bypass the reset synchronizer");
+    end
+    plan_random(10);
+    load_and_switch();
+    wait_frames(2);
+  endtask
+
+  // Release rst_n just after a reference and time the first egress frame pulse of the free-running counter
+  task first_frame_after_reset(bit in_test_mode, output int delay);
+    core_reset_assert();
+    wait_cycles(20);
+    vif.test_mode = in_test_mode;
+    core_reset_release(2);
+    delay = -1;
+    for (int waited = 0; waited < 40 && delay < 0; waited++) begin
+      @(negedge vif.clk);
+      if (vif.egr_fp === 4'hF) delay = int'(vif.cycle - release_cycle);
+    end
+    settle();
+    vif.test_mode = 1'b0;
+    wait_frames(2);
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -850,6 +882,39 @@
     tap_step(1'b0, 1'b0, out);
     if (data_out[31:0] !== IDCODE) error($sformatf("IDCODE with a pause read 0x%08h", data_out[31:0]));
 
+    note("instruction scans through Pause-IR, and without a shift");
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 2; i++) begin
+      tap_step(i == 1, IR_BYPASS[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 2; i < 4; i++) begin
+      tap_step(i == 3, IR_BYPASS[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== 4'b0001) error($sformatf("Capture-IR across a pause gave %b", captured));
+    tap_dr(8, 64'hC3, data_out);
+    if (data_out[7:0] !== 8'h86) error($sformatf("BYPASS after a paused instruction scan shifted %h", data_out[7:0]));
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE) error($sformatf("the captured instruction 0001 did not select IDCODE: 0x%08h", data_out[31:0]));
+
     note("SCAN_CTRL settings read back");
     tap_ir(IR_SCAN_CTRL);
     tap_dr(2, 64'h1, data_out);
@@ -860,8 +925,13 @@
     if (data_out[1:0] !== 2'b10) error($sformatf("SCAN_CTRL read %b, expected 10", data_out[1:0]));
     tap_ir(IR_IDCODE);
     tap_ir(IR_SCAN_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
     tap_dr(2, 64'h3, data_out);
-    if (data_out[1:0] !== 2'b11) error($sformatf("SCAN_CTRL read %b, expected 11", data_out[1:0]));
+    if (data_out[1:0] !== 2'b11) error($sformatf("SCAN_CTRL read %b after an update without a shift, expected 11", data_out[1:0]));
     tap_pulse_reset();
     tap_ir(IR_SCAN_CTRL);
     tap_dr(2, 64'h0, data_out);
@@ -1286,6 +1356,24 @@
     wait_frames(6);
   endtask
 
+  // Write one entry a field at a time, each time with the other fields' bits opposite to what they hold
+  task map_lanes(int egress, int slot);
+    logic [11:0] addr;
+    logic [31:0] ones;
+    addr = shadow_addr(egress, slot);
+    ones = make_entry(1, 15, 63);
+    axi_write(addr, ones);
+    axi_write(addr, ~ones | make_entry(0, 0, 0), 4'b0001);
+    axi_write(addr, ones & ~make_entry(0, 15, 0), 4'b0010);
+    axi_write(addr, ones & ~make_entry(1, 0, 0), 4'b0100);
+    axi_check(addr);
+    axi_write(addr, ~make_entry(0, 15, 0) & ~make_entry(1, 0, 0) | make_entry(0, 0, 63) | make_entry(1, 15, 0), 4'b0001);
+    axi_write(addr, make_entry(0, 15, 0), 4'b0010);
+    axi_write(addr, make_entry(1, 0, 0), 4'b0100);
+    axi_check(addr);
+    axi_write(addr, make_entry(0, (egress + slot) % 12, vif.slots - 1 - slot));
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // AXI4-Lite: orders of address and data, back-pressure, SLVERR, byte lanes, ordering
   task test_axi();
@@ -1371,6 +1459,10 @@
     axi_write(ADDR_ALARMS, 32'h1FFF, 4'b0001);
     axi_write(ADDR_ALARMS, 32'h1FFF, 4'b0010);
     axi_check(ADDR_ALARMS);
+
+    note("every map entry written lane by lane, both ways round");
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++) map_lanes(e, s);
 
     note("write then read, and a write and a read offered together");
     for (int s = 0; s < vif.slots; s += 7) begin
