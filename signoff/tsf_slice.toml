@@ -139,7 +139,7 @@ reason = "lockup latches where a scan chain passes between clocks or clock branc
 
 # Six taps a rail, three on the north edge and three on the south, as the grid script places them
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [["TopMetal1", 438.6, 1295.88], ["TopMetal1", 1338.6, 1295.88], ["TopMetal1", 2138.6, 1295.88],
                ["TopMetal1", 438.6, 12.0], ["TopMetal1", 1338.6, 12.0], ["TopMetal1", 2138.6, 12.0]]
 sources.VSS = [["TopMetal1", 388.6, 1295.88], ["TopMetal1", 1288.6, 1295.88], ["TopMetal1", 2188.6, 1295.88],
