@@ -38,6 +38,31 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha $(LAYOUT_DIR)/4_global_plac
 
 $(LAYOUT_DIR)/5_place.def: $(LAYOUT_DIR)/5_place.odb
 
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.sha $(LAYOUT_DIR)/5_place.odb
+	@echo "== clock trees"
+	DB_IN=$(LAYOUT_DIR)/5_place.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/6_cts.def CORNERS="$(REPAIR_CORNERS)" \
+	  $(LAYOUT_TOOL) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/6_cts.log
+
+$(LAYOUT_DIR)/6_cts.def: $(LAYOUT_DIR)/6_cts.odb
+
+# Timing of the clock tree stage in each sign-off mode, at both corners
+$(LAYOUT_DIR)/reports/6_cts/%.timing: $(LAYOUT_DIR)/6_cts.odb constraints/%.sdc flow/timing.tcl flow/load.tcl
+	@echo "== $* timing after the clock trees"
+	@mkdir -p $(@D)
+	DB_IN=$< FLOW_SDC=constraints/$*.sdc MODE=$* REPORT_OUT=$@ CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(LAYOUT_TOOL) flow/timing.tcl 2>&1 | tee $@.log
+
+# Skew and insertion delay, one corner a session
+$(LAYOUT_DIR)/reports/%/clocks.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl flow/load.tcl
+	@echo "== clock report of $*"
+	@mkdir -p $(@D)
+	for corner in $(REPAIR_CORNERS); do \
+	  DB_IN=$< REPORT_OUT=$@.$$corner CORNERS=$$corner CLOCK_TREE_BUILT=1 \
+	    $(LAYOUT_TOOL) flow/clock_report.tcl > $@.$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(foreach corner,$(REPAIR_CORNERS),$@.$(corner)) > $@
+	cat $@
+
 # Slow corner timing of the placed design in one mode
 $(LAYOUT_DIR)/reports/%.timing: $(LAYOUT_DIR)/5_place.odb constraints/%.sdc flow/timing.tcl flow/load.tcl
 	@echo "== $* timing"
