@@ -17,6 +17,10 @@ export STDCELL_LEF = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_LEF = $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 export STDCELL_SLOW_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export STDCELL_FAST_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+export STDCELL_TYP_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
 # Sources and build folders
 export FLOW_DIR = flow
@@ -32,6 +36,7 @@ RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) 2>/dev/null |
     while read -r word rest; do [ -n "$$word" ] && { [ -e "$$word" ] && echo "$$word" || echo "rtl/$$word"; }; done)
 SDC_SOURCES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 TIMING_MODES = func capture bist
+SIGNOFF_MODES = func shift capture bist tap
 
 # Settings that each stage reads
 COMMON_VARS = DESIGN TECH_LEF THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
@@ -44,6 +49,8 @@ PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_RAIL_VIA_COLUMNS PDN_M5_PITCH PDN_
 GLOBAL_PLACE_VARS = CHECK_SETUP_ARGS SEED_NORTH_BAND SEED_CHANNEL_A SEED_CHANNEL_B SEED_SOUTH_BAND \
     SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_FANOUT_LIMIT SEED_PASSES PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
 PLACE_VARS = PLACE_DENSITY ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
+CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ACLK_DELAY_CELL CTS_ACLK_DELAY_LIMIT REPAIR_CORNERS HOLD_SLACK_MARGIN \
+    SRAM_HOLD_UNCERTAINTY HOLD_AREA_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
 
 # Write the hash of a stage's inputs, and touch it only when they changed
 # $(1) files, $(2) names of settings
@@ -53,13 +60,15 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place ci function early clean FORCE
+.PHONY: all synth floorplan place cts ci function early clean FORCE
 all: place
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.check
 place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.check $(LAYOUT_DIR)/5_place.png \
     $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/reports/$(mode).timing)
+cts: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/reports/6_cts/clocks.rpt \
+    $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/reports/6_cts/$(mode).timing)
 ci: function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
 
 # Judge the specification's function checks: lock, design JSON, every bench run and the mutants
@@ -88,6 +97,9 @@ $(LAYOUT_DIR)/4_global_place.sha: $(LAYOUT_DIR)/3_pdn.odb FORCE
 
 $(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
+
+$(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/5_place.odb flow/load.tcl flow/cts.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(CTS_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))

@@ -82,3 +82,17 @@ export PLACE_DENSITY = 0.60
 export ROUTE_ADJUST_METAL2 = 0.65
 export ROUTE_ADJUST_METAL3 = 0.5
 export ROUTE_ADJUST_UPPER = 0.15
+
+# Clock trees
+# The tree builder finds its own buffer spacing: a root distance of 160 um tripled the clk insertion delay.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CTS_ACLK_DELAY_CELL = sg13g2_buf_2
+export CTS_ACLK_DELAY_LIMIT = 30
+
+# Timing repair after the trees, at both corners
+# The SRAM clock pins take the constraints' 0.05 ns hold uncertainty plus 0.1 ns of margin.
+export REPAIR_CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.03
+export SRAM_HOLD_UNCERTAINTY = 0.15
+export HOLD_AREA_LIMIT = 8
