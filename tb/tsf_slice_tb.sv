@@ -48,6 +48,7 @@ module tsf_slice_tb;
     .scan_out     (pins.scan_out)
   );
 
+  // Print the pins of every cycle with +trace
   real      period_ns = 7.142;
   bit       trace = $test$plusargs("trace");
   tsf_model model;
@@ -134,7 +135,9 @@ module tsf_slice_tb;
     logic [3:0]  seen_fp;
     seen_data = pins.egr_data;
     seen_fp = pins.egr_fp;
-    if (trace) $display("trace %0d ref %b fp %h egr %h %b rst %b", pins.cycle, pins.ing_fabric_fp, pins.ing_fp, seen_data, seen_fp, pins.rst_n);
+    if (trace)
+      $display("trace %0d ref %b fp %h egr %h %b rst %b", pins.cycle, pins.ing_fabric_fp, pins.ing_fp, seen_data, seen_fp,
+               pins.rst_n);
     drive_traffic();
     if (model != null) begin
       model.record(pins.cycle, pins.ing_data, pins.ing_fp, pins.ing_fabric_fp, pins.rst_n, seen_data, seen_fp);

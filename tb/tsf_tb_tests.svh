@@ -575,6 +575,10 @@
     wait_frames(3);
     axi_check(ADDR_ALARMS);
 
+    note("rst_n just after the slave raises ready to a read, then to a write");
+    access_at_reset(0);
+    access_at_reset(1);
+
     note("the first egress frame pulse after rst_n, in service and in test mode");
     begin
       int service_delay;
@@ -590,6 +594,79 @@
     plan_random(10);
     load_and_switch();
     wait_frames(2);
+  endtask
+
+  // Assert rst_n just after the slave raised ready to a waiting access, before the edge that would
+  // take it. The slave must not take it while the core is in reset; the bus monitor fails a handshake
+  // then. Taken later, after the release, the access must complete normally.
+  task access_at_reset(bit write);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    bit ready;
+    bit taken_in_reset;
+    logic [11:0] addr;
+    addr = write ? shadow_addr(1, 5) : ADDR_IDLE_BYTE;
+    align();
+    if (write) begin
+      vif.axi_awaddr = addr;
+      vif.axi_wdata = make_entry(0, 6, 6);
+      vif.axi_wstrb = 4'hF;
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wvalid = 1'b1;
+    end else begin
+      vif.axi_araddr = addr;
+      vif.axi_arvalid = 1'b1;
+    end
+    do begin
+      post_edge();
+      ready = write ? (vif.axi_awready === 1'b1 || vif.axi_wready === 1'b1) : vif.axi_arready === 1'b1;
+    end while (!ready);
+    vif.rst_n = 1'b0;
+    note("rst_n asserted with ready high, before the edge that takes the access");
+    clear_bus_registers();
+    model.idle_change(vif.cycle, vif.cycle, 8'h00);
+    taken_in_reset = 0;
+    fork
+      begin
+        forever begin
+          pre_edge();
+          ready = write ? (vif.axi_awready === 1'b1 && vif.axi_wready === 1'b1) : vif.axi_arready === 1'b1;
+          if (ready) break;
+          post_edge();
+        end
+        taken_in_reset = (vif.rst_n !== 1'b1);
+        post_edge();
+        accepted = vif.cycle;
+        vif.axi_awvalid = 1'b0;
+        vif.axi_wvalid = 1'b0;
+        vif.axi_arvalid = 1'b0;
+        wait_response(!write, 0, resp, data, answered);
+        if (write) last_write_answered = answered;
+      end
+      begin
+        wait_cycles(30);
+        core_reset_release();
+      end
+    join
+    if (taken_in_reset) begin
+      if (resp !== 2'b10 || data !== 32'h0)
+        error($sformatf("%s taken in reset answered %b 0x%08h, expected SLVERR and 0", write ? "write" : "read", resp, data));
+      shadow_open[1][5] = write;
+    end else if (write) begin
+      write_done(addr, make_entry(0, 6, 6), 4'hF, resp, accepted, answered, 1);
+    end else begin
+      read_done(addr, data, resp, accepted, answered);
+    end
+    wait_frames(1);
+    axi_read_timed(shadow_addr(1, 5), 0, data, resp, accepted, answered);
+    if (shadow_open[1][5] && data === make_entry(0, 6, 6)) begin
+      reg_shadow[1][5] = data;
+      model.shadow_write(accepted, accepted, accepted, 1, 5, data, 4'hF, 1);
+    end
+    shadow_open[1][5] = 0;
+    read_done(shadow_addr(1, 5), data, resp, accepted, answered);
   endtask
 
   // Release rst_n just after a reference and time the first egress frame pulse of the free-running counter
