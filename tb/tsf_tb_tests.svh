@@ -95,7 +95,7 @@
     wait_frames(2);
   endtask
 
-  // Hold rst_n low for a while, then release it ten cycles before a reference
+  // Assert rst_n, and clear what it clears in the bench's register copies
   task core_reset_assert();
     @(posedge vif.clk);
     #(1.0);
@@ -107,6 +107,7 @@
 
   longint release_cycle = 0;
 
+  // Release rst_n ten cycles before a reference, or at a given slot
   task core_reset_release(int slot = -1);
     if (vif.traffic_on) wait_slot(slot < 0 ? vif.slots - 10 : slot);
     @(posedge vif.clk);
@@ -155,6 +156,8 @@
     to_cycle = vif.cycle + EGRESS_DELAY - 1;
     model.measure(from_cycle, to_cycle);
     $display("FIGURE frame_slots %0d", vif.slots);
+    $display("FIGURE traffic_from_ns %0.1f", (real'(from_cycle) + 0.5) * model.period_ns);
+    $display("FIGURE traffic_to_ns %0.1f", (real'(to_cycle) + 0.5) * model.period_ns);
     wait_cycles(LAG + 2 * SETTLE + 24);
     model.drain();
     if (model.measured_bytes != 4 * model.measured_cycles)
