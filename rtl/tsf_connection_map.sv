@@ -34,8 +34,8 @@ module tsf_connection_map #(
   logic                             write_port_match;
   logic [SLOT_BITS-1:0]             write_slot;
   logic [ENTRY_BITS-1:0]            write_entry;
-  logic [ENTRY_BITS-1:0]            write_mask;
-  logic                             write_this_port;
+  logic [2:0]                       write_lanes;
+  logic [2:0]                       lane_write;
   logic                             active_clk;
   logic [SLOT_BITS-1:0]             lookup_index;
   logic [ENTRY_BITS-1:0]            lookup_entry;
@@ -53,42 +53,77 @@ module tsf_connection_map #(
       write_port_match <= 1'b0;
       write_slot <= '0;
       write_entry <= '0;
-      write_mask <= '0;
+      write_lanes <= '0;
     end else begin
       write_port_match <= (map_wr_egress == 2'(EGRESS));
       write_slot <= map_wr_slot;
       write_entry <= map_wr_entry;
-      write_mask <= {map_wr_lanes[2], {4{map_wr_lanes[1]}}, {SLOT_BITS{map_wr_lanes[0]}}};
+      write_lanes <= map_wr_lanes;
     end
   end
 
-  assign write_this_port = map_wr & write_port_match;
+  // Enable the byte lanes of a write to this port
+  assign lane_write = {3{map_wr & write_port_match}} & write_lanes;
 
-  // Write shadow entries through one clock gate each
+  // Write each field of a shadow entry through a clock gate of its own lane
   for (genvar slot = 0; slot < SLOTS; slot++) begin : entry
 
-    logic                  write_hit;
-    logic                  shadow_clk;
-    logic [ENTRY_BITS-1:0] value;
+    logic                 slot_hit;
+    logic                 slot_clk;
+    logic                 port_clk;
+    logic                 unequipped_clk;
+    logic [SLOT_BITS-1:0] source_slot;
+    logic [3:0]           source_port;
+    logic                 unequipped;
 
-    assign write_hit = write_this_port & (write_slot == SLOT_BITS'(slot));
+    assign slot_hit = (write_slot == SLOT_BITS'(slot));
 
-    tsf_clock_gate shadow_gate (
+    tsf_clock_gate slot_gate (
       .clk         (clk),
-      .enable      (write_hit),
+      .enable      (slot_hit & lane_write[0]),
       .test_enable (test_enable),
-      .gated_clk   (shadow_clk)
+      .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge shadow_clk or negedge rst_n) begin
+    tsf_clock_gate port_gate (
+      .clk         (clk),
+      .enable      (slot_hit & lane_write[1]),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
+    tsf_clock_gate unequipped_gate (
+      .clk         (clk),
+      .enable      (slot_hit & lane_write[2]),
+      .test_enable (test_enable),
+      .gated_clk   (unequipped_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        value <= UNEQUIPPED;
+        source_slot <= '0;
       end else begin
-        value <= (write_entry & write_mask) | (value & ~write_mask);
+        source_slot <= write_entry[SLOT_BITS-1:0];
       end
     end
 
-    assign shadow[slot] = value;
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_port <= '0;
+      end else begin
+        source_port <= write_entry[SLOT_BITS +: 4];
+      end
+    end
+
+    always_ff @(posedge unequipped_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unequipped <= 1'b1;
+      end else begin
+        unequipped <= write_entry[ENTRY_BITS-1];
+      end
+    end
+
+    assign shadow[slot] = {unequipped, source_port, source_slot};
 
   end
 
