@@ -39,7 +39,7 @@
     ],
     "inc": ["tb"],
     "data": [],
-    "seconds": 4,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

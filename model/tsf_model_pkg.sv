@@ -113,7 +113,6 @@ package tsf_model_pkg;
     int     count;
     bit     page;
     longint release_time;
-    longint frame_start;
     bit     frame_known;
     longint last_ref;
     int     written_page[4];
@@ -134,7 +133,6 @@ package tsf_model_pkg;
     logic [31:0] active[EGRESS][MAX_SLOTS];
     bit          pending;
     int          changeovers;
-    longint      last_copy;
     model_event_t recent[$];
 
     // alarms, bit 12 for the reference
@@ -254,7 +252,6 @@ package tsf_model_pkg;
       last_ref = -1000;
       pending = 0;
       changeovers = 0;
-      last_copy = -1000;
       for (int p = 0; p < PORTS; p++) begin
         offset[p] = 0;
         pulse_valid[p] = 0;
@@ -628,7 +625,6 @@ package tsf_model_pkg;
                 latency_samples++;
               end
           frame_known = 1;
-          frame_start = n;
           for (int p = 0; p < PORTS; p++) pulse_valid[p] = 0;
         end
 
@@ -641,7 +637,6 @@ package tsf_model_pkg;
               for (int s = 0; s < MAX_SLOTS; s++) active[e][s] = shadow[e][s];
             pending = 0;
             changeovers++;
-            last_copy = n;
           end
         end
 
