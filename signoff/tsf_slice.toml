@@ -137,9 +137,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clocks or clock branches"
 
-# Six taps a rail, three on the north edge and three on the south, as the grid script places them
+# Power over the workload's window of full traffic, fed at six taps a rail, three north and three south
 [power]
 workload = "test=workload,seed=1"
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
 sources.VDD = [["TopMetal1", 438.6, 1295.88], ["TopMetal1", 1338.6, 1295.88], ["TopMetal1", 2138.6, 1295.88],
                ["TopMetal1", 438.6, 12.0], ["TopMetal1", 1338.6, 12.0], ["TopMetal1", 2138.6, 12.0]]
 sources.VSS = [["TopMetal1", 388.6, 1295.88], ["TopMetal1", 1288.6, 1295.88], ["TopMetal1", 2188.6, 1295.88],
