@@ -1451,7 +1451,6 @@
     axi_write(addr, make_entry(0, 15, 0), 4'b0010);
     axi_write(addr, make_entry(1, 0, 0), 4'b0100);
     axi_check(addr);
-    axi_write(addr, make_entry(0, (egress + slot) % 12, vif.slots - 1 - slot));
   endtask
 
   //--------------------------------------------------------------------------------------------
