@@ -251,7 +251,10 @@ unequipped), the changeover flag and count, the idle byte, the alarms and the
 BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
 while the core is in reset.
 
-The AXI4-Lite slave keeps running. It holds ``axi_awready``, ``axi_wready``
+The AXI4-Lite slave keeps running. Its ready outputs fall as soon as
+``rst_n`` falls, so no transfer is accepted at a later ``aclk`` edge; only a
+reset that falls inside the setup window of an edge may still see the transfer
+of that edge. The slave holds ``axi_awready``, ``axi_wready``
 and ``axi_arready`` low while the core is in reset and for at most eight
 ``aclk`` cycles after ``rst_n`` rises. An access that was accepted but not answered when the core
 reset began completes with ``SLVERR`` (read data 0); a write so completed may

@@ -33,12 +33,16 @@ module tsf_axi_slave (
   output logic [31:0] request_data,
   output logic [3:0]  request_strobe,
   input  logic        core_ready,
+  input  logic        core_live,
   input  logic        answer_toggle,
   input  logic        answer_error,
   input  logic [31:0] answer_data
 );
 
   logic bus_live;
+  logic address_offered;
+  logic data_offered;
+  logic read_offered;
   logic address_held;
   logic data_held;
   logic busy;
@@ -69,6 +73,13 @@ module tsf_axi_slave (
     .q     (bus_ready)
   );
 
+  // Take the ready outputs down at once when the core enters reset, so that no
+  // transfer is accepted at the next edge. core_live is cleared asynchronously by
+  // rst_n, so a reset inside an edge's setup window may still see that transfer.
+  assign axi_awready = address_offered & core_live;
+  assign axi_wready = data_offered & core_live;
+  assign axi_arready = read_offered & core_live;
+
   // Decode handshakes
   assign address_handshake = axi_awvalid & axi_awready;
   assign data_handshake = axi_wvalid & axi_wready;
@@ -84,7 +95,7 @@ module tsf_axi_slave (
   assign respond_error = interrupted | answer_error;
 
   // Offer ready for one cycle to a waiting valid, a whole write before a read
-  assign accepting = bus_live & core_ready & ~busy & ~axi_bvalid & ~axi_rvalid & ~axi_awready & ~axi_wready & ~axi_arready;
+  assign accepting = bus_live & core_ready & ~busy & ~axi_bvalid & ~axi_rvalid & ~address_offered & ~data_offered & ~read_offered;
   assign offer_address = accepting & axi_awvalid & ~address_held & (data_held | axi_wvalid | ~axi_arvalid);
   assign offer_data = accepting & axi_wvalid & ~data_held & (address_held | axi_awvalid | ~axi_arvalid);
   assign offer_read = accepting & axi_arvalid & ~address_held & ~data_held & ~(axi_awvalid & axi_wvalid);
@@ -95,16 +106,16 @@ module tsf_axi_slave (
   always_ff @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin
       bus_live <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
+      address_offered <= 1'b0;
+      data_offered <= 1'b0;
+      read_offered <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
       bus_live <= 1'b1;
-      axi_awready <= offer_address;
-      axi_wready <= offer_data;
-      axi_arready <= offer_read;
+      address_offered <= offer_address;
+      data_offered <= offer_data;
+      read_offered <= offer_read;
       axi_bvalid <= bus_ready & (axi_bvalid ? ~axi_bready : respond & access_write);
       axi_rvalid <= bus_ready & (axi_rvalid ? ~axi_rready : respond & ~access_write);
     end

@@ -48,6 +48,7 @@ module tsf_slice #(
   localparam int ENTRY_BITS = 5 + SLOT_BITS;
 
   logic                      core_rst_n;
+  logic                      bus_core_live;
   logic                      core_ready;
   logic                      bus_ready;
   logic                      request_toggle;
@@ -239,6 +240,14 @@ module tsf_slice #(
 
   end
 
+  // Release the bus side's view of the core reset on aclk
+  tsf_reset_sync bus_core_reset (
+    .clk        (aclk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (bus_core_live)
+  );
+
   tsf_axi_slave axi_slave (
     .aclk            (aclk),
     .aresetn         (aresetn),
@@ -266,6 +275,7 @@ module tsf_slice #(
     .request_data    (request_data),
     .request_strobe  (request_strobe),
     .core_ready      (core_ready),
+    .core_live       (bus_core_live),
     .answer_toggle   (answer_toggle),
     .answer_error    (answer_error),
     .answer_data     (answer_data)
