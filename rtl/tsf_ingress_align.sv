@@ -17,7 +17,6 @@ module tsf_ingress_align #(
 
   localparam logic [PHASE_BITS-1:0] PHASE_LIMIT = PHASE_BITS'(SLOTS);
   localparam logic [PHASE_BITS-1:0] PHASE_LAST = PHASE_BITS'(SLOTS - 1);
-  localparam logic [PHASE_BITS-1:0] WINDOW_LAST = PHASE_BITS'(4);
 
   logic [95:0]           data_in;
   logic [11:0]           fp_in;
@@ -25,6 +24,8 @@ module tsf_ingress_align #(
   logic [PHASE_BITS-1:0] phase_count;
   logic [PHASE_BITS-1:0] phase;
   logic                  measuring;
+  logic [4:0]            window_tap;
+  logic [4:0]            pulse_tap;
   logic                  in_window;
   logic                  frame_end;
 
@@ -52,8 +53,21 @@ module tsf_ingress_align #(
 
   // Count cycles since the reference, saturating at one frame
   assign phase = reference_pulse ? '0 : phase_count;
-  assign in_window = (phase <= WINDOW_LAST);
   assign frame_end = (phase == PHASE_LAST);
+
+  // Step the tap that a pulse would select, one-hot, from tap 4 at the reference down to tap 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_tap <= '0;
+    end else if (reference_pulse) begin
+      window_tap <= 5'b01000;
+    end else begin
+      window_tap <= window_tap >> 1;
+    end
+  end
+
+  assign pulse_tap = reference_pulse ? 5'b10000 : window_tap;
+  assign in_window = |pulse_tap;
 
   // Start measuring at the first reference after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,6 +95,8 @@ module tsf_ingress_align #(
     logic       bad_pulse;
     logic       seen;
     logic [2:0] offset;
+    logic [4:0] offset_tap;
+    logic [4:0] tap;
 
     assign good_pulse = fp_in[p] & in_window;
     assign bad_pulse = fp_in[p] & ~in_window & measuring;
@@ -117,17 +133,18 @@ module tsf_ingress_align #(
     end
 
     // Read the delay line at tap 4 - offset
+    assign offset_tap = 5'b10000 >> port_offset[p];
+    assign tap = good_pulse ? pulse_tap : offset_tap;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         aligned_data[8*p +: 8] <= '0;
       end else begin
-        case (offset)
-          3'd0:    aligned_data[8*p +: 8] <= delay[3][8*p +: 8];
-          3'd1:    aligned_data[8*p +: 8] <= delay[2][8*p +: 8];
-          3'd2:    aligned_data[8*p +: 8] <= delay[1][8*p +: 8];
-          3'd3:    aligned_data[8*p +: 8] <= delay[0][8*p +: 8];
-          default: aligned_data[8*p +: 8] <= data_in[8*p +: 8];
-        endcase
+        aligned_data[8*p +: 8] <= ({8{tap[4]}} & delay[3][8*p +: 8])
+                                | ({8{tap[3]}} & delay[2][8*p +: 8])
+                                | ({8{tap[2]}} & delay[1][8*p +: 8])
+                                | ({8{tap[1]}} & delay[0][8*p +: 8])
+                                | ({8{tap[0]}} & data_in[8*p +: 8]);
       end
     end
 
