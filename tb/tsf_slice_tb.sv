@@ -9,16 +9,34 @@ module tsf_slice_tb;
 
   tsf_tb_if pins ();
 
+  // Copy the reset and test pins in a process of this module.
+  // The tests write them through a virtual interface, and Verilator dropped logic fed by such pins
+  // alone (the reset bypass of test mode) after time 0, also where the copy was an always block.
+  logic rst_n_pin = 1'b0;
+  logic aresetn_pin = 1'b0;
+  logic trst_n_pin = 1'b0;
+  logic test_mode_pin = 1'b0;
+  logic scan_en_pin = 1'b0;
+
+  initial forever begin
+    @(pins.rst_n, pins.aresetn, pins.trst_n, pins.test_mode, pins.scan_en);
+    rst_n_pin = pins.rst_n;
+    aresetn_pin = pins.aresetn;
+    trst_n_pin = pins.trst_n;
+    test_mode_pin = pins.test_mode;
+    scan_en_pin = pins.scan_en;
+  end
+
   tsf_slice dut (
     .clk          (pins.clk),
-    .rst_n        (pins.rst_n),
+    .rst_n        (rst_n_pin),
     .ing_data     (pins.ing_data),
     .ing_fp       (pins.ing_fp),
     .ing_fabric_fp(pins.ing_fabric_fp),
     .egr_data     (pins.egr_data),
     .egr_fp       (pins.egr_fp),
     .aclk         (pins.aclk),
-    .aresetn      (pins.aresetn),
+    .aresetn      (aresetn_pin),
     .axi_awaddr   (pins.axi_awaddr),
     .axi_awvalid  (pins.axi_awvalid),
     .axi_awready  (pins.axi_awready),
@@ -41,9 +59,9 @@ module tsf_slice_tb;
     .tdi          (pins.tdi),
     .tdo          (pins.tdo),
     .tdo_en       (pins.tdo_en),
-    .trst_n       (pins.trst_n),
-    .test_mode    (pins.test_mode),
-    .scan_en      (pins.scan_en),
+    .trst_n       (trst_n_pin),
+    .test_mode    (test_mode_pin),
+    .scan_en      (scan_en_pin),
     .scan_in      (pins.scan_in),
     .scan_out     (pins.scan_out)
   );
