@@ -4,7 +4,9 @@ module tsf_connection_map #(
   parameter  int SLOTS      = 64,
   parameter  int EGRESS     = 0,
   localparam int SLOT_BITS  = $clog2(SLOTS),
-  localparam int ENTRY_BITS = 5 + SLOT_BITS
+  localparam int ENTRY_BITS = 5 + SLOT_BITS,
+  localparam int GROUPS     = (SLOTS + 15) / 16,
+  localparam int GROUP_BITS = SLOT_BITS - 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -37,10 +39,16 @@ module tsf_connection_map #(
   logic [2:0]                       write_lanes;
   logic [2:0]                       lane_write;
   logic                             active_clk;
-  logic [SLOT_BITS-1:0]             lookup_index;
+  logic [GROUPS-1:0][3:0]           index_low;
+  logic [GROUP_BITS-1:0]            index_group;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_entry;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_read;
+  logic [GROUP_BITS-1:0]            entry_group;
+  logic                             entry_first;
   logic [ENTRY_BITS-1:0]            lookup_entry;
   logic                             lookup_in_range;
-  logic [SLOT_BITS-1:0]             read_slot;
+  logic [GROUPS-1:0][3:0]           read_low;
+  logic [GROUP_BITS-1:0]            read_group;
   logic                             read_active;
   logic                             read_in_range;
   logic [ENTRY_BITS-1:0]            read_entry;
@@ -143,20 +151,74 @@ module tsf_connection_map #(
     end
   end
 
-  // Copy the slot counter beside the map, so that its fanout into the lookup stays local
+  // Look up and read back in groups of 16 entries, each with its own copy of the slot number
+  for (genvar group = 0; group < GROUPS; group++) begin : slot_group
+
+    logic [15:0][ENTRY_BITS-1:0] active_member;
+    logic [15:0][ENTRY_BITS-1:0] shadow_member;
+
+    for (genvar member = 0; member < 16; member++) begin : member_entry
+      if (16 * group + member < SLOTS) begin : present
+        assign active_member[member] = active[16 * group + member];
+        assign shadow_member[member] = shadow[16 * group + member];
+      end else begin : absent
+        assign active_member[member] = UNEQUIPPED;
+        assign shadow_member[member] = UNEQUIPPED;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index_low[group] <= '0;
+        read_low[group] <= '0;
+      end else begin
+        index_low[group] <= lookup_index_next[3:0];
+        read_low[group] <= map_rd_slot[3:0];
+      end
+    end
+
+    // Register the group's entry for the first lookup stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_entry[group] <= UNEQUIPPED;
+      end else begin
+        group_entry[group] <= active_member[index_low[group]];
+      end
+    end
+
+    assign group_read[group] = read_active ? active_member[read_low[group]] : shadow_member[read_low[group]];
+
+  end
+
+  // Copy the upper slot bits beside the map
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_index <= '0;
+      index_group <= '0;
+      read_group <= '0;
+      read_active <= 1'b0;
     end else begin
-      lookup_index <= lookup_index_next;
+      index_group <= lookup_index_next[SLOT_BITS-1:4];
+      read_group <= map_rd_slot[SLOT_BITS-1:4];
+      read_active <= map_rd_active;
+    end
+  end
+
+  // Keep the group and the first-slot mark with the first lookup stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_group <= '0;
+      entry_first <= 1'b0;
+    end else begin
+      entry_group <= index_group;
+      entry_first <= (index_group == '0) & (index_low[0] == '0);
     end
   end
 
   // Route out-of-range entries and held traffic as unequipped
-  assign lookup_entry = active[lookup_index];
+  assign lookup_entry = group_entry[entry_group];
   assign lookup_in_range = (lookup_entry[SLOT_BITS +: 4] < 4'd12) & ({1'b0, lookup_entry[SLOT_BITS-1:0]} < SLOT_LIMIT);
 
-  // Register the lookup of the next egress slot
+  // Register the second lookup stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_equipped <= 1'b0;
@@ -167,24 +229,13 @@ module tsf_connection_map #(
       lookup_equipped <= ~lookup_entry[ENTRY_BITS-1] & lookup_in_range & ~traffic_hold;
       lookup_port <= lookup_entry[SLOT_BITS +: 4];
       lookup_slot <= lookup_entry[SLOT_BITS-1:0];
-      lookup_first <= (lookup_index == '0);
+      lookup_first <= entry_first;
     end
   end
 
-  // Copy the read-back address beside the map, so the answer comes two cycles after it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_slot <= '0;
-      read_active <= 1'b0;
-    end else begin
-      read_slot <= map_rd_slot;
-      read_active <= map_rd_active;
-    end
-  end
-
-  // Register the read-back of either map
-  assign read_in_range = ({1'b0, read_slot} < SLOT_LIMIT);
-  assign read_entry = read_active ? active[read_slot] : shadow[read_slot];
+  // Register the read-back of either map, two cycles after the address
+  assign read_in_range = ({1'b0, read_group, read_low[0]} < SLOT_LIMIT);
+  assign read_entry = group_read[read_group];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

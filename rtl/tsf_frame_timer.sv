@@ -7,9 +7,9 @@ module tsf_frame_timer #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 reference_pulse,
-  output logic [SLOT_BITS-1:0] slot,
-  output logic [SLOT_BITS-1:0] slot_next,
-  output logic                 page,
+  output logic [SLOT_BITS-1:0] lookup_slot_next,
+  output logic [SLOT_BITS-1:0] write_slot,
+  output logic                 write_page,
   output logic                 frame_boundary,
   output logic                 ref_alarm_set
 );
@@ -17,32 +17,34 @@ module tsf_frame_timer #(
   localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(SLOTS - 1);
   localparam logic [SLOT_BITS-1:0] SLOT_HALF = SLOT_BITS'(SLOTS / 2);
 
-  logic [3:0]           reference_delay;
+  logic [2:0]           reference_delay;
   logic                 reference_seen;
   logic                 restart;
   logic                 wrap;
   logic                 frame_start;
+  logic [SLOT_BITS-1:0] lookup_slot;
+  logic                 page;
 
-  // Delay the reference as far as an offset-0 port, so that slot 0 meets the aligned register
+  // Delay the reference so that the counter reaches slot 0 one cycle before the aligned register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reference_delay <= '0;
     end else begin
-      reference_delay <= {reference_delay[2:0], reference_pulse};
+      reference_delay <= {reference_delay[1:0], reference_pulse};
     end
   end
 
-  assign restart = reference_delay[3];
-  assign wrap = (slot == SLOT_LAST);
+  assign restart = reference_delay[2];
+  assign wrap = (lookup_slot == SLOT_LAST);
   assign frame_start = restart | wrap;
-  assign slot_next = frame_start ? '0 : slot + 1'b1;
+  assign lookup_slot_next = frame_start ? '0 : lookup_slot + 1'b1;
 
-  // Count slots, restarted by the reference
+  // Count slots for the first lookup stage, restarted by the reference
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= '0;
+      lookup_slot <= '0;
     end else begin
-      slot <= slot_next;
+      lookup_slot <= lookup_slot_next;
     end
   end
 
@@ -50,8 +52,19 @@ module tsf_frame_timer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page <= 1'b0;
-    end else if (frame_start & (slot >= SLOT_HALF)) begin
+    end else if (frame_start & (lookup_slot >= SLOT_HALF)) begin
       page <= ~page;
+    end
+  end
+
+  // Give the write side the same slot and page one cycle later, in step with the aligned register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      write_page <= 1'b0;
+    end else begin
+      write_slot <= lookup_slot;
+      write_page <= page;
     end
   end
 
@@ -73,12 +86,12 @@ module tsf_frame_timer #(
     end
   end
 
-  // Mark the last lookup of a frame, decoded a cycle early so that it leaves a register
+  // Mark the first-stage lookup of the last slot, decoded a cycle early so that it leaves a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_boundary <= 1'b0;
     end else begin
-      frame_boundary <= reference_delay[2] | (slot_next == SLOT_LAST);
+      frame_boundary <= reference_delay[1] | (lookup_slot_next == SLOT_LAST);
     end
   end
 

@@ -25,6 +25,7 @@ module tsf_ingress_align #(
   logic [PHASE_BITS-1:0] phase;
   logic                  measuring;
   logic [4:0]            window_tap;
+  logic                  window_open;
   logic [4:0]            pulse_tap;
   logic                  in_window;
   logic                  frame_end;
@@ -59,15 +60,18 @@ module tsf_ingress_align #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_tap <= '0;
+      window_open <= 1'b0;
     end else if (reference_pulse) begin
       window_tap <= 5'b01000;
+      window_open <= 1'b1;
     end else begin
       window_tap <= window_tap >> 1;
+      window_open <= |window_tap[4:1];
     end
   end
 
   assign pulse_tap = reference_pulse ? 5'b10000 : window_tap;
-  assign in_window = |pulse_tap;
+  assign in_window = reference_pulse | window_open;
 
   // Start measuring at the first reference after reset
   always_ff @(posedge clk or negedge rst_n) begin

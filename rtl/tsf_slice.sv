@@ -70,9 +70,9 @@ module tsf_slice #(
   logic [95:0]               aligned_data;
   logic [2:0]                port_offset [12];
   logic [11:0]               port_alarm_set;
-  logic [SLOT_BITS-1:0]      slot;
-  logic [SLOT_BITS-1:0]      slot_next;
-  logic                      page;
+  logic [SLOT_BITS-1:0]      lookup_slot_next;
+  logic [SLOT_BITS-1:0]      write_slot;
+  logic                      write_page;
   logic                      frame_boundary;
   logic                      ref_alarm_set;
 
@@ -155,14 +155,14 @@ module tsf_slice #(
   tsf_frame_timer #(
     .SLOTS (SLOTS)
   ) frame_timer (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .reference_pulse (reference_pulse),
-    .slot            (slot),
-    .slot_next       (slot_next),
-    .page            (page),
-    .frame_boundary  (frame_boundary),
-    .ref_alarm_set   (ref_alarm_set)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .reference_pulse  (reference_pulse),
+    .lookup_slot_next (lookup_slot_next),
+    .write_slot       (write_slot),
+    .write_page       (write_page),
+    .frame_boundary   (frame_boundary),
+    .ref_alarm_set    (ref_alarm_set)
   );
 
   tsf_slot_memory #(
@@ -173,8 +173,8 @@ module tsf_slice #(
     .mem_hold        (mem_hold),
     .write_hold      (write_hold),
     .aligned_data    (aligned_data),
-    .write_slot      (slot),
-    .write_page      (page),
+    .write_slot      (write_slot),
+    .write_page      (write_page),
     .lookup_equipped (lookup_equipped),
     .lookup_port     (lookup_port),
     .lookup_slot     (lookup_slot),
@@ -199,7 +199,7 @@ module tsf_slice #(
     .cmp_fail        (cmp_fail)
   );
 
-  // Map, lookup and select of each egress port, looked up two cycles ahead of W2
+  // Map, lookup and select of each egress port, looked up three cycles ahead of W2
   for (genvar e = 0; e < 4; e++) begin : egress
 
     tsf_connection_map #(
@@ -219,7 +219,7 @@ module tsf_slice #(
       .map_rd_entry      (map_rd_entry[e]),
       .map_copy          (map_copy),
       .traffic_hold      (traffic_hold),
-      .lookup_index_next (slot_next),
+      .lookup_index_next (lookup_slot_next),
       .lookup_equipped   (lookup_equipped[e]),
       .lookup_port       (lookup_port[e]),
       .lookup_slot       (lookup_slot[e]),
