@@ -568,6 +568,7 @@ package tsf_model_pkg;
       bit          good;
       int          data_bytes;
       int          source_of[EGRESS];
+      bit          flushed;
 
       now = n;
       m = n + EGRESS_DELAY;
@@ -701,13 +702,17 @@ package tsf_model_pkg;
         idle_before = idle_changes[idle_at - 1].value;
       bist_entry = bist_index(m);
       phase = (bist_entry >= 0) ? bist_changes[bist_entry].phase : BIST_OFF;
-      fp_known = phase_known;
+      // a reset shorter than the pipeline empties it, so the slots in flight leave as idle bytes
+      flushed = 0;
+      for (longint k = n + 1; k < m; k++)
+        if (rst_at(k) !== 1'b1) flushed = 1;
+      fp_known = phase_known && !flushed;
       fp_value = phase_known && (count == 0);
       for (int e = 0; e < EGRESS; e++) begin
         accepted[e] = 0;
         anything[e] = 0;
         is_data[e] = 0;
-        if (in_reset) begin
+        if (in_reset || flushed) begin
           accept[e][0] = idle_now;
           accept[e][1] = idle_before;
           accepted[e] = 2;

@@ -147,18 +147,26 @@ module tsf_slice_tb;
     pins.ing_data = data;
   endfunction
 
+  // Keep a pulse of rst_n that falls between two samples, such as one while clk stands
+  bit rst_n_pulsed = 0;
+
+  always @(negedge rst_n_pin) rst_n_pulsed = 1;
+
   // Sample the pins in mid-cycle, drive the next ingress and advance the model
   always @(negedge pins.clk) begin
     logic [31:0] seen_data;
     logic [3:0]  seen_fp;
+    logic        seen_rst_n;
     seen_data = pins.egr_data;
     seen_fp = pins.egr_fp;
+    seen_rst_n = rst_n_pulsed ? 1'b0 : pins.rst_n;
+    rst_n_pulsed = 0;
     if (trace)
       $display("trace %0d ref %b fp %h egr %h %b rst %b", pins.cycle, pins.ing_fabric_fp, pins.ing_fp, seen_data, seen_fp,
-               pins.rst_n);
+               seen_rst_n);
     drive_traffic();
     if (model != null) begin
-      model.record(pins.cycle, pins.ing_data, pins.ing_fp, pins.ing_fabric_fp, pins.rst_n, seen_data, seen_fp);
+      model.record(pins.cycle, pins.ing_data, pins.ing_fp, pins.ing_fabric_fp, seen_rst_n, seen_data, seen_fp);
       model.advance();
       while (model.errors.size() > 0) report::error(model.errors.pop_front());
     end
