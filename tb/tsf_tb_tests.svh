@@ -513,10 +513,7 @@
     if (status !== 16'h0000) error($sformatf("BIST_STATUS through the TAP after rst_n is 0x%04h, expected 0", status));
 
     note("maps, changeover count, idle byte cleared");
-    for (int e = 0; e < 4; e++) begin
-      axi_check(shadow_addr(e, e));
-      axi_check(active_addr(e, vif.slots - 1 - e));
-    end
+    check_maps();
     axi_check(ADDR_CHANGEOVER);
     axi_check(ADDR_IDLE_BYTE);
     axi_check(ADDR_OFFSETS_LOW);
@@ -594,9 +591,132 @@
         error($sformatf("the slot counter did not start within three cycles of rst_n rising (%0d)", service_delay));
       if (test_delay >= service_delay) error("in test mode rst_n does not bypass the reset synchronizer");
     end
+
+    note("rst_n pulsed in test mode while clk stands, after a map was loaded");
     plan_random(10);
     load_and_switch();
     wait_frames(2);
+    pulse_reset_while_stopped();
+    wait_frames(1);
+    check_maps();
+
+    note("rst_n pulsed in test mode across the aclk edge that raises ready, to a write and to a read");
+    pulse_reset_at_ready(1);
+    pulse_reset_at_ready(0);
+    plan_random(10);
+    load_and_switch();
+    wait_frames(2);
+  endtask
+
+  // Read every entry of both maps of all four egress ports
+  task check_maps();
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++) begin
+        axi_check(shadow_addr(e, s));
+        axi_check(active_addr(e, s));
+      end
+  endtask
+
+  // Pulse rst_n in test mode with clk and aclk stopped, as a scan test clears the registers from the pin.
+  // No clk edge falls inside the pulse, so only the asynchronous clear can empty the maps.
+  task pulse_reset_while_stopped();
+    wait_slot(12);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b1;
+    stop_clock();
+    vif.rst_n = 1'b0;
+    clear_bus_registers();
+    model.idle_change(vif.cycle, vif.cycle + 2, 8'h00);
+    #(20.0);
+    vif.rst_n = 1'b1;
+    note("rst_n pulsed");
+    #(20.0);
+    start_clock();
+    wait_cycles(6);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b0;
+  endtask
+
+  // Pulse rst_n in test mode across the aclk edge at which the slave raises ready to a waiting access.
+  // The register file still sees the core in reset when the access is taken at the next edge, so the
+  // access may end with SLVERR, but its response must come on the channel of its own kind.
+  task pulse_reset_at_ready(bit write);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    bit ready;
+    logic [11:0] addr;
+    string kind;
+    addr = write ? shadow_addr(3, 7) : ADDR_IDLE_BYTE;
+    kind = write ? "write" : "read";
+    wait_slot(12);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b1;
+    post_edge();
+    if (write) begin
+      vif.axi_awaddr = addr;
+      vif.axi_wdata = make_entry(0, 9, 9);
+      vif.axi_wstrb = 4'hF;
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wvalid = 1'b1;
+    end else begin
+      vif.axi_araddr = addr;
+      vif.axi_arvalid = 1'b1;
+    end
+    pre_edge();
+    #(0.3 * model.period_ns);
+    vif.rst_n = 1'b0;
+    clear_bus_registers();
+    model.idle_change(vif.cycle, vif.cycle + 2, 8'h00);
+    @(posedge vif.aclk);
+    #(1.0);
+    vif.rst_n = 1'b1;
+    note($sformatf("rst_n pulsed across the edge that offers ready to a %s", kind));
+    pre_edge();
+    ready = write ? (vif.axi_awready === 1'b1 && vif.axi_wready === 1'b1) : vif.axi_arready === 1'b1;
+    if (!ready) begin
+      note("the slave did not offer ready at that edge");
+      forever begin
+        post_edge();
+        pre_edge();
+        ready = write ? (vif.axi_awready === 1'b1 && vif.axi_wready === 1'b1) : vif.axi_arready === 1'b1;
+        if (ready) break;
+      end
+    end
+    post_edge();
+    accepted = vif.cycle;
+    vif.axi_awvalid = 1'b0;
+    vif.axi_wvalid = 1'b0;
+    vif.axi_arvalid = 1'b0;
+    wait_response(!write, 0, resp, data, answered);
+    note($sformatf("%s answered %b", kind, resp));
+    wait_cycles(8);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b0;
+    if (write) begin
+      last_write_answered = answered;
+      if (resp === 2'b00) begin
+        write_done(addr, make_entry(0, 9, 9), 4'hF, resp, accepted, answered, 1);
+      end else if (resp === 2'b10) begin
+        axi_read_timed(addr, 0, data, resp, accepted, answered);
+        if (data === make_entry(0, 9, 9)) begin
+          reg_shadow[3][7] = data;
+          model.shadow_write(accepted, accepted, accepted, 3, 7, data, 4'hF, 1);
+        end
+        read_done(addr, data, resp, accepted, answered);
+      end else begin
+        error($sformatf("write taken after a reset pulse answered %b", resp));
+      end
+    end else if (resp === 2'b00) begin
+      read_done(addr, data, resp, accepted, answered);
+    end else if (resp !== 2'b10 || data !== 32'h0) begin
+      error($sformatf("read taken after a reset pulse answered %b 0x%08h", resp, data));
+    end
   endtask
 
   // Assert rst_n just after the slave raised ready to a waiting access, before the edge that would
