@@ -45,19 +45,55 @@ $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.sha $(LAYOUT_DIR)/5_place.odb
 
 $(LAYOUT_DIR)/6_cts.def: $(LAYOUT_DIR)/6_cts.odb
 
-# Timing of the clock tree stage in each sign-off mode, at both corners
-$(LAYOUT_DIR)/reports/6_cts/%.timing: $(LAYOUT_DIR)/6_cts.odb constraints/%.sdc flow/timing.tcl flow/load.tcl
-	@echo "== $* timing after the clock trees"
-	@mkdir -p $(@D)
-	DB_IN=$< FLOW_SDC=constraints/$*.sdc MODE=$* REPORT_OUT=$@ CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
-	  $(LAYOUT_TOOL) flow/timing.tcl 2>&1 | tee $@.log
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha $(LAYOUT_DIR)/6_cts.odb
+	@echo "== routing"
+	@mkdir -p $(LAYOUT_DIR)/reports/7_route
+	DB_IN=$(LAYOUT_DIR)/6_cts.odb DB_OUT=$@ REPORT_DIR=$(LAYOUT_DIR)/reports/7_route CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(LAYOUT_TOOL) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/7_route.log
+
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.sha $(LAYOUT_DIR)/7_route.odb
+	@echo "== final layout, netlist and parasitics"
+	DB_IN=$(LAYOUT_DIR)/7_route.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/6_final.def NETLIST_OUT=$(LAYOUT_DIR)/6_final.v \
+	  SPEF_OUT=$(LAYOUT_DIR)/6_final.%CORNER%.spef CORNERS=typ CLOCK_TREE_BUILT=1 \
+	  $(LAYOUT_TOOL) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/8_final.log
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final.$(corner).spef): \
+    $(LAYOUT_DIR)/8_final.odb
+
+# GDS from the final DEF and the kit's cell and SRAM layouts
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds.py
+	@echo "== GDS"
+	DEF_IN=$< GDS_OUT=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map CELL_GDS="$(STDCELL_GDS) $(SRAM_GDS)" \
+	  $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LAYOUT_DIR)/6_final.gds.log
+
+# Liberty view of each corner, one corner a session, and the abstract with the first
+$(LAYOUT_DIR)/6_final_%.lib: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.%.spef flow/views.tcl flow/load.tcl
+	@echo "== $* timing view"
+	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef LIB_OUT=$@ FLOW_SDC=constraints/func.sdc \
+	  CORNERS=$* CLOCK_TREE_BUILT=1 $(if $(filter $*,$(firstword $(VIEW_CORNERS))),LEF_OUT=$(LAYOUT_DIR)/6_final.lef) \
+	  $(LAYOUT_TOOL) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/6_final_$*.lib.log
+
+$(LAYOUT_DIR)/6_final.lef: $(LAYOUT_DIR)/6_final_$(firstword $(VIEW_CORNERS)).lib
+
+# Timing of a stage in each sign-off mode, at both corners, on that stage's wires
+PARASITICS_6_cts = placement
+PARASITICS_8_final = $(LAYOUT_DIR)/6_final.%CORNER%.spef
+define stage_timing
+$(LAYOUT_DIR)/reports/$(1)/%.timing: $(LAYOUT_DIR)/$(1).odb constraints/%.sdc flow/timing.tcl flow/load.tcl
+	@echo "== $$* timing of $(1)"
+	@mkdir -p $$(@D)
+	DB_IN=$$< FLOW_SDC=constraints/$$*.sdc MODE=$$* REPORT_OUT=$$@ CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
+	  PARASITICS=$(PARASITICS_$(1)) $(if $(filter 8_final,$(1)),SDC_OUT=$(LAYOUT_DIR)/6_final.$$*.sdc) \
+	  $(LAYOUT_TOOL) flow/timing.tcl 2>&1 | tee $$@.log
+endef
+$(foreach stage,6_cts 8_final,$(eval $(call stage_timing,$(stage))))
 
 # Skew and insertion delay, one corner a session
 $(LAYOUT_DIR)/reports/%/clocks.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl flow/load.tcl
 	@echo "== clock report of $*"
 	@mkdir -p $(@D)
 	for corner in $(REPAIR_CORNERS); do \
-	  DB_IN=$< REPORT_OUT=$@.$$corner CORNERS=$$corner CLOCK_TREE_BUILT=1 \
+	  DB_IN=$< REPORT_OUT=$@.$$corner CORNERS=$$corner CLOCK_TREE_BUILT=1 PARASITICS=$(PARASITICS_$*) \
 	    $(LAYOUT_TOOL) flow/clock_report.tcl > $@.$$corner.log 2>&1 || exit 1; \
 	done
 	cat $(foreach corner,$(REPAIR_CORNERS),$@.$(corner)) > $@
