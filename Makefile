@@ -21,6 +21,9 @@ export STDCELL_FAST_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p3
 export SRAM_FAST_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export STDCELL_TYP_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SRAM_TYP_LIB = $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+PYTHON_EXE ?= python3
+STDCELL_GDS = $(PDK_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(PDK_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 # Sources and build folders
 export FLOW_DIR = flow
@@ -47,10 +50,14 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y NORTH_
 SCAN_VARS = SCAN_TAP_INSTANCE SCAN_KEEP_PLAIN
 PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_RAIL_VIA_COLUMNS PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_STEP PDN_TM1_PITCH PDN_TM1_GROUP TAP_SIZE TAP_SHARES MACRO_HALO
 GLOBAL_PLACE_VARS = CHECK_SETUP_ARGS SEED_NORTH_BAND SEED_CHANNEL_A SEED_CHANNEL_B SEED_SOUTH_BAND \
-    SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_FANOUT_LIMIT SEED_PASSES PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
-PLACE_VARS = PLACE_DENSITY ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER
+    SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_FANOUT_LIMIT SEED_PASSES FENCE_WEST_COLUMN MACRO_HALO PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
+PLACE_VARS = PLACE_DENSITY MACRO_HALO ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_ADJUST_GAP ROUTE_GAP_MOUTH
 CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ACLK_DELAY_CELL CTS_ACLK_DELAY_LIMIT REPAIR_CORNERS HOLD_SLACK_MARGIN \
     SRAM_HOLD_UNCERTAINTY HOLD_AREA_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
+ROUTE_VARS = MACRO_HALO ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_ADJUST_GAP ROUTE_GAP_MOUTH \
+    ROUTE_OVERFLOW_LIMIT ROUTE_SETUP_LIMIT REPAIR_CORNERS HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+    FILL_CELLS DETAIL_ROUTE_BOTTOM_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_TIME_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
+FINAL_VARS = FILL_CELLS HOLD_AREA_LIMIT EXTRACTION_RULES EXTRACTION_SCALE_SLOW EXTRACTION_SCALE_FAST
 
 # Write the hash of a stage's inputs, and touch it only when they changed
 # $(1) files, $(2) names of settings
@@ -60,7 +67,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts ci function early clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing ci function early clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -69,6 +76,19 @@ place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.check $(LAYOUT_DIR)/5_pla
     $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/reports/$(mode).timing)
 cts: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/reports/6_cts/clocks.rpt \
     $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/reports/6_cts/$(mode).timing)
+route: $(LAYOUT_DIR)/7_route.odb
+final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports/8_final/clocks.rpt \
+    $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/reports/8_final/$(mode).timing)
+gds: $(LAYOUT_DIR)/6_final.gds
+views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
+
+# Judge the whole design, built to GDS
+signoff: final gds views
+	signoff run signoff/$(DESIGN).toml
+
+# Judge timing, design rules and clocks of the final layout alone
+signoff-timing: final gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks -j 8 --out $(BUILD)/signoff_timing
 ci: function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
 
 # Judge the specification's function checks: lock, design JSON, every bench run and the mutants
@@ -96,10 +116,16 @@ $(LAYOUT_DIR)/4_global_place.sha: $(LAYOUT_DIR)/3_pdn.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/3_pdn.odb flow/load.tcl flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_SOURCES),$(COMMON_VARS) $(GLOBAL_PLACE_VARS))
 
 $(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl flow/route_capacity.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
 
 $(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/5_place.odb flow/load.tcl flow/cts.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(CTS_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/5_place.odb flow/load.tcl flow/cts.tcl flow/repair_hold.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(CTS_VARS))
+
+$(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/6_cts.odb flow/load.tcl flow/route.tcl flow/route_capacity.tcl flow/repair_hold.tcl $(SDC_SOURCES),$(COMMON_VARS) $(ROUTE_VARS))
+
+$(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))

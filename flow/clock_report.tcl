@@ -16,10 +16,20 @@ proc report_line {text} {
   puts "clock_report: $text"
 }
 
-# Report the latest rising arrival at a group of clock pins, less the time of the clock edge
-proc report_group {label pins {edge 0.0}} {
+# Note the registers on each clock's falling edge, whose clock pins rise at the half period
+set fall_edges [dict create]
+foreach clock [get_clocks -filter "is_virtual == 0" *] {
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    dict set fall_edges [get_full_name $pin] [expr {[get_property $clock period] / 2.0}]
+  }
+}
+
+# Report the latest arrival at a group of clock pins, less the time of their active edge
+proc report_group {label pins} {
   set values {}
   foreach pin $pins {
+    set name [get_full_name $pin]
+    set edge [expr {[dict exists $::fall_edges $name] ? [dict get $::fall_edges $name] : 0.0}]
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival]} {
       lappend values [expr {$arrival - $edge}]
@@ -66,12 +76,11 @@ report_group "egress outputs" [port_registers -to [get_ports {egr_*}]]
 report_group "AXI inputs" [port_registers -from [get_ports {axi_*}]]
 report_group "AXI outputs" [port_registers -to [get_ports {axi_*}]]
 report_group "TAP inputs" [port_registers -from [get_ports {tms tdi}]]
-report_group "TAP outputs, falling edge" [port_registers -to [get_ports {tdo tdo_en}]] \
-  [expr {[get_property [get_clocks tck] period] / 2.0}]
+report_group "TAP outputs" [port_registers -to [get_ports {tdo tdo_en}]]
 
 # Report every rising-edge register of each clock
 foreach clock {clk aclk tck} {
-  report_group "all $clock registers" [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  report_group "all $clock registers" [all_registers -clock $clock -edge_triggered -clock_pins]
 }
 
 # Report the scan enable tree: depth, cells and arrival at the scan flops

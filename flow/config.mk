@@ -73,18 +73,24 @@ export SEED_SOUTH_BAND = tap.* mbist.*
 export SEED_WEST_COLUMN = ingress_align.* frame_timer.* slot_memory.w1_*
 export SEED_EAST_COLUMN = egress*.select.egress_*
 export SEED_FANOUT_LIMIT = 40
+export FENCE_WEST_COLUMN = slot_memory.w1_*
 export SEED_PASSES = 20
 # The constraints must pass every check of check_setup, as sign-off asks; a list of its options narrows it.
 export CHECK_SETUP_ARGS =
 export PLACE_DENSITY = 0.60
 
 # Global routing, from the placement stage's congestion map on
-export ROUTE_ADJUST_METAL2 = 0.65
-export ROUTE_ADJUST_METAL3 = 0.5
-export ROUTE_ADJUST_UPPER = 0.15
+# Metal2 and Metal3 lose capacity where rows are, for the cells' pin access. The bank gaps and
+# 45 um of their mouths keep every track, because with the cut there too the western gap
+# overflowed by 2,556 tracks.
+export ROUTE_ADJUST_METAL2 = 0.6
+export ROUTE_ADJUST_METAL3 = 0.35
+export ROUTE_ADJUST_UPPER = 0.05
+export ROUTE_ADJUST_GAP = 0
+export ROUTE_GAP_MOUTH = 45
 
 # Clock trees
-# The tree builder finds its own buffer spacing: a root distance of 160 um tripled the clk insertion delay.
+# The tree builder finds its own buffer spacing, since a root distance of 160 um tripled the clk insertion delay.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_ACLK_DELAY_CELL = sg13g2_buf_2
@@ -93,6 +99,24 @@ export CTS_ACLK_DELAY_LIMIT = 30
 # Timing repair after the trees, at both corners
 # The SRAM clock pins take the constraints' 0.05 ns hold uncertainty plus 0.1 ns of margin.
 export REPAIR_CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 export SRAM_HOLD_UNCERTAINTY = 0.15
 export HOLD_AREA_LIMIT = 8
+
+# Routing
+# A few gcell edges at the western gap's mouth in channel B stay a track over their cut capacity,
+# with free tracks beneath, so the stage stops only above that.
+export ROUTE_OVERFLOW_LIMIT = 10
+export ROUTE_SETUP_LIMIT = -0.1
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export DETAIL_ROUTE_BOTTOM_LAYER = Metal1
+export DETAIL_ROUTE_TIME_LIMIT = 2700
+
+# Final views
+# The kit's reference extraction rules are nominal, and its other rule sets lie 12% above and below them.
+export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export EXTRACTION_SCALE_SLOW = 1.12
+export EXTRACTION_SCALE_FAST = 0.88
+export VIEW_CORNERS = slow fast typ

@@ -64,13 +64,8 @@ puts [format "cts: before repair, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f 
 # Repair setup, keeping the logic as synthesized
 repair_timing -setup -skip_pin_swap
 
-# Keep more hold in hand at the SRAM inputs, whose hold times are the longest in the design
-# A larger clock uncertainty at their clock pins gives that margin to repair alone.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *CLK"]
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
-
 # Repair hold at both corners
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/repair_hold.tcl
 
 # Legalize the tree and the repair cells
 detailed_placement

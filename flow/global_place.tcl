@@ -136,6 +136,69 @@ foreach inst [array names seed_at] {
 }
 puts "global_place: $seeded registers seeded in their parts, [llength $movable] cells set between them"
 
+# Fence the write registers in the west column, each level with the channel of the macros it feeds
+# Placed by timing alone, both channels' registers gathered at the mouths of the western bank gap,
+# where their buses overflowed global routing.
+proc fed_macros {inst depth} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || [$load isOutputSignal]} continue
+      if {[[$other getMaster] isBlock]} {
+        lappend found $other
+      } elseif {$depth > 1} {
+        lappend found {*}[fed_macros $other [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set west_box [dict get $boxes WEST_COLUMN]
+set west_right [expr {[lindex $west_box 2] - round($::env(MACRO_HALO) * $dbu)}]
+set fences [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set fenced 0
+  foreach pattern $::env(FENCE_WEST_COLUMN) {
+    if {[string match $pattern $name]} {
+      set fenced 1
+    }
+  }
+  if {!$fenced} continue
+  set heights [lmap macro [fed_macros $inst 3] {expr {([[$macro getBBox] yMin] + [[$macro getBBox] yMax]) / 2}}]
+  if {![llength $heights]} {
+    error "global_place: $name feeds no macro within three cells"
+  }
+  set height [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}]
+  set nearest ""
+  foreach part {CHANNEL_A CHANNEL_B} {
+    lassign [dict get $boxes $part] x0 y0 x1 y1
+    set distance [expr {abs($height - ($y0 + $y1) / 2.0)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $part
+      set best $distance
+    }
+  }
+  dict lappend fences $nearest $inst
+}
+dict for {part members} $fences {
+  lassign [dict get $boxes $part] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block west_$part]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [lindex $west_box 0] $y0 $west_right $y1
+  set group [odb::dbGroup_create $region west_$part]
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set x [expr {[lindex $west_box 0] + rand() * ($west_right - [lindex $west_box 0] - [$master getWidth])}]
+    set y [expr {$y0 + rand() * ($y1 - $y0 - [$master getHeight])}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  puts "global_place: [llength $members] write registers fenced in the west column beside [string tolower $part]"
+}
+
 # Place for timing and routing, at a density that keeps each unit together
 # The channels have room to spare, so a lower target would only stretch the buses.
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -timing_driven -routability_driven

@@ -23,8 +23,5 @@ write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
 
 # Route globally for a congestion map only, with the capacities the routing stage will use
-# Metal2 carries the macro pins and the cells' own access, so it gets the largest cut.
-set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+source $::env(FLOW_DIR)/route_capacity.tcl
 global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion.rpt

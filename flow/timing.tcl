@@ -34,3 +34,8 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 report_tns -digits 3 >> $report_file
 report_wns -digits 3 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+# Write the constraints as this session reads them, for the hand-off
+if {[info exists ::env(SDC_OUT)]} {
+  write_sdc $::env(SDC_OUT)
+}

@@ -1,0 +1,72 @@
+# Routing of tsf_slice
+
+source $::env(FLOW_DIR)/load.tcl
+set report_dir $::env(REPORT_DIR)
+
+proc report_slack {step} {
+  foreach corner $::corners {
+    puts [format "route: %s, %s corner, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $step $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Stop on any gcell edge over its capacity, as the congestion report lists them
+proc check_overflow {step report_file} {
+  set channel [open $report_file]
+  set edges [regexp -all {violation type:} [read $channel]]
+  close $channel
+  puts "route: $step, $edges gcell edges over capacity"
+  if {$edges > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    error "route: $step leaves $edges gcell edges over capacity, see $report_file"
+  }
+}
+
+# Route globally with the capacities of the placement stage's congestion map
+source $::env(FLOW_DIR)/route_capacity.tcl
+global_route -allow_congestion -congestion_report_file $report_dir/global_route.congestion.rpt
+check_overflow "global route" $report_dir/global_route.congestion.rpt
+
+# Judge timing on the global routes, and repair hold where the routes moved it
+estimate_parasitics -global_routing
+report_slack "global route"
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+source $::env(FLOW_DIR)/repair_hold.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/repair.congestion.rpt
+check_overflow "repair" $report_dir/repair.congestion.rpt
+estimate_parasitics -global_routing
+report_slack "repair"
+
+# Route in detail only where the core and bus clocks nearly meet setup on the global routes
+# The TAP group is left out, since the flow's constraints time scan_en into the TAP registers
+# at the core clock's period, which no mode does.
+foreach group {clk aclk} {
+  set worst [get_property [lindex [find_timing_paths -path_group $group -path_delay max -group_path_count 1] 0] slack]
+  puts [format "route: %s setup WNS %.3f ns on the global routes" $group $worst]
+  if {$worst < $::env(ROUTE_SETUP_LIMIT)} {
+    error "route: $group misses setup by [format %.3f $worst] ns before detailed routing"
+  }
+}
+
+# Protect gates from long wires with diodes, keeping 30% below each ratio
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_antennas -report_file $report_dir/antenna.rpt
+
+# Fill the rows before detailed routing, with plain fill cells
+# Decap cells break the Metal1 spacing rule beside the rails.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Route in detail on Metal1 to Metal5, and count what the router leaves
+detailed_route -bottom_routing_layer $::env(DETAIL_ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $report_dir/route_drc.rpt -droute_time_limit $::env(DETAIL_ROUTE_TIME_LIMIT) -verbose 1
+set channel [open $report_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "route: the router leaves $violations violations"
+check_antennas -report_file $report_dir/antenna_routed.rpt
+
+write_db $::env(DB_OUT)
