@@ -42,15 +42,16 @@ module tsf_connection_map #(
   logic [GROUPS-1:0][3:0]           index_low;
   logic [GROUP_BITS-1:0]            index_group;
   logic [GROUPS-1:0][ENTRY_BITS-1:0] group_entry;
-  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_read;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0] shadow_read;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0] active_read;
   logic [GROUP_BITS-1:0]            entry_group;
   logic                             entry_first;
   logic [ENTRY_BITS-1:0]            lookup_entry;
   logic                             lookup_in_range;
-  logic [GROUPS-1:0][3:0]           read_low;
-  logic [GROUP_BITS-1:0]            read_group;
-  logic                             read_active;
-  logic                             read_in_range;
+  logic [GROUPS-1:0][3:0]           shadow_read_low;
+  logic [GROUPS-1:0][3:0]           active_read_low;
+  logic [GROUPS-1:0]                shadow_read_select;
+  logic [GROUPS-1:0]                active_read_select;
   logic [ENTRY_BITS-1:0]            read_entry;
 
   // Copy the write fields beside the map.
@@ -167,13 +168,30 @@ module tsf_connection_map #(
       end
     end
 
+    logic read_hit;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         index_low[group] <= '0;
-        read_low[group] <= '0;
       end else begin
         index_low[group] <= lookup_index_next[3:0];
-        read_low[group] <= map_rd_slot[3:0];
+      end
+    end
+
+    // Decode the read-back group and map a cycle early, so that a slot past the frame selects none
+    assign read_hit = (map_rd_slot[SLOT_BITS-1:4] == GROUP_BITS'(group)) & ({1'b0, map_rd_slot} < SLOT_LIMIT);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_read_low[group] <= '0;
+        active_read_low[group] <= '0;
+        shadow_read_select[group] <= 1'b0;
+        active_read_select[group] <= 1'b0;
+      end else begin
+        shadow_read_low[group] <= map_rd_slot[3:0];
+        active_read_low[group] <= map_rd_slot[3:0];
+        shadow_read_select[group] <= read_hit & ~map_rd_active;
+        active_read_select[group] <= read_hit & map_rd_active;
       end
     end
 
@@ -186,20 +204,17 @@ module tsf_connection_map #(
       end
     end
 
-    assign group_read[group] = read_active ? active_member[read_low[group]] : shadow_member[read_low[group]];
+    assign shadow_read[group] = shadow_member[shadow_read_low[group]];
+    assign active_read[group] = active_member[active_read_low[group]];
 
   end
 
-  // Copy the upper slot bits beside the map
+  // Copy the upper slot bits of the lookup beside the map
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_group <= '0;
-      read_group <= '0;
-      read_active <= 1'b0;
     end else begin
       index_group <= lookup_index_next[SLOT_BITS-1:4];
-      read_group <= map_rd_slot[SLOT_BITS-1:4];
-      read_active <= map_rd_active;
     end
   end
 
@@ -233,17 +248,21 @@ module tsf_connection_map #(
     end
   end
 
-  // Register the read-back of either map, two cycles after the address
-  assign read_in_range = ({1'b0, read_group, read_low[0]} < SLOT_LIMIT);
-  assign read_entry = group_read[read_group];
+  // Merge the groups of both maps for the read-back
+  always_comb begin
+    read_entry = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      read_entry = read_entry | ({ENTRY_BITS{shadow_read_select[group]}} & shadow_read[group]);
+      read_entry = read_entry | ({ENTRY_BITS{active_read_select[group]}} & active_read[group]);
+    end
+  end
 
+  // Register the read-back of either map, two cycles after the address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_rd_entry <= '0;
-    end else if (read_in_range) begin
-      map_rd_entry <= read_entry;
     end else begin
-      map_rd_entry <= '0;
+      map_rd_entry <= read_entry;
     end
   end
 
