@@ -506,6 +506,7 @@
         if (status !== 16'h0008) error($sformatf("BIST_STATUS through the TAP during rst_n is 0x%04h, expected 0x0008", status));
         wait_cycles(20);
         core_reset_release();
+        stray_pulses();
       end
     join
     wait_frames(1);
@@ -606,6 +607,16 @@
     plan_random(10);
     load_and_switch();
     wait_frames(2);
+  endtask
+
+  // Give every port a frame pulse between the reset release and the first reference.
+  // The offsets are measured from that reference on, so these pulses set no alarm.
+  task stray_pulses();
+    int slot;
+    slot = vif.gen_slot + 6;
+    if (slot >= vif.slots - 1) error("bench: no room for frame pulses before the reference");
+    for (int p = 0; p < 12; p++) vif.extra_at[p] = slot;
+    note($sformatf("frame pulses at slot %0d, before the first reference", slot));
   endtask
 
   // Read every entry of both maps of all four egress ports
