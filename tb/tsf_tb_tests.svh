@@ -1674,6 +1674,14 @@
     for (int e = 0; e < 4; e++)
       for (int s = 0; s < vif.slots; s++) map_lanes(e, s);
 
+    note("a map write changes its own entry alone");
+    for (int e = 0; e < 4; e++) begin
+      map_write(e, 0, make_entry(0, 0, 0));
+      for (int s = 0; s < vif.slots; s++) axi_check(shadow_addr(e, s));
+      map_write(e, 1, make_entry(1, 15, 63));
+      axi_check(shadow_addr(e, 0));
+    end
+
     note("write then read, and a write and a read offered together");
     for (int s = 0; s < vif.slots; s += 7) begin
       axi_write(shadow_addr(s % 4, s), make_entry(0, s % 12, vif.slots - 1 - s));
