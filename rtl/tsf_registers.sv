@@ -59,7 +59,10 @@ module tsf_registers #(
   logic                  request_last;
   logic                  access;
   logic                  reply_wait;
+  logic                  reply_settle;
+  logic                  reply_capture;
   logic                  reply;
+  logic [31:0]           read_held;
   logic                  map_window;
   logic                  shadow_window;
   logic                  active_window;
@@ -249,15 +252,29 @@ module tsf_registers #(
     end
   end
 
-  // Answer two cycles after the access. map_rd_slot follows the held address from the cycle
-  // before the access, so the map read-back may take two register stages across the die.
+  // Answer four cycles after the access. map_rd_slot follows the held address from the cycle
+  // before the access, so the map read-back may take three register stages across the die,
+  // and the read value gets a register of its own before the answer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_wait <= 1'b0;
+      reply_settle <= 1'b0;
+      reply_capture <= 1'b0;
       reply <= 1'b0;
     end else begin
       reply_wait <= access;
-      reply <= reply_wait;
+      reply_settle <= reply_wait;
+      reply_capture <= reply_settle;
+      reply <= reply_capture;
+    end
+  end
+
+  // Hold the read value one cycle ahead of the answer
+  always_ff @(posedge clk) begin
+    if (handoff_clear) begin
+      read_held <= '0;
+    end else if (reply_capture) begin
+      read_held <= read_value;
     end
   end
 
@@ -270,7 +287,7 @@ module tsf_registers #(
     end else if (reply) begin
       answer_toggle <= request_last;
       answer_error <= access_error;
-      answer_data <= (request_write | access_error) ? '0 : read_value;
+      answer_data <= (request_write | access_error) ? '0 : read_held;
     end
   end
 
