@@ -105,9 +105,9 @@ reason = "the bus reset reaches the hand-off registers of the slave only through
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
-to = ["axi_slave.axi_awready", "axi_slave.axi_wready", "axi_slave.axi_arready", "axi_slave.axi_bvalid", "axi_slave.axi_rvalid",
-      "axi_slave.bus_live"]
-reason = "the handshake outputs and bus_live clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK"
+to = ["axi_slave.address_offered", "axi_slave.data_offered", "axi_slave.read_offered", "axi_slave.axi_bvalid",
+      "axi_slave.axi_rvalid", "axi_slave.bus_live"]
+reason = "the handshake registers and bus_live clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK"
 
 # Scan is stitched after global placement
 [[inserted]]
@@ -142,7 +142,7 @@ reason = "lockup latches where a scan chain passes between clocks or clock branc
 workload = "test=workload,seed=1"
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
-sources.VDD = [["TopMetal1", 438.6, 1295.88], ["TopMetal1", 1338.6, 1295.88], ["TopMetal1", 2138.6, 1295.88],
-               ["TopMetal1", 438.6, 12.0], ["TopMetal1", 1338.6, 12.0], ["TopMetal1", 2138.6, 12.0]]
-sources.VSS = [["TopMetal1", 388.6, 1295.88], ["TopMetal1", 1288.6, 1295.88], ["TopMetal1", 2188.6, 1295.88],
-               ["TopMetal1", 388.6, 12.0], ["TopMetal1", 1288.6, 12.0], ["TopMetal1", 2188.6, 12.0]]
+sources.VDD = [["TopMetal1", 246.6, 1348.8], ["TopMetal1", 1046.6, 1348.8], ["TopMetal1", 2046.6, 1348.8],
+               ["TopMetal1", 246.6, 12.0], ["TopMetal1", 1046.6, 12.0], ["TopMetal1", 2046.6, 12.0]]
+sources.VSS = [["TopMetal1", 296.6, 1348.8], ["TopMetal1", 1096.6, 1348.8], ["TopMetal1", 1996.6, 1348.8],
+               ["TopMetal1", 296.6, 12.0], ["TopMetal1", 1096.6, 12.0], ["TopMetal1", 1996.6, 12.0]]
