@@ -42,8 +42,7 @@ module tsf_connection_map #(
   logic [GROUPS-1:0][3:0]           index_low;
   logic [GROUP_BITS-1:0]            index_group;
   logic [GROUPS-1:0][ENTRY_BITS-1:0] group_entry;
-  logic [GROUPS-1:0][ENTRY_BITS-1:0] shadow_read;
-  logic [GROUPS-1:0][ENTRY_BITS-1:0] active_read;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_read;
   logic [GROUP_BITS-1:0]            entry_group;
   logic                             entry_first;
   logic [ENTRY_BITS-1:0]            lookup_entry;
@@ -204,8 +203,15 @@ module tsf_connection_map #(
       end
     end
 
-    assign shadow_read[group] = shadow_member[shadow_read_low[group]];
-    assign active_read[group] = active_member[active_read_low[group]];
+    // Register the group's read beside its entries
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_read[group] <= '0;
+      end else begin
+        group_read[group] <= ({ENTRY_BITS{shadow_read_select[group]}} & shadow_member[shadow_read_low[group]])
+                           | ({ENTRY_BITS{active_read_select[group]}} & active_member[active_read_low[group]]);
+      end
+    end
 
   end
 
@@ -248,16 +254,15 @@ module tsf_connection_map #(
     end
   end
 
-  // Merge the groups of both maps for the read-back
+  // Merge the groups for the read-back
   always_comb begin
     read_entry = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      read_entry = read_entry | ({ENTRY_BITS{shadow_read_select[group]}} & shadow_read[group]);
-      read_entry = read_entry | ({ENTRY_BITS{active_read_select[group]}} & active_read[group]);
+      read_entry = read_entry | group_read[group];
     end
   end
 
-  // Register the read-back of either map, two cycles after the address
+  // Register the read-back of either map, three cycles after the address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_rd_entry <= '0;
