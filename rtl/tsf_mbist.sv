@@ -25,8 +25,8 @@ module tsf_mbist (
   output logic        bist_r_valid,
   output logic [6:0]  bist_r_addr,
   output logic        cmp_clear,
-  output logic        cmp_valid,
-  output logic [7:0]  cmp_byte,
+  output logic        expect_valid,
+  output logic [7:0]  expect_byte,
   input  logic [11:0] cmp_fail,
   output logic        write_hold,
   output logic        traffic_hold,
@@ -74,8 +74,6 @@ module tsf_mbist (
   logic [7:0] pattern;
   logic       function_expect_valid;
   logic [7:0] function_expect_byte;
-  logic       expect_valid;
-  logic [7:0] expect_byte;
   logic       frame_seen;
 
   // Synchronize the TAP request, kept through core reset so that a stale request is seen
@@ -238,22 +236,19 @@ module tsf_mbist (
   assign bist_w_byte = pattern;
   assign bist_r_addr = address[6:0];
 
-  // Delay the expected word by two edges after a BIST port read and by three after a functional read
+  // Delay the expected word by one edge after a BIST port read and by two after a functional read;
+  // each comparator adds the last edge beside its macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       function_expect_valid <= 1'b0;
       function_expect_byte <= '0;
       expect_valid <= 1'b0;
       expect_byte <= '0;
-      cmp_valid <= 1'b0;
-      cmp_byte <= '0;
     end else begin
       function_expect_valid <= bist_r_valid;
       function_expect_byte <= pattern;
       expect_valid <= function_expect_valid | march_read;
       expect_byte <= function_expect_valid ? function_expect_byte : pattern;
-      cmp_valid <= expect_valid;
-      cmp_byte <= expect_byte;
     end
   end
 

@@ -102,8 +102,8 @@ module tsf_slice #(
   logic                      bist_r_valid;
   logic [6:0]                bist_r_addr;
   logic                      cmp_clear;
-  logic                      cmp_valid;
-  logic [7:0]                cmp_byte;
+  logic                      expect_valid;
+  logic [7:0]                expect_byte;
   logic [11:0]               cmp_fail;
   logic                      write_hold;
   logic                      traffic_hold;
@@ -194,8 +194,8 @@ module tsf_slice #(
     .bist_r_valid    (bist_r_valid),
     .bist_r_addr     (bist_r_addr),
     .cmp_clear       (cmp_clear),
-    .cmp_valid       (cmp_valid),
-    .cmp_byte        (cmp_byte),
+    .expect_valid    (expect_valid),
+    .expect_byte     (expect_byte),
     .cmp_fail        (cmp_fail)
   );
 
@@ -341,8 +341,8 @@ module tsf_slice #(
     .bist_r_valid    (bist_r_valid),
     .bist_r_addr     (bist_r_addr),
     .cmp_clear       (cmp_clear),
-    .cmp_valid       (cmp_valid),
-    .cmp_byte        (cmp_byte),
+    .expect_valid    (expect_valid),
+    .expect_byte     (expect_byte),
     .cmp_fail        (cmp_fail),
     .write_hold      (write_hold),
     .traffic_hold    (traffic_hold),

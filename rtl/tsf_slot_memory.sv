@@ -30,8 +30,8 @@ module tsf_slot_memory #(
   input  logic                      bist_r_valid,
   input  logic [6:0]                bist_r_addr,
   input  logic                      cmp_clear,
-  input  logic                      cmp_valid,
-  input  logic [7:0]                cmp_byte,
+  input  logic                      expect_valid,
+  input  logic [7:0]                expect_byte,
   output logic [11:0]               cmp_fail
 );
 
@@ -144,8 +144,8 @@ module tsf_slot_memory #(
       .rst_n         (rst_n),
       .read_data     (dout),
       .compare_clear (cmp_clear),
-      .compare_valid (cmp_valid),
-      .compare_byte  (cmp_byte),
+      .expect_valid  (expect_valid),
+      .expect_byte   (expect_byte),
       .fail          (cmp_fail[m])
     );
 
