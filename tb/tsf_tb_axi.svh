@@ -91,10 +91,22 @@
     end
     post_edge();
     at = vif.cycle;
+
+    // Drop the valid and change the payload, which the slave must have taken at the handshake
     case (channel)
-      0: vif.axi_awvalid = 1'b0;
-      1: vif.axi_wvalid = 1'b0;
-      default: vif.axi_arvalid = 1'b0;
+      0: begin
+        vif.axi_awvalid = 1'b0;
+        vif.axi_awaddr = 12'($urandom());
+      end
+      1: begin
+        vif.axi_wvalid = 1'b0;
+        vif.axi_wdata = $urandom();
+        vif.axi_wstrb = 4'($urandom());
+      end
+      default: begin
+        vif.axi_arvalid = 1'b0;
+        vif.axi_araddr = 12'($urandom());
+      end
     endcase
   endtask
 
