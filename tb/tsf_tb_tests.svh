@@ -11,6 +11,13 @@
     return value;
   endfunction
 
+  // Fill the plan with equipped entries whose every field differs from its reset value
+  function void plan_away_from_reset();
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < 64; s++)
+        plan[e][s] = (s < vif.slots) ? make_entry(0, 1 + $urandom_range(10), 1 + $urandom_range(vif.slots - 2)) : ENTRY_RESET;
+  endfunction
+
   // Fill the plan with random sources, a quarter of them from three popular ones
   function void plan_random(int idle_percent);
     int hot_port[3];
@@ -594,7 +601,7 @@
     end
 
     note("rst_n pulsed in test mode while clk stands, after a map was loaded");
-    plan_random(10);
+    plan_away_from_reset();
     load_and_switch();
     wait_frames(2);
     pulse_reset_while_stopped();
