@@ -49,7 +49,7 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha $(LAYOUT_DIR)/6_cts.odb
 	@echo "== routing"
 	@mkdir -p $(LAYOUT_DIR)/reports/7_route
 	DB_IN=$(LAYOUT_DIR)/6_cts.odb DB_OUT=$@ REPORT_DIR=$(LAYOUT_DIR)/reports/7_route CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
-	  $(LAYOUT_TOOL) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/7_route.log
+	  ROUTED_REPAIR=tools/routed_repair.tcl $(LAYOUT_TOOL) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/7_route.log
 
 $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.sha $(LAYOUT_DIR)/7_route.odb
 	@echo "== final layout, netlist and parasitics"
