@@ -99,6 +99,7 @@ export CTS_ACLK_DELAY_LIMIT = 30
 # Timing repair after the trees, at both corners
 # The SRAM clock pins take the constraints' 0.05 ns hold uncertainty plus 0.1 ns of margin.
 export REPAIR_CORNERS = slow fast
+export CTS_SETUP_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 export SRAM_HOLD_UNCERTAINTY = 0.15
 export HOLD_AREA_LIMIT = 8
@@ -108,6 +109,8 @@ export HOLD_AREA_LIMIT = 8
 # with free tracks beneath, so the stage stops only above that.
 export ROUTE_OVERFLOW_LIMIT = 10
 export ROUTE_SETUP_LIMIT = -0.1
+export ROUTE_SETUP_MARGIN = 0.3
+export ROUTED_SETUP_MARGIN = 0.4
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

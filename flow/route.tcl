@@ -22,16 +22,19 @@ proc check_overflow {step report_file} {
   }
 }
 
+source $::env(FLOW_DIR)/flow_exceptions.tcl
+
 # Route globally with the capacities of the placement stage's congestion map
 source $::env(FLOW_DIR)/route_capacity.tcl
 global_route -allow_congestion -congestion_report_file $report_dir/global_route.congestion.rpt
 check_overflow "global route" $report_dir/global_route.congestion.rpt
 
-# Judge timing on the global routes, and repair hold where the routes moved it
+# Judge timing on the global routes, and repair it with a setup margin
+# The global routes read 0.27 ns of setup better than the extracted layout on the map read-back paths.
 estimate_parasitics -global_routing
 report_slack "global route"
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
 source $::env(FLOW_DIR)/repair_hold.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/repair.congestion.rpt
@@ -39,11 +42,17 @@ check_overflow "repair" $report_dir/repair.congestion.rpt
 estimate_parasitics -global_routing
 report_slack "repair"
 
-# Route in detail only where the core and bus clocks nearly meet setup on the global routes
-# The TAP group is left out, since the flow's constraints time scan_en into the TAP registers
-# at the core clock's period, which no mode does.
-foreach group {clk aclk} {
-  set worst [get_property [lindex [find_timing_paths -path_group $group -path_delay max -group_path_count 1] 0] slack]
+# Route in detail only where each clock nearly meets setup on the global routes
+# Paths from scan_en and test_mode are left out, because the flow's constraints leave both pins
+# free at the functional periods, where no mode times them.
+set starts [all_registers -clock_pins]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend starts $port
+  }
+}
+foreach group {clk aclk tck} {
+  set worst [get_property [lindex [find_timing_paths -from $starts -path_group $group -path_delay max -group_path_count 1] 0] slack]
   puts [format "route: %s setup WNS %.3f ns on the global routes" $group $worst]
   if {$worst < $::env(ROUTE_SETUP_LIMIT)} {
     error "route: $group misses setup by [format %.3f $worst] ns before detailed routing"
@@ -63,6 +72,11 @@ check_placement -verbose
 # Route in detail on Metal1 to Metal5, and count what the router leaves
 detailed_route -bottom_routing_layer $::env(DETAIL_ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $report_dir/route_drc.rpt -droute_time_limit $::env(DETAIL_ROUTE_TIME_LIMIT) -verbose 1
+
+# Repair on the extracted layout and route again, where the make include names a way to
+if {[info exists ::env(ROUTED_REPAIR)]} {
+  source $::env(ROUTED_REPAIR)
+}
 set channel [open $report_dir/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
