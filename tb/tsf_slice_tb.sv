@@ -147,10 +147,12 @@ module tsf_slice_tb;
     pins.ing_data = data;
   endfunction
 
-  // Keep a pulse of rst_n that falls between two samples, such as one while clk stands
+  // Keep a pulse of rst_n or aresetn that falls between two samples, such as one while clk stands
   bit rst_n_pulsed = 0;
+  bit aresetn_pulsed = 0;
 
   always @(negedge rst_n_pin) rst_n_pulsed = 1;
+  always @(negedge aresetn_pin) aresetn_pulsed = 1;
 
   // Sample the pins in mid-cycle, drive the next ingress and advance the model
   always @(negedge pins.clk) begin
@@ -178,7 +180,8 @@ module tsf_slice_tb;
     bit w_take;
     bit ar_take;
     if (pins.aclk === 1'b0 && pins.monitor_on) begin
-      if (pins.aresetn !== 1'b1) begin
+      if (pins.aresetn !== 1'b1 || aresetn_pulsed) begin
+        aresetn_pulsed = 0;
         if (pins.axi_awready !== 1'b0 || pins.axi_wready !== 1'b0 || pins.axi_arready !== 1'b0 || pins.axi_bvalid !== 1'b0 ||
             pins.axi_rvalid !== 1'b0)
           report::error("AXI ready or valid outputs not low during aresetn");

@@ -954,6 +954,12 @@
       bus_release_and_read(ADDR_FRAME_SLOTS);
     end
 
+    note("aresetn over a single aclk edge while a write or a read waits for its answer");
+    for (int delay = 0; delay < 3; delay++) begin
+      bus_pulse_in_flight(1, delay);
+      bus_pulse_in_flight(0, delay);
+    end
+
     note("aresetn while a changeover waits");
     plan[1][4] = make_entry(0, 9, 9);
     plan[2][vif.slots - 1] = make_entry(1, 9, 9);
@@ -981,6 +987,67 @@
     axi_check(ADDR_IDLE_BYTE);
     wait_frames(2);
     for (int e = 0; e < 4; e++) axi_check(active_addr(e, 0));
+  endtask
+
+  // Pulse aresetn across the aclk edge that comes delay edges after an access was accepted.
+  // The access gets no response. One that still comes is taken at once, so that the run goes on.
+  task bus_pulse_in_flight(bit write, int delay);
+    logic [11:0] addr;
+    logic [31:0] entry;
+    longint accepted;
+    longint answered;
+    bit shown;
+    string kind;
+    addr = write ? shadow_addr(1, 20 + delay) : ADDR_DESIGN_ID;
+    kind = write ? "write" : "read";
+    entry = make_entry(0, 5, 20 + delay);
+    wait_quiet();
+    post_edge();
+    if (write) begin
+      vif.axi_awaddr = addr;
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wdata = entry;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_wvalid = 1'b1;
+      fork
+        wait_ready(0, answered);
+        wait_ready(1, accepted);
+      join
+      if (answered > accepted) accepted = answered;
+    end else begin
+      vif.axi_araddr = addr;
+      vif.axi_arvalid = 1'b1;
+      wait_ready(2, accepted);
+    end
+    repeat (delay) post_edge();
+    pre_edge();
+    #(0.3 * model.period_ns);
+    vif.aresetn = 1'b0;
+    @(posedge vif.aclk);
+    #(1.0);
+    vif.aresetn = 1'b1;
+    last_post_edge = $realtime;
+    note($sformatf("aresetn pulsed %0d aclk edges after a %s was accepted", delay, kind));
+    if (write) begin
+      reg_shadow[1][20 + delay] = entry;
+      model.shadow_write(accepted, accepted, accepted + 12, 1, 20 + delay, entry, 4'hF, 0);
+    end
+
+    // Take a response that should not come
+    shown = 0;
+    repeat (6) begin
+      pre_edge();
+      if (vif.axi_bvalid === 1'b1 || vif.axi_rvalid === 1'b1) begin
+        shown = 1;
+        vif.axi_bready = 1'b1;
+        vif.axi_rready = 1'b1;
+      end
+      post_edge();
+      vif.axi_bready = 1'b0;
+      vif.axi_rready = 1'b0;
+    end
+    if (shown) error($sformatf("a %s accepted before a one-edge aresetn pulse was answered after it", kind));
+    if (write) axi_check(addr);
   endtask
 
   //--------------------------------------------------------------------------------------------
