@@ -103,6 +103,8 @@ module tsf_axi_slave (
   // Drive the handshake outputs, cleared by the bus reset pin itself. bus_live rises at the first
   // edge after release, so the first ready leaves one edge before the hand-off clear ends and the
   // first access is taken at the third edge. This relies on aresetn rising in step with aclk.
+  // bus_live also blocks a response at the first edge after a short pulse, where bus_ready has
+  // not yet seen the reset and an answer of the dropped access may arrive.
   always_ff @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin
       bus_live <= 1'b0;
@@ -116,8 +118,8 @@ module tsf_axi_slave (
       address_offered <= offer_address;
       data_offered <= offer_data;
       read_offered <= offer_read;
-      axi_bvalid <= bus_ready & (axi_bvalid ? ~axi_bready : respond & access_write);
-      axi_rvalid <= bus_ready & (axi_rvalid ? ~axi_rready : respond & ~access_write);
+      axi_bvalid <= bus_live & bus_ready & (axi_bvalid ? ~axi_bready : respond & access_write);
+      axi_rvalid <= bus_live & bus_ready & (axi_rvalid ? ~axi_rready : respond & ~access_write);
     end
   end
 
