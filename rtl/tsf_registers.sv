@@ -58,6 +58,10 @@ module tsf_registers #(
   logic                  request_sample;
   logic                  request_last;
   logic                  access;
+  logic [9:0]            held_address;
+  logic                  held_write;
+  logic [31:0]           held_data;
+  logic [3:0]            held_strobe;
   logic                  reply_wait;
   logic                  reply_settle;
   logic                  reply_capture;
@@ -106,19 +110,34 @@ module tsf_registers #(
     end
   end
 
+  // Copy the held access into clk beside the toggle, so that decoding starts from clk registers
+  always_ff @(posedge clk) begin
+    if (handoff_clear) begin
+      held_address <= '0;
+      held_write <= 1'b0;
+      held_data <= '0;
+      held_strobe <= '0;
+    end else begin
+      held_address <= request_address;
+      held_write <= request_write;
+      held_data <= request_data;
+      held_strobe <= request_strobe;
+    end
+  end
+
   // Turn each toggle into one access cycle
   assign access = request_sample ^ request_last;
 
   // Decode the held address
-  assign map_window = (request_address[9:8] == 2'b01) | (request_address[9:8] == 2'b10);
-  assign shadow_window = (request_address[9:8] == 2'b01);
-  assign active_window = (request_address[9:8] == 2'b10);
-  assign slot_in_range = ({1'b0, request_address[5:0]} < SLOT_LIMIT);
+  assign map_window = (held_address[9:8] == 2'b01) | (held_address[9:8] == 2'b10);
+  assign shadow_window = (held_address[9:8] == 2'b01);
+  assign active_window = (held_address[9:8] == 2'b10);
+  assign slot_in_range = ({1'b0, held_address[5:0]} < SLOT_LIMIT);
 
   always_comb begin
     register_readable = 1'b0;
     register_writable = 1'b0;
-    case (request_address)
+    case (held_address)
       ADDRESS_DESIGN_ID,
       ADDRESS_FRAME_SLOTS,
       ADDRESS_OFFSETS_LOW,
@@ -136,26 +155,26 @@ module tsf_registers #(
 
   always_comb begin
     if (map_window) begin
-      access_error = ~slot_in_range | (request_write & active_window);
-    end else if (request_write) begin
+      access_error = ~slot_in_range | (held_write & active_window);
+    end else if (held_write) begin
       access_error = ~register_writable;
     end else begin
       access_error = ~register_readable;
     end
   end
 
-  assign write_access = access & request_write & ~access_error;
+  assign write_access = access & held_write & ~access_error;
 
   // Apply register writes in the access cycle
-  assign changeover_request = write_access & (request_address == ADDRESS_CHANGEOVER) & request_strobe[0] & request_data[0];
-  assign alarm_clear[7:0] = (write_access & (request_address == ADDRESS_ALARMS) & request_strobe[0]) ? request_data[7:0] : 8'h00;
-  assign alarm_clear[12:8] = (write_access & (request_address == ADDRESS_ALARMS) & request_strobe[1]) ? request_data[12:8] : 5'h00;
+  assign changeover_request = write_access & (held_address == ADDRESS_CHANGEOVER) & held_strobe[0] & held_data[0];
+  assign alarm_clear[7:0] = (write_access & (held_address == ADDRESS_ALARMS) & held_strobe[0]) ? held_data[7:0] : 8'h00;
+  assign alarm_clear[12:8] = (write_access & (held_address == ADDRESS_ALARMS) & held_strobe[1]) ? held_data[12:8] : 5'h00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_byte <= 8'h00;
-    end else if (write_access & (request_address == ADDRESS_IDLE_BYTE) & request_strobe[0]) begin
-      idle_byte <= request_data[7:0];
+    end else if (write_access & (held_address == ADDRESS_IDLE_BYTE) & held_strobe[0]) begin
+      idle_byte <= held_data[7:0];
     end
   end
 
@@ -199,7 +218,7 @@ module tsf_registers #(
       map_wr_entry <= '0;
       map_wr_lanes <= '0;
     end else begin
-      map_wr <= write_access & shadow_window & (|request_strobe[2:0]);
+      map_wr <= write_access & shadow_window & (|held_strobe[2:0]);
       map_wr_egress <= request_address[7:6];
       map_wr_slot <= request_address[SLOT_BITS-1:0];
       map_wr_entry <= {request_data[16], request_data[11:8], request_data[SLOT_BITS-1:0]};
@@ -207,14 +226,14 @@ module tsf_registers #(
     end
   end
 
-  // Point the map read-back at the held address
+  // Point the map read-back at the bus side's address, in step with the held copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_rd_slot <= '0;
       map_rd_active <= 1'b0;
     end else begin
       map_rd_slot <= request_address[SLOT_BITS-1:0];
-      map_rd_active <= active_window;
+      map_rd_active <= (request_address[9:8] == 2'b10);
     end
   end
 
@@ -229,7 +248,7 @@ module tsf_registers #(
     end
   end
 
-  assign read_entry = map_rd_entry[request_address[7:6]];
+  assign read_entry = map_rd_entry[held_address[7:6]];
 
   always_comb begin
     read_value = '0;
@@ -238,7 +257,7 @@ module tsf_registers #(
       read_value[11:8] = read_entry[SLOT_BITS +: 4];
       read_value[SLOT_BITS-1:0] = read_entry[SLOT_BITS-1:0];
     end else begin
-      case (request_address)
+      case (held_address)
         ADDRESS_DESIGN_ID: read_value = DESIGN_ID;
         ADDRESS_FRAME_SLOTS: read_value[7:0] = 8'(SLOTS);
         ADDRESS_CHANGEOVER: read_value = {changeover_count, 15'h0000, changeover_pending};
@@ -252,11 +271,16 @@ module tsf_registers #(
     end
   end
 
-  // Answer four cycles after the access. map_rd_slot follows the held address from the cycle
+  // Answer four cycles after the access, and drop an answer in flight when the hand-off clears. map_rd_slot follows the held address from the cycle
   // before the access, so the map read-back may take three register stages across the die,
   // and the read value gets a register of its own before the answer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reply_wait <= 1'b0;
+      reply_settle <= 1'b0;
+      reply_capture <= 1'b0;
+      reply <= 1'b0;
+    end else if (handoff_clear) begin
       reply_wait <= 1'b0;
       reply_settle <= 1'b0;
       reply_capture <= 1'b0;
@@ -287,7 +311,7 @@ module tsf_registers #(
     end else if (reply) begin
       answer_toggle <= request_last;
       answer_error <= access_error;
-      answer_data <= (request_write | access_error) ? '0 : read_held;
+      answer_data <= (held_write | access_error) ? '0 : read_held;
     end
   end
 
