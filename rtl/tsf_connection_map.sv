@@ -31,27 +31,27 @@ module tsf_connection_map #(
   localparam logic [ENTRY_BITS-1:0] UNEQUIPPED = {1'b1, {(ENTRY_BITS-1){1'b0}}};
   localparam logic [SLOT_BITS:0]    SLOT_LIMIT = (SLOT_BITS+1)'(SLOTS);
 
-  logic [SLOTS-1:0][ENTRY_BITS-1:0] shadow;
-  logic [SLOTS-1:0][ENTRY_BITS-1:0] active;
-  logic                             write_port_match;
-  logic [SLOT_BITS-1:0]             write_slot;
-  logic [ENTRY_BITS-1:0]            write_entry;
-  logic [2:0]                       write_lanes;
-  logic [2:0]                       lane_write;
-  logic                             active_clk;
-  logic [GROUPS-1:0][3:0]           index_low;
-  logic [GROUP_BITS-1:0]            index_group;
-  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_entry;
-  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_read;
-  logic [GROUP_BITS-1:0]            entry_group;
-  logic                             entry_first;
-  logic [ENTRY_BITS-1:0]            lookup_entry;
-  logic                             lookup_in_range;
-  logic [GROUPS-1:0][3:0]           shadow_read_low;
-  logic [GROUPS-1:0][3:0]           active_read_low;
-  logic [GROUPS-1:0]                shadow_read_select;
-  logic [GROUPS-1:0]                active_read_select;
-  logic [ENTRY_BITS-1:0]            read_entry;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]   shadow;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]   active;
+  logic                               write_port_match;
+  logic [SLOT_BITS-1:0]               write_slot;
+  logic [ENTRY_BITS-1:0]              write_entry;
+  logic [2:0]                         write_lanes;
+  logic [2:0]                         lane_write;
+  logic                               active_clk;
+  logic [GROUPS-1:0][3:0]             index_low;
+  logic [GROUP_BITS-1:0]              index_group;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0]  group_entry;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0]  group_read;
+  logic [GROUP_BITS-1:0]              lookup_group;
+  logic                               group_first;
+  logic [ENTRY_BITS-1:0]              lookup_entry;
+  logic                               lookup_in_range;
+  logic [GROUPS-1:0][3:0]             shadow_read_low;
+  logic [GROUPS-1:0][3:0]             active_read_low;
+  logic [GROUPS-1:0]                  shadow_read_select;
+  logic [GROUPS-1:0]                  active_read_select;
+  logic [ENTRY_BITS-1:0]              read_entry;
 
   // Copy the write fields beside the map.
   // The register file holds them from the cycle before map_wr, so the copy is
@@ -156,6 +156,7 @@ module tsf_connection_map #(
 
     logic [15:0][ENTRY_BITS-1:0] active_member;
     logic [15:0][ENTRY_BITS-1:0] shadow_member;
+    logic                        read_hit;
 
     for (genvar member = 0; member < 16; member++) begin : member_entry
       if (16 * group + member < SLOTS) begin : present
@@ -166,8 +167,6 @@ module tsf_connection_map #(
         assign shadow_member[member] = UNEQUIPPED;
       end
     end
-
-    logic read_hit;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -227,16 +226,16 @@ module tsf_connection_map #(
   // Keep the group and the first-slot mark with the first lookup stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_group <= '0;
-      entry_first <= 1'b0;
+      lookup_group <= '0;
+      group_first <= 1'b0;
     end else begin
-      entry_group <= index_group;
-      entry_first <= (index_group == '0) & (index_low[0] == '0);
+      lookup_group <= index_group;
+      group_first <= (index_group == '0) & (index_low[0] == '0);
     end
   end
 
   // Route out-of-range entries and held traffic as unequipped
-  assign lookup_entry = group_entry[entry_group];
+  assign lookup_entry = group_entry[lookup_group];
   assign lookup_in_range = (lookup_entry[SLOT_BITS +: 4] < 4'd12) & ({1'b0, lookup_entry[SLOT_BITS-1:0]} < SLOT_LIMIT);
 
   // Register the second lookup stage
@@ -250,7 +249,7 @@ module tsf_connection_map #(
       lookup_equipped <= ~lookup_entry[ENTRY_BITS-1] & lookup_in_range & ~traffic_hold;
       lookup_port <= lookup_entry[SLOT_BITS +: 4];
       lookup_slot <= lookup_entry[SLOT_BITS-1:0];
-      lookup_first <= entry_first;
+      lookup_first <= group_first;
     end
   end
 
