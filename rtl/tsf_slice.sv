@@ -135,7 +135,7 @@ module tsf_slice #(
   // Idle the macros in shift and, on request, in capture
   assign mem_hold = scan_en | (test_mode & scan_ctrl_mem_idle);
 
-  // The scan step connects the chains
+  // Leave the scan chains to the scan step
   assign scan_out = '0;
 
   tsf_ingress_align #(

@@ -64,7 +64,7 @@ module tsf_slot_memory #(
 
   end
 
-  // Macro m is bank m % 3 of copy m / 3, in channel m / 6
+  // Build macro m as bank m % 3 of copy m / 3, in channel m / 6
   for (genvar m = 0; m < 12; m++) begin : macro
 
     localparam int COPY = m / 3;

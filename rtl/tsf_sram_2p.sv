@@ -30,7 +30,7 @@ module tsf_sram_2p (
   assign bist_write_select_held = bist_write_select & ~mem_hold;
   assign bist_read_select_held = bist_read_select & ~mem_hold;
 
-  // Port A writes and port B reads, in function and in BIST
+  // Write through port A and read through port B, in function and in BIST
   RM_IHPSG13_2P_256x32_c2_bm_bist memory (
     .A_CLK       (clk),
     .A_MEN       (write_select),
