@@ -24,29 +24,37 @@ Sizes
 -----
 
 ``SLOTS``, the number of timeslots in a fabric frame, is the parameter that
-moves the size most. A frame is ``SLOTS`` cycles of ``clk``. The first
-synthesis uses 48 slots. ``SLOTS`` is then set once, between 32 and 64, to the
+moves the size most. A frame is ``SLOTS`` cycles of ``clk``. ``SLOTS`` is 64.
+The value is the default parameter of ``tsf_slice`` and is held nowhere else,
+so synthesis and the testbench both take it from the RTL.
+
+The value was chosen by the count rule: between 32 and 64, ``SLOTS`` takes the
 value at which the synthesized instance count comes nearest 32,000. The count
-includes every instance of the synthesized netlist: logic, flops, clock gates,
-buffers, ties and the 12 macros. The placed count is reported beside it.
-Channels and the power grid are sized for 64 slots until ``SLOTS`` is set.
+includes every instance of the synthesized netlist (logic, flops, clock gates,
+buffers, ties and the 12 macros), and the placed count is reported beside it.
+Synthesis gave 18,965 instances at 48 slots and 24,241 at 64 slots with one
+clock gate per shadow entry. The count grows with ``SLOTS`` and stays below
+32,000 over the whole range, so 64 is the value nearest 32,000. With one clock
+gate per byte lane of each shadow entry the design now synthesizes to about
+22,900 instances at 64 slots, which does not change the choice. The run record
+*Synthesis count and the choice of SLOTS* has the figures.
 
 A map entry holds an unequipped flag, a 4-bit source port and a source slot of
 ``SLOT_BITS`` = ceil(log2 ``SLOTS``) bits.
 
-================================ =============================== ====== ====== ======
-Quantity                         Formula                         32     48     64
-================================ =============================== ====== ====== ======
-``SLOT_BITS``                    ceil(log2 ``SLOTS``)            5      6      6
-Map entry bits                   1 + 4 + ``SLOT_BITS``           10     11     11
-Map flops                        4 x 2 x ``SLOTS`` x entry bits  2,560  4,224  5,632
-SRAM words used in each macro    2 x ``SLOTS``                   64     96     128
-Frame period                     ``SLOTS`` x 7.142 ns            229 ns 343 ns 457 ns
-================================ =============================== ====== ====== ======
+================================ =============================== ============
+Quantity                         Formula                         64 slots
+================================ =============================== ============
+``SLOT_BITS``                    ceil(log2 ``SLOTS``)            6
+Map entry bits                   1 + 4 + ``SLOT_BITS``           11
+Map flops                        4 x 2 x ``SLOTS`` x entry bits  5,632
+Shadow clock gates               4 x 3 x ``SLOTS``               768
+SRAM words used in each macro    2 x ``SLOTS``                   128
+Frame period                     ``SLOTS`` x 7.142 ns            457 ns
+================================ =============================== ============
 
-The map flops are the largest single group. At 48 slots the first estimate is
-about 6,800 flops and 15,000 to 18,000 synthesized cells before repair and
-clock tree. The first synthesis replaces this estimate.
+The map flops are the largest single group, 5,632 of about 8,900 flops in the
+synthesized netlist.
 
 Units
 -----
@@ -189,7 +197,7 @@ Latency
 The egress frame pulse that carries frame F leaves at cycle S + 12 after the
 reference. For a port with offset d, whose frame pulse came d cycles after
 the reference, the distance is S + 12 - d cycles. The largest distance, for
-offset 0, is S + 12 (60 cycles at 48 slots) against the limit of S + 16 (64).
+offset 0, is S + 12 (76 cycles at 64 slots) against the limit of S + 16 (80).
 The 4 spare cycles are kept for register stages that placement may prove
 necessary on the long west-to-east paths.
 
@@ -339,9 +347,9 @@ bits. Shifting those would change the TAP state or the test settings in the
 middle of a pattern. Scan flops replace the functional flops after the
 floorplan. After global placement a script stitches 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, in placement order. The longest chain must
-be within 2% of the shortest. At about 6,790 scan flops a chain holds 424 or
-425 flops, so the rule leaves a spread of 8 flops. A pattern shifts in about
-425 cycles, or 17 us at 25 MHz.
+be within 2% of the shortest. At about 8,900 scan flops a chain holds about
+556 flops, so the rule leaves a spread of 11 flops. A pattern shifts in about
+556 cycles, or 22 us at 25 MHz.
 
 A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one of
 ``clk``, ``aclk`` and ``tck`` to another, or between separately balanced
@@ -388,7 +396,7 @@ work from the macro pins, because the read path leaves too little time (see
 *Budgets*). The read path of port A is unused in function and is not tested.
 
 A run takes 3,072 cycles plus a few idle cycles between elements, about 22 us,
-which is 64 frames at 48 slots. During the run and for two frames after it,
+which is about 48 frames of 64 slots. During the run and for two frames after it,
 ingress bytes are not written and all egress slots carry the idle byte,
 because the run overwrites the slot memory.
 
@@ -514,7 +522,7 @@ Input setup is 0.3 to 0.85 ns. Input hold is up to about 1.0 ns at the slow
 corner and 0.4 ns at the fast corner. W2 and the read address registers sit
 beside each bank, and hold is met with delay cells near the macro pins. About
 620 functional input pins need one or two sg13g2_dlygate4sd3_1 (16.3 um2)
-each, 0.01 to 0.02 mm2 or 2 to 4% of the cell area, inside the limit of 8% for
+each, 0.01 to 0.02 mm2 or 1.5 to 3% of the cell area, inside the limit of 8% for
 hold buffers (estimate).
 
 Long paths
@@ -580,20 +588,21 @@ and belongs to the chip's share of the limit.
 Outline
 ~~~~~~~
 
-The core area is the macro area plus the placed cell area, over 0.52. The cell
-area is taken at RTL freeze from the placed netlist after the scan flop swap,
-with clock gates and lockup latches, not from the synthesized netlist. A scan
-flop (sg13g2_sdfrbpq_1, 63.5 um2) is 14.5 um2 larger than sg13g2_dfrbpq_1, so
-at 6,800 flops the swap adds 0.099 mm2, about 3 points of utilization.
+The core area is the macro area plus the cell area, over 0.52. The floorplan
+script takes the cell area from the synthesized netlist and counts every flop
+at the area of its scan flop, so that the scan swap does not raise the
+utilization. A scan flop (sg13g2_sdfrbpq_1, 63.5 um2) is 14.5 um2 larger than
+sg13g2_dfrbpq_1, which at about 8,900 flops is 0.129 mm2, or 3.6 points of
+utilization. The clock trees, lockup latches and repair buffers come on top
+of that, and the floorplan check lets the placed design reach at most 4
+points above 52%.
 
-At 48 slots the first estimate is 0.43 mm2 of scan flops and about 0.12 mm2 of
-logic and clock gates, about 0.55 mm2 of cells. The core area is then
-(1.155 + 0.55) / 0.52 = 3.28 mm2, which at two to one is about 2.56 x 1.28 mm
-(estimate). A macro row takes 3 x 702.83 + 2 x 40 = 2,188 um, which leaves
-about 370 um across for the two columns and the halos. The four rows take
-548 um of height, which leaves about 730 um for the two channels, the gap and
-the two bands. ``SLOTS`` of 64 instead of 48 adds 1,408 map flops and their
-lookup logic, about 8% of the outline.
+At 64 slots synthesis gives about 0.585 mm2 of cells, and 0.714 mm2 with the
+scan flops. The core area is then (1.155 + 0.714) / 0.52 = 3.59 mm2, which at
+two to one is about 2.68 x 1.34 mm. A macro row with two 48 um gaps takes
+3 x 702.83 + 2 x 48 = 2,204 um, which leaves about 470 um across for the two
+columns and the halos. The four rows take 548 um of height, which leaves about
+790 um for the two channels, the gap and the two bands.
 
 Sign-off figures
 ----------------
