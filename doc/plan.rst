@@ -101,8 +101,9 @@ outside this window, or a missing pulse, sets the port's alarm and keeps the
 last good offset.
 
 The frame timer's slot counter is restarted by the reference and otherwise
-wraps at ``SLOTS``. It also gives the write page and the lookup index. The
-exact rules for restarts, the write page and the alarms are in *Interface of
+wraps at ``SLOTS``. It runs one cycle ahead of the write side and is the
+lookup index. Its copy one cycle later gives the write slot and the write
+page. The exact rules for restarts, the write page and the alarms are in *Interface of
 tsf_slice*, section *Alignment rules*.
 
 Slot memory
@@ -173,7 +174,8 @@ Aligned register                                                 6
 Write register W1 (west column, one set per channel)             7
 Write register W2 (beside each bank)                             8
 SRAM write of slot 0                                             9
-Lookup register of egress slot 0 in the next frame               S + 7
+First lookup stage (group entry) of egress slot 0, next frame    S + 6
+Second lookup stage (lookup register)                            S + 7
 Read address register                                            S + 8
 SRAM read of egress slot 0                                       S + 9
 DOUT register                                                    S + 10
@@ -188,8 +190,9 @@ port with offset d delivers its slot 0 in cycle d and passes 4 - d delay
 stages, so it reaches the aligned register at the same edge as a port with
 offset 0.
 
-The lookup index is the frame timer's slot counter plus a fixed offset,
-modulo ``SLOTS``, so lookup, read and write stay locked together.
+The counter shows slot s one cycle before the write slot does, and each map
+keeps its own copies of the counter. Lookup, read and write therefore take
+their slot numbers from one counter and stay locked together.
 
 Latency
 ~~~~~~~
@@ -199,7 +202,8 @@ reference. For a port with offset d, whose frame pulse came d cycles after
 the reference, the distance is S + 12 - d cycles. The largest distance, for
 offset 0, is S + 12 (76 cycles at 64 slots) against the limit of S + 16 (80).
 The 4 spare cycles are kept for register stages that placement may prove
-necessary on the long west-to-east paths.
+necessary on the long west-to-east paths. The second lookup stage does not
+use them, because the lookup starts one cycle earlier instead.
 
 Connection maps and changeover
 ------------------------------
@@ -207,19 +211,47 @@ Connection maps and changeover
 Each egress port has a shadow map and an active map of ``SLOTS`` entries, both
 flop arrays. You write the shadow maps over AXI4-Lite and request a changeover,
 which sets a pending flag. All four active maps load their shadow maps at the
-``clk`` edge that ends the lookup of slot ``SLOTS`` - 1. The lookup of slot 0
-is then the first to read the new maps, and all four egress ports change at
+``clk`` edge that ends the first-stage lookup of slot ``SLOTS`` - 1, a cycle
+that the frame timer marks with ``frame_boundary``. The first-stage lookup of
+slot 0 is then the first to read the new maps, and all four egress ports change at
 egress slot 0 of the same frame. The copy clears the pending flag and increments
 the changeover count.
 
-Each shadow entry has a clock gate, enabled by a write to that entry. The
-active array is clocked through gates enabled by the copy. A shadow write in
+Each shadow entry has one clock gate per byte lane (source slot, source port
+and unequipped flag), enabled by a write to that entry with that lane's
+strobe. A write with some lanes disabled therefore needs no multiplexer in
+front of the flops. The active map of each port is clocked through one gate
+enabled by the copy. The register file holds the write fields from the cycle
+before the write strobe ``map_wr``, and each map copies them beside itself, so
+only ``map_wr`` reaches the entry gates unregistered. A shadow write in
 the same cycle as the copy lands after the copy, so the copy takes the old
 entry. Each AXI access reaches the register file as a single ``clk`` cycle
 pulse, not as a level that two ``clk`` edges could sample. Both maps reset to
 all entries unequipped. The outcome of each case in which a write and a copy
 meet is listed in *Interface of tsf_slice*, section *Connection maps and
 changeover*.
+
+Lookup and read-back
+~~~~~~~~~~~~~~~~~~~~
+
+A map spreads over half a channel, and a single index register driving a
+64:1 multiplexer of 11-bit entries missed 140 MHz at placement. The entries of
+each map are therefore read in groups of 16, and each group has its own copy
+of the low slot bits, so that no register drives more than 16 multiplexer
+inputs.
+
+The lookup has two register stages. The first registers the entry of each
+group at the low slot bits (edge S + 6 for egress slot 0). The second selects
+the group, sends an out-of-range entry, or any entry while BIST holds the
+traffic, as unequipped, and loads the lookup register (edge S + 7).
+
+The read-back of a map entry over AXI4-Lite has three register stages: a copy
+of the read pointer beside each group, a register per group beside its
+entries, and the merge into the map's read-back register. The register file
+copies the held AXI request into ``clk`` registers beside the request toggle
+and decodes the access from those copies. It answers four ``clk`` cycles
+after the access, because the read-back needs three and the read value is
+registered once more before the answer.
 
 Clocks
 ------
