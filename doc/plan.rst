@@ -248,10 +248,8 @@ traffic, as unequipped, and loads the lookup register (edge S + 7).
 The read-back of a map entry over AXI4-Lite has three register stages: a copy
 of the read pointer beside each group, a register per group beside its
 entries, and the merge into the map's read-back register. The register file
-copies the held AXI request into ``clk`` registers beside the request toggle
-and decodes the access from those copies. It answers four ``clk`` cycles
-after the access, because the read-back needs three and the read value is
-registered once more before the answer.
+answers four ``clk`` cycles after the access, because the read-back needs
+three and the read value is registered once more before the answer.
 
 Clocks
 ------
@@ -273,27 +271,31 @@ corners. The constraints add these 100 ps to the setup and hold uncertainty of
 all paths between ``clk`` and ``aclk``, in all modes, on top of the 210 ps
 setup and 50 ps hold uncertainty of each clock.
 
-The AXI slave hands each access to the register file as a set of registers
-that stay stable until the access is answered. The register file turns it into
-a pulse of one ``clk`` cycle, so that an access acts once. Read data
-and the completion go back the same way.
+The AXI slave hands each access to the register file as a set of ``aclk``
+registers that stay stable until the access is answered, with a toggle that
+marks a new access. The register file copies them into ``clk`` registers
+beside the toggle, decodes the access from the copies, and turns the toggle
+into a pulse of one ``clk`` cycle, so that an access acts once. Read data and
+the completion go back the same way, four ``clk`` cycles after the access
+(see *Lookup and read-back*).
 
 ``tck`` is asynchronous to both. Each single-bit crossing to or from ``tck``
 goes through a ``tsf_sync`` wrapper of two flops: the BIST request, the BIST
 acknowledge, the core-in-reset flag, and the BIST busy and done flags. The
 pass bit and the fail map cross as a qualified bus, which the TAP copies only
-while its synchronized busy or done flag shows that the bus is stable. The
+while its synchronized done flag shows that the result is stable and no
+request of its own is waiting. The
 SCAN_CTRL settings are static ``tck`` registers that act only while
 ``test_mode`` is high. The constraints give each ``tck`` crossing, and the
 reset inputs, a maximum delay instead of a clock group, so that no crossing is
 left untimed.
 
-Clock gating uses ``tsf_clock_gate`` wrappers around sg13g2_slgcp_1. Each
-shadow map entry has a gate enabled by a write to it, and the active maps are
-clocked through gates enabled by the changeover copy. The clock tree balances
-the macros' clock pins with the clock pins of the DOUT registers, because the
-read path has no margin for skew between them, and it balances the ``aclk``
-tree with the ``clk`` tree at the registers that exchange data.
+Clock gating uses ``tsf_clock_gate`` wrappers around sg13g2_slgcp_1, with
+one gate per byte lane of each shadow map entry and one for each active map
+(see *Connection maps and changeover*). The clock tree balances the macros'
+clock pins with the clock pins of the DOUT registers, because the read path
+has no margin for skew between them, and it balances the ``aclk`` tree with
+the ``clk`` tree at the registers that exchange data.
 
 Resets
 ------
@@ -306,9 +308,9 @@ after it. In summary:
 * ``rst_n`` alone clears the datapath, the offsets, both maps, the changeover
   flag and count, the idle byte, the alarms and the BIST results, and stops a
   running BIST. The egress ports drive 0. The AXI slave keeps running with its
-  ready outputs low, and answers an accepted access that the reset interrupts
-  with ``SLVERR``. The TAP keeps running, shows the core in reset and takes no
-  BIST request.
+  ready outputs low from the moment ``rst_n`` falls, and answers an accepted
+  access that the reset interrupts with ``SLVERR``. The TAP keeps running,
+  shows the core in reset and takes no BIST request.
 * ``aresetn`` alone resets the AXI slave. A write whose address and data were
   both accepted is applied without a response, and a write of which only one
   part was accepted is dropped whole. Maps, traffic, a pending changeover and
@@ -327,14 +329,30 @@ the other clock of the ``clk``/``aclk`` pair, because reset-tree skew could
 then present a request with its valid bit set and its address half cleared.
 The hand-off registers, and all flops that feed a ``clk``/``aclk`` crossing,
 are therefore cleared synchronously by a reset that is synchronized both on
-assertion and on release. Only the handshake outputs of the AXI slave
-(``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid``) are cleared directly by ``aresetn``. The synchronized reset
-reaches the hand-off registers no earlier than two ``aclk`` cycles after
-``aresetn`` falls. A write accepted in full before the reset must be taken by
-the register file within that time, because the interface requires it to be
-applied. The BIST results clear so that done falls before the result bits
-change.
+assertion and on release. Only the registers behind the AXI handshake
+outputs (the three ready offers, ``axi_bvalid`` and ``axi_rvalid``) and
+``bus_live`` are cleared directly by ``aresetn``. The synchronized reset
+reaches the hand-off registers at the second ``aclk`` edge after ``aresetn``
+falls, at least two ``aclk`` cycles after the last edge that can accept a
+write. A write accepted in full before the reset must be taken by the register
+file within that time, because the interface requires it to be applied. The
+BIST results clear so that done falls before the result bits change.
+
+``bus_live`` rises at the first ``aclk`` edge after ``aresetn`` is released,
+and ``axi_bvalid`` and ``axi_rvalid`` can rise only while it is high. After a
+pulse of ``aresetn`` across a single ``aclk`` edge, the hand-off clear has not
+yet seen the reset at the first edge after the release, and the answer of the
+dropped access can still arrive there. ``bus_live`` keeps that answer off the
+bus.
+
+The three AXI ready outputs are also gated by ``bus_core_reset``, a
+``tsf_reset_sync`` of ``rst_n`` on ``aclk``. Its output falls as soon as
+``rst_n`` falls, so that no transfer is accepted at a later ``aclk`` edge while
+the core is in reset. A ready output registered at the edge just before
+``rst_n`` fell would otherwise accept a transfer about 13 ns into the core
+reset. The constraints cut ``rst_n`` from the ready outputs, because in service
+the pin reaches them only through the clear of that synchronizer, and in scan
+test no bus master watches them.
 
 ``trst_n`` resets the TAP directly, on assertion and on release, as IEEE
 1149.1 expects. It is timed against ``tck`` like the other TAP pins, so that
@@ -390,9 +408,13 @@ launching flop is low, so the next flop sees the bit half a shift period
 later, which covers skew of up to half a period between the branches. No chain ends on the first
 stage of a synchronizer.
 
-The clock gates are ``tsf_clock_gate`` wrappers, whose test enable is
-``scan_en``, or ``test_mode`` together with SCAN_CTRL bit 0. The gates are
-therefore open in shift, and in capture when you choose. The memory enables
+The test enable of every clock gate is ``scan_en``, or ``test_mode``
+together with SCAN_CTRL bit 0, or the core in reset. The gates are therefore
+open in shift, and in capture when you choose. They are also open during a
+core reset, so that the gated flops take their reset at the first clock edge
+in simulation from any start state. A reset that is low from time zero gives
+a two-state simulation no falling edge, and the asynchronous clear of a gated
+flop then acts only at a clock edge that reaches it. The memory enables
 are held low while ``scan_en`` is high, and in capture when SCAN_CTRL bit 1 is
 set.
 
