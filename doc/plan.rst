@@ -405,8 +405,8 @@ A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one of
 ``clk``, ``aclk`` and ``tck`` to another, or between separately balanced
 branches of one clock tree. The latch is transparent while the clock of the
 launching flop is low, so the next flop sees the bit half a shift period
-later, which covers skew of up to half a period between the branches. No chain ends on the first
-stage of a synchronizer.
+later, which covers skew of up to half a period between the branches. No
+chain ends on the first stage of a synchronizer.
 
 The test enable of every clock gate is ``scan_en``, or ``test_mode``
 together with SCAN_CTRL bit 0, or the core in reset. The gates are therefore
@@ -414,8 +414,8 @@ open in shift, and in capture when you choose. They are also open during a
 core reset, so that the gated flops take their reset at the first clock edge
 in simulation from any start state. A reset that is low from time zero gives
 a two-state simulation no falling edge, and the asynchronous clear of a gated
-flop then acts only at a clock edge that reaches it. The memory enables
-are held low while ``scan_en`` is high, and in capture when SCAN_CTRL bit 1 is
+flop then acts only at a clock edge that reaches it. The memory enables are
+held low while ``scan_en`` is high, and in capture when SCAN_CTRL bit 1 is
 set.
 
 Memory BIST
@@ -442,17 +442,29 @@ rate. A run has two parts:
 
 Each macro has a comparator ``tsf_mbist_compare`` in the channel beside it. It
 compares the functional DOUT register, one cycle after it loads, with the
-expected word, and a mismatch sets the macro's sticky fail bit. For a read
-launched by the engine at edge k - 1, the macro samples at edge k, the DOUT
-register loads at k + 1 and the comparator decides at k + 2. In the
-functional pass the read address register adds one edge. The compare cannot
+expected word, and a mismatch sets the macro's sticky fail bit. The engine
+sends the expected byte (``expect_valid``, ``expect_byte``) one edge ahead,
+and each comparator copies it beside its macro, so that the wire across the
+die has a whole cycle. Every BIST word is four copies of one byte. The
+comparator therefore compares the upper three bytes with the lowest, and only
+the lowest with the expected byte, which gives the expected byte a quarter of
+the loads.
+
+For a read launched by the engine at edge k - 1, the macro samples at edge k,
+the DOUT register and the copy of the expected byte load at k + 1, and the
+comparator decides at k + 2. In the functional pass the read address register
+adds one edge. The compare cannot
 work from the macro pins, because the read path leaves too little time (see
 *Budgets*). The read path of port A is unused in function and is not tested.
 
-A run takes 3,072 cycles plus a few idle cycles between elements, about 22 us,
-which is about 48 frames of 64 slots. During the run and for two frames after it,
-ingress bytes are not written and all egress slots carry the idle byte,
-because the run overwrites the slot memory.
+A run takes 3,072 cycles plus a few idle cycles between elements, about
+22 us, which is about 48 frames of 64 slots. The run overwrites the slot
+memory, so traffic is held by two signals of the engine. ``write_hold`` stops
+the write valid at W1 for the run only. ``traffic_hold`` sends every lookup as
+unequipped, so that every egress slot carries the idle byte, from the start of
+the run until the second frame boundary after its end. Ingress writes resume
+when the run ends, so the first egress frame after the hold reads a page that
+was written with traffic in the frame before, not one that holds BIST data.
 
 You start a run from the TAP. The TAP holds the request until it sees the
 engine's synchronized acknowledge. The engine acknowledges a request when it
@@ -472,7 +484,13 @@ register holding IDCODE (selected at reset), BYPASS, BIST_CTRL, BIST_STATUS
 and SCAN_CTRL. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``,
 and ``tdo_en`` is high in Shift-IR and Shift-DR, for the chip's TDO driver.
 The IDCODE manufacturer field is the parameter ``MANUFACTURER``. Its value is
-built into the hard block, as *Integration of tsf_slice* explains. Codes, lengths and fields are in *Interface of tsf_slice*, section *TAP*.
+built into the hard block, as *Integration of tsf_slice* explains. Codes,
+lengths and fields are in *Interface of tsf_slice*, section *TAP*.
+
+The instruction, the BIST request and SCAN_CTRL are loaded on the rising edge
+of ``tck`` that enters Update-IR or Update-DR, half a cycle before the falling
+edge that IEEE 1149.1 names. A host that stops ``tck`` in Update-DR has then
+already made its request, and only the TDO flops use the falling edge.
 
 Floorplan
 ---------
