@@ -548,7 +548,8 @@ The grid has three layers:
   periphery supply (``VDD``, the 47 um band at the pin edge) and its array
   supply (``VDDARRAY``, the band beyond it), which are separate pins of the
   same rail, and over ``VSS``.
-* TopMetal1 straps, vertical, across the whole block.
+* TopMetal1 straps, vertical, across the whole block, in groups of three
+  8 um straps, one group of each rail every 100 um.
 
 TopMetal2 belongs to the chip. Each rail is fed at six taps, three on the north
 edge and three on the south edge. Each tap is a TopMetal1 pad placed on a
@@ -558,6 +559,15 @@ bus along an edge, because it would cut the straps of the other rail. Where a
 wide shape of one rail must pass the other rail's straps, it drops to Metal5.
 The taps are the sources of the IR analysis, and the strap widths come from an
 IR estimate at 1.25 times the peak power.
+
+The taps follow where the logic draws current. They sit on the strap groups
+nearest one tenth, four tenths and three quarters of the width from the west
+edge, because the west column and the west ends of the channels draw the most.
+A grid analysis of the placed design found that the current stays on the
+tapped strap groups. Moving the taps west and widening the TopMetal1 groups
+took its drop from 19 to 12 mV on ``VDD`` and from 24 to 13 mV on ``VSS`` at
+60 mW (estimate, placed design). The grid script writes the tap positions for
+the IR analysis.
 
 Budgets
 -------
