@@ -71,7 +71,7 @@ Slot memory        ``tsf_slot_memory``: write registers W1 and     W1 in the wes
                    W2, 12 ``tsf_sram_2p`` macros, read address     the rest in the channels
                    registers, DOUT registers
 Connection maps    ``tsf_connection_map``, one per egress port:    Channels
-                   shadow and active arrays, lookup
+                   shadow and active arrays, lookup, read-back
 Select             ``tsf_select``, one per egress port: byte       Channels and east column
                    select, bank merge, idle insertion, egress
                    output register
@@ -103,8 +103,8 @@ last good offset.
 The frame timer's slot counter is restarted by the reference and otherwise
 wraps at ``SLOTS``. It runs one cycle ahead of the write side and is the
 lookup index. Its copy one cycle later gives the write slot and the write
-page. The exact rules for restarts, the write page and the alarms are in *Interface of
-tsf_slice*, section *Alignment rules*.
+page. The exact rules for restarts, the write page and the alarms are in
+*Interface of tsf_slice*, section *Alignment rules*.
 
 Slot memory
 ~~~~~~~~~~~
@@ -213,9 +213,9 @@ flop arrays. You write the shadow maps over AXI4-Lite and request a changeover,
 which sets a pending flag. All four active maps load their shadow maps at the
 ``clk`` edge that ends the first-stage lookup of slot ``SLOTS`` - 1, a cycle
 that the frame timer marks with ``frame_boundary``. The first-stage lookup of
-slot 0 is then the first to read the new maps, and all four egress ports change at
-egress slot 0 of the same frame. The copy clears the pending flag and increments
-the changeover count.
+slot 0 is then the first to read the new maps, and all four egress ports
+change at egress slot 0 of the same frame. The copy clears the pending flag
+and increments the changeover count.
 
 Each shadow entry has one clock gate per byte lane (source slot, source port
 and unequipped flag), enabled by a write to that entry with that lane's
@@ -223,11 +223,9 @@ strobe. A write with some lanes disabled therefore needs no multiplexer in
 front of the flops. The active map of each port is clocked through one gate
 enabled by the copy. The register file holds the write fields from the cycle
 before the write strobe ``map_wr``, and each map copies them beside itself, so
-only ``map_wr`` reaches the entry gates unregistered. A shadow write in
-the same cycle as the copy lands after the copy, so the copy takes the old
-entry. Each AXI access reaches the register file as a single ``clk`` cycle
-pulse, not as a level that two ``clk`` edges could sample. Both maps reset to
-all entries unequipped. The outcome of each case in which a write and a copy
+only ``map_wr`` reaches the entry gates unregistered. A shadow write in the
+same cycle as the copy lands after the copy, so the copy takes the old entry.
+Both maps reset to all entries unequipped. The outcome of each case in which a write and a copy
 meet is listed in *Interface of tsf_slice*, section *Connection maps and
 changeover*.
 
@@ -284,11 +282,10 @@ goes through a ``tsf_sync`` wrapper of two flops: the BIST request, the BIST
 acknowledge, the core-in-reset flag, and the BIST busy and done flags. The
 pass bit and the fail map cross as a qualified bus, which the TAP copies only
 while its synchronized done flag shows that the result is stable and no
-request of its own is waiting. The
-SCAN_CTRL settings are static ``tck`` registers that act only while
-``test_mode`` is high. The constraints give each ``tck`` crossing, and the
-reset inputs, a maximum delay instead of a clock group, so that no crossing is
-left untimed.
+request of its own is waiting. The SCAN_CTRL settings are static ``tck``
+registers that act only while ``test_mode`` is high. The constraints give each
+``tck`` crossing, and the reset inputs, a maximum delay instead of a clock
+group, so that no crossing is left untimed.
 
 Clock gating uses ``tsf_clock_gate`` wrappers around sg13g2_slgcp_1, with
 one gate per byte lane of each shadow map entry and one for each active map
@@ -453,9 +450,9 @@ the loads.
 For a read launched by the engine at edge k - 1, the macro samples at edge k,
 the DOUT register and the copy of the expected byte load at k + 1, and the
 comparator decides at k + 2. In the functional pass the read address register
-adds one edge. The compare cannot
-work from the macro pins, because the read path leaves too little time (see
-*Budgets*). The read path of port A is unused in function and is not tested.
+adds one edge. The compare cannot work from the macro pins, because the read
+path leaves too little time (see *Budgets*). The read path of port A is
+unused in function and is not tested.
 
 A run takes 3,072 cycles plus a few idle cycles between elements, about
 22 us, which is about 48 frames of 64 slots. The run overwrites the slot
