@@ -5,13 +5,17 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it: area against the floorplan, timing budgets, clocks,
 power and the hazards of the design. Each fault below was shown with a failing
 case, and the plan was fixed. DR1 to DR9 come from the review of the first
-plan, and DR10 to DR14 from the review of the changed architecture. The
-adopted rules at the end were suspected but not shown to fail, and the plan
-keeps them.
+plan, and DR10 to DR14 from the review of the changed architecture. DR15 to
+DR17 are design faults that the testbench and placement found during the
+work. The adopted rules at the end were suspected but not shown to fail, and
+the plan keeps them.
 
-Test runs of the top-level testbench are named test=NAME. Flow runs and
-sign-off checks are named in words. An entry marked planned does not exist
-yet.
+Runs of the top-level testbench are named test=NAME. All twelve runs pass on
+the current RTL. The floorplan check runs in CI on the placed scan netlist.
+Sign-off checks are named as the sign-off command names them, and flow runs
+by the title of their run record. An entry marked planned has not been run
+yet, for example every sign-off check that needs the routed layout until a
+whole sign-off run is recorded.
 
 Findings
 --------
@@ -32,8 +36,8 @@ Findings
        connection on all four ports, and the new map began at slot 1.
      - high
      - The active maps load at the edge that ends the lookup of slot
-       ``SLOTS`` - 1.
-     - test=changeover (planned), with a new map that changes slots 0 and
+       ``SLOTS`` - 1 (its first stage since DR17).
+     - test=changeover, with a new map that changes slots 0 and
        ``SLOTS`` - 1 on all four ports
    * - DR2
      - A two-flop release synchronizer on ``trst_n`` kept the TAP in
@@ -43,8 +47,8 @@ Findings
      - high
      - ``trst_n`` resets the TAP directly on assertion and release, and is
        timed against ``tck`` as a TAP pin.
-     - test=tap, test=reset_tap (planned), recovery and removal in the
-       sign-off slack of the tap mode (planned)
+     - test=tap (TMS 0, 1, 1, 0, 0 right after ``trst_n``), test=reset_tap;
+       recovery and removal in sign-off slack of the tap mode (planned)
    * - DR3
      - A BIST compare straight from the DOUT pins is left about 0.93 ns after the
        5.66 ns clock to output, while the compare, OR tree and sticky bit
@@ -53,16 +57,16 @@ Findings
      - BIST reads through port B and compares from the functional DOUT
        registers one cycle later, against expected data delayed to match. The
        read path of port A is unused in function and stays untested.
-     - sign-off slack in bist mode (planned), test=bist and test=bist_fault
-       (planned)
+     - test=bist, test=bist_fault (a stuck cell in one named macro); sign-off
+       slack in bist mode (planned)
    * - DR4
      - An outline taken from the synthesized netlist misses the scan flop
        swap, 14.5 um2 a flop or about 3 points at 6,800 flops, so placement
        would start at 53 to 56% instead of 52%.
      - high
-     - The outline is computed at RTL freeze from the placed cell area after
-       the scan swap, with clock gates and lockup latches.
-     - floorplan check of utilization on the placed scan netlist (planned)
+     - The outline counts every flop at the area of its scan flop, and is
+       fixed at RTL freeze.
+     - floorplan check, in CI on the placed scan netlist
    * - DR5
      - Both rails' straps are on TopMetal1. A continuous VDD bus and a
        continuous VSS bus along one edge would each cut the other rail's
@@ -72,8 +76,9 @@ Findings
      - Each tap is a TopMetal1 pad on a group of straps of its rail. No
        rail has a continuous TopMetal1 edge bus, and a wide shape that must
        pass the other rail's straps drops to Metal5.
-     - sign-off grid, routing and LVS checks, IR run on the three workloads
-       (planned)
+     - floorplan check in CI (taps on both edges, every supply pin joined);
+       sign-off grid, routing and lvs checks and the IR run on the three
+       workloads (planned)
    * - DR6
      - If ``aresetn`` asserts just before the ``clk`` edge that samples an AXI
        map write, reset-tree skew can show the request as valid with its
@@ -84,8 +89,8 @@ Findings
      - Registers that hand a request to another reset domain are cleared
        synchronously (tightened in DR12). The BIST results clear so that done
        falls before the data changes.
-     - test=reset_axi, test=reset_core and test=bist_reset (planned), each
-       reset at every phase of a write and of a status read
+     - test=reset_axi (``aresetn`` at every phase of a write),
+       test=reset_core, test=bist_fault (``rst_n`` during a TAP status read)
    * - DR7
      - A BIST start bit held in the TAP and edge-detected on ``clk`` either
        ran BIST again after a later ``rst_n``, stopping traffic for the whole
@@ -94,7 +99,7 @@ Findings
      - The request clears on the engine's acknowledge. A request is not
        taken while the core is in reset, and BIST_STATUS shows the core in
        reset (completed in DR10).
-     - test=bist_reset (planned)
+     - test=bist_reset
    * - DR8
      - With the bank merge in the east column, the byte of each bank
        travelled east, 48 bits at the busy end of each channel instead of
@@ -102,8 +107,8 @@ Findings
      - medium
      - The three banks are merged in the channel beside bank 2, so one byte
        per copy reaches the east column.
-     - channel congestion of the first global route in the placement run,
-       floorplan check (planned)
+     - congestion of the global route in *Placement: the map paths at
+       140 MHz*
    * - DR9
      - The instance count that sets ``SLOTS`` was not defined. Counting cells
        without buffers always picks 64, and counting synthesis buffers could
@@ -113,8 +118,8 @@ Findings
      - The count is all instances of the synthesized netlist, buffers, ties,
        clock gates and macros included, with the placed count beside it.
        Channels and grid are sized for 64 slots until ``SLOTS`` is set.
-     - run record of the first synthesis, with the count at 48 slots and the
-       chosen value (planned)
+     - *Synthesis count and the choice of SLOTS*: 18,965 instances at 48
+       slots, ``SLOTS`` set to 64
    * - DR10
      - A BIST request left set because ``tck`` stopped after Update-DR is
        still high after the next core reset, and BIST runs again without
@@ -123,14 +128,14 @@ Findings
      - After a core reset the engine acknowledges a request that is already
        high without a run. Only a request seen low and then high starts a
        run.
-     - test=bist_reset (planned)
+     - test=bist_reset
    * - DR11
      - A core reset during an accepted AXI access leaves the master waiting
        for a response that the register file, now in reset, does not give.
      - high
      - The AXI slave, which ``rst_n`` does not reset, completes every accepted
        access that a core reset interrupts with ``SLVERR``.
-     - test=reset_core (planned)
+     - test=reset_core
    * - DR12
      - Clearing the hand-off registers synchronously is not enough while the
        slave's address and data flops keep an asynchronous clear.
@@ -139,10 +144,10 @@ Findings
      - high
      - The hand-off registers, and all flops that feed a ``clk``/``aclk``
        crossing, are cleared by a reset synchronized on assertion and
-       release. ``axi_bvalid`` and ``axi_rvalid`` are cleared directly by
-       ``aresetn``.
-     - test=reset_axi at each phase of a write (planned), crossings check at
-       sign-off (planned)
+       release. Only the registers behind the handshake outputs and
+       ``bus_live`` are cleared directly by ``aresetn``.
+     - test=reset_axi; sign-off crossings check (passes on the placed
+       design, planned on the routed one)
    * - DR13
      - March C- uses the macros' BIST pins and scan ends at the macro
        boundary, so an open or short on a functional input of one of the 12
@@ -151,7 +156,7 @@ Findings
      - A second BIST part with ``BIST_EN`` low writes and reads through W1,
        W2, the read address registers and the functional pins, and toggles
        each data, address and enable bit.
-     - test=bist and test=bist_fault (planned)
+     - test=bist, test=bist_fault (a stuck data pin in one named macro)
    * - DR14
      - The ``clk``/``aclk`` crossings are timed as synchronous paths, but
        nothing limited the skew between the two clock pins, so skew on the
@@ -161,6 +166,32 @@ Findings
        pins, and the constraints add 100 ps to the setup and hold uncertainty
        of all ``clk``/``aclk`` paths in all modes.
      - sign-off slack in every mode (planned)
+   * - DR15
+     - The AXI ready outputs were registered. With ready raised at an
+       ``aclk`` edge just before ``rst_n`` fell, the slave accepted the
+       transfer at the next edge, 13 ns into the core reset.
+     - high
+     - The ready outputs are gated by ``bus_core_reset``, a reset
+       synchronizer of ``rst_n`` on ``aclk``, so they fall as soon as
+       ``rst_n`` falls.
+     - test=reset_core
+   * - DR16
+     - After a pulse of ``aresetn`` across a single ``aclk`` edge, the answer
+       of the dropped access arrived at the first edge after the release,
+       before the hand-off clear had seen the reset, and the slave raised
+       ``axi_bvalid`` or ``axi_rvalid`` for it.
+     - medium
+     - ``axi_bvalid`` and ``axi_rvalid`` also need ``bus_live``, which
+       ``aresetn`` clears at once and the first edge after the release sets.
+     - test=reset_axi
+   * - DR17
+     - At placement the map lookup (a 64:1 multiplexer of 11-bit entries
+       with the range check, -1.29 ns) and the map read-back (-0.50 ns at 48
+       slots) missed 140 MHz.
+     - high
+     - The lookup has two register stages, started one cycle earlier so that
+       latency and the changeover slot stay, and the read-back has three.
+     - *Placement: the map paths at 140 MHz*; sign-off slack (planned)
 
 Adopted rules
 -------------
@@ -184,39 +215,41 @@ Adopted rules
        ``SLOTS`` or more, reads a bank or word that holds no traffic.
      - none shown
      - Such an entry is kept as written and sent as unequipped.
-     - test=boundary (planned)
+     - test=boundary
    * - AR3
      - An AXI access that reaches the ``clk`` domain as a level is sampled by
        two ``clk`` edges and acts twice.
      - none shown
      - Each access reaches the register file as one ``clk`` cycle.
-     - test=axi (planned)
+     - test=axi
    * - AR4
      - A reference pulse that moves toggles the write page twice in one frame,
        and a read meets a write on one page.
      - none shown
      - The write page changes only when the counter returns to slot 0, by a
        wrap or by a restart in the second half of the frame.
-     - test=skew (planned)
+     - test=skew
    * - AR5
      - ``tdo_en`` is high outside Shift-IR and Shift-DR, so the chip's TDO
        pin drives where IEEE 1149.1 wants it inactive.
      - none shown
      - ``tdo_en`` is high in Shift-IR and Shift-DR only.
-     - test=tap (planned)
+     - test=tap
    * - AR6
      - The falling-edge TDO flop on a chain adds a half-period hop to the
        chain and toggles ``tdo`` during shift.
      - none shown
      - The falling-edge TDO flops are not on a chain.
-     - scan shift simulation through every chain (planned)
+     - floorplan check in CI (chains); scan shift simulation through every
+       chain (planned)
    * - AR7
      - Metal5 straps that land only on a macro's periphery supply leave its
        separate array supply pins unconnected.
      - none shown
      - The Metal5 straps land on both the periphery and the array supply pins
        of every macro.
-     - sign-off grid check, IR run (planned)
+     - floorplan check in CI (every supply pin joined); sign-off grid check
+       and IR run (planned)
    * - AR8
      - An ``aclk`` tree built apart from the ``clk`` tree adds its insertion
        difference to the ``clk``/``aclk`` paths.
