@@ -56,6 +56,13 @@ most three ``clk`` cycles after ``rst_n`` rises, and the AXI slave accepts
 accesses again at most three ``aclk`` cycles after ``aresetn`` rises. While
 ``test_mode`` is high, ``rst_n`` resets the core directly.
 
+The AXI ready outputs fall as soon as ``rst_n`` falls, through the clear of a
+reset synchronizer on ``aclk`` inside the block, and rise again at most eight
+``aclk`` cycles after ``rst_n`` rises. The block's constraints do not time
+the path from ``rst_n`` to ``axi_awready``, ``axi_wready`` and
+``axi_arready``, so treat ``rst_n`` as asynchronous to ``aclk`` at the chip
+level too.
+
 ``trst_n`` resets the TAP directly, with no synchronizer, so that the TAP
 follows ``tms`` from the first ``tck`` edge after release. Release it like
 ``tms``, within the TAP pin budget after a rising edge of ``tck``, or while
@@ -73,7 +80,10 @@ The block has one supply net of each polarity, ``VDD`` and ``VSS``. Each is
 fed at six taps, three on the north edge and three on the south edge. Each tap
 is a TopMetal1 pad. TopMetal2 over the block belongs to the chip. Connect the
 chip's grid to each pad through TopVia2, and do not draw TopMetal1 over the
-block. The LEF gives the pads' positions.
+block. The LEF gives the pads' positions. The taps are not evenly spaced.
+On each edge the pairs of pads sit at about one tenth, four tenths and three
+quarters of the width from the west corner, near the logic that draws the
+most current.
 
 The block's IR limit is 2% on each rail at 1.25 times its peak workload,
 counted from the taps inward. The drop in the chip's grid up to the taps adds
@@ -86,7 +96,7 @@ Test pins
 
 ``test_mode`` and ``scan_en`` must be low in service and during BIST. Drive
 them from the chip's test controller or from test pins. ``scan_in[15:0]`` and
-``scan_out[15:0]`` are the ends of 16 chains of about 425 flops each, shifted
+``scan_out[15:0]`` are the ends of 16 chains of about 556 flops each, shifted
 at 25 MHz while ``test_mode`` and ``scan_en`` are high. SCAN_CTRL in the TAP
 can hold the clock gates open and the memories idle during capture.
 
@@ -104,6 +114,10 @@ only, and ``tdo`` is 0 while ``tdo_en`` is low. With three slices in one
 chain, the instruction path is three 4-bit registers long, and the slices
 report the same IDCODE.
 
+The instruction, the BIST request and SCAN_CTRL are loaded on the rising edge
+of ``tck`` that enters Update-IR or Update-DR. You may therefore stop ``tck``
+in Update-DR after a BIST request.
+
 The IDCODE is {4'h1, 16'h5446, ``MANUFACTURER``, 1'b1}. ``MANUFACTURER`` is an
 11-bit parameter for the JEDEC code of the chip's maker, 0 by default. The
 value is built into the hard block, so give it before the block is hardened,
@@ -112,10 +126,11 @@ or rebuild the block with the parameter set.
 Running BIST over the TAP
 -------------------------
 
-BIST tests all 12 macros at once. It stops traffic for the run, about 22 us,
-and for two frames after it. Before you start it, ``clk`` must run at 140 MHz, ``rst_n``
-must be high and ``test_mode`` and ``scan_en`` must be low. Data registers
-shift least significant bit first.
+BIST tests all 12 macros at once. Ingress bytes are not written during the
+run, about 22 us, and the egress ports send idle bytes from its start until
+the second frame boundary after its end. Before you start it, ``clk`` must run
+at 140 MHz, ``rst_n`` must be high and ``test_mode`` and ``scan_en`` must be
+low. Data registers shift least significant bit first.
 
 1. Reset the TAP with ``trst_n``, or with five ``tck`` cycles of ``tms`` high.
 2. Load instruction 0x3 (BIST_STATUS) and shift 16 bits. Bit 3 (core in reset)
