@@ -29,7 +29,7 @@ The LEF gives the pin positions.
 
 The framers must deliver each port's frame pulse 0 to 4 cycles after
 ``ing_fabric_fp``, and ``ing_fabric_fp`` must come once every ``SLOTS``
-cycles. The three slices can share one reference.
+cycles, which is 64 in this block. The three slices can share one reference.
 
 Clocks
 ------
