@@ -12,7 +12,7 @@ Parameters
 ================== ======= =========================================================
 Parameter          Default Meaning
 ================== ======= =========================================================
-``SLOTS``          48      Timeslots per fabric frame; a frame is ``SLOTS`` cycles
+``SLOTS``          64      Timeslots per fabric frame; a frame is ``SLOTS`` cycles
 ``MANUFACTURER``   0       11-bit JEDEC manufacturer code in IDCODE, set by the chip
 ================== ======= =========================================================
 
