@@ -99,6 +99,7 @@ export CTS_ACLK_DELAY_LIMIT = 30
 # Timing repair after the trees, at both corners
 # The SRAM clock pins take the constraints' 0.05 ns hold uncertainty plus 0.1 ns of margin.
 export REPAIR_CORNERS = slow fast
+export REPAIR_MAX_SLEW = 1.0
 export CTS_SETUP_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 export SRAM_HOLD_UNCERTAINTY = 0.15

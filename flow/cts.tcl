@@ -57,12 +57,13 @@ puts [format "cts: %d delay cells on aclk, mean latency clk %.3f ns, aclk %.3f n
 # Read the constraints again, so that port budgets count from the built trees
 set ::clock_tree_built 1
 read_constraints
-source $::env(FLOW_DIR)/flow_exceptions.tcl
+source $::env(FLOW_DIR)/repair_limits.tcl
 estimate_parasitics -placement
 puts [format "cts: before repair, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# Repair setup, keeping the logic as synthesized
+# Repair slew and load under the tighter limit, then setup, keeping the logic as synthesized
+repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # Repair hold at both corners

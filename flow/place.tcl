@@ -2,6 +2,9 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+# Put a buffer behind every input and ahead of every output that switches, as a block's ports need
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout on placement wires
 estimate_parasitics -placement
 repair_design

@@ -22,7 +22,7 @@ proc check_overflow {step report_file} {
   }
 }
 
-source $::env(FLOW_DIR)/flow_exceptions.tcl
+source $::env(FLOW_DIR)/repair_limits.tcl
 
 # Route globally with the capacities of the placement stage's congestion map
 source $::env(FLOW_DIR)/route_capacity.tcl
@@ -34,6 +34,7 @@ check_overflow "global route" $report_dir/global_route.congestion.rpt
 estimate_parasitics -global_routing
 report_slack "global route"
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
 source $::env(FLOW_DIR)/repair_hold.tcl
 detailed_placement
