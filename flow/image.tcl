@@ -5,7 +5,7 @@ read_lef $::env(STDCELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_def $::env(DEF_IN)
 
-# Frame the die and show cells, macros and pins without the wiring and fill
+# Frame the die and show cells, macros and pins without the wiring, fill and fences
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,5 +15,6 @@ gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Regions" visible false
 save_image -area $area -width 1600 [file normalize $::env(IMAGE_OUT)]
 exit
