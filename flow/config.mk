@@ -80,14 +80,15 @@ export CHECK_SETUP_ARGS =
 export PLACE_DENSITY = 0.60
 
 # Global routing, from the placement stage's congestion map on
-# Metal2 and Metal3 lose capacity where rows are, for the cells' pin access. The bank gaps and
-# 45 um of their mouths keep every track, because with the cut there too the western gap
-# overflowed by 2,556 tracks.
+# Metal2 loses capacity where rows are, for the cells' pin access, and keeps every track over the
+# macros and in the bank gaps with 30 um of their mouths. With the cut there too, the western gap
+# overflowed by 2,556 tracks. Regions of capacity follow the router's gcells of 7.2 um.
 export ROUTE_ADJUST_METAL2 = 0.6
 export ROUTE_ADJUST_METAL3 = 0.35
 export ROUTE_ADJUST_UPPER = 0.05
 export ROUTE_ADJUST_GAP = 0
-export ROUTE_GAP_MOUTH = 45
+export ROUTE_GAP_MOUTH = 30
+export ROUTE_GCELL = 7.2
 
 # Clock trees
 # The tree builder finds its own buffer spacing, since a root distance of 160 um tripled the clk insertion delay.

@@ -37,43 +37,62 @@ foreach gap [lsort -integer -index 1 $gaps] {
 }
 set gaps $joined
 
-# Cut Metal2 and Metal3 where rows are, since they carry the cells' own pin access, and keep them
-# whole in the gaps and their mouths, which every route across a macro row below Metal5 passes
-set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_GAP)
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_GAP)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-set row_cuts {}
-foreach layer {Metal2 Metal3} {
-  set target $::env(ROUTE_ADJUST_[string toupper $layer])
-  lappend row_cuts $layer [expr {1.0 - (1.0 - $target) / (1.0 - $::env(ROUTE_ADJUST_GAP))}]
+# Add the macros with their halos, which hold no rows either, and widen every open area to whole
+# gcells from the die's corner, since the cuts of two regions that meet in one gcell both apply there
+set areas $gaps
+foreach box $macro_boxes {
+  lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set die [$block getDieArea]
+set grid [expr {round($::env(ROUTE_GCELL) * $dbu)}]
+proc snap {value origin rounding} {
+  set steps [tcl::mathfunc::$rounding [expr {double($value - $origin) / $::grid}]]
+  return [expr {$origin + int($steps) * $::grid}]
+}
+set open {}
+foreach area $areas {
+  lassign $area x0 y0 x1 y1
+  lappend open [list [snap $x0 [$die xMin] floor] [snap $y0 [$die yMin] floor] \
+    [snap $x1 [$die xMin] ceil] [snap $y1 [$die yMin] ceil]]
+}
+
+# Cut Metal2 where rows are, since it carries the cells' own pin access, and keep it whole over the
+# macros and in the gaps with their mouths, which every route across a macro row below Metal5 passes
+# Metal3 keeps one cut everywhere, because a horizontal layer cut in places overflows where the cut begins.
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_GAP)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+set row_cut [expr {1.0 - (1.0 - $::env(ROUTE_ADJUST_METAL2)) / (1.0 - $::env(ROUTE_ADJUST_GAP))}]
+proc cut_row_capacity {x0 y0 x1 y1} {
+  set die [[ord::get_db_block] getDieArea]
+  set x1 [expr {$x1 < [$die xMax] ? $x1 - 1 : $x1}]
+  set y1 [expr {$y1 < [$die yMax] ? $y1 - 1 : $y1}]
+  set region [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($::dbu)}}]
+  set_global_routing_region_adjustment $region -layer Metal2 -adjustment $::row_cut
+}
+
+# Cut each band between open areas' edges, outside the open areas that span it
 set edges [list [$die yMin] [$die yMax]]
-foreach gap $gaps {
-  lappend edges [expr {max([lindex $gap 1], [$die yMin])}] [expr {min([lindex $gap 3], [$die yMax])}]
+foreach area $open {
+  lappend edges [expr {max([lindex $area 1], [$die yMin])}] [expr {min([lindex $area 3], [$die yMax])}]
 }
 set edges [lsort -integer -unique $edges]
-proc cut_row_capacity {x0 y0 x1 y1} {
-  set region [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($::dbu)}}]
-  foreach {layer cut} $::row_cuts {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
-  }
-}
 for {set band 0} {$band < [llength $edges] - 1} {incr band} {
   set bottom [lindex $edges $band]
   set top [lindex $edges [expr {$band + 1}]]
   set x [$die xMin]
-  foreach gap [lsort -integer -index 0 $gaps] {
-    lassign $gap gap_left gap_bottom gap_right gap_top
-    if {$gap_bottom <= $bottom && $gap_top >= $top} {
-      if {$gap_left > $x} {
-        cut_row_capacity $x $bottom $gap_left $top
+  foreach area [lsort -integer -index 0 $open] {
+    lassign $area area_left area_bottom area_right area_top
+    if {$area_bottom <= $bottom && $area_top >= $top} {
+      if {$area_left > $x} {
+        cut_row_capacity $x $bottom $area_left $top
       }
-      set x [expr {min($gap_right, [$die xMax])}]
+      set x [expr {min(max($x, $area_right), [$die xMax])}]
     }
   }
   if {$x < [$die xMax]} {
     cut_row_capacity $x $bottom [$die xMax] $top
   }
 }
-puts "route_capacity: [llength $gaps] bank gaps keep Metal2 and Metal3 whole"
+puts "route_capacity: Metal2 whole over [llength $macro_boxes] macros and in [llength $gaps] bank gaps"
