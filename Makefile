@@ -8,7 +8,9 @@ SHELL = /bin/bash
 
 include flow/config.mk
 
-# Kit views
+# Kit views, from the machine's install unless the environment names them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The platform's technology LEF, which the sign-off reads the layout with
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -67,7 +69,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing ci function early clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing ci function early picture clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -81,6 +83,12 @@ final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports
     $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/reports/8_final/$(mode).timing)
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
+
+# Small picture of the final layout for the README
+picture: runs/layout.png
+runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
+	@echo "== picture for the README"
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
 # Judge the whole design, built to GDS
 signoff: final gds views

@@ -16,5 +16,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Regions" visible false
-save_image -area $area -width 1600 [file normalize $::env(IMAGE_OUT)]
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width [file normalize $::env(IMAGE_OUT)]
 exit
