@@ -142,7 +142,7 @@ reason = "lockup latches where a scan chain passes between clocks or clock branc
 workload = "test=workload,seed=1"
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
-sources.VDD = [["TopMetal1", 246.6, 1348.8], ["TopMetal1", 1046.6, 1348.8], ["TopMetal1", 2046.6, 1348.8],
+sources.VDD = [["TopMetal1", 246.6, 1356.36], ["TopMetal1", 1046.6, 1356.36], ["TopMetal1", 2046.6, 1356.36],
                ["TopMetal1", 246.6, 12.0], ["TopMetal1", 1046.6, 12.0], ["TopMetal1", 2046.6, 12.0]]
-sources.VSS = [["TopMetal1", 296.6, 1348.8], ["TopMetal1", 1096.6, 1348.8], ["TopMetal1", 1996.6, 1348.8],
+sources.VSS = [["TopMetal1", 296.6, 1356.36], ["TopMetal1", 1096.6, 1356.36], ["TopMetal1", 1996.6, 1356.36],
                ["TopMetal1", 296.6, 12.0], ["TopMetal1", 1096.6, 12.0], ["TopMetal1", 1996.6, 12.0]]
