@@ -140,6 +140,7 @@ $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 
 include tools/flow.mk
 include tools/equiv.mk
+include tests/checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
