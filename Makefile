@@ -91,8 +91,9 @@ runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
 # Judge the whole design, built to GDS
-signoff: final gds views
+signoff: final gds views picture
 	signoff run signoff/$(DESIGN).toml
+	$(MAKE) checks
 
 # Judge timing, design rules and clocks of the final layout alone
 signoff-timing: final gds
