@@ -14,8 +14,7 @@ Runs of the top-level testbench are named test=NAME. All twelve runs pass on
 the current RTL. The floorplan check runs in CI on the placed scan netlist.
 Sign-off checks are named as the sign-off command names them, and flow runs
 by the title of their run record. An entry marked planned has not been run
-yet, for example every sign-off check that needs the routed layout until a
-whole sign-off run is recorded.
+yet.
 
 Findings
 --------
@@ -48,7 +47,7 @@ Findings
      - ``trst_n`` resets the TAP directly on assertion and release, and is
        timed against ``tck`` as a TAP pin.
      - test=tap (TMS 0, 1, 1, 0, 0 right after ``trst_n``), test=reset_tap;
-       recovery and removal in sign-off slack of the tap mode (planned)
+       recovery and removal in sign-off slack of the tap mode (*First whole sign-off run*)
    * - DR3
      - A BIST compare straight from the DOUT pins is left about 0.93 ns after the
        5.66 ns clock to output, while the compare, OR tree and sticky bit
@@ -58,7 +57,7 @@ Findings
        registers one cycle later, against expected data delayed to match. The
        read path of port A is unused in function and stays untested.
      - test=bist, test=bist_fault (a stuck cell in one named macro); sign-off
-       slack in bist mode (planned)
+       slack in bist mode (*First whole sign-off run*)
    * - DR4
      - An outline taken from the synthesized netlist misses the scan flop
        swap, 14.5 um2 a flop or about 3 points at 6,800 flops, so placement
@@ -77,8 +76,8 @@ Findings
        rail has a continuous TopMetal1 edge bus, and a wide shape that must
        pass the other rail's straps drops to Metal5.
      - floorplan check in CI (taps on both edges, every supply pin joined);
-       sign-off grid, routing and lvs checks and the IR run on the three
-       workloads (planned)
+       sign-off grid, routing and lvs checks (*First whole sign-off run*); IR on the scan
+       shift and BIST workloads (planned)
    * - DR6
      - If ``aresetn`` asserts just before the ``clk`` edge that samples an AXI
        map write, reset-tree skew can show the request as valid with its
@@ -146,8 +145,8 @@ Findings
        crossing, are cleared by a reset synchronized on assertion and
        release. Only the registers behind the handshake outputs and
        ``bus_live`` are cleared directly by ``aresetn``.
-     - test=reset_axi; sign-off crossings check (passes on the placed
-       design, planned on the routed one)
+     - test=reset_axi; sign-off crossings check (passes on the routed
+       layout, *First whole sign-off run*)
    * - DR13
      - March C- uses the macros' BIST pins and scan ends at the macro
        boundary, so an open or short on a functional input of one of the 12
@@ -165,7 +164,7 @@ Findings
      - The interface allows at most 100 ps between the ``clk`` and ``aclk``
        pins, and the constraints add 100 ps to the setup and hold uncertainty
        of all ``clk``/``aclk`` paths in all modes.
-     - sign-off slack in every mode (planned)
+     - sign-off slack in every mode (*First whole sign-off run*)
    * - DR15
      - The AXI ready outputs were registered. With ready raised at an
        ``aclk`` edge just before ``rst_n`` fell, the slave accepted the
@@ -191,7 +190,7 @@ Findings
      - high
      - The lookup has two register stages, started one cycle earlier so that
        latency and the changeover slot stay, and the read-back has three.
-     - *Placement: the map paths at 140 MHz*; sign-off slack (planned)
+     - *Placement: the map paths at 140 MHz*; sign-off slack (*First whole sign-off run*)
 
 Adopted rules
 -------------
@@ -209,7 +208,7 @@ Adopted rules
      - A scan shift pattern toggles a memory enable and writes the macros.
      - none shown
      - All memory enables are low while ``scan_en`` is high.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through every chain (``make scan-shift``)
    * - AR2
      - A map entry with a source port of 12 or more, or a source slot of
        ``SLOTS`` or more, reads a bank or word that holds no traffic.
@@ -241,7 +240,7 @@ Adopted rules
      - none shown
      - The falling-edge TDO flops are not on a chain.
      - floorplan check in CI (chains); scan shift simulation through every
-       chain (planned)
+       chain (``make scan-shift``)
    * - AR7
      - Metal5 straps that land only on a macro's periphery supply leave its
        separate array supply pins unconnected.
@@ -249,11 +248,11 @@ Adopted rules
      - The Metal5 straps land on both the periphery and the array supply pins
        of every macro.
      - floorplan check in CI (every supply pin joined); sign-off grid check
-       and IR run (planned)
+       and IR at the func workload (*First whole sign-off run*)
    * - AR8
      - An ``aclk`` tree built apart from the ``clk`` tree adds its insertion
        difference to the ``clk``/``aclk`` paths.
      - none shown
      - The ``clk`` and ``aclk`` trees are balanced at the registers that
        exchange data.
-     - sign-off slack in every mode (planned)
+     - sign-off slack in every mode (*First whole sign-off run*)
