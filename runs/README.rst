@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that decided something. Slack in ns at the slow corner
+for setup and the fast corner for hold (ideal clocks up to placement),
+overflow in gcell edges over the adjusted capacity after global routing, DRC
+as the router's count (and the deck's where the whole sign-off ran), area as
+standard cells plus macros in um2.
+
+=========================== =========== =============== ======== ======== ======== ========= ===== ===========
+Run                         Commit      Stage reached   WNS      TNS      Hold     Overflow  DRC   Area
+=========================== =========== =============== ======== ======== ======== ========= ===== ===========
+Synthesis and SLOTS, 48     ``cd146f2`` placement       -0.497   -0.833   -0.672   11,491    n/a   1,765,333
+Synthesis and SLOTS, 64     ``b9407a4`` placement       +0.018   0.000    -0.677   5         n/a   1,901,423
+Per-lane clock gates        ``4acc834`` placement       -1.290   -6.085   -0.670   3,536     n/a   1,920,704
+Map paths split             ``ed2054b`` placement       +0.415   0.000    -0.678   2         n/a   1,938,455
+First route to GDS          ``8b3c3ae`` GDS             +0.524   0.000    +0.025   5         0     2,026,504
+First whole sign-off run    ``660367e`` sign-off        +0.559   0.000    +0.068   5         0     2,026,504
+=========================== =========== =============== ======== ======== ======== ========= ===== ===========
+
+Records
+-------
+
+- *Synthesis count and the choice of SLOTS*: the instance counts at 48 and 64
+  slots, and why 64.
+- *Placement: the map paths at 140 MHz*: the map read-back, lookup and
+  register decode paths and their fixes.
+- *First route to GDS*: clock trees, routing and the causes met on the way.
+- *First whole sign-off run*: every check of the sign-off on the routed layout.

@@ -1,0 +1,147 @@
+BIST and TAP on the final netlist
+=================================
+
+The sign-off's gate-level check runs every bench run on the routed netlist
+(``6_final.v``, cells from Liberty, no delays) from three random starts and
+from all ones. These are the bench's own lines of the BIST and TAP runs from
+the first random start, taken from the whole sign-off run at commit ``660367e``.
+Every start of every run ended in BENCH PASS.
+
+test=bist
+---------
+
+::
+
+   [0] bist: seed 9, clk period 7.142 ns
+   [17] bist: resets released
+   [71] bist: frame of 64 slots
+   [3741] bist: wrote 256 map entries
+   [3819] bist: changeover done
+   [4057] bist: BIST busy
+   [7153] bist: BIST done after about 3096 cycles
+   [7679] bist: traffic after the run
+   [8085] bist: draining the model
+   [8332] bist: 3983 data bytes and 28263 idle bytes checked, 131 frame pulses
+   FIGURE latency_cycles 76
+   BENCH PASS
+
+test=bist_fault
+---------------
+
+::
+
+   [0] bist_fault: seed 10, clk period 7.142 ns
+   sram model: tsf_slice_tb.dut.u_slot_memory.macro[2].sram.memory.unnamedblk2 holds A_DIN[9] stuck at 0
+   sram model: tsf_slice_tb.dut.u_slot_memory.macro[7].sram.memory.unnamedblk2 holds bit 13 of word 0xb4 stuck at 1
+   [17] bist_fault: resets released
+   [71] bist_fault: frame of 64 slots
+   [155] bist_fault: stuck cell in macro 7, stuck data pin in macro 2
+   [283] bist_fault: BIST busy
+   [3387] bist_fault: BIST done after about 3104 cycles
+   [3600] bist_fault: second run clears the results at its start
+   [3931] bist_fault: BIST busy
+   [7035] bist_fault: BIST done after about 3104 cycles
+   [7035] bist_fault: rst_n during a TAP status read
+   [7116] bist_fault: rst_n asserted
+   [7507] bist_fault: rst_n released
+   [7837] bist_fault: BIST busy
+   [10941] bist_fault: BIST done after about 3104 cycles
+   [11252] bist_fault: rst_n asserted just before Capture-DR ends
+   [11603] bist_fault: rst_n released
+   [11691] bist_fault: draining the model
+   [11938] bist_fault: 0 data bytes and 44720 idle bytes checked, 178 frame pulses
+   FIGURE latency_cycles 76
+   BENCH PASS
+
+test=bist_reset
+---------------
+
+::
+
+   [0] bist_reset: seed 11, clk period 7.142 ns
+   [17] bist_reset: resets released
+   [71] bist_reset: frame of 64 slots
+   [3741] bist_reset: wrote 256 map entries
+   [3819] bist_reset: changeover done
+   [3819] bist_reset: request during rst_n is not taken
+   [3821] bist_reset: rst_n asserted
+   [4307] bist_reset: rst_n released
+   [4924] bist_reset: rst_n after a finished run does not rerun it
+   [5051] bist_reset: BIST busy
+   [8155] bist_reset: BIST done after about 3104 cycles
+   [8349] bist_reset: rst_n asserted
+   [8403] bist_reset: rst_n released
+   [8803] bist_reset: request left set while TCK stops, then rst_n
+   [8917] bist_reset: TCK stopped
+   [12005] bist_reset: BIST done after about 3072 cycles
+   [12253] bist_reset: rst_n asserted
+   [12307] bist_reset: rst_n released
+   [12907] bist_reset: TCK running again
+   [13239] bist_reset: rst_n during a run with TCK stopped
+   [13953] bist_reset: rst_n asserted
+   [14035] bist_reset: rst_n released
+   [14656] bist_reset: request in the first TCK cycle after rst_n rises
+   [14657] bist_reset: rst_n asserted
+   [14800] bist_reset: rst_n released, Update-DR next
+   [14923] bist_reset: the request was not taken; retry once the status shows the core ready
+   [15379] bist_reset: BIST busy
+   [18483] bist_reset: BIST done after about 3104 cycles
+   [18715] bist_reset: a request waits while clk stands still, and trst_n clears it
+   [18718] bist_reset: clk stopped
+   [18718] bist_reset: clk running again
+   [19119] bist_reset: a request made while clk stands still starts a run once clk runs
+   [19120] bist_reset: clk stopped
+   [19120] bist_reset: clk running again
+   [22241] bist_reset: BIST done after about 3104 cycles
+   [22491] bist_reset: request while busy is ignored
+   [22623] bist_reset: BIST busy
+   [25717] bist_reset: BIST done after about 3094 cycles
+   [26587] bist_reset: draining the model
+   [26835] bist_reset: 20 data bytes and 103980 idle bytes checked, 413 frame pulses
+   FIGURE latency_cycles 76
+   BENCH PASS
+
+test=tap
+--------
+
+::
+
+   [0] tap: seed 8, clk period 7.142 ns
+   [17] tap: resets released
+   [71] tap: frame of 64 slots
+   [3741] tap: wrote 256 map entries
+   [3819] tap: changeover done
+   [3819] tap: TMS 0,1,1,0,0 right after trst_n, then IDCODE
+   [4175] tap: IDCODE selected by trst_n, read from the first edge
+   [4518] tap: IDCODE selected by Test-Logic-Reset through TMS
+   [4889] tap: BYPASS and unused codes
+   [6506] tap: IDCODE by instruction, with a pause in the shift
+   [6863] tap: instruction scans through Pause-IR, and without a shift
+   [7367] tap: SCAN_CTRL settings read back
+   [7955] tap: SCAN_CTRL memory idle holds the memories only while test_mode is high
+   [8244] tap: test_mode high for 77 cycles, memories    held
+   [8628] tap: test_mode high for 77 cycles, memories running
+   [8795] tap: BIST_STATUS and BIST_CTRL at rest
+   [9371] tap: draining the model
+   [9619] tap: 21254 data bytes and 16827 idle bytes checked, 151 frame pulses
+   FIGURE latency_cycles 76
+   BENCH PASS
+
+test=reset_tap
+--------------
+
+::
+
+   [0] reset_tap: seed 7, clk period 7.142 ns
+   [17] reset_tap: resets released
+   [71] reset_tap: frame of 64 slots
+   [3741] reset_tap: wrote 256 map entries
+   [3819] reset_tap: changeover done
+   [3819] reset_tap: SCAN_CTRL set, then trst_n in mid-traffic
+   [4443] reset_tap: trst_n during a BIST run
+   [4569] reset_tap: BIST busy
+   [7663] reset_tap: BIST done after about 3094 cycles
+   [8283] reset_tap: draining the model
+   [8531] reset_tap: 5277 data bytes and 27692 idle bytes checked, 134 frame pulses
+   FIGURE latency_cycles 76
+   BENCH PASS
