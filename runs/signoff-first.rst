@@ -39,10 +39,22 @@ The check lines of the run, in the order they finished::
    PASS  lvs          10 of 10 items passed, 1002 s
 
 DRC ran the kit's main rules (wells, front end, back end) and six extra rule
-sets. The main rules and five extra sets found nothing; the sixth extra set
-was still running, single-threaded, more than an hour in, when this record was
-written, so the run had not printed its drc line or its verdict, and
-``runs/signoff.csv`` was not yet recorded.
+sets, each extra set in one thread. The main rules and five extra sets found
+nothing; the five took 9 to 50 minutes each. The sixth set holds 179 of the
+extra rules and was still running 78 minutes in when this record was written,
+so the run had not printed its drc line or its verdict, and
+``runs/signoff.csv`` was not recorded. DRC is therefore not judged in full by
+this run. The next whole run needs the time for that set, or the sign-off's
+``extra_rules = false``, which its release bars use above 10,000 cells.
+
+Excerpt of the DRC logs::
+
+   front.lyrdb, back.lyrdb, wells.lyrdb: 0 items
+   extra1.log  Number of DRC errors for maximum rule set: 0 (555 s)
+   extra2.log  Number of DRC errors for maximum rule set: 0 (1241 s)
+   extra3.log  Number of DRC errors for maximum rule set: 0 (1295 s)
+   extra4.log  Number of DRC errors for maximum rule set: 0 (2977 s)
+   extra5.log  Number of DRC errors for maximum rule set: 0 (777 s)
 
 Main figures
 ------------
