@@ -77,9 +77,14 @@ Mutants caught                  27 of 30, 20 of 20 in control logic
 Open after this run
 -------------------
 
-- IR drop is measured at the func workload only. The scan shift and BIST
-  workloads are not yet simulated for power, so the peak of the three is not
-  named; ``signoff/pending`` lists it under ``ir_three_workloads``.
+- IR drop is judged at the func workload only. A trial of the sign-off's
+  power and ir checks on the whole test=bist run (a copy of the configuration
+  with that run as the workload, in ``build/``, not committed) gave 78.3 mW,
+  VDD 0.28% and VSS 0.38%; that run holds traffic phases beside the 3,100
+  cycles of BIST, so the figure is an average and not the BIST workload
+  itself. The scan shift workload is not simulated for power, so the peak of
+  the three is not named; ``signoff/pending`` lists it under
+  ``ir_three_workloads``.
 - The outline still follows the netlist at 52% on the scan netlist; it is not
   frozen yet. The east column is about 300 um wide, more than its logic needs,
   because the aspect ratio of two fixes the width; the bank gaps are where
