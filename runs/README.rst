@@ -15,7 +15,7 @@ Synthesis and SLOTS, 64     ``b9407a4`` placement       +0.018   0.000    -0.677
 Per-lane clock gates        ``4acc834`` placement       -1.290   -6.085   -0.670   3,536     n/a   1,920,704
 Map paths split             ``ed2054b`` placement       +0.415   0.000    -0.678   2         n/a   1,938,455
 First route to GDS          ``8b3c3ae`` GDS             +0.524   0.000    +0.025   5         0     2,026,504
-First whole sign-off run    ``660367e`` sign-off        +0.559   0.000    +0.068   5         0     2,026,504
+First whole sign-off run    ``660367e`` SIGNOFF PASS    +0.559   0.000    +0.068   5         0     2,026,504
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -26,4 +26,5 @@ Records
 - *Placement: the map paths at 140 MHz*: the map read-back, lookup and
   register decode paths and their fixes.
 - *First route to GDS*: clock trees, routing and the causes met on the way.
-- *First whole sign-off run*: every check of the sign-off on the routed layout.
+- *First whole sign-off run*: every check of the sign-off on the routed
+  layout, and the figures that ``runs/signoff.csv`` records.

@@ -38,23 +38,23 @@ The check lines of the run, in the order they finished::
    PASS  routing      6 of 6 items passed, 752 s
    PASS  lvs          10 of 10 items passed, 1002 s
 
+The run ended::
+
+   PASS  drc          3 of 3 items passed, 5042 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tsf_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 DRC ran the kit's main rules (wells, front end, back end) and six extra rule
-sets, each extra set in one thread. The main rules and five extra sets found
-nothing; the five took 9 to 50 minutes each. The sixth set holds 179 of the
-extra rules and was still running 78 minutes in when this record was written,
-so the run had not printed its drc line or its verdict, and
-``runs/signoff.csv`` was not recorded. DRC is therefore not judged in full by
-this run. The next whole run needs the time for that set, or the sign-off's
-``extra_rules = false``, which its release bars use above 10,000 cells.
-
-Excerpt of the DRC logs::
-
-   front.lyrdb, back.lyrdb, wells.lyrdb: 0 items
-   extra1.log  Number of DRC errors for maximum rule set: 0 (555 s)
-   extra2.log  Number of DRC errors for maximum rule set: 0 (1241 s)
-   extra3.log  Number of DRC errors for maximum rule set: 0 (1295 s)
-   extra4.log  Number of DRC errors for maximum rule set: 0 (2977 s)
-   extra5.log  Number of DRC errors for maximum rule set: 0 (777 s)
+sets, each extra set in one thread; the largest extra set, 179 rules, took
+most of the 84 minutes of the run. ``runs/signoff.csv`` holds the figures that
+``--record`` wrote, against which later runs are compared. Density was not
+checked, because the block carries no metal fill; density is left to the
+chip's fill.
 
 Main figures
 ------------
