@@ -1360,6 +1360,10 @@
     tap_bist_status(status);
     if (status !== 16'h0001) error($sformatf("BIST_STATUS through the TAP while busy is 0x%04h, expected 0x0001", status));
     bist_finish(busy_at, 1, 12'h000, result, done_at);
+
+    // Mark the run's window for power, inside the status reads that saw it busy and done
+    $display("FIGURE bist_from_ns %0.1f", (real'(busy_at + 8) + 0.5) * model.period_ns);
+    $display("FIGURE bist_to_ns %0.1f", (real'(done_at - 64) + 0.5) * model.period_ns);
     tap_bist_status(status);
     if (status !== 16'h0006) error($sformatf("BIST_STATUS through the TAP after the run is 0x%04h, expected 0x0006", status));
     tap_bist_ctrl(waiting);
