@@ -4,3 +4,4 @@
 CHECK_SIM = poppy sim -nospecify --threads 2 --build-threads 2
 SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb -f
 RESET_X_SIM = $(CHECK_SIM) --top reset_x_tb -f
+POWER_SIM = $(CHECK_SIM) --top tsf_slice_tb --top power_window -f
