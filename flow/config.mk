@@ -119,6 +119,14 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export DETAIL_ROUTE_BOTTOM_LAYER = Metal1
 export DETAIL_ROUTE_TIME_LIMIT = 2700
 
+# Power and IR drop of the workloads, at the typical corner
+# The grid must hold every rail within IR_LIMIT_PCT at POWER_SCALE times each workload.
+export POWER_SCALE = 1.25
+export IR_LIMIT_PCT = 2
+export POWER_MIN_ANNOTATED = 95
+export POWER_SHIFT_CYCLES = 500
+export POWER_SIGNOFF_WORKLOAD = traffic
+
 # Final views
 # The kit's reference extraction rules are nominal, and its other rule sets lie 12% above and below them.
 export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -4,8 +4,8 @@ CHECKS_DIR = $(BUILD)/checks
 CELL_MODELS = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODEL = tb/sram_2p_256x32_model.sv
 
-.PHONY: scan-shift reset-x checks
-checks: scan-shift reset-x
+.PHONY: scan-shift reset-x ir-workloads checks
+checks: scan-shift reset-x ir-workloads check-cases
 
 # Shift through every chain of the routed netlist
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan
@@ -61,4 +61,76 @@ $(RESET_X_DIR)/reset_x.pass: $(RESET_X_DIR)/rtl.f
 	@grep "^reset_x: .* at \|^RESET X FAIL" $(RESET_X_DIR)/bad.log
 	@echo "reset check passed on the RTL and the routed netlist, and failed on the bad copy" | tee $@
 
+# Power and IR drop of the three workloads on the final netlist
+# Each bench workload runs once to print its window, and again to dump that window.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+POWER_BENCH = model/tsf_model_pkg.sv tb/tsf_tb_if.sv tb/tsf_tb_pkg.sv tb/tsf_slice_tb.sv tests/power/power_window.sv
+POWER_WORKLOADS = traffic bist shift
+POWER_RUN_traffic = +test=workload +seed=1
+POWER_RUN_bist = +test=bist +seed=9
+POWER_MODE_traffic = func
+POWER_MODE_bist = bist
+POWER_MODE_shift = shift
+POWER_SCOPE_traffic = tsf_slice_tb/dut
+POWER_SCOPE_bist = tsf_slice_tb/dut
+POWER_SCOPE_shift = scan_shift_tb/dut
+
+ir-workloads: $(POWER_DIR)/ir.rpt $(POWER_DIR)/grid_cut.check $(POWER_DIR)/over_limit.check
+
+$(POWER_DIR)/bench.f: $(POWER_NETLIST) $(SRAM_MODEL) $(POWER_BENCH)
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODEL) $(POWER_NETLIST) $(POWER_BENCH)) -I$(abspath tb) -I$(abspath model) > $@
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/bench.f
+	@echo "== $* workload on the final netlist"
+	$(POWER_SIM) $< $(POWER_RUN_$*) 2>&1 | tee $(POWER_DIR)/$*.log
+	grep -q "^BENCH PASS" $(POWER_DIR)/$*.log
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "$*_from_ns" {print $$3}' $(POWER_DIR)/$*.log); \
+	  to=$$(awk '$$1 == "FIGURE" && $$2 == "$*_to_ns" {print $$3}' $(POWER_DIR)/$*.log); \
+	  test -n "$$from" -a -n "$$to" || { echo "ir: no $*_from_ns and $*_to_ns figures"; exit 1; }; \
+	  echo "$$from $$to" > $@
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window
+	@echo "== $* workload, dump of its window"
+	read from to < $<; \
+	  $(POWER_SIM) $(POWER_DIR)/bench.f $(POWER_RUN_$*) +power_vcd=$(abspath $@) +power_from_ns=$$from +power_to_ns=$$to \
+	  2>&1 | tee $(POWER_DIR)/$*_dump.log
+	grep -q "^power_window: .* holds" $(POWER_DIR)/$*_dump.log
+
+# Shift random bits through every chain, and dump the cycles after the chains are full
+$(POWER_DIR)/shift.vcd: $(SCAN_SHIFT_DIR)/real.f
+	@echo "== scan shift workload on the final netlist"
+	@mkdir -p $(@D)
+	$(SCAN_SHIFT_SIM) $< +power_cycles=$(POWER_SHIFT_CYCLES) +seed=1 +power_vcd=$(abspath $@) 2>&1 | tee $(POWER_DIR)/shift_dump.log
+	grep -q "^SCAN PASS" $(POWER_DIR)/shift_dump.log
+
+$(POWER_DIR)/%.ir: $(POWER_DIR)/%.vcd $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.typ.spef flow/power_ir.tcl flow/load.tcl
+	@echo "== $* workload, power and IR drop"
+	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=constraints/$(POWER_MODE_$*).sdc \
+	  CORNERS=typ CLOCK_TREE_BUILT=1 VCD_IN=$< VCD_SCOPE=$(POWER_SCOPE_$*) TAP_FILE=$(LAYOUT_DIR)/taps.txt \
+	  WORKLOAD=$* REPORT_OUT=$@ $(LAYOUT_TOOL) flow/power_ir.tcl 2>&1 | tee $@.log
+
+# Name the peak, and hold every rail to the limit at the scaled power
+$(POWER_DIR)/ir.rpt: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).ir) tests/power/ir_summary.py
+	python3 tests/power/ir_summary.py $(filter %.ir,$^) --scale $(POWER_SCALE) --limit-pct $(IR_LIMIT_PCT) \
+	  --signoff-workload $(POWER_SIGNOFF_WORKLOAD) --out $@
+
+# See the IR check fail on a grid cut from the macros and on a rail over the limit
+$(POWER_DIR)/grid_cut.odb: $(LAYOUT_DIR)/8_final.odb tests/cases/grid_cut.tcl
+	@echo "== copy of 8_final without the VDD straps over the macros"
+	DB_IN=$< DB_OUT=$@ CASE_NET=VDD $(LAYOUT_TOOL) tests/cases/grid_cut.tcl 2>&1 | tee $@.log
+
+$(POWER_DIR)/grid_cut.check: $(POWER_DIR)/grid_cut.odb $(POWER_DIR)/traffic.vcd flow/power_ir.tcl
+	@echo "== power and IR drop of the cut grid, must fail"
+	$(call must_fail,DB_IN=$< SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=constraints/func.sdc CORNERS=typ CLOCK_TREE_BUILT=1 \
+	  VCD_IN=$(POWER_DIR)/traffic.vcd VCD_SCOPE=$(POWER_SCOPE_traffic) TAP_FILE=$(LAYOUT_DIR)/taps.txt WORKLOAD=grid_cut \
+	  REPORT_OUT=$(POWER_DIR)/grid_cut.ir $(LAYOUT_TOOL) flow/power_ir.tcl,power_ir: the solution of VDD is not clean)
+
+$(POWER_DIR)/over_limit.check: $(POWER_DIR)/ir.rpt tests/cases/ir_over_limit.ir
+	@echo "== IR summary with a rail over the limit, must fail"
+	$(call must_fail,python3 tests/power/ir_summary.py tests/cases/ir_over_limit.ir $(POWER_DIR)/bist.ir $(POWER_DIR)/shift.ir \
+	  --scale $(POWER_SCALE) --limit-pct $(IR_LIMIT_PCT) --signoff-workload $(POWER_SIGNOFF_WORKLOAD) --out $(POWER_DIR)/over_limit.rpt,VSS drops 2.104% at 1.25 times its power)
+
+include tests/cases/cases.mk
 include tools/checks.mk

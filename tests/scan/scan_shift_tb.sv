@@ -93,8 +93,12 @@ module scan_shift_tb;
   int total;
   int errors;
   int checked;
+  int power_cycles;
+  int power_from;
+  logic random_bits [CHAINS][];
 
   // Give chain c zeros to flush it, then a walking one and a walking zero, each at its own phase
+  // With +power_cycles, random bits follow them, which fill every chain before the power window opens.
   function automatic logic pattern_bit(int chain, int index);
     int walk;
     if (index < flush)
@@ -104,6 +108,8 @@ module scan_shift_tb;
       return (walk % CHAINS) == chain;
     if (walk < 2 * WALK)
       return (walk % CHAINS) != chain;
+    if (walk - 2 * WALK < random_bits[chain].size())
+      return random_bits[chain][walk - 2 * WALK];
     return 1'b1;
   endfunction
 
@@ -121,9 +127,33 @@ module scan_shift_tb;
     end
     flush = longest + 8;
     total = flush + 2 * WALK + longest + 8;
+    power_cycles = 0;
+    if ($value$plusargs("power_cycles=%d", power_cycles)) begin
+      int seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      power_from = flush + 2 * WALK + longest;
+      total = power_from + power_cycles;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        random_bits[chain] = new[longest + power_cycles];
+        foreach (random_bits[chain][index])
+          random_bits[chain][index] = $urandom_range(1);
+      end
+      $display("scan: random bits from cycle %0d, power window of %0d cycles from %0d", flush + 2 * WALK,
+               power_cycles, power_from);
+    end
     $display("scan: %0d chains, longest %0d, %0d shift cycles at %0.1f ns, aclk and tck %0.1f ns after clk", CHAINS,
              longest, total, PERIOD, clock_skew());
   end
+
+  // Dump the netlist from here to the end of the run
+  task automatic open_power_window();
+    string file = "scan_power.vcd";
+    void'($value$plusargs("power_vcd=%s", file));
+    $dumpfile(file);
+    $dumpvars(0, dut);
+    $display("scan: power window from %0.1f ns to %0.1f ns in %s", $realtime, $realtime + power_cycles * PERIOD, file);
+  endtask
 
   // Drive scan_in on the falling edge and check scan_out just before the next rising edge
   initial begin
@@ -132,6 +162,8 @@ module scan_shift_tb;
     #1;
     for (int cycle = 0; cycle < total; cycle++) begin
       @(negedge clk);
+      if (power_cycles > 0 && cycle == power_from)
+        open_power_window();
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = pattern_bit(chain, cycle);
       #(PERIOD / 2 - 1.0);
