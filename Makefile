@@ -69,7 +69,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing ci function early picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing signoff-bist-power ci function early picture clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -98,10 +98,15 @@ signoff: final gds views picture
 # Judge timing, design rules and clocks of the final layout alone
 signoff-timing: final gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks -j 8 --out $(BUILD)/signoff_timing
+# Judge power and IR drop of the BIST run on all twelve macros, in its own window
+signoff-bist-power: final
+	signoff run signoff/$(DESIGN).toml --only power,ir -j 8 --out $(BUILD)/signoff_bist_power \
+	  -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
+
 ci: function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
 
-# Judge the specification's function checks: lock, design JSON, every bench run and the mutants
-FUNCTION_CHECKS = lock,design,bench,mutants
+# Judge the specification's function checks: lock, design JSON, every bench run, coverage and the mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/$(DESIGN).function
 

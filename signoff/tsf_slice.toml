@@ -1,6 +1,13 @@
 include = "signoff/tsf_slice.limits.toml"
 design = "design.json"
 
+# The power workload, full traffic by default; the BIST run is measured with
+# -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
+[vars]
+power_run = "test=workload,seed=1"
+power_from = "traffic_from_ns"
+power_to = "traffic_to_ns"
+
 # aclk is clk divided by two at the chip, edge-aligned within 100 ps
 related_clocks = [["clk", "aclk"]]
 
@@ -137,11 +144,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clocks or clock branches"
 
-# Power over the workload's window of full traffic, fed at six taps a rail, three north and three south
+# Power over the window of full traffic, the peak of the three workloads, fed at six taps a rail,
+# three north and three south
 [power]
-workload = "test=workload,seed=1"
-from_ns = "traffic_from_ns"
-to_ns = "traffic_to_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [["TopMetal1", 246.6, 1356.36], ["TopMetal1", 1046.6, 1356.36], ["TopMetal1", 2046.6, 1356.36],
                ["TopMetal1", 246.6, 12.0], ["TopMetal1", 1046.6, 12.0], ["TopMetal1", 2046.6, 12.0]]
 sources.VSS = [["TopMetal1", 296.6, 1356.36], ["TopMetal1", 1096.6, 1356.36], ["TopMetal1", 1996.6, 1356.36],
