@@ -17,6 +17,9 @@ export FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_
 # The outline holds cells and macros at CORE_UTILIZATION percent, every flop counted as its scan twin.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT = 2.0
+# Frozen at RTL freeze from the scan netlist at CORE_UTILIZATION and CORE_ASPECT: die 2718.24 x 1368.36 um
+export CORE_WIDTH = 2699.04
+export CORE_HEIGHT = 1345.68
 # Margins keep the core on whole sites and rows from the die's corner
 export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 11.34

@@ -50,6 +50,16 @@ set row_height [microns [$site getHeight]]
 set aspect $::env(CORE_ASPECT)
 set core_height [snap [expr {sqrt($core_target / $aspect)}] $row_height]
 set core_width [snap [expr {$core_target / $core_height}] $site_width]
+
+# Keep the outline frozen at RTL freeze, and show what the netlist alone would give
+if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+  puts [format "floorplan: the netlist at %s%% gives a core of %.2f x %.2f um, the frozen core is %s x %s um" \
+    $::env(CORE_UTILIZATION) $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  puts [format "floorplan: scan netlist at %.2f%% of the frozen core" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]

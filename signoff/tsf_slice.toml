@@ -144,6 +144,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clocks or clock branches"
 
+# Outline frozen at RTL freeze: die 2718.24 x 1368.36 um, core 2699.04 x 1345.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 3719530
+max = 3719532
+
+[[goal]]
+figure = "die_width_um"
+min = 2718.23
+max = 2718.25
+
 # Power over the window of full traffic, the peak of the three workloads, fed at six taps a rail,
 # three north and three south
 [power]
