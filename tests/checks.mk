@@ -4,8 +4,8 @@ CHECKS_DIR = $(BUILD)/checks
 CELL_MODELS = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODEL = tb/sram_2p_256x32_model.sv
 
-.PHONY: scan-shift reset-x ir-workloads checks
-checks: scan-shift reset-x ir-workloads check-cases
+.PHONY: scan-shift reset-x ir-workloads netlist-bench checks
+checks: scan-shift reset-x netlist-bench ir-workloads check-cases
 
 # Shift through every chain of the routed netlist
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan
@@ -115,6 +115,34 @@ $(POWER_DIR)/%.ir: $(POWER_DIR)/%.vcd $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_
 $(POWER_DIR)/ir.rpt: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).ir) tests/power/ir_summary.py
 	python3 tests/power/ir_summary.py $(filter %.ir,$^) --scale $(POWER_SCALE) --limit-pct $(IR_LIMIT_PCT) \
 	  --signoff-workload $(POWER_SIGNOFF_WORKLOAD) --out $@
+
+# Every bench run on the final netlist, the BIST and TAP runs among them
+NETLIST_BENCH_DIR = $(CHECKS_DIR)/netlist_bench
+
+netlist-bench: $(NETLIST_BENCH_DIR)/bench.pass $(NETLIST_BENCH_DIR)/stuck_cell.check
+
+$(NETLIST_BENCH_DIR)/bench.pass: $(POWER_DIR)/bench.f design.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(@D)/runs.txt
+	@while read -r run; do \
+	  name=$$(echo "$$run" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p'); \
+	  echo "== bench run $$name on the final netlist"; \
+	  $(POWER_SIM) $< $$run > $(@D)/$$name.log 2>&1 || { tail -5 $(@D)/$$name.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(@D)/$$name.log || { tail -5 $(@D)/$$name.log; echo "netlist bench: $$name failed"; exit 1; }; \
+	  echo "$$name: $$(grep -c '' $(@D)/$$name.log) lines, BENCH PASS" >> $@.new; \
+	done < $(@D)/runs.txt
+	@mv $@.new $@
+	@cat $@
+
+# See a run fail with a stuck cell in macro 4, which the BIST run does not expect
+$(NETLIST_BENCH_DIR)/stuck_cell.check: $(POWER_DIR)/bench.f
+	@echo "== bench run bist on the final netlist with a stuck cell in macro 4, must fail"
+	@mkdir -p $(@D)
+	$(POWER_SIM) $< +test=bist +seed=9 +sram_fault=macro[4] +sram_fault_addr=17 > $@.log 2>&1
+	@if grep -q "^BENCH PASS" $@.log; then echo "netlist bench: the run passed with a stuck cell"; exit 1; fi
+	@grep "^BENCH FAIL" $@.log > /dev/null
+	@{ grep "^ERROR" $@.log | head -2; grep "^BENCH FAIL" $@.log; } | tee $@
 
 # See the IR check fail on a grid cut from the macros and on a rail over the limit
 $(POWER_DIR)/grid_cut.odb: $(LAYOUT_DIR)/8_final.odb tests/cases/grid_cut.tcl
