@@ -90,10 +90,10 @@ runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	@echo "== picture for the README"
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
-# Judge the whole design, built to GDS
+# Judge the whole design, built to GDS, then the BIST workload's power and the project's own checks
 signoff: final gds views picture
 	signoff run signoff/$(DESIGN).toml
-	$(MAKE) checks
+	$(MAKE) signoff-bist-power checks
 
 # Judge timing, design rules and clocks of the final layout alone
 signoff-timing: final gds
