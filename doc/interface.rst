@@ -333,6 +333,12 @@ SCAN_CTRL acts only while ``test_mode`` is high. Bit 0 holds every clock gate
 open during capture. Bit 1 holds every memory enable low during capture. While
 ``scan_en`` is high every memory enable is low, whatever SCAN_CTRL holds.
 
+With bit 0 set, every register behind a clock gate loads on each ``clk`` edge
+while ``test_mode`` is high. In the connection maps, every shadow entry of all
+four maps then takes the unequipped bit, source port and source slot of the
+last AXI write (whatever its address), and each active map copies its shadow
+map on every edge. Write the maps again after such a capture.
+
 Memory BIST
 -----------
 

@@ -1231,6 +1231,7 @@
     tap_dr(2, 64'h0, data_out);
     if (data_out[1:0] !== 2'b10) error($sformatf("SCAN_CTRL read %b, expected 10", data_out[1:0]));
     memory_idle_window(0);
+    gates_open_window();
 
     note("BIST_STATUS and BIST_CTRL at rest");
     tap_ir(IR_BIST_STATUS);
@@ -1260,6 +1261,51 @@
     if (held) model.memory_hold(start, vif.cycle);
     note($sformatf("test_mode high for %0d cycles, memories %s", vif.cycle - start, held ? "held" : "running"));
     wait_frames(3);
+  endtask
+
+  // Raise test_mode with SCAN_CTRL bit 0 set: every map entry loads the last write's fields on each edge.
+  // The maps are all unequipped before and after, so egress stays idle and only the read-back shows it.
+  task gates_open_window();
+    logic [63:0] data_out;
+    logic [31:0] entry;
+    longint start;
+    longint at;
+    note("SCAN_CTRL gates open loads every map entry while test_mode is high");
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < 64; s++)
+        plan[e][s] = (s < vif.slots) ? make_entry(1, e, s) : ENTRY_RESET;
+    load_and_switch();
+    entry = make_entry(1, 6, 21);
+    map_write(1, 9, entry);
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h1, data_out);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b1;
+    start = vif.cycle;
+    wait_cycles(16);
+    @(posedge vif.clk);
+    #(1.0);
+    vif.test_mode = 1'b0;
+    note($sformatf("test_mode high for %0d cycles, clock gates open", vif.cycle - start));
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(2, 64'h0, data_out);
+    if (data_out[1:0] !== 2'b01) error($sformatf("SCAN_CTRL read %b, expected 01", data_out[1:0]));
+
+    // Every shadow entry now holds the entry of the last write, and the next changeover copies it
+    at = vif.cycle + LAG;
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++) begin
+        reg_shadow[e][s] = entry;
+        model.shadow_write(at, at, at, e, s, entry, 4'h7, 1);
+      end
+    wait_cycles(LAG + 2);
+    changeover();
+    check_maps();
+    note("every shadow and active entry took the last write's fields");
+    plan_random(10);
+    load_and_switch();
+    wait_frames(2);
   endtask
 
   // Stop clk and aclk low between two aclk cycles, and start them again
