@@ -76,8 +76,10 @@ Findings
        rail has a continuous TopMetal1 edge bus, and a wide shape that must
        pass the other rail's straps drops to Metal5.
      - floorplan check in CI (taps on both edges, every supply pin joined);
-       sign-off grid, routing and lvs checks (*First whole sign-off run*); IR on the scan
-       shift and BIST workloads (planned)
+       sign-off grid, routing and lvs checks (*First whole sign-off run*); IR
+       drop of the traffic, BIST and scan shift workloads at 1.25 times their
+       power (``make ir-workloads``, *Power and IR drop of the three
+       workloads*)
    * - DR6
      - If ``aresetn`` asserts just before the ``clk`` edge that samples an AXI
        map write, reset-tree skew can show the request as valid with its
@@ -248,7 +250,9 @@ Adopted rules
      - The Metal5 straps land on both the periphery and the array supply pins
        of every macro.
      - floorplan check in CI (every supply pin joined); sign-off grid check
-       and IR at the func workload (*First whole sign-off run*)
+       and IR at the func workload (*First whole sign-off run*); the project's
+       IR run fails on a copy without the VDD straps over the macros
+       (``make ir-workloads``)
    * - AR8
      - An ``aclk`` tree built apart from the ``clk`` tree adds its insertion
        difference to the ``clk``/``aclk`` paths.

@@ -87,9 +87,23 @@ most current.
 
 The block's IR limit is 2% on each rail at 1.25 times its peak workload,
 counted from the taps inward. The drop in the chip's grid up to the taps adds
-to it and must fit into the chip's share. The first estimate of the
-block's power is 100 to 130 mW in function, most of it in the macros. The
-measured power of each workload comes with the hand-off.
+to it and must fit into the chip's share. Full traffic is the peak. The
+power of each workload at the typical corner, measured on the final netlist,
+is:
+
+======================== ============== ============================================
+Workload                 Power          Source
+======================== ============== ============================================
+Full traffic             113.3 mW       sign-off power check (106.3 mW in the
+                                        project's own run)
+BIST on all 12 macros    74.7 mW        sign-off power check over the BIST window
+                                        (67.0 mW in the project's own run)
+Scan shift at 25 MHz     23.2 mW        the project's own run, random bits in
+                                        every chain
+======================== ============== ============================================
+
+Budget the chip's grid for 1.25 times full traffic, about 142 mW, at 1.2 V on
+the six VDD taps and the six VSS taps.
 
 Test pins
 ---------

@@ -664,6 +664,25 @@ rail, and each of the six taps carries about 23 mA (estimate). The 2% counts
 from the taps inward. The drop in the chip's grid up to the taps adds to it
 and belongs to the chip's share of the limit.
 
+Measured on the final netlist, full traffic is the peak, so it is the
+workload that sign-off judges. The BIST engine gives each macro one access a
+cycle, a read or a write, where traffic writes and reads every macro in every
+cycle. Scan shift runs at 25 MHz with the macros idle:
+
+====================== ========== ========== ========================
+Workload               Sign-off   Own run    Worst rail at 1.25 times
+                                             (own run)
+====================== ========== ========== ========================
+Full traffic           113.3 mW   106.3 mW   VSS 1.43%
+BIST on all 12 macros  74.7 mW    67.0 mW    VSS 1.36%
+Scan shift             not run    23.2 mW    VSS 0.29%
+====================== ========== ========== ========================
+
+The project's own run (``make ir-workloads``) reads the resistances of the
+technology LEF, whose cuts are 20 ohm on Via1 to Via4, and finds a drop about
+three times that of sign-off, so it is the more pessimistic of the two. The
+run record *Power and IR drop of the three workloads* gives both.
+
 Outline
 ~~~~~~~
 
@@ -675,6 +694,13 @@ sg13g2_dfrbpq_1, which at about 8,900 flops is 0.129 mm2, or 3.6 points of
 utilization. The clock trees, lockup latches and repair buffers come on top
 of that, and the floorplan check lets the placed design reach at most 4
 points above 52%.
+
+The outline was frozen at RTL freeze from the scan netlist of commit
+``2c2c55a``: cells 733,742 um2 with every flop as its scan flop, macros
+1,155,200 um2, core 2,699.04 x 1,345.68 um and die 2,718.24 x 1,368.36 um,
+3,719,531 um2. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the flow settings hold it,
+and sign-off goals hold the die area and width. The scan netlist fills 52.01%
+of the frozen core.
 
 At 64 slots synthesis gives about 0.585 mm2 of cells, and 0.714 mm2 with the
 scan flops. The core area is then (1.155 + 0.714) / 0.52 = 3.59 mm2, which at
