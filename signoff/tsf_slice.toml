@@ -1,15 +1,15 @@
 include = "signoff/tsf_slice.limits.toml"
 design = "design.json"
 
+# aclk is clk divided by two at the chip, edge-aligned within 100 ps
+related_clocks = [["clk", "aclk"]]
+
 # The power workload, full traffic by default; the BIST run is measured with
 # -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
 [vars]
 power_run = "test=workload,seed=1"
 power_from = "traffic_from_ns"
 power_to = "traffic_to_ns"
-
-# aclk is clk divided by two at the chip, edge-aligned within 100 ps
-related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/tsf_slice.v"
