@@ -78,7 +78,7 @@ POWER_SCOPE_shift = scan_shift_tb/dut
 
 ir-workloads: $(POWER_DIR)/ir.rpt $(POWER_DIR)/grid_cut.check $(POWER_DIR)/over_limit.check
 
-$(POWER_DIR)/bench.f: $(POWER_NETLIST) $(SRAM_MODEL) $(POWER_BENCH)
+$(POWER_DIR)/bench.f: $(POWER_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) $(wildcard tb/*.svh)
 	@mkdir -p $(@D)
 	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODEL) $(POWER_NETLIST) $(POWER_BENCH)) -I$(abspath tb) -I$(abspath model) > $@
 
