@@ -16,6 +16,9 @@ Per-lane clock gates        ``4acc834`` placement       -1.290   -6.085   -0.670
 Map paths split             ``ed2054b`` placement       +0.415   0.000    -0.678   2         n/a   1,938,455
 First route to GDS          ``8b3c3ae`` GDS             +0.524   0.000    +0.025   5         0     2,026,504
 First whole sign-off run    ``660367e`` SIGNOFF PASS    +0.559   0.000    +0.068   5         0     2,026,504
+Wider bank gaps (trial)     ``854e6b0`` placement       +0.554   0.000    -0.672   27        n/a   1,936,506
+Wider west column (trial)   ``854e6b0`` placement       -0.085   -0.085   -0.685   97        n/a   1,935,655
+Second whole sign-off run   ``3869ca2`` SIGNOFF PASS    +0.559   0.000    +0.068   5         0     2,026,504
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -28,3 +31,10 @@ Records
 - *First route to GDS*: clock trees, routing and the causes met on the way.
 - *First whole sign-off run*: every check of the sign-off on the routed
   layout, and the figures that ``runs/signoff.csv`` records.
+- *Floorplan: where the spare width goes*: two trials that move the east
+  column's spare width into the bank gaps or the west column, and why the
+  floorplan in use was kept.
+- *Power and IR drop of the three workloads*: full traffic, BIST and scan
+  shift on the final netlist, the peak, and the drop at 1.25 times each.
+- *Second whole sign-off run*: the run after RTL freeze, with the BIST window,
+  coverage in CI and the gates-open check of the TAP run.

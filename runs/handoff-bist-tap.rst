@@ -1,11 +1,41 @@
 BIST and TAP on the final netlist
 =================================
 
-The sign-off's gate-level check runs every bench run on the routed netlist
-(``6_final.v``, cells from Liberty, no delays) from three random starts and
-from all ones. These are the bench's own lines of the BIST and TAP runs from
-the first random start, taken from the whole sign-off run at commit ``660367e``.
-Every start of every run ended in BENCH PASS.
+These are the hand-off results of the BIST and the TAP on the routed netlist
+(``6_final.v``) of commit ``2c2c55a``, with the bench of commit ``ed3a5c2``.
+``make netlist-bench`` runs each of the twelve bench runs of ``design.json`` on
+that netlist in the simulator (four states from unknown, the kit's cell
+models, no delays) and requires BENCH PASS, then sees the BIST run fail with
+a stuck cell that it does not expect. The sign-off's gate-level check runs
+the same twelve runs on the same netlist from three random starts and from
+all ones, and every start passed in the *Second whole sign-off run*.
+
+========== ======= ==============================================================
+Run        Result  Covers
+========== ======= ==============================================================
+workload   pass    sustained traffic with random payload, throughput, latency
+changeover pass    slots 0 and SLOTS-1 on all four ports, writes at the copy edge
+boundary   pass    boundary cases of the maps and the idle byte
+skew       pass    port skew, alarms, a moving reference, OFFSETS and ALARMS
+reset_core pass    rst_n alone, interrupted accesses end with SLVERR
+reset_axi  pass    aresetn alone
+reset_tap  pass    trst_n alone, in traffic and during a BIST run
+tap        pass    IDCODE, BYPASS, instruction capture, unused codes, SCAN_CTRL
+                   with the memories idle and with the clock gates open
+bist       pass    BIST from the TAP, status through TAP and AXI
+bist_fault pass    a stuck cell and a stuck data pin, each in its macro's bit
+bist_reset pass    BIST requests around rst_n, stopped clocks and a busy engine
+axi        pass    AXI4-Lite orders, back-pressure, SLVERR, byte lanes, ordering
+========== ======= ==============================================================
+
+With ``+sram_fault=macro[4] +sram_fault_addr=17`` the BIST run fails, as it
+must::
+
+   ERROR at 51084155, cycle 7153: BIST_STATUS after the run is 0x00000102, expected 0x00000006
+   BENCH FAIL
+
+The bench's own lines of the BIST and TAP runs follow, from
+``build/checks/netlist_bench/``.
 
 test=bist
 ---------
@@ -19,9 +49,11 @@ test=bist
    [3819] bist: changeover done
    [4057] bist: BIST busy
    [7153] bist: BIST done after about 3096 cycles
+   FIGURE bist_from_ns 29035.8
+   FIGURE bist_to_ns 50633.2
    [7679] bist: traffic after the run
    [8085] bist: draining the model
-   [8332] bist: 3983 data bytes and 28263 idle bytes checked, 131 frame pulses
+   [8332] bist: 3969 data bytes and 28332 idle bytes checked, 131 frame pulses
    FIGURE latency_cycles 76
    BENCH PASS
 
@@ -31,8 +63,8 @@ test=bist_fault
 ::
 
    [0] bist_fault: seed 10, clk period 7.142 ns
-   sram model: tsf_slice_tb.dut.u_slot_memory.macro[2].sram.memory.unnamedblk2 holds A_DIN[9] stuck at 0
-   sram model: tsf_slice_tb.dut.u_slot_memory.macro[7].sram.memory.unnamedblk2 holds bit 13 of word 0xb4 stuck at 1
+   sram model: tsf_slice_tb.dut.slot_memory.macro[2].sram.memory holds A_DIN[9] stuck at 0
+   sram model: tsf_slice_tb.dut.slot_memory.macro[7].sram.memory holds bit 13 of word 0xb4 stuck at 1
    [17] bist_fault: resets released
    [71] bist_fault: frame of 64 slots
    [155] bist_fault: stuck cell in macro 7, stuck data pin in macro 2
@@ -97,7 +129,7 @@ test=bist_reset
    [22623] bist_reset: BIST busy
    [25717] bist_reset: BIST done after about 3094 cycles
    [26587] bist_reset: draining the model
-   [26835] bist_reset: 20 data bytes and 103980 idle bytes checked, 413 frame pulses
+   [26835] bist_reset: 19 data bytes and 103981 idle bytes checked, 413 frame pulses
    FIGURE latency_cycles 76
    BENCH PASS
 
@@ -119,11 +151,18 @@ test=tap
    [6863] tap: instruction scans through Pause-IR, and without a shift
    [7367] tap: SCAN_CTRL settings read back
    [7955] tap: SCAN_CTRL memory idle holds the memories only while test_mode is high
-   [8244] tap: test_mode high for 77 cycles, memories    held
+   [8244] tap: test_mode high for 77 cycles, memories held
    [8628] tap: test_mode high for 77 cycles, memories running
-   [8795] tap: BIST_STATUS and BIST_CTRL at rest
-   [9371] tap: draining the model
-   [9619] tap: 21254 data bytes and 16827 idle bytes checked, 151 frame pulses
+   [8795] tap: SCAN_CTRL gates open loads every map entry while test_mode is high
+   [12381] tap: wrote 256 map entries
+   [12459] tap: changeover done
+   [12615] tap: test_mode high for 17 cycles, clock gates open
+   [20205] tap: every shadow and active entry took the last write's fields
+   [23789] tap: wrote 256 map entries
+   [23915] tap: changeover done
+   [24027] tap: BIST_STATUS and BIST_CTRL at rest
+   [24603] tap: draining the model
+   [24851] tap: 33493 data bytes and 65525 idle bytes checked, 389 frame pulses
    FIGURE latency_cycles 76
    BENCH PASS
 
@@ -142,6 +181,6 @@ test=reset_tap
    [4569] reset_tap: BIST busy
    [7663] reset_tap: BIST done after about 3094 cycles
    [8283] reset_tap: draining the model
-   [8531] reset_tap: 5277 data bytes and 27692 idle bytes checked, 134 frame pulses
+   [8531] reset_tap: 5286 data bytes and 27692 idle bytes checked, 134 frame pulses
    FIGURE latency_cycles 76
    BENCH PASS

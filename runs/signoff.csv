@@ -1,4 +1,6 @@
 name,figure,value
+tsf_slice,bench_bist_from_ns,29035.8
+tsf_slice,bench_bist_to_ns,50633.2
 tsf_slice,bench_egress_gbps,4.4805
 tsf_slice,bench_frame_slots,64
 tsf_slice,bench_latency_cycles,76
