@@ -714,7 +714,9 @@ Sign-off figures
 
 The testbench prints ``FIGURE egress_gbps``, ``FIGURE latency_cycles`` (the
 largest ingress-to-egress frame pulse distance seen) and ``FIGURE frame_slots``
-(``SLOTS``, read from the FRAME_SLOTS register). The sign-off limits hold the
+(``SLOTS``, read from the FRAME_SLOTS register), and the windows of the two
+power workloads (``traffic_from_ns`` and ``traffic_to_ns`` of the workload
+run, ``bist_from_ns`` and ``bist_to_ns`` of the BIST run). The sign-off limits hold the
 egress throughput, the latency against ``SLOTS`` + 16, the macro area, the IR
 drop, the routing layers, and the clock and port budgets of each mode. The
 project's scripts measure utilization, chain balance, hold buffer area,
