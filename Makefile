@@ -144,6 +144,9 @@ $(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
 
+# The floorplan check of a stitched stage writes its chain description
+$(LAYOUT_DIR)/%.chains: $(LAYOUT_DIR)/%.check ;
+
 include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
