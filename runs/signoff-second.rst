@@ -87,6 +87,19 @@ two pages for writes and reads alike, because the read page is taken as the
 other page of the write address. Neither shows at any pin, so no test can
 catch them.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit ``1286b34`` rebuilt synthesis and
+the layout, whose final DEF equals the one judged here, and its whole run
+ended in SIGNOFF PASS as well (the lock check had no locked copy to compare
+in that folder, and the record check found all 23 figures within 2% of
+``runs/signoff.csv``). The BIST power run passed next. make then stopped
+before the project's checks, because no rule named the chain description
+``build/flow/5_place.chains``. Commit ``6f50161`` makes it from the floorplan
+check of its stage, and ``make checks`` then passed in that clone in 5.5
+minutes. The whole target took 115 minutes on 15 cores.
+
 Stopped attempts
 ----------------
 
