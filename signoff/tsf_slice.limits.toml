@@ -94,3 +94,10 @@ max = 16
 [[goal]]
 figure = "macro_area_um2"
 min = 1155000
+
+# Outline frozen at RTL freeze from the scan netlist at 52% utilization, twice as wide as tall
+# (die 2718.24 x 1368.36 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3719400
+max = 3719600
