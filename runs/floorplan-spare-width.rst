@@ -9,8 +9,8 @@ pins need. Before the outline was frozen, two floorplans that spend that width
 elsewhere were placed beside the one in use, each from the synthesized
 netlist of commit ``854e6b0`` and the same settings but the two named here::
 
-   make place BUILD=/var/cache/tsf/fp1 WEST_COLUMN=230 BANK_GAP=110
-   make place BUILD=/var/cache/tsf/fp2 WEST_COLUMN=300
+   make place BUILD=build/trial-gaps WEST_COLUMN=230 BANK_GAP=110
+   make place BUILD=build/trial-west WEST_COLUMN=300
 
 Slack is the placed func mode at the slow corner with ideal clocks, and
 overflow is the placement stage's global route against the routing stage's
