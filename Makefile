@@ -103,7 +103,19 @@ signoff-bist-power: final
 	signoff run signoff/$(DESIGN).toml --only power,ir -j 8 --out $(BUILD)/signoff_bist_power \
 	  -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
 
-ci: function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+# Run each step of the test command on its own, and report how many passed
+CI_STEPS = function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Judge the specification's function checks: lock, design JSON, every bench run, coverage and the mutants
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
