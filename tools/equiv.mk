@@ -14,7 +14,7 @@ EQUIV_REFERENCE = $(EQUIV_DIR)/in/reference.v
 equiv: $(EQUIV_DIR)/equiv.log
 
 # Run the check after the flow in CI
-ci: equiv
+CI_STEPS += equiv
 
 $(EQUIV_DIR)/reference.sha: FORCE
 	$(call hash_inputs,$(RTL_FILES) $(RTL_SOURCES) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB),DESIGN EQUIV_ADDED_OUTPUTS)
