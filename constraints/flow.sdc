@@ -13,7 +13,3 @@ source $sdc_dir/jtag.sdc
 source $sdc_dir/scan.sdc
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc
-
-# Cut test_mode from the AXI ready outputs, because it is static in every mode and reaches them only through the
-# reset bypass, which the sign-off modes hold by case analysis
-set_false_path -from [get_ports test_mode] -to [get_ports {axi_awready axi_wready axi_arready}]

@@ -13,7 +13,3 @@ set_false_path -hold -from [get_ports rst_n]
 # only through a synchronizer
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
-
-# Cut rst_n from the AXI ready outputs, because in scan test the reset bypass takes the pin straight through their
-# reset gate and no bus master watches them then; in service the pin only clears a synchronizer on that path
-set_false_path -from [get_ports rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]

@@ -56,12 +56,13 @@ most three ``clk`` cycles after ``rst_n`` rises, and the AXI slave accepts
 accesses again at most three ``aclk`` cycles after ``aresetn`` rises. While
 ``test_mode`` is high, ``rst_n`` resets the core directly.
 
-The AXI ready outputs fall as soon as ``rst_n`` falls, through the clear of a
-reset synchronizer on ``aclk`` inside the block, and rise again at most eight
-``aclk`` cycles after ``rst_n`` rises. The block's constraints do not time
-the path from ``rst_n`` to ``axi_awready``, ``axi_wready`` and
-``axi_arready``, so treat ``rst_n`` as asynchronous to ``aclk`` at the chip
-level too.
+The block samples ``rst_n`` on ``aclk`` through a synchronizer of its own,
+and the AXI ready outputs change only just after ``aclk`` edges. They fall at
+the second ``aclk`` edge after ``rst_n`` falls (the third if it falls inside
+an edge's setup window) and rise again at most eight ``aclk`` cycles after
+``rst_n`` rises. A transfer that the master sees accepted in that window is
+answered with ``SLVERR``, so a bus master needs no knowledge of the core
+reset. Treat ``rst_n`` as asynchronous to ``aclk`` at the chip level.
 
 ``trst_n`` resets the TAP directly, with no synchronizer, so that the TAP
 follows ``tms`` from the first ``tck`` edge after release. Release it like

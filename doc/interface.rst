@@ -241,7 +241,9 @@ Resets
 ------
 
 Each reset acts on its own domain. While a domain is in reset, no port in front
-of it accepts a transfer.
+of it accepts a transfer. For the AXI4-Lite port this holds at ``aclk`` edges:
+the logic behind it is the register file in the core domain, whose reset the
+slave sees through a synchronizer, as stated below.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -251,15 +253,25 @@ unequipped), the changeover flag and count, the idle byte, the alarms and the
 BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
 while the core is in reset.
 
-The AXI4-Lite slave keeps running. Its ready outputs fall as soon as
-``rst_n`` falls, so no transfer is accepted at a later ``aclk`` edge; only a
-reset that falls inside the setup window of an edge may still see the transfer
-of that edge. The slave holds ``axi_awready``, ``axi_wready``
-and ``axi_arready`` low while the core is in reset and for at most eight
-``aclk`` cycles after ``rst_n`` rises. An access that was accepted but not answered when the core
-reset began completes with ``SLVERR`` (read data 0); a write so completed may
-or may not have been applied. The TAP keeps running; BIST_STATUS shows the
-core in reset, and a BIST request is not taken while it does.
+The AXI4-Lite slave is in the ``aresetn`` domain and keeps running. The
+register file and the maps behind it are in the core domain, so the slave
+stops taking transfers for them. It samples ``rst_n`` through two ``aclk``
+flops, and its ready outputs change only just after rising ``aclk`` edges,
+so you never see a ready output change between edges. After ``rst_n`` falls,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` fall just after the second
+rising ``aclk`` edge, or after the third when ``rst_n`` falls inside the setup
+window of the first, so a transfer can still be accepted at the first two
+edges (three). They stay low while the core is in reset and for at most eight
+``aclk`` cycles after ``rst_n`` rises.
+
+A transfer that is accepted at those edges after ``rst_n`` falls is answered
+with ``SLVERR`` (read data 0). So is an access that was accepted
+before ``rst_n`` fell and was not yet answered at the first rising ``aclk``
+edge after it (the second when ``rst_n`` falls inside that edge's setup
+window). A write answered this way may or may not have been applied,
+and the reset clears both maps in any case. The TAP keeps running;
+BIST_STATUS shows the core in reset, and a BIST request is not taken while it
+does.
 
 The core leaves reset at most three ``clk`` cycles after ``rst_n`` rises. The slot
 counter then runs from slot 0 and is restarted by the first reference.

@@ -304,9 +304,10 @@ after it. In summary:
 
 * ``rst_n`` alone clears the datapath, the offsets, both maps, the changeover
   flag and count, the idle byte, the alarms and the BIST results, and stops a
-  running BIST. The egress ports drive 0. The AXI slave keeps running with its
-  ready outputs low from the moment ``rst_n`` falls, and answers an accepted
-  access that the reset interrupts with ``SLVERR``. The TAP keeps running,
+  running BIST. The egress ports drive 0. The AXI slave keeps running. Its
+  ready outputs fall at the second ``aclk`` edge after ``rst_n`` falls, and it
+  answers every access that the reset meets or that it takes in that window
+  with ``SLVERR``. The TAP keeps running,
   shows the core in reset and takes no BIST request.
 * ``aresetn`` alone resets the AXI slave. A write whose address and data were
   both accepted is applied without a response, and a write of which only one
@@ -342,14 +343,17 @@ yet seen the reset at the first edge after the release, and the answer of the
 dropped access can still arrive there. ``bus_live`` keeps that answer off the
 bus.
 
-The three AXI ready outputs are also gated by ``bus_core_reset``, a
-``tsf_reset_sync`` of ``rst_n`` on ``aclk``. Its output falls as soon as
-``rst_n`` falls, so that no transfer is accepted at a later ``aclk`` edge while
-the core is in reset. A ready output registered at the edge just before
-``rst_n`` fell would otherwise accept a transfer about 13 ns into the core
-reset. The constraints cut ``rst_n`` from the ready outputs, because in service
-the pin reaches them only through the clear of that synchronizer, and in scan
-test no bus master watches them.
+The three AXI ready outputs are also gated by ``bus_core_sync``, a
+``tsf_sync`` of two ``aclk`` flops that samples ``rst_n`` without a clear of
+its own. The ready outputs therefore change only just after ``aclk`` edges.
+A clear straight from ``rst_n`` would take them down between edges, and a
+reset just ahead of an edge could then show ready high at the master's flop
+and low at the slave's own handshake logic, which would leave the write or
+read without a response. With the synchronizer the slave can still take a
+transfer at the first two ``aclk`` edges after ``rst_n`` falls. By the
+second edge the register file's copy of the core reset, ``core_ready``, is
+low, so the slave answers that transfer with ``SLVERR``, as it answers an
+access that the reset interrupts, and no access hangs.
 
 ``trst_n`` resets the TAP directly, on assertion and on release, as IEEE
 1149.1 expects. It is timed against ``tck`` like the other TAP pins, so that

@@ -73,9 +73,7 @@ module tsf_axi_slave (
     .q     (bus_ready)
   );
 
-  // Take the ready outputs down at once when the core enters reset, so that no
-  // transfer is accepted at the next edge. core_live is cleared asynchronously by
-  // rst_n, so a reset inside an edge's setup window may still see that transfer.
+  // Hold the ready outputs low while the core is in reset, as seen through core_live at aclk edges
   assign axi_awready = address_offered & core_live;
   assign axi_wready = data_offered & core_live;
   assign axi_arready = read_offered & core_live;

@@ -240,12 +240,17 @@ module tsf_slice #(
 
   end
 
-  // Release the bus side's view of the core reset on aclk
-  tsf_reset_sync bus_core_reset (
-    .clk        (aclk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (bus_core_live)
+  // Bring the core reset into aclk in both directions. An asynchronous clear here would take the
+  // AXI ready outputs down between aclk edges, where the master and the slave can disagree on a
+  // handshake; the slave ends what it takes in the two edges before with SLVERR instead.
+  tsf_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) bus_core_sync (
+    .clk   (aclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (bus_core_live)
   );
 
   tsf_axi_slave axi_slave (

@@ -95,7 +95,7 @@ reason = "SCAN_CTRL settings are set through the TAP before scan capture and hel
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist", "tap"]
-reason = "asserted at once and released through the two clk flops of tsf_reset_sync"
+reason = "asserted at once and released through the two clk flops of tsf_reset_sync; the AXI slave sees it through a tsf_sync of two aclk flops"
 
 [[crossing]]
 scheme = "other"
