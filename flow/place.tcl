@@ -27,4 +27,4 @@ write_def $::env(DEF_OUT)
 
 # Route globally for a congestion map only, with the capacities the routing stage will use
 source $::env(FLOW_DIR)/route_capacity.tcl
-global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+route_globally placement $::env(REPORT_DIR)/congestion.rpt -allow_congestion

@@ -11,12 +11,8 @@ proc report_slack {step} {
   }
 }
 
-# Stop on any gcell edge over its capacity, as the congestion report lists them
-proc check_overflow {step report_file} {
-  set channel [open $report_file]
-  set edges [regexp -all {violation type:} [read $channel]]
-  close $channel
-  puts "route: $step, $edges gcell edges over capacity"
+# Stop on more gcell edges over capacity than the limit
+proc check_overflow {step edges report_file} {
   if {$edges > $::env(ROUTE_OVERFLOW_LIMIT)} {
     error "route: $step leaves $edges gcell edges over capacity, see $report_file"
   }
@@ -26,8 +22,8 @@ source $::env(FLOW_DIR)/repair_limits.tcl
 
 # Route globally with the capacities of the placement stage's congestion map
 source $::env(FLOW_DIR)/route_capacity.tcl
-global_route -allow_congestion -congestion_report_file $report_dir/global_route.congestion.rpt
-check_overflow "global route" $report_dir/global_route.congestion.rpt
+set edges [route_globally "global route" $report_dir/global_route.congestion.rpt -allow_congestion]
+check_overflow "global route" $edges $report_dir/global_route.congestion.rpt
 
 # Judge timing on the global routes, and repair it with a setup margin
 # The global routes read 0.27 ns of setup better than the extracted layout on the map read-back paths.
@@ -38,8 +34,8 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
 source $::env(FLOW_DIR)/repair_hold.tcl
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/repair.congestion.rpt
-check_overflow "repair" $report_dir/repair.congestion.rpt
+set edges [route_globally "repair" $report_dir/repair.congestion.rpt -end_incremental]
+check_overflow "repair" $edges $report_dir/repair.congestion.rpt
 estimate_parasitics -global_routing
 report_slack "repair"
 

@@ -96,3 +96,26 @@ for {set band 0} {$band < [llength $edges] - 1} {incr band} {
   }
 }
 puts "route_capacity: Metal2 whole over [llength $macro_boxes] macros and in [llength $gaps] bank gaps"
+
+# Route globally and count the gcell edges over capacity
+# The router writes no congestion report when no edge is over, so the total overflow of its final
+# congestion table decides, and the report's entries count the edges.
+proc route_globally {step report_file args} {
+  file delete -force $report_file
+  with_output_to_variable log { global_route {*}$args -verbose -congestion_report_file $report_file }
+  puts -nonewline $log
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "global route: $step, the router's log holds no final congestion table"
+  }
+  set edges 0
+  if {[file exists $report_file]} {
+    set channel [open $report_file]
+    set edges [regexp -all {violation type:} [read $channel]]
+    close $channel
+  }
+  if {$overflow > 0 && $edges == 0} {
+    error "global route: $step overflows by $overflow tracks, but $report_file lists no edge"
+  }
+  puts "global route: $step, $edges gcell edges over capacity, $overflow tracks"
+  return $edges
+}
