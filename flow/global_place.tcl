@@ -44,7 +44,8 @@ set boxes [dict create \
   CHANNEL_B [list $inner_left [lindex $tops 3] $inner_right [lindex $bottoms 2]] \
   SOUTH_BAND [list $inner_left [$core yMin] $inner_right [lindex $bottoms 3]] \
   WEST_COLUMN [list [$core xMin] [$core yMin] $inner_left [$core yMax]] \
-  EAST_COLUMN [list $inner_right [$core yMin] [$core xMax] [$core yMax]]]
+  EAST_COLUMN [list $inner_right [$core yMin] [$core xMax] [$core yMax]] \
+  CHANNEL_B_EAST [list [expr {$inner_right - ($inner_right - $inner_left) / 3}] [lindex $tops 3] $inner_right [lindex $bottoms 2]]]
 expr {srand(1)}
 array set seed_at {}
 set seeded 0
@@ -52,6 +53,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
   set name [string map {\\ {}} [$inst getName]]
   dict for {part box} $boxes {
+    if {![info exists ::env(SEED_$part)]} continue
     foreach pattern $::env(SEED_$part) {
       if {[string match $pattern $name]} {
         lassign $box x0 y0 x1 y1
@@ -197,6 +199,28 @@ dict for {part members} $fences {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
   }
   puts "global_place: [llength $members] write registers fenced in the west column beside [string tolower $part]"
+}
+
+# Fence units in their part of the floorplan, where a setting names them
+foreach part {NORTH_BAND CHANNEL_A CHANNEL_B SOUTH_BAND} {
+  if {![info exists ::env(FENCE_$part)] || $::env(FENCE_$part) eq ""} continue
+  lassign [dict get $boxes $part] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block fence_$part]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region fence_$part]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::env(FENCE_$part) {
+      if {[string match $pattern $name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "global_place: $members cells fenced in [string tolower $part]"
 }
 
 # Place for timing and routing, at a density that keeps each unit together

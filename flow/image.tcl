@@ -16,6 +16,17 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Regions" visible false
+
+# Highlight the units that a trial moves, one colour group each
+# Instance names hold escaped brackets, so a pattern takes ?? for each bracket.
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  set group 0
+  foreach pattern $::env(IMAGE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight $group
+    incr group
+  }
+}
+
 set width 1600
 if {[info exists ::env(IMAGE_WIDTH)]} {
   set width $::env(IMAGE_WIDTH)
