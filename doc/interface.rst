@@ -264,14 +264,23 @@ window of the first, so a transfer can still be accepted at the first two
 edges (three). They stay low while the core is in reset and for at most eight
 ``aclk`` cycles after ``rst_n`` rises.
 
-A transfer that is accepted at those edges after ``rst_n`` falls is answered
-with ``SLVERR`` (read data 0). So is an access that was accepted
-before ``rst_n`` fell and was not yet answered at the first rising ``aclk``
-edge after it (the second when ``rst_n`` falls inside that edge's setup
-window). A write answered this way may or may not have been applied,
-and the reset clears both maps in any case. The TAP keeps running;
-BIST_STATUS shows the core in reset, and a BIST request is not taken while it
-does.
+An access is complete at the edge that accepts its last part: the read
+address, or the later of a write's address and data. An access that is
+complete at one of those edges after ``rst_n`` falls is answered with
+``SLVERR`` (read data 0). So is an access that was complete before ``rst_n``
+fell and was not yet answered at the first rising ``aclk`` edge after it (the
+second when ``rst_n`` falls inside that edge's setup window). A write
+answered with ``SLVERR`` this way may or may not have been applied, and the
+reset clears both maps in any case.
+
+One part of a write that is accepted in that window waits for the other, and
+the edge that completes the write decides. Because the slave leaves an idle
+edge between two ready pulses, the second part can be accepted in the window
+only when it is three edges long. A write completed after the ready outputs
+rise again is applied and answered normally.
+
+The TAP keeps running. BIST_STATUS shows the core in reset, and a BIST request
+is not taken while it does.
 
 The core leaves reset at most three ``clk`` cycles after ``rst_n`` rises. The slot
 counter then runs from slot 0 and is restarted by the first reference.

@@ -80,6 +80,9 @@ module tsf_slice_tb;
     #(half);
     forever begin
       while (!pins.clk_run) #(half);
+      pins.aclk_period = $realtime - pins.aclk_rose;
+      pins.aclk_rose = $realtime;
+      pins.aclk_edges++;
       pins.clk = 1'b1;
       pins.aclk = 1'b1;
       #(half);
@@ -151,8 +154,20 @@ module tsf_slice_tb;
   bit rst_n_pulsed = 0;
   bit aresetn_pulsed = 0;
 
-  always @(negedge rst_n_pin) rst_n_pulsed = 1;
   always @(negedge aresetn_pin) aresetn_pulsed = 1;
+
+  // Time the core reset pin against the aclk edges.
+  // A fall in the time step of an edge counts that edge as the first after it, whichever process ran first.
+  always @(negedge rst_n_pin) begin
+    rst_n_pulsed = 1;
+    pins.rst_n_fell = $realtime;
+    pins.edges_before_fall = pins.aclk_edges - ((pins.aclk_rose == $realtime) ? 1 : 0);
+  end
+
+  always @(posedge rst_n_pin) begin
+    pins.rst_n_rose = $realtime;
+    pins.edges_at_rise = pins.aclk_edges;
+  end
 
   // Sample the pins in mid-cycle, drive the next ingress and advance the model
   always @(negedge pins.clk) begin
@@ -174,12 +189,51 @@ module tsf_slice_tb;
     end
   end
 
-  // Check the slave's side of the bus before every aclk edge
+  // Bus monitor limits
+  // The simulations carry no delays, so a registered output changes in the time step of its edge. The
+  // window stays below the 1 ns at which the bench drives its inputs, so an output that follows an input
+  // between edges is caught. A core reset that falls within the setup window of an edge may miss it.
+  localparam real EDGE_WINDOW = 0.02;
+  localparam real SETUP_WINDOW = 0.3;
+  localparam int  RESPONSE_BOUND = 16;
+
+  // Check that the handshake outputs change only at rising aclk edges, or fall with aresetn
+  logic [4:0] handshake_seen = 'x;
+  string      handshake_names[5] = '{"axi_rvalid", "axi_bvalid", "axi_arready", "axi_wready", "axi_awready"};
+
+  always @(pins.axi_awready, pins.axi_wready, pins.axi_arready, pins.axi_bvalid, pins.axi_rvalid) begin
+    logic [4:0] handshake_now;
+    handshake_now = {pins.axi_awready, pins.axi_wready, pins.axi_arready, pins.axi_bvalid, pins.axi_rvalid};
+    if (pins.monitor_on && $realtime - pins.aclk_rose > EDGE_WINDOW)
+      for (int i = 0; i < 5; i++)
+        if (handshake_now[i] !== handshake_seen[i] && !(aresetn_pin === 1'b0 && handshake_now[i] === 1'b0))
+          report::error($sformatf("%s changed to %b between aclk edges, %0.3f ns after the last rising edge",
+                                  handshake_names[i], handshake_now[i], $realtime - pins.aclk_rose));
+    handshake_seen = handshake_now;
+  end
+
+  // Transfers the monitor saw taken at the last aclk edge
+  bit last_aw_take = 0;
+  bit last_w_take = 0;
+  bit last_ar_take = 0;
+  bit last_write_done = 0;
+  bit reset_window = 0;
+
+  // Check the slave's side of the bus before every aclk edge, and settle the edge just past
   always @(negedge pins.clk) begin
     bit aw_take;
     bit w_take;
     bit ar_take;
+    longint reset_edge;
+    bit in_reset;
     if (pins.aclk === 1'b0 && pins.monitor_on) begin
+
+      // Count the aclk edges since rst_n fell, up to the last one; a pulse between two edges has none
+      reset_edge = pins.aclk_edges - pins.edges_before_fall;
+      if (pins.rst_n_rose > pins.rst_n_fell && pins.edges_at_rise == pins.edges_before_fall) reset_edge = 0;
+      if (reset_edge == 1) reset_window = (pins.aclk_rose - pins.rst_n_fell <= SETUP_WINDOW);
+      in_reset = reset_edge > 0 && (pins.rst_n_rose < pins.rst_n_fell || pins.rst_n_rose >= pins.aclk_rose);
+
       if (pins.aresetn !== 1'b1 || aresetn_pulsed) begin
         aresetn_pulsed = 0;
         if (pins.axi_awready !== 1'b0 || pins.axi_wready !== 1'b0 || pins.axi_arready !== 1'b0 || pins.axi_bvalid !== 1'b0 ||
@@ -194,30 +248,57 @@ module tsf_slice_tb;
         pins.core_hit_write = 0;
         pins.core_hit_read = 0;
         pins.live_cycles = 0;
+        last_aw_take = 0;
+        last_w_take = 0;
+        last_ar_take = 0;
+        last_write_done = 0;
       end else begin
         if (pins.rst_n === 1'b1) pins.live_cycles++;
         else pins.live_cycles = 0;
-        if (pins.rst_n !== 1'b1) pins.core_low_edges++;
-        else pins.core_low_edges = 0;
+
+        // Transfers at the last edge: allowed at the first two edges after rst_n falls (three within the
+        // setup window). The edge that completes an access decides, so an access completed there ends with
+        // SLVERR, while a lone write half waits for the other and takes the outcome of its edge.
+        if (reset_edge > 0 && (last_aw_take || last_w_take || last_ar_take)) begin
+          if (reset_edge > 2 + reset_window) begin
+            if (in_reset)
+              report::error($sformatf("AXI transfer accepted at aclk edge %0d after rst_n fell, while the core is in reset",
+                                      reset_edge));
+          end else begin
+            if (last_ar_take) pins.core_hit_read = 1;
+            if (last_write_done) pins.core_hit_write = 1;
+          end
+        end
+
+        // An access not answered at the first edge after rst_n falls (the second within the window) ends with SLVERR
+        if (reset_edge == 1 + reset_window) begin
+          if (pins.owe_b && pins.axi_bvalid !== 1'b1) pins.core_hit_write = 1;
+          if (pins.owe_r && pins.axi_rvalid !== 1'b1) pins.core_hit_read = 1;
+        end
 
         // no unknown outputs
         if ($isunknown({pins.axi_awready, pins.axi_wready, pins.axi_arready, pins.axi_bvalid, pins.axi_rvalid}))
           report::error("AXI handshake output unknown");
 
-        // readys stay low while the core is in reset
-        if (pins.core_low_edges > 1 && (pins.axi_awready === 1'b1 || pins.axi_wready === 1'b1 || pins.axi_arready === 1'b1))
-          report::error("AXI ready high while the core is in reset");
+        // readys low from the edge after the last one that may take a transfer, while the core is in reset
+        if (reset_edge >= 2 + reset_window && (pins.rst_n !== 1'b1 || reset_edge == 2 + reset_window) &&
+            (pins.axi_awready === 1'b1 || pins.axi_wready === 1'b1 || pins.axi_arready === 1'b1))
+          report::error($sformatf("AXI ready high after aclk edge %0d since rst_n fell", reset_edge));
 
         // write response
         if (pins.axi_bvalid === 1'b1) begin
           if (!pins.owe_b) report::error("BVALID without an accepted write");
           if ($isunknown(pins.axi_bresp)) report::error("BRESP unknown");
           if (pins.b_shown && pins.axi_bresp !== pins.shown_bresp) report::error("BRESP changed while BVALID waited");
-          if (pins.core_hit_write && pins.axi_bresp !== 2'b10) report::error("write interrupted by a core reset did not end with SLVERR");
+          if (pins.core_hit_write && pins.axi_bresp !== 2'b10) report::error("write met by a core reset did not end with SLVERR");
           pins.b_shown = 1;
           pins.shown_bresp = pins.axi_bresp;
         end else if (pins.b_shown) begin
           report::error("BVALID fell before BREADY");
+        end else if (pins.owe_b) begin
+          pins.b_waited++;
+          if (pins.b_waited == RESPONSE_BOUND)
+            report::error($sformatf("no BVALID within %0d aclk cycles of an accepted write", RESPONSE_BOUND));
         end
 
         // read response
@@ -227,12 +308,16 @@ module tsf_slice_tb;
           if (pins.r_shown && (pins.axi_rresp !== pins.shown_rresp || pins.axi_rdata !== pins.shown_rdata))
             report::error("RDATA or RRESP changed while RVALID waited");
           if (pins.core_hit_read && (pins.axi_rresp !== 2'b10 || pins.axi_rdata !== 32'h0))
-            report::error("read interrupted by a core reset did not end with SLVERR and data 0");
+            report::error("read met by a core reset did not end with SLVERR and data 0");
           pins.r_shown = 1;
           pins.shown_rresp = pins.axi_rresp;
           pins.shown_rdata = pins.axi_rdata;
         end else if (pins.r_shown) begin
           report::error("RVALID fell before RREADY");
+        end else if (pins.owe_r) begin
+          pins.r_waited++;
+          if (pins.r_waited == RESPONSE_BOUND)
+            report::error($sformatf("no RVALID within %0d aclk cycles of an accepted read", RESPONSE_BOUND));
         end
 
         if (pins.axi_bvalid === 1'b1 && pins.axi_bready === 1'b1) begin
@@ -250,25 +335,31 @@ module tsf_slice_tb;
         aw_take = pins.axi_awvalid && pins.axi_awready === 1'b1;
         w_take = pins.axi_wvalid && pins.axi_wready === 1'b1;
         ar_take = pins.axi_arvalid && pins.axi_arready === 1'b1;
-        if ((aw_take || w_take || ar_take) && pins.rst_n !== 1'b1) report::error("AXI transfer accepted while the core is in reset");
         if (aw_take && (pins.seen_aw || pins.owe_b || pins.owe_r)) report::error("write address accepted during another access");
         if (w_take && (pins.seen_w || pins.owe_b || pins.owe_r)) report::error("write data accepted during another access");
         if (ar_take && (pins.seen_aw || pins.seen_w || aw_take || w_take || pins.owe_b || pins.owe_r))
           report::error("read address accepted during another access");
         if (ar_take && (pins.axi_awvalid || pins.seen_aw) && (pins.axi_wvalid || pins.seen_w))
           report::error("read accepted ahead of a complete write that was waiting");
+        last_aw_take = aw_take;
+        last_w_take = w_take;
+        last_ar_take = ar_take;
+        last_write_done = 0;
         if (aw_take) pins.seen_aw = 1;
         if (w_take) pins.seen_w = 1;
         if (pins.seen_aw && pins.seen_w) begin
           pins.seen_aw = 0;
           pins.seen_w = 0;
           pins.owe_b = 1;
+          pins.b_waited = 0;
+          pins.core_hit_write = 0;
+          last_write_done = 1;
         end
-        if (ar_take) pins.owe_r = 1;
-
-        // an access that the core reset meets before it is answered ends with SLVERR
-        if (pins.rst_n !== 1'b1 && pins.owe_b && !pins.b_shown && !(aw_take || w_take)) pins.core_hit_write = 1;
-        if (pins.rst_n !== 1'b1 && pins.owe_r && !pins.r_shown && !ar_take) pins.core_hit_read = 1;
+        if (ar_take) begin
+          pins.owe_r = 1;
+          pins.r_waited = 0;
+          pins.core_hit_read = 0;
+        end
       end
     end
   end

@@ -48,6 +48,15 @@ interface tsf_tb_if;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // Rising aclk edges and the core reset pin, timed by the clock process and the monitor
+  realtime aclk_rose = -1.0;
+  realtime aclk_period = 0.0;
+  longint  aclk_edges = 0;
+  realtime rst_n_fell = 0.0;
+  realtime rst_n_rose = -1.0;
+  longint  edges_before_fall = 0;
+  longint  edges_at_rise = 0;
+
   // Cycle count of clk, and the frame size read from FRAME_SLOTS
   longint cycle = 0;
   int     slots = 48;
@@ -78,8 +87,9 @@ interface tsf_tb_if;
   logic [31:0] shown_rdata = '0;
   bit     core_hit_write = 0;
   bit     core_hit_read = 0;
+  int     b_waited = 0;
+  int     r_waited = 0;
   int     live_cycles = 0;
-  int     core_low_edges = 0;
 
   // TAP state followed from the pins
   int     tap_state = 0;

@@ -587,6 +587,22 @@
     access_at_reset(0);
     access_at_reset(1);
 
+    note("rst_n at offsets around the aclk edges that raise ready and take an access");
+    foreach (edge_names[index])
+      for (int offset = 0; offset < 6; offset++) begin
+        reset_near_edge(1, index, offset);
+        reset_near_edge(0, index, offset);
+      end
+    wait_frames(1);
+
+    note("write address and data accepted on different sides of rst_n");
+    split_write("address at edge 1, data after the release", 0, 1, 0, 0, 21);
+    split_write("address at edge 2, data after the release", 0, 2, 0, 0, 22);
+    split_write("address before the fall, data after the release", 0, 0, 0, 0, 23);
+    split_write("address at edge 1, data in the window", 0, 1, 1, 1, 24);
+    split_write("data at edge 1, address in the window", 1, 1, 1, 1, 25);
+    wait_frames(1);
+
     note("the first egress frame pulse after rst_n, in service and in test mode");
     begin
       int service_delay;
@@ -658,8 +674,8 @@
   endtask
 
   // Pulse rst_n in test mode across the aclk edge at which the slave raises ready to a waiting access.
-  // The register file still sees the core in reset when the access is taken at the next edge, so the
-  // access may end with SLVERR, but its response must come on the channel of its own kind.
+  // An access taken at the next edge, the second after rst_n fell, ends with SLVERR. One taken later
+  // completes normally, and either response must come on the channel of its own kind.
   task pulse_reset_at_ready(bit write);
     logic [31:0] data;
     logic [1:0] resp;
@@ -737,9 +753,9 @@
     end
   endtask
 
-  // Assert rst_n just after the slave raised ready to a waiting access, before the edge that would
-  // take it. The slave must not take it while the core is in reset; the bus monitor fails a handshake
-  // then. Taken later, after the release, the access must complete normally.
+  // Assert rst_n just after the slave raised ready to a waiting access, before the edge that takes it.
+  // Taken at that edge, the first after rst_n fell, the access ends with SLVERR. Taken after the
+  // release, it completes normally.
   task access_at_reset(bit write);
     logic [31:0] data;
     logic [1:0] resp;
@@ -808,6 +824,277 @@
     end
     shadow_open[1][5] = 0;
     read_done(shadow_addr(1, 5), data, resp, accepted, answered);
+  endtask
+
+  // Edges and offsets of rst_n in reset_near_edge
+  string edge_names[2] = '{"the edge that raises ready", "the edge that takes the access"};
+
+  function real edge_offset(int offset);
+    case (offset)
+      0: return -vif.aclk_period / 2.0;
+      1: return -2.0;
+      2: return -0.03;
+      3: return 0.0;
+      4: return 0.03;
+      default: return 2.0;
+    endcase
+  endfunction
+
+  function string offset_name(int offset);
+    real value;
+    value = edge_offset(offset);
+    if (offset == 0) return "at the clk edge before";
+    if (value == 0.0) return "exactly at";
+    if (value < 0.0) return $sformatf("%0d ps before", int'(-value * 1000.0));
+    return $sformatf("%0d ps after", int'(value * 1000.0));
+  endfunction
+
+  // Assert rst_n at an offset from an aclk edge of a waiting access, and offer the opposite access as
+  // soon as the first is taken. The first access is taken at most two edges after rst_n falls (three
+  // within the setup window) and ends with SLVERR. The second waits with ready low while the core is in
+  // reset and completes normally after the release. The bus monitor checks every edge on the way.
+  task reset_near_edge(bit write, int edge_index, int offset);
+    logic [11:0] entry_addr;
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    logic [31:0] next_data;
+    logic [1:0] next_resp;
+    longint next_accepted;
+    longint next_answered;
+    longint taken_edge;
+    realtime taken_at;
+    realtime fall_at;
+    longint from_fall;
+    longint next_offered;
+    string kind;
+    string next_kind;
+    string outcome;
+    string answer;
+    entry_addr = shadow_addr(2, 17);
+    entry = make_entry(0, write ? 5 : 7, 17);
+    kind = "read";
+    next_kind = "write";
+    if (write) begin
+      kind = "write";
+      next_kind = "read";
+    end
+
+    // Offer the access at a post-edge point, so that the slave raises ready at the next edge
+    align();
+    fall_at = vif.aclk_rose + real'(edge_index + 1) * vif.aclk_period + edge_offset(offset);
+    if (write) begin
+      vif.axi_awaddr = entry_addr;
+      vif.axi_wdata = entry;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wvalid = 1'b1;
+    end else begin
+      vif.axi_araddr = ADDR_DESIGN_ID;
+      vif.axi_arvalid = 1'b1;
+    end
+
+    fork
+      begin
+        #(fall_at - $realtime);
+        vif.rst_n = 1'b0;
+        clear_bus_registers();
+        model.idle_change(vif.cycle, vif.cycle + 1, 8'h00);
+        wait_cycles(40);
+        core_reset_release();
+      end
+      begin
+        if (write)
+          fork
+            wait_ready(0, accepted);
+            wait_ready(1, accepted);
+          join
+        else
+          wait_ready(2, accepted);
+        taken_at = vif.aclk_rose;
+        taken_edge = vif.aclk_edges;
+        next_offered = vif.cycle;
+        fork
+          wait_response(!write, 0, resp, data, answered);
+          if (write) begin
+            axi_read_timed(entry_addr, 0, next_data, next_resp, next_accepted, next_answered);
+          end else begin
+            axi_write_timed(entry_addr, entry, 4'hF, 0, 0, 0, next_resp, next_accepted, next_answered);
+            last_write_answered = next_answered;
+          end
+        join
+      end
+    join
+
+    // Check the first access against the edge that took it
+    if (taken_at < vif.rst_n_fell) begin
+      outcome = "taken before the fall";
+      if (resp === 2'b00 && !write) read_done(ADDR_DESIGN_ID, data, resp, accepted, answered);
+    end else if (taken_at < vif.rst_n_rose) begin
+      from_fall = taken_edge - vif.edges_before_fall;
+      outcome = $sformatf("taken at aclk edge %0d after the fall", from_fall);
+      if (resp === 2'b00) error($sformatf("%s taken at aclk edge %0d after rst_n fell answered OKAY", kind, from_fall));
+    end else begin
+      outcome = "taken after the release";
+      if (write) write_done(entry_addr, entry, 4'hF, resp, accepted, answered, 1);
+      else read_done(ADDR_DESIGN_ID, data, resp, accepted, answered);
+    end
+    if (resp === 2'b10 && !write && data !== 32'h0) error($sformatf("read answered SLVERR with data 0x%08h", data));
+    if (resp !== 2'b10 && resp !== 2'b00) error($sformatf("%s met by rst_n answered %b", kind, resp));
+    answer = $sformatf("%b", resp);
+    if (resp === 2'b10) answer = "SLVERR";
+    if (resp === 2'b00) answer = "OKAY";
+    note($sformatf("rst_n %s %s, %s: %s, answered %s", offset_name(offset), edge_names[edge_index], kind, outcome,
+                   answer));
+
+    // Check the access that waited through the reset
+    if (next_offered < release_cycle) begin
+      note($sformatf("the %s after it taken %0d cycles after rst_n rose", next_kind, next_accepted - release_cycle));
+      if (next_accepted <= release_cycle) error("an access offered during the core reset was taken before the release");
+      if (next_accepted - release_cycle > 18) error("AXI ready low for more than eight aclk cycles after rst_n rose");
+    end
+    if (write) begin
+      read_done(entry_addr, next_data, next_resp, next_accepted, next_answered);
+    end else begin
+      write_done(entry_addr, entry, 4'hF, next_resp, next_accepted, next_answered, 1);
+      axi_check(entry_addr);
+    end
+  endtask
+
+  function bit channel_ready(int channel);
+    case (channel)
+      0: return vif.axi_awready === 1'b1;
+      1: return vif.axi_wready === 1'b1;
+      default: return vif.axi_arready === 1'b1;
+    endcase
+  endfunction
+
+  // Assert rst_n from the bench, and clear what it clears in the register copies
+  task reset_fall(bit same_step);
+    if (same_step) vif.rst_n <= 1'b0;
+    else vif.rst_n = 1'b0;
+    clear_bus_registers();
+    model.idle_change(vif.cycle, vif.cycle + 2, 8'h00);
+  endtask
+
+  // Split a write around a core reset: the first half alone at aclk edge first_edge from the fall (0 for
+  // the edge before it), the second at once or after the release. The edge that completes the write
+  // decides, so SLVERR with the entry cleared inside the window, OKAY with the entry written after it.
+  // With same_step set, rst_n falls in the time step of the edge that takes the first half, after the
+  // slave sampled it. The synchronizers then see the fall one edge late, as they may within the setup
+  // window, and the window has three edges. The slave leaves an idle edge between two ready pulses, so
+  // only then can it take the second half inside the window.
+  task split_write(string name, bit data_first, int first_edge, bit same_step, bit second_in_window, int slot);
+    logic [11:0] entry_addr;
+    logic [31:0] entry;
+    logic [31:0] expected_entry;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] expected;
+    logic [1:0] read_resp;
+    longint accepted;
+    longint answered;
+    longint read_accepted;
+    longint read_answered;
+    longint first_taken;
+    longint second_taken;
+    realtime completed_at;
+    int first_channel;
+    int second_channel;
+    bit in_window;
+    string answer;
+    string second_place;
+    entry_addr = shadow_addr(3, slot);
+    entry = make_entry(0, 1 + slot % 11, slot);
+    first_channel = data_first ? 1 : 0;
+    second_channel = data_first ? 0 : 1;
+
+    // Offer the first half alone at a post-edge point
+    align();
+    vif.axi_awaddr = entry_addr;
+    vif.axi_wdata = entry;
+    vif.axi_wstrb = 4'hF;
+    if (data_first) vif.axi_wvalid = 1'b1;
+    else vif.axi_awvalid = 1'b1;
+
+    fork
+      // Release rst_n a while after it falls
+      begin
+        while (vif.rst_n !== 1'b0) @(posedge vif.clk);
+        wait_cycles(40);
+        core_reset_release();
+      end
+
+      // Place the fall against the edges that raise ready and take the first half, then offer the second
+      begin
+        if (same_step) begin
+          do begin
+            pre_edge();
+            if (channel_ready(first_channel)) break;
+            post_edge();
+          end while (1);
+          @(posedge vif.aclk);
+          reset_fall(1);
+          first_taken = vif.aclk_edges;
+          #(1.0);
+          last_post_edge = $realtime;
+          vif.axi_awvalid = 1'b0;
+          vif.axi_wvalid = 1'b0;
+        end else begin
+          if (first_edge == 2) reset_fall(0);
+          if (first_edge == 1) begin
+            do post_edge(); while (!channel_ready(first_channel));
+            reset_fall(0);
+          end
+          wait_ready(first_channel, accepted);
+          first_taken = vif.aclk_edges;
+          if (first_edge == 0) reset_fall(0);
+        end
+
+        if (!second_in_window) begin
+          while (vif.rst_n !== 1'b1) @(posedge vif.clk);
+          align();
+        end
+        if (data_first) vif.axi_awvalid = 1'b1;
+        else vif.axi_wvalid = 1'b1;
+        wait_ready(second_channel, accepted);
+        second_taken = vif.aclk_edges;
+        completed_at = vif.aclk_rose;
+        wait_response(0, 0, resp, data, answered);
+        last_write_answered = answered;
+      end
+    join
+    settle();
+
+    // Check that the halves met the edges the case needs
+    if (first_taken - vif.edges_before_fall != first_edge)
+      error($sformatf("bench: %s, first half taken at aclk edge %0d after the fall", name, first_taken - vif.edges_before_fall));
+    in_window = completed_at >= vif.rst_n_fell && completed_at < vif.rst_n_rose;
+    if (in_window != second_in_window)
+      error($sformatf("bench: %s, second half taken %s the window", name, in_window ? "inside" : "outside"));
+    if (in_window) begin
+      second_place = $sformatf("edge %0d", second_taken - vif.edges_before_fall);
+    end else begin
+      second_place = $sformatf("%0d cycles after the release", accepted - release_cycle);
+      if (accepted - release_cycle > 18) error("AXI ready low for more than eight aclk cycles after rst_n rose");
+    end
+
+    // Check the response against the completing edge, then the entry
+    expected = in_window ? 2'b10 : 2'b00;
+    expected_entry = in_window ? ENTRY_RESET : entry;
+    answer = (resp === 2'b10) ? "SLVERR" : (resp === 2'b00) ? "OKAY" : $sformatf("%b", resp);
+    if (resp !== expected)
+      error($sformatf("split write (%s) completed %s the window answered %s", name, in_window ? "inside" : "after",
+                      answer));
+    else if (!in_window)
+      write_done(entry_addr, entry, 4'hF, resp, accepted, answered, 1);
+    axi_read_timed(entry_addr, 0, data, read_resp, read_accepted, read_answered);
+    if (read_resp !== 2'b00 || data !== expected_entry)
+      error($sformatf("split write (%s): SHADOW_MAP(3, %0d) read %b 0x%08h, expected 0x%08h", name, slot, read_resp, data,
+                      expected_entry));
+    note($sformatf("%s: second half at %s, answered %s, entry 0x%08h", name, second_place, answer, data));
   endtask
 
   // Release rst_n just after a reference and time the first egress frame pulse of the free-running counter
