@@ -174,7 +174,7 @@ Findings
      - high
      - The ready outputs are gated by ``bus_core_reset``, a reset
        synchronizer of ``rst_n`` on ``aclk``, so they fall as soon as
-       ``rst_n`` falls.
+       ``rst_n`` falls. Replaced by the fix of L1.
      - test=reset_core
    * - DR16
      - After a pulse of ``aresetn`` across a single ``aclk`` edge, the answer
@@ -193,6 +193,70 @@ Findings
      - The lookup has two register stages, started one cycle earlier so that
        latency and the changeover slot stay, and the read-back has three.
      - *Placement: the map paths at 140 MHz*; sign-off slack (*First whole sign-off run*)
+
+Layout review
+-------------
+
+After the first sign-off the design was reviewed again from what had landed:
+the records, constraints, flow scripts, the AXI slave's RTL and the layout
+picture. L1 to L5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``axi_awready`` and ``axi_awvalid`` are high and ``rst_n`` falls
+       30 ps before an ``aclk`` edge. The fix of DR15 cleared the ready
+       outputs asynchronously, between edges, so the master's flop at the
+       end of the chip's wire could still see the handshake while the
+       slave's own logic did not, and the write then got no response. A
+       false path from ``rst_n`` hid the case from timing.
+     - high
+     - ``rst_n`` reaches the slave through ``bus_core_sync``, two ``aclk``
+       flops without a clear, so the ready outputs change only just after
+       ``aclk`` edges. An access completed at the two edges before they fall
+       is answered with ``SLVERR``, the edge that completes an access decides
+       its outcome, and the false paths from ``rst_n`` and ``test_mode`` to
+       the ready outputs are gone.
+     - test=reset_core, which asserts ``rst_n`` at six offsets around two
+       ``aclk`` edges (24 cases), on the RTL and on the routed netlist
+       (``make netlist-bench``); its bus monitor fails on the earlier RTL
+   * - L2
+     - CI ended with a fixed line that claimed five passed steps, whatever
+       ran.
+     - low
+     - ``make ci`` runs each step on its own and prints the counts of the
+       steps that passed and failed, and fails when one failed.
+     - CI
+   * - L3
+     - The run records gave slack figures but no paths, so nothing showed
+       what limits the design.
+     - medium
+     - A closure record lists, for each mode, the worst setup path at the
+       slow corner and the worst hold path at the fast corner, and the worst
+       endpoints by path class, from the sign-off run of the final layout.
+     - *Closure: worst paths of the final layout* (runs)
+   * - L4
+     - The east column, about 325 x 1,346 um, held only the egress
+       registers, while the egress 3 map spilled 129 flops through the gaps
+       of row 3 into the south band and overflowed the eastern gap's mouth.
+     - medium
+     - The spare width goes into the bank gaps (110 um), and the egress 3
+       map is seeded over the east third of channel B. Better than the
+       earlier floorplan on overflow and on setup at global route.
+     - *Floorplan: the bank gaps and the egress 3 map* (runs); sign-off
+   * - L5
+     - A run record named its build folders by absolute paths of the build
+       machine.
+     - low
+     - Build folders are named relative to the checkout.
+     - *Floorplan: where the spare width goes* (runs)
 
 Adopted rules
 -------------

@@ -529,6 +529,16 @@ A 40 um gap gives about 83 tracks on each of the vertical layers Metal2 and
 Metal4, against roughly 75 map write and read signals from the north band and
 50 BIST signals from the south band that must reach the far channel.
 
+The frozen core is 2,699 um wide. The west column takes 230 um and each bank
+gap 110 um, so a macro row spans 2,329 um and the east column keeps 141 um for
+the egress registers beside their pins. The spare width went into the gaps
+because they carry every route across a row below Metal5, and the egress 3 map
+is seeded over the east third of channel B, so that it stays in its channel
+instead of spilling through the gaps of row 3 into the south band. Both
+choices came from the trials in *Floorplan: the bank gaps and the egress 3
+map* (runs), which compared them with the earlier floorplan (west column
+170 um, gaps 48 um, east column 325 um) at global route.
+
 The write bus leaves W1 at the west end of each channel and runs east along
 it, shrinking at each bank. The read data is registered at the macro pins
 (384 bits), reduced to one byte per bank, and merged beside bank 2, so only 16
@@ -710,7 +720,8 @@ At 64 slots synthesis gives about 0.585 mm2 of cells, and 0.714 mm2 with the
 scan flops. The core area is then (1.155 + 0.714) / 0.52 = 3.59 mm2, which at
 two to one is about 2.68 x 1.34 mm. A macro row with two 48 um gaps takes
 3 x 702.83 + 2 x 48 = 2,204 um, which leaves about 470 um across for the two
-columns and the halos. The four rows take 548 um of height, which leaves about
+columns and the halos. With the frozen core and 110 um gaps the row takes
+2,329 um, and the columns 230 and 141 um. The four rows take 548 um of height, which leaves about
 790 um for the two channels, the gap and the two bands.
 
 Sign-off figures

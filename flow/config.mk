@@ -25,8 +25,10 @@ export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 11.34
 export NORTH_BAND = 40
 export SOUTH_BAND = 60
-export WEST_COLUMN = 170
-export BANK_GAP = 48
+# The spare width goes into the bank gaps, which carry every route across a macro row below Metal5,
+# and leaves the east column 141 um for the egress registers.
+export WEST_COLUMN = 230
+export BANK_GAP = 110
 export MACRO_HALO = 4
 export MIN_BANK_GAP = 40
 export CHECK_UTILIZATION_TOLERANCE = 0.5
@@ -75,6 +77,9 @@ export SEED_CHANNEL_B = egress?[23]?.map.*
 export SEED_SOUTH_BAND = tap.* mbist.*
 export SEED_WEST_COLUMN = ingress_align.* frame_timer.* slot_memory.w1_*
 export SEED_EAST_COLUMN = egress*.select.egress_*
+# Seeded over the whole channel, the egress 3 map spread in three clusters and spilled 129 flops
+# through the bank gaps of row 3 into the south band, whose wires overflowed the eastern gap's mouth.
+export SEED_CHANNEL_B_EAST = egress?3?.map.*
 export SEED_FANOUT_LIMIT = 40
 export FENCE_WEST_COLUMN = slot_memory.w1_*
 export SEED_PASSES = 20

@@ -201,28 +201,6 @@ dict for {part members} $fences {
   puts "global_place: [llength $members] write registers fenced in the west column beside [string tolower $part]"
 }
 
-# Fence units in their part of the floorplan, where a setting names them
-foreach part {NORTH_BAND CHANNEL_A CHANNEL_B SOUTH_BAND} {
-  if {![info exists ::env(FENCE_$part)] || $::env(FENCE_$part) eq ""} continue
-  lassign [dict get $boxes $part] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block fence_$part]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region fence_$part]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $::env(FENCE_$part) {
-      if {[string match $pattern $name]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts "global_place: $members cells fenced in [string tolower $part]"
-}
-
 # Place for timing and routing, at a density that keeps each unit together
 # The channels have room to spare, so a lower target would only stretch the buses.
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
