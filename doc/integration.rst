@@ -60,8 +60,9 @@ The block samples ``rst_n`` on ``aclk`` through a synchronizer of its own,
 and the AXI ready outputs change only just after ``aclk`` edges. They fall at
 the second ``aclk`` edge after ``rst_n`` falls (the third if it falls inside
 an edge's setup window) and rise again at most eight ``aclk`` cycles after
-``rst_n`` rises. A transfer that the master sees accepted in that window is
-answered with ``SLVERR``, so a bus master needs no knowledge of the core
+``rst_n`` rises. An access that the slave completes in that window is
+answered with ``SLVERR``, and a write of which only one part was accepted
+there waits for the other, so a bus master needs no knowledge of the core
 reset. Treat ``rst_n`` as asynchronous to ``aclk`` at the chip level.
 
 ``trst_n`` resets the TAP directly, with no synchronizer, so that the TAP

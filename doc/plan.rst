@@ -306,8 +306,8 @@ after it. In summary:
   flag and count, the idle byte, the alarms and the BIST results, and stops a
   running BIST. The egress ports drive 0. The AXI slave keeps running. Its
   ready outputs fall at the second ``aclk`` edge after ``rst_n`` falls, and it
-  answers every access that the reset meets or that it takes in that window
-  with ``SLVERR``. The TAP keeps running,
+  answers every access that the reset meets or that it completes in that
+  window with ``SLVERR``. The TAP keeps running,
   shows the core in reset and takes no BIST request.
 * ``aresetn`` alone resets the AXI slave. A write whose address and data were
   both accepted is applied without a response, and a write of which only one
@@ -352,8 +352,12 @@ and low at the slave's own handshake logic, which would leave the write or
 read without a response. With the synchronizer the slave can still take a
 transfer at the first two ``aclk`` edges after ``rst_n`` falls. By the
 second edge the register file's copy of the core reset, ``core_ready``, is
-low, so the slave answers that transfer with ``SLVERR``, as it answers an
-access that the reset interrupts, and no access hangs.
+low, so the slave answers an access completed there with ``SLVERR``, as it
+answers an access that the reset interrupts, and no access hangs. One part
+of a write taken there waits for the other, and the write is carried out
+normally if it completes after the release. ``core_ready`` falls before
+``bus_core_sync`` does only because ``aclk`` is ``clk`` divided by two with
+aligned edges.
 
 ``trst_n`` resets the TAP directly, on assertion and on release, as IEEE
 1149.1 expects. It is timed against ``tck`` like the other TAP pins, so that
