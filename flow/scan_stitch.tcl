@@ -88,6 +88,17 @@ dict for {clock members} $by_clock {
 }
 set ordered [path_order [dict get $by_clock $main_clock] $band]
 
+# Keep a synchronizer's first stage off the ends of a clock's run and off chain ends, because its
+# output may feed only its own second stage in service, and a lockup latch or scan_out has no
+# multiplexer that test_mode and scan_en close
+set sync_pattern $::env(SCAN_SYNC_FIRST)
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+proc synchronizer_first {flop} {
+  return [string match $::sync_pattern [plain_name [lindex $flop 0]]]
+}
+
 # Splice each other clock's flops in as one run where the path passes nearest to them, inside
 # one chain, so that every chain begins and ends on the main clock and changes clock twice at most
 set lengths {}
@@ -126,6 +137,24 @@ dict for {clock members} $by_clock {
   set first [expr {$start + 1}]
   set last [expr {$start + $length - 1 - [llength $run]}]
   set at [expr {min(max($best, $first), $last)}]
+  set shift 0
+  while {[synchronizer_first [lindex $ordered [expr {$at - 1}]]]} {
+    incr shift
+    set at [expr {$at + ($shift % 2 ? $shift : -$shift)}]
+    if {$at < $first || $at > $last} {
+      error "scan_stitch: no place in chain for the $clock run away from a synchronizer's first stage"
+    }
+  }
+  set end [expr {[llength $run] - 1}]
+  for {set index $end} {$index >= 0 && [synchronizer_first [lindex $run $index]]} {incr index -1} {}
+  if {$index < 0} {
+    error "scan_stitch: the $clock run holds synchronizer first stages only"
+  }
+  if {$index != $end} {
+    set tail [lindex $run $end]
+    lset run $end [lindex $run $index]
+    lset run $index $tail
+  }
   set ordered [linsert $ordered $at {*}$run]
 }
 
@@ -138,10 +167,6 @@ foreach length $lengths {
 }
 
 # End no chain on a synchronizer's first stage
-set sync_pattern $::env(SCAN_SYNC_FIRST)
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
 set fixed_chains {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]

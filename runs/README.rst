@@ -5,7 +5,9 @@ One row for each run that decided something. Slack in ns at the slow corner
 for setup and the fast corner for hold (ideal clocks up to placement),
 overflow in gcell edges over the adjusted capacity after global routing, DRC
 as the router's count (and the deck's where the whole sign-off ran), area as
-standard cells plus macros in um2.
+standard cells plus macros in um2. The trials of the bank gaps and the egress
+3 map give slack and overflow at the routing stage's first global route, where
+they were judged.
 
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 Run                         Commit      Stage reached   WNS      TNS      Hold     Overflow  DRC   Area
@@ -19,6 +21,12 @@ First whole sign-off run    ``660367e`` SIGNOFF PASS    +0.559   0.000    +0.068
 Wider bank gaps (trial)     ``854e6b0`` placement       +0.554   0.000    -0.672   27        n/a   1,936,506
 Wider west column (trial)   ``854e6b0`` placement       -0.085   -0.085   -0.685   97        n/a   1,935,655
 Second whole sign-off run   ``3869ca2`` SIGNOFF PASS    +0.559   0.000    +0.068   5         0     2,026,504
+In use, after L1 (trial)    ``7bc412c`` final           +0.504   0.000    +0.013   4         n/a   n/a
+Wider gaps (trial)          ``a19b05a`` final           +0.307   0.000    -0.093   0         n/a   n/a
+Map fence (trial)           ``a19b05a`` placement       n/a      n/a      n/a      16,604    n/a   n/a
+South band fence (trial)    ``a19b05a`` global route    n/a      n/a      n/a      225       n/a   n/a
+Map seeded east (trial)     ``a19b05a`` final           +0.488   0.000    -0.029   0         n/a   n/a
+Gaps, map seeded east       ``a19b05a`` final           +0.587   0.000    -0.020   0         n/a   n/a
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -38,3 +46,6 @@ Records
   shift on the final netlist, the peak, and the drop at 1.25 times each.
 - *Second whole sign-off run*: the run after RTL freeze, with the BIST window,
   coverage in CI and the gates-open check of the TAP run.
+- *Floorplan: the bank gaps and the egress 3 map*: why the egress 3 map
+  overflowed the eastern gap's mouth, the fences and seeds tried, and why the
+  spare width now goes into the bank gaps.
