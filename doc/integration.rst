@@ -96,11 +96,11 @@ is:
 ======================== ============== ============================================
 Workload                 Power          Source
 ======================== ============== ============================================
-Full traffic             113.3 mW       sign-off power check (106.3 mW in the
+Full traffic             113.6 mW       sign-off power check (106.5 mW in the
                                         project's own run)
-BIST on all 12 macros    74.7 mW        sign-off power check over the BIST window
-                                        (67.0 mW in the project's own run)
-Scan shift at 25 MHz     23.2 mW        the project's own run, random bits in
+BIST on all 12 macros    75.2 mW        sign-off power check over the BIST window
+                                        (67.5 mW in the project's own run)
+Scan shift at 25 MHz     23.6 mW        the project's own run, random bits in
                                         every chain
 ======================== ============== ============================================
 

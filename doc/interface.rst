@@ -271,7 +271,7 @@ complete at one of those edges after ``rst_n`` falls is answered with
 fell and was not yet answered at the first rising ``aclk`` edge after it (the
 second when ``rst_n`` falls inside that edge's setup window). A write
 answered with ``SLVERR`` this way may or may not have been applied, and the
-reset clears both maps in any case.
+reset clears every register that a write can reach in any case.
 
 One part of a write that is accepted in that window waits for the other, and
 the edge that completes the write decides. Because the slave leaves an idle

@@ -691,9 +691,9 @@ cycle. Scan shift runs at 25 MHz with the macros idle:
 Workload               Sign-off   Own run    Worst rail at 1.25 times
                                              (own run)
 ====================== ========== ========== ========================
-Full traffic           113.3 mW   106.3 mW   VSS 1.43%
-BIST on all 12 macros  74.7 mW    67.0 mW    VSS 1.36%
-Scan shift             not run    23.2 mW    VSS 0.29%
+Full traffic           113.6 mW   106.5 mW   VSS 1.44%
+BIST on all 12 macros  75.2 mW    67.5 mW    VSS 1.39%
+Scan shift             not run    23.6 mW    VSS 0.26%
 ====================== ========== ========== ========================
 
 The project's own run (``make ir-workloads``) reads the resistances of the

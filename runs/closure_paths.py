@@ -67,6 +67,8 @@ def read_paths(report, default_check):
             current["check"] = match.group(1)
         if re.search(r"\(output port clocked by", line):
             current["check"] = "output"
+        if line.startswith("Path Group: path delay"):
+            current["check"] = "max delay" if default_check == "setup" else "min delay"
         match = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line)
         if match:
             current["slack"] = float(match.group(1))
@@ -124,12 +126,16 @@ def main():
     # Print the worst setup path at the slow corner and the worst hold path at the fast one
     print("Worst path of each mode")
     for mode in MODES:
-        for corner, report, checks in ((arguments.slow, "setup.rpt", ("setup",)), (arguments.fast, "hold.rpt", ("hold",))):
+        for corner, report, checks in ((arguments.slow, "setup.rpt", ("setup",)),
+                                       (arguments.slow, "setup.rpt", ("setup", "max delay")),
+                                       (arguments.fast, "hold.rpt", ("hold",))):
             folder = arguments.run / "timing" / mode / corner
             path = worst_path(folder / report, checks)
+            if len(checks) > 1 and path["check"] == "setup":
+                continue
             launch, capture = clock_pins(path)
             steps = ", ".join(f"{pin} {delay:.3f}" for delay, pin in largest_steps(path, 3))
-            print(f"{mode}\t{checks[0]}\t{corner}\t{path['slack']:.3f}\t{path['start']}\t{path['end']}\t"
+            print(f"{mode}\t{path['check']}\t{corner}\t{path['slack']:.3f}\t{path['start']}\t{path['end']}\t"
                   f"{'-' if launch is None else f'{launch:.3f}'}\t{'-' if capture is None else f'{capture:.3f}'}\t"
                   f"{path_class(path['start'], path['end'])}\t{steps}")
 

@@ -73,6 +73,24 @@ sign-off's worst VDD point lies there too (``input9592`` at 10.5, 551.7 um),
 while the own run's is the root of the clk tree in channel B
 (``clkbuf_1_0_0_clk`` at 1501.2, 439.0 um).
 
+On the final layout
+-------------------
+
+The layout of commit ``caf102c`` (110 um bank gaps, *Third whole sign-off
+run*) gives, with the same runs (``make checks`` and ``make
+signoff-bist-power`` at that commit):
+
+=================== ========= ============== ============== ======== =============== ===============
+Workload            Sign-off  Sign-off VDD   Sign-off VSS   Own run  Own VDD, 1.25x  Own VSS, 1.25x
+=================== ========= ============== ============== ======== =============== ===============
+Full traffic        113.6 mW  0.30%          0.43%          106.5 mW 1.192%          1.442%
+BIST, 12 macros     75.2 mW   0.25%          0.38%          67.5 mW  0.833%          1.392%
+Scan shift, 25 MHz  not run   not run        not run        23.6 mW  0.261%          0.263%
+=================== ========= ============== ============== ======== =============== ===============
+
+Full traffic stays the peak, and the worst rail at 1.25 times is the traffic
+workload's VSS at 1.442% in the own run.
+
 Failing inputs
 --------------
 
