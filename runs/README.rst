@@ -27,6 +27,8 @@ Map fence (trial)           ``a19b05a`` placement       n/a      n/a      n/a   
 South band fence (trial)    ``a19b05a`` global route    n/a      n/a      n/a      225       n/a   n/a
 Map seeded east (trial)     ``a19b05a`` final           +0.488   0.000    -0.029   0         n/a   n/a
 Gaps, map seeded east       ``a19b05a`` final           +0.587   0.000    -0.020   0         n/a   n/a
+Whole sign-off, stopped     ``94a7285`` crossings fail  +0.653   0.000    +0.078   1         n/a   2,038,510
+Third whole sign-off run    ``caf102c`` SIGNOFF PASS    +0.653   0.000    +0.078   2         0     2,038,510
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -49,3 +51,8 @@ Records
 - *Floorplan: the bank gaps and the egress 3 map*: why the egress 3 map
   overflowed the eastern gap's mouth, the fences and seeds tried, and why the
   spare width now goes into the bank gaps.
+- *Third whole sign-off run*: the run of the layout that the README
+  describes, after the core reset change of L1 and the new floorplan, and the
+  stopped run whose scan chain fed a lockup latch from a synchronizer.
+- *Closure: worst paths of the final layout*: the worst setup and hold path of
+  each mode, the worst endpoints by path class, and what limits the design.

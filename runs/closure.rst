@@ -16,21 +16,21 @@ sign-off aligns the port's clock to.
 Worst path of each mode
 -----------------------
 
-========= ========= ======= ================================== ================================ ======== ========
-Mode      Check     Slack   Start                              End                              Launch   Capture
-========= ========= ======= ================================== ================================ ======== ========
-func      setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]`` 1.760    1.613
-func      hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``       0.732    0.803
-shift     max delay +3.020  ``rst_n``                          ``egress[1].map.active[206]``    n/a      n/a
-shift     setup     +17.276 ``tap.state[2]``                   ``tap.tdo``                      0.570    0.515
-shift     hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``       0.732    0.803
-capture   setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]`` 1.760    1.613
-capture   hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``       0.732    0.803
-bist      setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]`` 1.760    1.613
-bist      hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``       0.732    0.803
-tap       setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]`` 1.760    1.613
-tap       hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``       0.732    0.803
-========= ========= ======= ================================== ================================ ======== ========
+========= ========= ======= ================================== ================================== ======== ========
+Mode      Check     Slack   Start                              End                                Launch   Capture
+========= ========= ======= ================================== ================================== ======== ========
+func      setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]``  1.760    1.613
+func      hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``         0.732    0.803
+shift     max delay +3.020  ``rst_n``                          ``egress[1].map.active[206]``      n/a      n/a
+shift     setup     +17.276 ``tap.state[2]``                   ``tap.tdo``                        0.570    0.515
+shift     hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``         0.732    0.803
+capture   setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]``  1.760    1.613
+capture   hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``         0.732    0.803
+bist      setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]``  1.760    1.613
+bist      hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``         0.732    0.803
+tap       setup     +0.653  ``slot_memory.macro[8].sram``      ``slot_memory.macro[8].dout[18]``  1.760    1.613
+tap       hold      +0.078  ``ing_fp[1]``                      ``ingress_align.fp_in[1]``         0.732    0.803
+========= ========= ======= ================================== ================================== ======== ========
 
 Slack and latencies in ns. In shift mode every clock runs at 40 ns, so the
 binding path is the reset pin's bound of one core period (``set_max_delay``
