@@ -103,6 +103,16 @@ bound that does not rest on the timed ``clk`` to ``aclk`` crossing of
 ``core_ready``. The design is not changed to remove the mutant, and no test
 at the pins can tell the two apart, so the survivor is listed here.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit ``f192fd3`` rebuilt synthesis and
+the layout, whose final DEF equals the one judged above, and its whole run
+ended in SIGNOFF PASS (the lock check had no locked copy in that folder, and
+the record check found all 23 figures within 2% of ``runs/signoff.csv``). The
+BIST power run and ``make checks`` passed next. The whole target took 107
+minutes on 15 cores, 91 of them in DRC.
+
 Failed attempt
 --------------
 
