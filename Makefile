@@ -47,7 +47,7 @@ SIGNOFF_MODES = func shift capture bist tap
 COMMON_VARS = DESIGN TECH_LEF THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
 SYNTH_VARS = DESIGN TECH_LEF SYNTH_DONT_USE SYNTH_RESETS SYNTH_SDC
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y NORTH_BAND SOUTH_BAND WEST_COLUMN BANK_GAP \
-    MIN_BANK_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL AXI_PIN_SPAN MIN_ROUTING_LAYER \
+    MIN_BANK_GAP MACRO_HALO PIN_ORDER PIN_OFFSET_TOLERANCE AXI_PIN_SPAN MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE CHECK_UTILIZATION_GROWTH
 SCAN_VARS = SCAN_TAP_INSTANCE SCAN_KEEP_PLAIN
 PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_RAIL_VIA_COLUMNS PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_STEP PDN_TM1_PITCH PDN_TM1_GROUP TAP_SIZE TAP_SHARES MACRO_HALO
@@ -130,7 +130,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call hash_inputs,tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES),$(SYNTH_VARS))
 
 $(LAYOUT_DIR)/1_floorplan.sha: $(NETLIST) FORCE
-	$(call hash_inputs,$(NETLIST) flow/load.tcl flow/floorplan.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FLOORPLAN_VARS))
+	$(call hash_inputs,$(NETLIST) flow/load.tcl flow/floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) $(SDC_SOURCES),$(COMMON_VARS) $(FLOORPLAN_VARS))
 
 $(LAYOUT_DIR)/2_scan_swap.sha: $(LAYOUT_DIR)/1_floorplan.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/1_floorplan.odb flow/load.tcl flow/scan_swap.tcl $(SDC_SOURCES),$(COMMON_VARS) $(SCAN_VARS))
@@ -154,7 +154,7 @@ $(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
 
 # The floorplan check of a stitched stage writes its chain description
 $(LAYOUT_DIR)/%.chains: $(LAYOUT_DIR)/%.check ;

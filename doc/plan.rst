@@ -401,8 +401,13 @@ register, the falling-edge flops of ``tdo`` and ``tdo_en``, and the SCAN_CTRL
 bits. Shifting those would change the TAP state or the test settings in the
 middle of a pattern. Scan flops replace the functional flops after the
 floorplan. After global placement a script stitches 16 chains, from
-``scan_in[i]`` to ``scan_out[i]``, in placement order. The longest chain must
-be within 2% of the shortest. At about 8,900 scan flops a chain holds about
+``scan_in[i]`` to ``scan_out[i]``, in placement order. The die is cut into 16
+strips from west to east, each holding one chain's share of the ``clk``
+flops. Chain ``i`` runs north through the west half of strip ``i`` and back
+south through its east half, so that it begins and ends at the south edge
+beside its scan pins. The ``aclk`` and ``tck`` flops join, each clock as one
+run between two lockup latches, the chain whose strip holds their centre. The
+longest chain must be within 2% of the shortest. At about 8,900 scan flops a chain holds about
 556 flops, so the rule leaves a spread of 11 flops. A pattern shifts in about
 556 cycles, or 22 us at 25 MHz.
 
@@ -548,6 +553,37 @@ it, shrinking at each bank. The read data is registered at the macro pins
 (384 bits), reduced to one byte per bank, and merged beside bank 2, so only 16
 bits per channel, 32 in all, reach the east column. The channel height comes
 from the first placement, not from this plan.
+
+Pin order
+~~~~~~~~~
+
+Every pin has a fixed place, written in the pin order of the floorplan
+(``flow/pin_order.txt``), and the floorplan script places each pin there. The
+order follows the data flow:
+
+* Ingress, west edge: the 12 ports from north to south in the order of the
+  aligner lanes, each port's frame pulse above its data byte (bit 7 first),
+  on a 56 um pitch centred on the back-to-back gap. Lane 0 is level with
+  channel A and lane 11 with channel B. ``ing_fabric_fp``, which times every
+  lane, sits between lanes 5 and 6.
+* Egress, east edge: each port's frame pulse above its byte. Egress 0 and 1
+  are level with channel A, where copies 0 and 1 are read, and egress 2 and 3
+  with channel B.
+* AXI4-Lite, north edge, centred: the channels AW, W, B, AR and R from west to
+  east, with ``aclk`` and ``aresetn`` between W and B, in the middle of the
+  group.
+* South edge: the scan pins of each chain at the foot of its strip,
+  ``scan_in[i]`` under the west half and ``scan_out[i]`` under the east half,
+  with the chains from west to east. ``scan_en``, ``test_mode``, ``rst_n``,
+  ``clk`` and the six TAP pins sit together between chains 7 and 8, at the
+  centre of the ``clk`` sinks, where the root of the ``clk`` tree is planned,
+  and beside the TAP in the south band.
+
+The scan pins' offsets follow the spread of the ``clk`` flops from west to
+east in the placement, so that each chain's ends lie above its own pins.
+The floorplan check holds every pin to its edge, its offset (within 0.2 um)
+and its layer, and each edge to the order of the file. *Integration of
+tsf_slice* gives the order as a table.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

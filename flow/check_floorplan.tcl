@@ -163,57 +163,87 @@ if {$row_hits || ($cell_hits && $::env(CHECK_STAGE) ne "4_global_place")} {
   pass "keep-outs: no row within [microns $halo] um of a macro, no cell on one"
 }
 
-# Check that each port sits on its edge, on a signal layer
-set edges {
-  west {ing_*}
-  east {egr_*}
-  north {aclk aresetn axi_*}
-  south {clk rst_n tck tms tdi tdo tdo_en trst_n test_mode scan_en scan_in* scan_out*}
-}
+# Check that each port sits on its edge, at its offset in the pin order, on its layer
+source $::env(FLOW_DIR)/pin_order.tcl
+set pin_order [read_pin_order $::env(PIN_ORDER)]
 set axi_span [expr {[$die dx] * $::env(AXI_PIN_SPAN)}]
 set axi_begin [expr {[$die xMin] + ([$die dx] - $axi_span) / 2}]
 set pin_faults {}
-set pin_count 0
+set planned [dict create]
+foreach pin $pin_order {
+  dict set planned [lindex $pin 0] [lrange $pin 1 end]
+}
+set placed_along [dict create]
 foreach term [$block getBTerms] {
   set type [$term getSigType]
   if {$type eq "POWER" || $type eq "GROUND"} continue
   set name [$term getName]
-  set edge ""
-  dict for {side patterns} $edges {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set edge $side
-      }
-    }
+  if {![dict exists $planned $name]} {
+    lappend pin_faults "$name has no place in the pin order"
+    continue
   }
+  lassign [dict get $planned $name] edge offset layer
+  set boxes {}
   foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      incr pin_count
-      set layer [[$box getTechLayer] getName]
-      set actual ""
-      if {[$box xMin] <= [$die xMin]} { set actual west }
-      if {[$box xMax] >= [$die xMax]} { set actual east }
-      if {[$box yMax] >= [$die yMax]} { set actual north }
-      if {[$box yMin] <= [$die yMin]} { set actual south }
-      if {$actual ne $edge} {
-        lappend pin_faults "$name on '$actual' edge, not '$edge'"
-      }
-      if {$layer ni {Metal2 Metal3}} {
-        lappend pin_faults "$name on $layer"
-      }
-      set x_centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$edge eq "north" && ($x_centre < $axi_begin || $x_centre > $axi_begin + $axi_span)} {
-        lappend pin_faults "$name outside the centred bus span"
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    lappend pin_faults "$name has [llength $boxes] shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set actual ""
+  if {[$box xMin] <= [$die xMin]} { set actual west }
+  if {[$box xMax] >= [$die xMax]} { set actual east }
+  if {[$box yMax] >= [$die yMax]} { set actual north }
+  if {[$box yMin] <= [$die yMin]} { set actual south }
+  if {$actual ne $edge} {
+    lappend pin_faults "$name on the '$actual' edge, not '$edge'"
+    continue
+  }
+  set along [microns [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]]
+  dict lappend placed_along $edge [list $along $name]
+  if {abs($along - $offset) > $::env(PIN_OFFSET_TOLERANCE)} {
+    lappend pin_faults [format "%s at %.2f um, not %.2f" $name $along $offset]
+  }
+  if {[[$box getTechLayer] getName] ne $layer} {
+    lappend pin_faults "$name on [[$box getTechLayer] getName], not $layer"
+  }
+  set x_centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$edge eq "north" && ($x_centre < $axi_begin || $x_centre > $axi_begin + $axi_span)} {
+    lappend pin_faults "$name outside the centred bus span"
+  }
+}
+foreach name [dict keys $planned] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend pin_faults "the pin order names $name, which is no port"
+  }
+}
+
+# Check the order along each edge against the order of the file
+set order_faults 0
+dict for {edge placed} $placed_along {
+  set actual_order [lmap entry [lsort -real -index 0 $placed] {lindex $entry 1}]
+  set planned_order {}
+  foreach pin [lsort -real -index 2 [lsearch -all -inline -index 1 $pin_order $edge]] {
+    lappend planned_order [lindex $pin 0]
+  }
+  if {$actual_order ne $planned_order} {
+    incr order_faults
+    foreach actual_name $actual_order planned_name $planned_order {
+      if {$actual_name ne $planned_name} {
+        lappend pin_faults "$edge edge out of order: $actual_name where the pin order has $planned_name"
+        break
       }
     }
   }
 }
 if {[llength $pin_faults]} {
   fail "pins: [llength $pin_faults] faults, such as [lrange $pin_faults 0 4]"
-} elseif {$pin_count == 0} {
+} elseif {[dict size $placed_along] == 0} {
   fail "pins: none placed"
 } else {
-  pass "pins: $pin_count on their edges, on Metal2 and Metal3"
+  pass "pins: [dict size $planned] at their offsets in the pin order, in its order on all four edges"
 }
 
 # Check routing layers: signals up to Metal5, supplies up to TopMetal1, nothing on TopMetal2

@@ -35,8 +35,9 @@ export CHECK_UTILIZATION_TOLERANCE = 0.5
 export CHECK_UTILIZATION_GROWTH = 4
 
 # Pins
-export PIN_LAYER_HORIZONTAL = Metal3
-export PIN_LAYER_VERTICAL = Metal2
+# The pin order gives each pin's edge, offset and layer; the check allows half a track's drift.
+export PIN_ORDER = flow/pin_order.txt
+export PIN_OFFSET_TOLERANCE = 0.2
 export AXI_PIN_SPAN = 0.3
 
 # Routing
@@ -104,6 +105,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_ACLK_DELAY_CELL = sg13g2_buf_2
 export CTS_ACLK_DELAY_LIMIT = 30
+# Insertion delay and skew are reported at every corner of the views, for the chip's trees
+export CLOCK_REPORT_CORNERS = slow typ fast
 
 # Timing repair after the trees, at both corners
 # The SRAM clock pins take the constraints' 0.05 ns hold uncertainty plus 0.1 ns of margin.

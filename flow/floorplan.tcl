@@ -173,23 +173,30 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cleared row pieces cleared from the bank gaps"
 
-# Place pins by edge: ingress west, egress east, bus north, test and clocks south
-set ports_west [get_ports {ing_*}]
-set ports_east [get_ports {egr_*}]
-set ports_north [get_ports {aclk aresetn axi_*}]
-set ports_south [get_ports {clk rst_n tck tms tdi tdo tdo_en trst_n test_mode scan_en scan_in* scan_out*}]
-set placed_count [expr {[llength $ports_west] + [llength $ports_east] + [llength $ports_north] + [llength $ports_south]}]
-if {$placed_count != [llength [get_ports *]]} {
-  error "floorplan: $placed_count of [llength [get_ports *]] ports have an edge"
+# Place every port where the pin order puts it
+source $::env(FLOW_DIR)/pin_order.tcl
+set pin_order [read_pin_order $::env(PIN_ORDER)]
+set ordered_names [lmap pin $pin_order {lindex $pin 0}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $ordered_names $name] < 0} {
+    error "floorplan: port $name has no place in the pin order"
+  }
 }
-set axi_span [expr {$die_width * $::env(AXI_PIN_SPAN)}]
-set axi_begin [expr {($die_width - $axi_span) / 2}]
-set_io_pin_constraint -pin_names $ports_west -region left:*
-set_io_pin_constraint -pin_names $ports_east -region right:*
-set_io_pin_constraint -pin_names $ports_north -region top:[format %.2f-%.2f $axi_begin [expr {$axi_begin + $axi_span}]]
-set_io_pin_constraint -pin_names $ports_south -region bottom:*
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+foreach pin $pin_order {
+  lassign $pin name edge offset layer
+  if {[llength [get_ports -quiet $name]] != 1} {
+    error "floorplan: the pin order names $name, which is no port"
+  }
+  switch $edge {
+    west  { set location [list 0 $offset] }
+    east  { set location [list $die_width $offset] }
+    south { set location [list $offset 0] }
+    north { set location [list $offset $die_height] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+puts "floorplan: [llength $pin_order] pins placed from the pin order"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

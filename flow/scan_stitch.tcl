@@ -55,13 +55,13 @@ if {$flop_count < $chain_count} {
   error "scan_stitch: $flop_count scan flops for $chain_count chains"
 }
 
-# Order the main clock's flops along a serpentine of horizontal bands, south to north
+# Order flops along a serpentine of horizontal bands, south to north or north to south
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
-proc path_order {flops band} {
+proc path_order {flops band direction} {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
-    set row [expr {$y / $band}]
+    set row [expr {$direction * ($y / $band)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
   set ordered {}
@@ -86,7 +86,6 @@ dict for {clock members} $by_clock {
     set main_clock $clock
   }
 }
-set ordered [path_order [dict get $by_clock $main_clock] $band]
 
 # Keep a synchronizer's first stage off the ends of a clock's run and off chain ends, because its
 # output may feed only its own second stage in service, and a lockup latch or scan_out has no
@@ -99,71 +98,97 @@ proc synchronizer_first {flop} {
   return [string match $::sync_pattern [plain_name [lindex $flop 0]]]
 }
 
-# Splice each other clock's flops in as one run where the path passes nearest to them, inside
-# one chain, so that every chain begins and ends on the main clock and changes clock twice at most
+# Give each chain a strip of the die, west to east, with lengths that differ by one flop at most
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
 }
+proc cut_strips {flops sizes} {
+  set strips {}
+  set start 0
+  foreach size $sizes {
+    lappend strips [lrange $flops $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $strips
+}
+set main_by_x [lsort -integer -index 1 [dict get $by_clock $main_clock]]
+
+# Hand each other clock's flops, as one run, to the chain whose strip holds their centre
+set strips [cut_strips $main_by_x $lengths]
+set runs [dict create]
+set sizes $lengths
 dict for {clock members} $by_clock {
   if {$clock eq $main_clock} continue
-  set run [path_order $members $band]
-  set sum_x 0
-  set sum_y 0
-  foreach flop $run {
-    incr sum_x [lindex $flop 1]
-    incr sum_y [lindex $flop 2]
+  set run [path_order $members $band 1]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 1}]] / [llength $run]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 2}]] / [llength $run]}]
+  set chain 0
+  while {$chain < $chain_count - 1 && $centre_x > [lindex $strips $chain end 1]} {
+    incr chain
   }
-  set centre_x [expr {$sum_x / [llength $run]}]
-  set centre_y [expr {$sum_y / [llength $run]}]
-  set best 0
-  set best_distance -1
-  for {set index 0} {$index < [llength $ordered]} {incr index} {
-    lassign [lindex $ordered $index] inst x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-  }
-  set start 0
-  foreach length $lengths {
-    if {$best < $start + $length} break
-    incr start $length
-  }
-  if {[llength $run] > $length - 2} {
+  if {[llength $run] > [lindex $sizes $chain] - 2} {
     error "scan_stitch: $clock has [llength $run] flops, more than one chain holds"
   }
-  set first [expr {$start + 1}]
-  set last [expr {$start + $length - 1 - [llength $run]}]
-  set at [expr {min(max($best, $first), $last)}]
-  set shift 0
-  while {[synchronizer_first [lindex $ordered [expr {$at - 1}]]]} {
-    incr shift
-    set at [expr {$at + ($shift % 2 ? $shift : -$shift)}]
-    if {$at < $first || $at > $last} {
-      error "scan_stitch: no place in chain for the $clock run away from a synchronizer's first stage"
-    }
-  }
-  set end [expr {[llength $run] - 1}]
-  for {set index $end} {$index >= 0 && [synchronizer_first [lindex $run $index]]} {incr index -1} {}
-  if {$index < 0} {
-    error "scan_stitch: the $clock run holds synchronizer first stages only"
-  }
-  if {$index != $end} {
-    set tail [lindex $run $end]
-    lset run $end [lindex $run $index]
-    lset run $index $tail
-  }
-  set ordered [linsert $ordered $at {*}$run]
+  lset sizes $chain [expr {[lindex $sizes $chain] - [llength $run]}]
+  dict lappend runs $chain [list $clock $run $centre_x $centre_y]
 }
 
-# Cut the path into chains that differ by one flop at most
+# Run each chain north through the west half of its strip and back south through the east half,
+# so that it begins and ends at the south edge beside its scan pins
 set chains {}
-set start 0
-foreach length $lengths {
-  lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
+foreach strip [cut_strips $main_by_x $sizes] {
+  set half [expr {[llength $strip] / 2}]
+  lappend chains [concat [path_order [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+    [path_order [lrange $strip $half end] $band -1]]
+}
+
+# Splice each run in where its chain passes nearest to it, between two flops of the main clock,
+# and never after a synchronizer's first stage
+proc splice_blocked {members at} {
+  if {$at < 1 || $at > [llength $members] - 1} {
+    return 1
+  }
+  set before [lindex $members [expr {$at - 1}]]
+  return [expr {[synchronizer_first $before] || [lindex $before 3] ne $::main_clock ||
+    [lindex $members $at 3] ne $::main_clock}]
+}
+dict for {chain entries} $runs {
+  set members [lindex $chains $chain]
+  foreach entry $entries {
+    lassign $entry clock run centre_x centre_y
+    set best 1
+    set best_distance -1
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      lassign [lindex $members $index] inst x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set at $best
+    set shift 0
+    while {[splice_blocked $members $at]} {
+      incr shift
+      set at [expr {$at + ($shift % 2 ? $shift : -$shift)}]
+      if {$shift > 2 * [llength $members]} {
+        error "scan_stitch: no place in chain $chain for the $clock run away from a synchronizer's first stage"
+      }
+    }
+    set end [expr {[llength $run] - 1}]
+    for {set index $end} {$index >= 0 && [synchronizer_first [lindex $run $index]]} {incr index -1} {}
+    if {$index < 0} {
+      error "scan_stitch: the $clock run holds synchronizer first stages only"
+    }
+    if {$index != $end} {
+      set tail [lindex $run $end]
+      lset run $end [lindex $run $index]
+      lset run $index $tail
+    }
+    set members [linsert $members $at {*}$run]
+  }
+  lset chains $chain $members
 }
 
 # End no chain on a synchronizer's first stage
@@ -267,7 +292,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   $output_port connect $net
-  puts [format "scan_stitch: chain %2d, %d flops, from %s" $chain [llength $members] [lindex $members 0 3]]
+  lassign [lindex $members 0] first first_x first_y
+  lassign [lindex $members end] last last_x last_y
+  set in_box [$input_port getBBox]
+  set out_box [$output_port getBBox]
+  puts [format "scan_stitch: chain %2d, %d flops, first flop %.0f um from scan_in, last %.0f um from scan_out" \
+    $chain [llength $members] \
+    [expr {(abs($first_x - [$in_box xCenter]) + abs($first_y - [$in_box yCenter])) / double($dbu)}] \
+    [expr {(abs($last_x - [$out_box xCenter]) + abs($last_y - [$out_box yCenter])) / double($dbu)}]]
 }
 global_connect
 puts "scan_stitch: $flop_count flops in $chain_count chains, $lockups lockup latches"
