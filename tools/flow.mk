@@ -92,11 +92,11 @@ $(foreach stage,6_cts 8_final,$(eval $(call stage_timing,$(stage))))
 $(LAYOUT_DIR)/reports/%/clocks.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl flow/load.tcl
 	@echo "== clock report of $*"
 	@mkdir -p $(@D)
-	for corner in $(REPAIR_CORNERS); do \
+	for corner in $(CLOCK_REPORT_CORNERS); do \
 	  DB_IN=$< REPORT_OUT=$@.$$corner CORNERS=$$corner CLOCK_TREE_BUILT=1 PARASITICS=$(PARASITICS_$*) \
 	    $(LAYOUT_TOOL) flow/clock_report.tcl > $@.$$corner.log 2>&1 || exit 1; \
 	done
-	cat $(foreach corner,$(REPAIR_CORNERS),$@.$(corner)) > $@
+	cat $(foreach corner,$(CLOCK_REPORT_CORNERS),$@.$(corner)) > $@
 	cat $@
 
 # Slow corner timing of the placed design in one mode
