@@ -66,11 +66,22 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds.py
 	DEF_IN=$< GDS_OUT=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map CELL_GDS="$(STDCELL_GDS) $(SRAM_GDS)" \
 	  $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LAYOUT_DIR)/6_final.gds.log
 
+# Constraints of the views: the func mode without its driving cells
+# A timing model can count a port's driving cell into every arc of that port, so the copies in the build drop
+# those lines, and the step stops if one is left in another form.
+VIEW_SDC_DIR = $(LAYOUT_DIR)/views_sdc
+$(VIEW_SDC_DIR)/func.sdc: $(SDC_SOURCES)
+	@echo "== constraints of the timing views"
+	@mkdir -p $(@D)
+	for file in $(SDC_SOURCES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@if grep -n set_driving_cell $(@D)/*.sdc; then echo "views: a driving cell is left in the constraints"; exit 1; fi
+
 # Liberty view of each corner, one corner a session, and the abstract with the first
-$(LAYOUT_DIR)/6_final_%.lib: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.%.spef flow/views.tcl flow/load.tcl
+VIEW_THREADS ?= $(THREADS)
+$(LAYOUT_DIR)/6_final_%.lib: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.%.spef $(VIEW_SDC_DIR)/func.sdc flow/views.tcl flow/load.tcl
 	@echo "== $* timing view"
-	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef LIB_OUT=$@ FLOW_SDC=constraints/func.sdc \
-	  CORNERS=$* CLOCK_TREE_BUILT=1 $(if $(filter $*,$(firstword $(VIEW_CORNERS))),LEF_OUT=$(LAYOUT_DIR)/6_final.lef) \
+	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef LIB_OUT=$@ FLOW_SDC=$(VIEW_SDC_DIR)/func.sdc \
+	  CORNERS=$* CLOCK_TREE_BUILT=1 THREADS=$(VIEW_THREADS) $(if $(filter $*,$(firstword $(VIEW_CORNERS))),LEF_OUT=$(LAYOUT_DIR)/6_final.lef) \
 	  $(LAYOUT_TOOL) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/6_final_$*.lib.log
 
 $(LAYOUT_DIR)/6_final.lef: $(LAYOUT_DIR)/6_final_$(firstword $(VIEW_CORNERS)).lib
