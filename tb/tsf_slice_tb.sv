@@ -72,11 +72,21 @@ module tsf_slice_tb;
   tsf_model model;
   tsf_bench bench;
 
+  // Timed netlist, with +timed: the clocks start once the netlist has settled from time 0, and the tests drive
+  // inputs in mid-cycle, behind the clock tree and within the input budgets of every port
+  localparam real TIMED_SETTLE_NS = 50.0;
+  localparam real TIMED_DRIVE_NS = 3.5;
+  bit       timed = $test$plusargs("timed");
+
   // Make clk, and aclk rising with every second clk rising edge; a test may stop both low
   initial begin
     real half;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = period_ns / 2.0;
+    if (timed) begin
+      pins.drive_ns = TIMED_DRIVE_NS;
+      #(TIMED_SETTLE_NS);
+    end
     #(half);
     forever begin
       while (!pins.clk_run) #(half);
@@ -159,6 +169,7 @@ module tsf_slice_tb;
   // Time the core reset pin against the aclk edges.
   // A fall in the time step of an edge counts that edge as the first after it, whichever process ran first.
   always @(negedge rst_n_pin) begin
+    if (timed) $display("timed: rst_n fell at %0.3f ns", $realtime);
     rst_n_pulsed = 1;
     pins.rst_n_fell = $realtime;
     pins.edges_before_fall = pins.aclk_edges - ((pins.aclk_rose == $realtime) ? 1 : 0);
@@ -190,9 +201,10 @@ module tsf_slice_tb;
   end
 
   // Bus monitor limits
-  // The simulations carry no delays, so a registered output changes in the time step of its edge. The
-  // window stays below the 1 ns at which the bench drives its inputs, so an output that follows an input
-  // between edges is caught. A core reset that falls within the setup window of an edge may miss it.
+  // Without delays a registered output changes in the time step of its edge. The window stays below the
+  // time at which the bench drives its inputs, so an output that follows an input between edges is caught.
+  // A timed netlist gets up to that drive time for its clock tree and output paths.
+  // A core reset that falls within the setup window of an edge may miss it.
   localparam real EDGE_WINDOW = 0.02;
   localparam real SETUP_WINDOW = 0.3;
   localparam int  RESPONSE_BOUND = 16;
@@ -204,7 +216,7 @@ module tsf_slice_tb;
   always @(pins.axi_awready, pins.axi_wready, pins.axi_arready, pins.axi_bvalid, pins.axi_rvalid) begin
     logic [4:0] handshake_now;
     handshake_now = {pins.axi_awready, pins.axi_wready, pins.axi_arready, pins.axi_bvalid, pins.axi_rvalid};
-    if (pins.monitor_on && $realtime - pins.aclk_rose > EDGE_WINDOW)
+    if (pins.monitor_on && $realtime - pins.aclk_rose > (timed ? TIMED_DRIVE_NS : EDGE_WINDOW))
       for (int i = 0; i < 5; i++)
         if (handshake_now[i] !== handshake_seen[i] && !(aresetn_pin === 1'b0 && handshake_now[i] === 1'b0))
           report::error($sformatf("%s changed to %b between aclk edges, %0.3f ns after the last rising edge",

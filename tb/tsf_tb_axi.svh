@@ -29,7 +29,7 @@
 
   task post_edge();
     @(posedge vif.aclk);
-    #(1.0);
+    #(vif.drive_ns);
     last_post_edge = $realtime;
   endtask
 

@@ -48,6 +48,9 @@ interface tsf_tb_if;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // Time after a rising clk or aclk edge at which the tests drive inputs
+  real drive_ns = 1.0;
+
   // Rising aclk edges and the core reset pin, timed by the clock process and the monitor
   realtime aclk_rose = -1.0;
   realtime aclk_period = 0.0;

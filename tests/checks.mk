@@ -5,7 +5,7 @@ CELL_MODELS = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_LIBS)/sg13g2
 SRAM_MODEL = tb/sram_2p_256x32_model.sv
 
 .PHONY: scan-shift reset-x ir-workloads netlist-bench checks
-checks: scan-shift reset-x netlist-bench ir-workloads check-cases
+checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks
 
 # Shift through every chain of the routed netlist
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan
@@ -162,3 +162,5 @@ $(POWER_DIR)/over_limit.check: $(POWER_DIR)/ir.rpt tests/cases/ir_over_limit.ir
 
 include tests/cases/cases.mk
 include tools/checks.mk
+
+include tests/timed/timed.mk
