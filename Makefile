@@ -69,7 +69,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing signoff-bist-power ci function early picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing signoff-bist-power ci function early picture handoff clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -91,9 +91,11 @@ runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
 # Judge the whole design, built to GDS, then the BIST workload's power and the project's own checks
+# The checks run side by side, each simulation on two threads
+CHECKS_JOBS = 4
 signoff: final gds views picture
 	signoff run signoff/$(DESIGN).toml
-	$(MAKE) signoff-bist-power checks
+	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks
 
 # Judge timing, design rules and clocks of the final layout alone
 signoff-timing: final gds
@@ -162,6 +164,7 @@ $(LAYOUT_DIR)/%.chains: $(LAYOUT_DIR)/%.check ;
 include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
+include handoff/handoff.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

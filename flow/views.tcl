@@ -1,11 +1,11 @@
 # Timing view and abstract of tsf_slice at one corner
 
-# Drop the driving cells at the ports, which the timing model would count into every arc
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
-
+# Load the layout with the constraints of the views, which set no driving cell
 source $::env(FLOW_DIR)/load.tcl
 set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+  error "views: one corner a session, not $corners"
+}
 read_spef [string map [list %CORNER% $corner] $::env(SPEF_IN)]
 
 # Write the corner's Liberty view, named by its corner

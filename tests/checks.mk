@@ -5,7 +5,7 @@ CELL_MODELS = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_LIBS)/sg13g2
 SRAM_MODEL = tb/sram_2p_256x32_model.sv
 
 .PHONY: scan-shift reset-x ir-workloads netlist-bench checks
-checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks
+checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks handoff-checks
 
 # Shift through every chain of the routed netlist
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan
