@@ -25,7 +25,64 @@ South  ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,      TAP pins 40%
 ====== ============================================================ ==================================
 
 Each port is timed with an sg13g2_buf_2 as its driver and a load of 20 fF.
-The LEF gives the pin positions.
+
+Pin order
+~~~~~~~~~
+
+Every pin has a fixed place, which the floorplan takes from the pin order
+(``flow/pin_order.txt``) and the LEF repeats. Offsets are pin centres in um,
+counted from the south end of the west and east edges and from the west end
+of the north and south edges. The pins of one row follow each other at the
+row's pitch in the order listed, and a bus written ``[7:0]`` starts with bit 7.
+
+====== ========== ======= ====== ===========================================================
+Edge   First pin  Pitch   Layer  Pins in order
+====== ========== ======= ====== ===========================================================
+west   1014.72    -4.2    Metal3 ``ing_fp[0]``, ``ing_data[7:0]``
+west   958.44     -4.2    Metal3 ``ing_fp[1]``, ``ing_data[15:8]``
+west   902.58     -4.2    Metal3 ``ing_fp[2]``, ``ing_data[23:16]``
+west   846.72     -4.2    Metal3 ``ing_fp[3]``, ``ing_data[31:24]``
+west   790.44     -4.2    Metal3 ``ing_fp[4]``, ``ing_data[39:32]``
+west   734.58     -4.2    Metal3 ``ing_fp[5]``, ``ing_data[47:40]``
+west   690.06             Metal3 ``ing_fabric_fp``
+west   678.72     -4.2    Metal3 ``ing_fp[6]``, ``ing_data[55:48]``
+west   622.44     -4.2    Metal3 ``ing_fp[7]``, ``ing_data[63:56]``
+west   566.58     -4.2    Metal3 ``ing_fp[8]``, ``ing_data[71:64]``
+west   510.72     -4.2    Metal3 ``ing_fp[9]``, ``ing_data[79:72]``
+west   454.86     -4.2    Metal3 ``ing_fp[10]``, ``ing_data[87:80]``
+west   398.58     -4.2    Metal3 ``ing_fp[11]``, ``ing_data[95:88]``
+east   1067.22    -4.2    Metal3 ``egr_fp[0]``, ``egr_data[7:0]``
+east   977.34     -4.2    Metal3 ``egr_fp[1]``, ``egr_data[15:8]``
+east   435.96     -4.2    Metal3 ``egr_fp[2]``, ``egr_data[23:16]``
+east   346.08     -4.2    Metal3 ``egr_fp[3]``, ``egr_data[31:24]``
+north  1054.08    4.8     Metal2 ``axi_awaddr[11:0]``, ``axi_awvalid``, ``axi_awready``
+north  1140.48    4.8     Metal2 ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``,
+                                 ``axi_wready``
+north  1342.08    4.8     Metal2 ``aclk``, ``aresetn``
+north  1370.88    4.8     Metal2 ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
+north  1409.28    4.8     Metal2 ``axi_araddr[11:0]``, ``axi_arvalid``, ``axi_arready``
+north  1495.68    4.8     Metal2 ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``,
+                                 ``axi_rready``
+south  1410.24    4.8     Metal2 ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``trst_n``,
+                                 ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+====== ========== ======= ====== ===========================================================
+
+The scan pins stand one each on the south edge (Metal2), with ``scan_in[i]``
+under the west half of chain ``i``'s strip and ``scan_out[i]`` under its east
+half:
+
+===== ========= ========== ===== ========= ==========
+Chain scan_in   scan_out   Chain scan_in   scan_out
+===== ========= ========== ===== ========= ==========
+0     68.16     168.96     8     1466.40   1536.96
+1     331.20    555.84     9     1608.00   1680.00
+2     695.52    751.20     10    1756.32   1837.44
+3     812.64    879.36     11    1910.88   1977.12
+4     945.60    1010.40    12    2043.36   2109.60
+5     1074.72   1138.08    13    2175.84   2242.08
+6     1203.84   1272.00    14    2307.36   2371.68
+7     1337.28   1399.68    15    2465.28   2588.64
+===== ========= ========== ===== ========= ==========
 
 The framers must deliver each port's frame pulse 0 to 4 cycles after
 ``ing_fabric_fp``, and ``ing_fabric_fp`` must come once every ``SLOTS``
@@ -45,6 +102,32 @@ has no relation to either clock.
 During scan shift, drive ``clk``, ``aclk`` and ``tck`` in phase from one
 25 MHz source. During capture and BIST, ``clk`` and ``aclk`` run at their
 functional rates, with the same phase relation and skew limit.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+so balance the chip's tree to the block's clock pins with the insertion delay
+below. The figures are in ns from each clock pin to the clock pins of the
+registers (mean, least and greatest), measured on the final layout of commit
+``dc2d2fb`` with the flow's extracted parasitics, one corner at a time
+(``make final``, ``build/flow/reports/8_final/clocks.rpt``).
+
+=========================== ======================= ======================= =======================
+Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
+=========================== ======================= ======================= =======================
+``clk``, 8,788 registers    2.180 (2.079 to 2.310)  1.361 (1.292 to 1.431)  0.888 (0.836 to 0.922)
+``clk``, 12 macros          2.122 (2.079 to 2.185)  1.323 (1.306 to 1.352)  0.864 (0.858 to 0.872)
+``aclk``, 75 registers      2.467 (2.463 to 2.472)  1.528 (1.524 to 1.531)  1.026 (1.022 to 1.029)
+``tck``, 71 registers       0.541 (0.533 to 0.556)  0.337 (0.332 to 0.347)  0.221 (0.218 to 0.227)
+=========================== ======================= ======================= =======================
+
+Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
+pin must stay within 100 ps of the ``clk`` pin, so ``aclk`` follows the
+``clk`` figure. Its registers then see the clock 0.29 ns (slow) to 0.14 ns
+(fast) after the ``clk`` registers. The block's own timing covers that
+inside the block, and the AXI budgets, which count from the ``aclk``
+registers, move by the same amount against the chip's AXI registers.
 
 Resets
 ------
@@ -96,15 +179,18 @@ is:
 ======================== ============== ============================================
 Workload                 Power          Source
 ======================== ============== ============================================
-Full traffic             113.6 mW       sign-off power check (106.5 mW in the
+Full traffic             111.8 mW       sign-off power check (104.8 mW in the
                                         project's own run)
-BIST on all 12 macros    75.2 mW        sign-off power check over the BIST window
-                                        (67.5 mW in the project's own run)
-Scan shift at 25 MHz     23.6 mW        the project's own run, random bits in
+BIST on all 12 macros    73.2 mW        sign-off power check over the BIST window
+                                        (65.5 mW in the project's own run)
+Scan shift at 25 MHz     22.4 mW        the project's own run, random bits in
                                         every chain
 ======================== ============== ============================================
 
-Budget the chip's grid for 1.25 times full traffic, about 142 mW, at 1.2 V on
+The figures come from the final layout of commit ``dc2d2fb`` (*Fourth whole
+sign-off run* and *Power and IR drop of the three workloads* in ``runs/``).
+
+Budget the chip's grid for 1.25 times full traffic, about 140 mW, at 1.2 V on
 the six VDD taps and the six VSS taps.
 
 Test pins
@@ -112,13 +198,41 @@ Test pins
 
 ``test_mode`` and ``scan_en`` must be low in service and during BIST. Drive
 them from the chip's test controller or from test pins. ``scan_in[15:0]`` and
-``scan_out[15:0]`` are the ends of 16 chains of about 556 flops each, shifted
-at 25 MHz while ``test_mode`` and ``scan_en`` are high. SCAN_CTRL in the TAP
-can hold the clock gates open and the memories idle during capture.
+``scan_out[15:0]`` are the ends of 16 chains of 555 or 556 flops, shifted at
+25 MHz while ``test_mode`` and ``scan_en`` are high.
 
-The scan chain description for the test program, with the order, length, and
-scan-in and scan-out pin of every chain and the position of each lockup
-latch, is generated from the stitched netlist and comes with the hand-off.
+Scan test
+~~~~~~~~~
+
+The test program reads the chain description, ``tsf_slice.scan`` of the
+hand-off. It lists every chain from ``scan_in`` to ``scan_out`` with its
+length, each flop in shift order with its clock and active edge, the lockup
+latches where they sit, and any inversion, and it repeats the settings below.
+No chain is inverted, every flop takes the rising edge, and the four lockup
+latches sit in chain 6, around its ``aclk`` and ``tck`` runs.
+
+Set the block up once:
+
+1. Reset the TAP with ``trst_n``, which also clears SCAN_CTRL.
+2. Load instruction 0x4 (SCAN_CTRL) and shift two bits, bit 0 first: bit 0
+   holds every clock gate open during capture, bit 1 holds every memory
+   enable low during capture. Update-DR loads them.
+3. Move the TAP to Run-Test/Idle and keep ``tms`` low from here on. The TAP
+   state machine is not on a chain, and Run-Test/Idle never loads SCAN_CTRL
+   again, although the TAP's data register shifts with the chains.
+4. Hold ``rst_n``, ``aresetn`` and ``trst_n`` high, and set ``test_mode``
+   high. SCAN_CTRL acts only while ``test_mode`` is high.
+
+Then, for each pattern:
+
+1. Shift: set ``scan_en`` high and give 556 cycles of ``clk``, ``aclk`` and
+   ``tck`` in phase at 25 MHz (40 ns). Drive ``scan_in`` and sample
+   ``scan_out`` within 40% of the period (16 ns) of the rising edge. The
+   first bit shifted in ends in the last flop of its chain. The memory
+   enables are low while ``scan_en`` is high.
+2. Capture: set ``scan_en`` low and give the capture pulses on ``clk`` (and
+   ``aclk`` with every second one) at the functional rate, 7.142 ns.
+3. Unload the result while the next pattern shifts in.
 
 TAP
 ---
@@ -165,3 +279,53 @@ request while a run is busy is ignored, and ``rst_n`` stops a run and clears
 its result. If ``tck`` stops before the TAP sees the acknowledge, the request
 stays set. The run still takes place once, and a later core reset does not
 start it again.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the final layout into
+``build/handoff/``, each named after the design, with a manifest of their
+checksums and the commit. Use each view for these steps:
+
+=============================== ===============================================================
+View                            Use
+=============================== ===============================================================
+``tsf_slice.gds``               chip assembly, DRC and LVS of the chip (the SRAM layouts merged)
+``tsf_slice.lef``               floorplan, placement and routing of the chip; the pins stand on
+                                the block's own tracks (0.48 um on Metal2, 0.42 um on Metal3
+                                from the block's origin), so place the block on a matching origin
+``tsf_slice_<corner>.lib``      chip timing with the block as a macro, at the slow, typical and
+                                fast corners
+``tsf_slice.v``                 the scan-inserted, routed netlist for flat timing, gate-level
+                                simulation, equivalence and ATPG
+``tsf_slice.<corner>.spef``     the block's parasitics for flat timing with the netlist
+``tsf_slice.<mode>.sdc``        the block's constraints of func, shift, capture, bist and tap,
+                                for flat timing of the block alone
+``tsf_slice_<corner>.sdf``      delays of the routed block at the slow and fast corners, for
+                                timed simulation
+``tsf_slice.scan``              the chain description for the test program
+``tsf_slice_pin_order.txt``     the pin order that the floorplan places the pins from
+=============================== ===============================================================
+
+The timing views carry the block's 5% derates in their setup and hold arcs
+but not in their clock-to-output arcs. Time the chip with cell derates of 5%
+both ways, as the block's own constraints do. Read without them, every output
+of the view is up to 0.17 ns early at the slow corner, for setup and hold
+alike (*Hand-off views and their read-back* in ``runs/``). The views were
+written without driving cells at the ports, so give the chip's own drivers.
+27 pins have no arc in the views: ``test_mode`` and ``scan_en``, which func
+mode holds low, and bits that the block never reads or drives
+(``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_wdata[31:17]``,
+``axi_wdata[15:13]``, ``axi_wstrb[3]``, ``axi_bresp[0]``, ``axi_rresp[0]``).
+
+What was not checked
+--------------------
+
+* The SRAM macros are black boxes in the DRC and LVS of the block. Their
+  layouts are the kit's, merged unchanged.
+* Density is left to the chip's fill. The block has no metal or active fill,
+  and the DRC was run without the density rules.
+* Glitch power is not counted. The power figures come from zero-delay
+  simulation activity.
+* The scan shift workload's power is measured by the project's own run only,
+  since the sign-off bench has no scan netlist.

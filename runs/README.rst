@@ -29,6 +29,8 @@ Map seeded east (trial)     ``a19b05a`` final           +0.488   0.000    -0.029
 Gaps, map seeded east       ``a19b05a`` final           +0.587   0.000    -0.020   0         n/a   n/a
 Whole sign-off, stopped     ``94a7285`` crossings fail  +0.653   0.000    +0.078   1         n/a   2,038,510
 Third whole sign-off run    ``caf102c`` SIGNOFF PASS    +0.653   0.000    +0.078   2         0     2,038,510
+Written pin order           ``dc2d2fb`` sign-off timing +0.596   0.000    +0.072   0         0     2,010,225
+Fourth whole sign-off run   ``dc2d2fb`` SIGNOFF PASS    +0.596   0.000    +0.072   0         0     2,010,225
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -56,3 +58,12 @@ Records
   stopped run whose scan chain fed a lockup latch from a synchronizer.
 - *Closure: worst paths of the final layout*: the worst setup and hold path of
   each mode, the worst endpoints by path class, and what limits the design.
+- *Floorplan: the written pin order*: every pin placed from the pin order,
+  chains stitched as loops over strips, and what moved at global route and
+  sign-off.
+- *Fourth whole sign-off run*: the run of the layout with the written pin
+  order, made by ``make signoff`` in a clean checkout, and the figures that
+  ``runs/signoff.csv`` records.
+- *Hand-off views and their read-back*: the hand-off package, the block read
+  back as a macro in a small top, and its timing model against the routed
+  netlist.

@@ -1,14 +1,88 @@
 BIST and TAP on the final netlist
 =================================
 
-These are the hand-off results of the BIST and the TAP on the routed netlist
-(``6_final.v``) of commit ``2c2c55a``, with the bench of commit ``ed3a5c2``.
-``make netlist-bench`` runs each of the twelve bench runs of ``design.json`` on
-that netlist in the simulator (four states from unknown, the kit's cell
-models, no delays) and requires BENCH PASS, then sees the BIST run fail with
-a stuck cell that it does not expect. The sign-off's gate-level check runs
-the same twelve runs on the same netlist from three random starts and from
-all ones, and every start passed in the *Second whole sign-off run*.
+These are the hand-off results of the BIST, the TAP and scan on the routed
+netlist (``6_final.v``) of the layout of commit ``dc2d2fb``, the layout of the
+*Fourth whole sign-off run*. They come in two kinds of run.
+
+Without delays, ``make netlist-bench`` runs each of the twelve bench runs of
+``design.json`` on that netlist in the simulator (four states from unknown,
+the kit's cell models) and requires BENCH PASS, then sees the BIST run fail
+with a stuck cell that it does not expect. It ran in the clean checkout of the
+fourth run. The sign-off's gate-level check runs the same twelve runs on the
+same netlist from three random starts and from all ones, and every start
+passed in that run.
+
+With the layout's delays, ``make timed-checks`` writes SDF of the routed
+layout at the slow and fast corners from the extracted parasitics, and runs
+the bench's BIST, TAP and TAP reset runs, a scan capture run and the scan
+shift on the netlist with those delays and every timing check of the cell
+models on, ``clk`` at 7.142 ns (``tests/timed``). It ran on the same layout,
+with the bench and scripts of the release.
+
+With the layout's delays
+------------------------
+
+=================== ====== ====== ============================== ========
+Run                 Corner Result Timing-check violations        Time
+=================== ====== ====== ============================== ========
+``bist``            slow   pass   0                              64 s
+``bist``            fast   pass   0                              64 s
+``bist_fault``      slow   pass   0                              96 s
+``bist_fault``      fast   pass   0                              87 s
+``tap``             slow   pass   2, both explained              176 s
+``tap``             fast   pass   1, explained                   165 s
+``reset_tap``       slow   pass   2, both explained              73 s
+``reset_tap``       fast   pass   0                              64 s
+scan capture, 00    none   pass   checks off                     225 s
+scan capture, 00    slow   pass   0                              219 s
+scan capture, 00    fast   pass   0                              222 s
+scan capture, 11    slow   pass   0                              212 s
+scan capture, 11    fast   pass   0                              220 s
+scan shift          slow   pass   0                              36 s
+scan shift          fast   pass   0                              35 s
+=================== ====== ====== ============================== ========
+
+Every cell, path delay and timing check of the SDF was applied, with the 12
+macros timed at their pins, and the simulator's annotation line and violation
+count of the slow ``bist`` run stand in *Log excerpts* (``tools/``)::
+
+   [7153] bist: BIST done after about 3096 cycles
+   BENCH PASS
+   bist slow: PASS, 0 timing-check violations (0 explained), 64 s
+
+The 95 wires that are not applied run from the output buffers into the output
+ports (0.2 to 0.4 ps, below the netlist's precision). The five violations in
+the TAP runs are all on ``tap.data_shift[30]``, the first ``tck`` flop after
+the lockup latch that hands chain 6 from ``clk`` to ``tck``. The latch passes
+``clk`` data at any phase of ``tck``, and the kit's cell model checks the scan
+input whatever the scan enable holds. A monitor of the scan inputs behind the
+lockup latches saw each change at the checked time with ``scan_en`` low, so
+the flop took its functional input::
+
+   tap slow: PASS, 2 timing-check violations (2 explained), 176 s
+     explained, scan input behind a lockup latch, scan enable low: $setup tsf_slice_tb.dut.tap.data_shift[30]$_DFFE_PN0P_ at 29513.468 ns
+
+The scan capture run loads a random pattern into all 16 chains at 40 ns,
+gives one capture pulse on ``clk`` at 7.142 ns with ``scan_en`` low and
+``test_mode`` high, unloads, and compares every flop with a copy of the same
+netlist without delays whose flops were loaded by deposit and clocked once.
+The capture changed 2,747 flops with SCAN_CTRL 00. The 384 DOUT registers
+capture unknowns in both copies, because no macro is read, and are not
+checked.
+
+Two runs must fail, and do::
+
+   must fail: bist slow, untimed drive: FAIL, 140 timing-check violations (0 explained)
+   must fail: tied gate, SCAN FAIL: 520 of 8894 flops differ from the reference
+
+The first drives the timed netlist 1 ns after each edge, as the bench does
+without delays, before the clock trees reach the registers. The second ties
+the test enable of ``egress[1].map.entry[5].slot_gate.gate`` low. Neither
+the timed scan shift nor the TAP runs has a bad copy of its own.
+
+Without delays
+--------------
 
 ========== ======= ==============================================================
 Run        Result  Covers
@@ -35,7 +109,7 @@ must::
    BENCH FAIL
 
 The bench's own lines of the BIST and TAP runs follow, from
-``build/checks/netlist_bench/``.
+``build/checks/netlist_bench/`` of the run without delays.
 
 test=bist
 ---------

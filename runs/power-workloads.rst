@@ -91,6 +91,23 @@ Scan shift, 25 MHz  not run   not run        not run        23.6 mW  0.261%     
 Full traffic stays the peak, and the worst rail at 1.25 times is the traffic
 workload's VSS at 1.442% in the own run.
 
+The layout of commit ``dc2d2fb`` (the written pin order, *Fourth whole
+sign-off run*) gives, with the same runs in a clean checkout:
+
+=================== ========= ============== ============== ======== =============== ===============
+Workload            Sign-off  Sign-off VDD   Sign-off VSS   Own run  Own VDD, 1.25x  Own VSS, 1.25x
+=================== ========= ============== ============== ======== =============== ===============
+Full traffic        111.8 mW  0.31%          0.35%          104.8 mW 0.983%          1.033%
+BIST, 12 macros     73.2 mW   0.22%          0.30%          65.5 mW  0.751%          0.967%
+Scan shift, 25 MHz  not run   not run        not run        22.4 mW  0.254%          0.242%
+=================== ========= ============== ============== ======== =============== ===============
+
+Full traffic stays the peak. The worst rail at 1.25 times fell from 1.442% to
+1.033% (VSS, traffic). In both layouts the sign-off's worst VSS drop lies by
+the west edge among the ingress input cells (``input9546`` at y = 828 um, then
+``ingress_align.data_in[16]`` at 812 um), and those cells now spread over
+630 um of the edge instead of 156 um.
+
 Failing inputs
 --------------
 

@@ -6,17 +6,17 @@ tsf_slice,bench_frame_slots,64
 tsf_slice,bench_latency_cycles,76
 tsf_slice,bench_traffic_from_ns,28164.5
 tsf_slice,bench_traffic_to_ns,46440.9
-tsf_slice,cell_area_um2,883310
+tsf_slice,cell_area_um2,855025
 tsf_slice,core_area_um2,3.63204e+06
 tsf_slice,die_area_um2,3.71953e+06
 tsf_slice,excepted_endpoints,38080
 tsf_slice,exceptions,28
-tsf_slice,hold_slack_ns,0.077687
+tsf_slice,hold_slack_ns,0.07233
 tsf_slice,latency_over_frame_cycles,12
 tsf_slice,max_delays_ns,7.142
 tsf_slice,period_ns,7.142
-tsf_slice,power_mw,113.553
-tsf_slice,setup_slack_ns,0.652907
+tsf_slice,power_mw,111.8
+tsf_slice,setup_slack_ns,0.596331
 tsf_slice,synth_cells,22916
 tsf_slice,timed_endpoints,144968
-tsf_slice,wire_length_um,3.26743e+06
+tsf_slice,wire_length_um,3.20901e+06
