@@ -71,15 +71,21 @@ The capture changed 2,747 flops with SCAN_CTRL 00. The 384 DOUT registers
 capture unknowns in both copies, because no macro is read, and are not
 checked.
 
-Two runs must fail, and do::
+Four runs must fail, and do::
 
    must fail: bist slow, untimed drive: FAIL, 140 timing-check violations (0 explained)
    must fail: tied gate, SCAN FAIL: 520 of 8894 flops differ from the reference
+   must fail: scan_shift slow, no lockup latches, SCAN FAIL: 33 of 13250 bits wrong
+   must fail: scan_shift fast, no lockup latches, SCAN FAIL: 33 of 13250 bits wrong
 
 The first drives the timed netlist 1 ns after each edge, as the bench does
 without delays, before the clock trees reach the registers. The second ties
-the test enable of ``egress[1].map.entry[5].slot_gate.gate`` low. Neither
-the timed scan shift nor the TAP runs has a bad copy of its own.
+the test enable of ``egress[1].map.entry[5].slot_gate.gate`` low. The last
+two shift the copy of the scan shift check whose four lockup latches are
+plain connections, with the layout's delays and the clocks in phase at the
+pins. The ``tck`` tree reaches its registers 1.6 ns before the ``clk`` tree at
+the slow corner and 0.7 ns before it at the fast corner, so chain 6 takes the
+bits of the ``tck`` flops one cycle early at both corners. The timed TAP runs have no bad copy of their own.
 
 Without delays
 --------------

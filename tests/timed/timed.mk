@@ -15,7 +15,8 @@ timed-checks: timed-bench scan-capture timed-scan-shift
 	@cat $(TIMED_DIR)/bench.pass $(SCAN_CAPTURE_DIR)/scan_capture.pass $(TIMED_DIR)/scan_shift.pass
 
 # Take the layout as it stands, so that no flow stage is started from here
-$(TIMED_DIR)/layout.sha: FORCE
+# The chain description comes from the placement check, which may not have run yet.
+$(TIMED_DIR)/layout.sha: $(TIMED_CHAINS) FORCE
 	@for file in $(TIMED_LAYOUT); do \
 	  [ -f $$file ] || { echo "TIMED FAIL: $$file is missing, build the layout first"; exit 1; }; \
 	done
@@ -149,5 +150,27 @@ $(TIMED_SHIFT_DIR)/real.f: $(TIMED_DIR)/layout.sha tests/scan/scan_shift.py test
 $(TIMED_SHIFT_DIR)/scan_shift_%.result: $(TIMED_SHIFT_DIR)/real.f $(LAYOUT_DIR)/6_final_%.sdf tests/timed/judge_run.py
 	$(call timed_run,scan_shift,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=0)
 
-$(TIMED_DIR)/scan_shift.pass: $(TIMED_SHIFT_RESULTS)
-	@head -q -n 1 $^ > $@
+# See the shift fail at each corner on the copy without lockup latches, with the clocks in phase at the pins
+# The trees alone then skew the clocks: tck reaches its registers 1.6 ns before clk at the slow corner.
+TIMED_NO_LOCKUP_CHECKS = $(foreach corner,$(TIMED_CORNERS),$(TIMED_SHIFT_DIR)/no_lockup_$(corner).check)
+
+$(TIMED_SHIFT_DIR)/no_lockup_%.sdf: $(LAYOUT_DIR)/6_final_%.sdf $(TIMED_DIR)/layout.sha tests/timed/sdf_without_lockups.py
+	python3 tests/timed/sdf_without_lockups.py --chains $(TIMED_CHAINS) --sdf $< --out $@
+
+$(TIMED_SHIFT_DIR)/no_lockup_%.check: $(TIMED_SHIFT_DIR)/real.f $(TIMED_SHIFT_DIR)/no_lockup_%.sdf tests/timed/judge_run.py
+	@echo "== scan shift without lockup latches, $* corner, must fail"
+	@rm -f $@
+	@$(TIMED_SHIFT_SIM) $(@D)/no_lockup.f $(call timed_sdf,scan_shift_tb.dut,$*,$(@D)/no_lockup_$*.sdf) \
+	  $(call timed_report,$(@D)/no_lockup_$*.tchk) +skew_ns=0 > $(@D)/no_lockup_$*.log 2>&1 || true
+	@if $(TIMED_JUDGE) --name "scan_shift $*, no lockup latches" --log $(@D)/no_lockup_$*.log --pass-line '^SCAN PASS' \
+	  --report $(@D)/no_lockup_$*.tchk $(TIMED_LOG_FORMAT) --out $(@D)/no_lockup_$*.result > $@.log; then \
+	  echo "TIMED FAIL: the chains without lockup latches passed at the $* corner"; exit 1; fi
+	@if grep -q "problem: annotation\|problem: no SDF\|problem: no violation report" $@.log; then \
+	  cat $@.log; echo "TIMED FAIL: the copy without lockup latches did not run with its delays"; exit 1; fi
+	@grep -q "^SCAN FAIL" $(@D)/no_lockup_$*.log || { tail -n 5 $(@D)/no_lockup_$*.log; exit 1; }
+	@{ head -n 1 $@.log; grep "^SCAN FAIL" $(@D)/no_lockup_$*.log; } | tee $@
+
+$(TIMED_DIR)/scan_shift.pass: $(TIMED_SHIFT_RESULTS) $(TIMED_NO_LOCKUP_CHECKS)
+	@head -q -n 1 $(TIMED_SHIFT_RESULTS) > $@.new
+	@for check in $(TIMED_NO_LOCKUP_CHECKS); do echo "must fail: $$(head -n 1 $$check | cut -d: -f1), $$(tail -n 1 $$check)"; done >> $@.new
+	@mv $@.new $@
