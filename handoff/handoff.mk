@@ -75,9 +75,9 @@ define check_report
 	@if grep -q "^FAIL" $(1); then echo "$(1): a check failed"; exit 1; fi
 endef
 
-# Read-back: the block as a macro among registers in a small top, at the slow and fast corners
+# Read-back: the block as a macro among registers in a small top, at every corner of the views
 READBACK_DIR = $(HANDOFF_DIR)/readback
-READBACK_CORNERS = slow fast
+READBACK_CORNERS = slow typ fast
 READBACK_SDC ?= handoff/readback/readback.sdc
 
 $(READBACK_DIR)/$(DESIGN)_readback.v $(READBACK_DIR)/$(DESIGN)_model.v &: $(HANDOFF_DIR)/$(DESIGN).lef handoff/readback/make_top.py
@@ -99,7 +99,7 @@ $(READBACK_DIR)/%.rpt: $(READBACK_DIR)/$(DESIGN)_readback.v $(HANDOFF_DIR)/$(DES
 handoff-readback: $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(corner).rpt)
 	@grep -h "^readback:" $^
 
-# Validation of the timing model against the routed netlist, port by port, at the slow and fast corners
+# Validation of the timing model against the routed netlist, port by port, at every corner of the views
 VALIDATE_DIR = $(HANDOFF_DIR)/validate
 
 $(VALIDATE_DIR)/flat_%.slacks: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.%.spef $(SDC_SOURCES) \

@@ -68,7 +68,9 @@ scan     out    2.857   0.216        5.529        0.641        6.385        0.21
 resets   in     7.142   0.294        5.237        none         6.290        none
 ======== ====== ======= ============ ============ ============ ============ ============
 
-Both corners pass. The worst hold slack of the whole top, 0.075 ns at the fast
+Both corners pass, and so does the typical corner (1.2 V, 25 C), whose worst
+setup slack at the block's pins is 5.844 ns (``ing_data[80]``) and worst hold
+slack 0.237 ns (``axi_rdata[24]``). The worst hold slack of the whole top, 0.075 ns at the fast
 corner, is a launch register feeding itself, not a block pin; at the block's
 pins it is 0.133 ns (``axi_rdata[24]``). 27 pins have no
 timing arc in the func mode: ``test_mode`` and ``scan_en``, which the mode
@@ -98,7 +100,9 @@ scan     out    0.002          0.163          0.001          0.064
 ======== ====== ============== ============== ============== ==============
 
 The largest difference is 2 ps with the derates, and 0.171 ns as the model is
-written (``axi_awready``, slow corner).
+written (``axi_awready``, slow corner). At the typical corner the largest
+difference is 2 ps with the derates and 0.105 ns as written
+(``axi_awready``), and all 290 ports are within 0.020 ns with the derates.
 
 The setup and hold arcs of the model carry the block's 5% derates, and its
 clock-to-output arcs do not. Read as it is, the model puts every output up to
@@ -138,7 +142,7 @@ The read-back does not build a clock tree or route, so the top's insertion
 delay and the wires to the pins are estimates. With the block at 40.32 um,
 the macro placer could align only some of the block's pins with the top's
 track grid (MPL-0002), so the chip must choose the block's origin to suit its
-tracks. The typical corner was neither read back nor compared. ``rst_n`` and
+tracks. ``rst_n`` and
 ``aresetn`` were left out of the model comparison, because the block bounds
 them by path delays of their own and the model has no hold arc for them. The
 written constraints of the tap mode are the same file as those of the func
