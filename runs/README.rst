@@ -31,6 +31,7 @@ Whole sign-off, stopped     ``94a7285`` crossings fail  +0.653   0.000    +0.078
 Third whole sign-off run    ``caf102c`` SIGNOFF PASS    +0.653   0.000    +0.078   2         0     2,038,510
 Written pin order           ``dc2d2fb`` sign-off timing +0.596   0.000    +0.072   0         0     2,010,225
 Fourth whole sign-off run   ``dc2d2fb`` SIGNOFF PASS    +0.596   0.000    +0.072   0         0     2,010,225
+Release 1.0 run             ``4d8df95`` SIGNOFF PASS    +0.596   0.000    +0.072   0         0     2,010,225
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -64,6 +65,12 @@ Records
 - *Fourth whole sign-off run*: the run of the layout with the written pin
   order, made by ``make signoff`` in a clean checkout, and the figures that
   ``runs/signoff.csv`` records.
+- *BIST and TAP on the final netlist*: the hand-off results of BIST, the
+  TAP and scan on the routed netlist, without delays and with the layout's
+  delays at the slow and fast corners, and the copies that must fail.
 - *Hand-off views and their read-back*: the hand-off package, the block read
   back as a macro in a small top, and its timing model against the routed
   netlist.
+- *Release 1.0 run*: ``make signoff`` in a clean checkout of the release
+  commit, every check line, the project's checks, and the figures against
+  the README.
