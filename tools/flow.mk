@@ -1,5 +1,8 @@
 # Tool commands of the flow
 
+# Constraints of the sign-off modes, which an ECO layout takes from a folder of its own
+MODE_SDC_DIR ?= constraints
+
 SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr -exit
 IMAGE_TOOL = openroad -no_init -no_splash -gui
@@ -90,10 +93,10 @@ $(LAYOUT_DIR)/6_final.lef: $(LAYOUT_DIR)/6_final_$(firstword $(VIEW_CORNERS)).li
 PARASITICS_6_cts = placement
 PARASITICS_8_final = $(LAYOUT_DIR)/6_final.%CORNER%.spef
 define stage_timing
-$(LAYOUT_DIR)/reports/$(1)/%.timing: $(LAYOUT_DIR)/$(1).odb constraints/%.sdc flow/timing.tcl flow/load.tcl
+$(LAYOUT_DIR)/reports/$(1)/%.timing: $(LAYOUT_DIR)/$(1).odb $(MODE_SDC_DIR)/%.sdc flow/timing.tcl flow/load.tcl
 	@echo "== $$* timing of $(1)"
 	@mkdir -p $$(@D)
-	DB_IN=$$< FLOW_SDC=constraints/$$*.sdc MODE=$$* REPORT_OUT=$$@ CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
+	DB_IN=$$< FLOW_SDC=$(MODE_SDC_DIR)/$$*.sdc MODE=$$* REPORT_OUT=$$@ CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
 	  PARASITICS=$(PARASITICS_$(1)) $(if $(filter 8_final,$(1)),SDC_OUT=$(LAYOUT_DIR)/6_final.$$*.sdc) \
 	  $(LAYOUT_TOOL) flow/timing.tcl 2>&1 | tee $$@.log
 endef
@@ -111,10 +114,10 @@ $(LAYOUT_DIR)/reports/%/clocks.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl fl
 	cat $@
 
 # Slow corner timing of the placed design in one mode
-$(LAYOUT_DIR)/reports/%.timing: $(LAYOUT_DIR)/5_place.odb constraints/%.sdc flow/timing.tcl flow/load.tcl
+$(LAYOUT_DIR)/reports/%.timing: $(LAYOUT_DIR)/5_place.odb $(MODE_SDC_DIR)/%.sdc flow/timing.tcl flow/load.tcl
 	@echo "== $* timing"
 	@mkdir -p $(@D)
-	DB_IN=$(LAYOUT_DIR)/5_place.odb FLOW_SDC=constraints/$*.sdc MODE=$* REPORT_OUT=$@ \
+	DB_IN=$(LAYOUT_DIR)/5_place.odb FLOW_SDC=$(MODE_SDC_DIR)/$*.sdc MODE=$* REPORT_OUT=$@ \
 	  $(LAYOUT_TOOL) flow/timing.tcl 2>&1 | tee $@.log
 
 # Floorplan and scan targets, held to a database
