@@ -206,10 +206,20 @@ Scan test
 
 The test program reads the chain description, ``tsf_slice.scan`` of the
 hand-off. It lists every chain from ``scan_in`` to ``scan_out`` with its
-length, each flop in shift order with its clock and active edge, the lockup
-latches where they sit, and any inversion, and it repeats the settings below.
-No chain is inverted, every flop takes the rising edge, and the four lockup
-latches sit in chain 6, around its ``aclk`` and ``tck`` runs.
+length, each flop in shift order with its clock, active edge and mask flag,
+the lockup latches where they sit, and any inversion, and it repeats the
+settings below. No chain is inverted, every flop takes the rising edge, and
+the four lockup latches sit in chain 6, around its ``aclk`` and ``tck`` runs.
+
+The mask flag (``MASK``, the sixth word of a ``cell`` line) is 1 on the 384
+flops that capture an unknown value. These are the read data registers of
+the 12 memories (``slot_memory.macro[m].dout``, 32 per macro), which load the
+macro outputs at the capture edge. No read comes before that edge, because
+the memory enables are low in shift, so the macro outputs hold whatever the
+last read left. The flags are checked for a capture of one pulse on ``clk``
+with ``aclk`` rising beside it (*Timed runs of the routed netlist*, section
+*Scan capture*, in ``tests/timed/``). A second pulse carries the unknowns on
+into the flops that take the read data, and the flags do not mark those.
 
 Set the block up once:
 
@@ -232,7 +242,8 @@ Then, for each pattern:
    enables are low while ``scan_en`` is high.
 2. Capture: set ``scan_en`` low and give the capture pulses on ``clk`` (and
    ``aclk`` with every second one) at the functional rate, 7.142 ns.
-3. Unload the result while the next pattern shifts in.
+3. Unload the result while the next pattern shifts in. Mask the bit of every
+   flop whose mask flag is 1, and compare every other bit.
 
 TAP
 ---

@@ -6,7 +6,7 @@ import hashlib
 import re
 import sys
 
-from netlist import Netlist, clock_pin, read_liberty
+from netlist import Netlist, clock_pin, net_name, read_liberty
 
 
 def read_chains(path):
@@ -60,6 +60,32 @@ def read_tap_facts(path):
     if missing or not facts["lsb_first"]:
         raise ValueError("interface: TAP facts not found: %s" % " ".join(missing or ["bit order"]))
     return facts
+
+
+# Name the output buses of each memory macro, which the cell reader does not list as pins
+def memory_output_buses(paths):
+    buses = {}
+    for path in paths:
+        for chunk in re.split(r"\bcell\s*\(", open(path).read())[1:]:
+            name = re.match(r'\s*"?(\w+)"?\s*\)', chunk)
+            if name and re.search(r"\bmemory\s*\(\s*\)\s*\{", chunk):
+                buses[name.group(1)] = re.findall(
+                    r"\bbus\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?\bdirection\s*:\s*output\b", chunk)
+    return buses
+
+
+# Enter every bit of the memory output buses as the driver of its net, so that a trace can end at a macro
+def add_memory_drivers(netlist, buses):
+    macros = set()
+    for name, (master, pins) in netlist.instances.items():
+        for bus in buses.get(master, []):
+            if bus not in pins:
+                continue
+            bits = [net_name(bit) for bit in pins[bus].strip("{}").split(",") if bit.strip()]
+            for index, net in enumerate(bits):
+                netlist.drivers[net] = (name, "%s[%d]" % (bus, len(bits) - 1 - index))
+            macros.add(name)
+    return macros
 
 
 class Checker:
@@ -116,7 +142,9 @@ def main():
     capture = read_mode_constraints(args.capture_sdc)
     tap = read_tap_facts(args.interface)
     checker = Checker(netlist)
-    print("chains: %d chains, %d instances in the netlist" % (len(chains), len(netlist.instances)))
+    memories = add_memory_drivers(netlist, memory_output_buses(args.liberty))
+    print("chains: %d chains, %d instances in the netlist, %d memory macros" % (
+        len(chains), len(netlist.instances), len(memories)))
 
     # Check each chain from scan_in to scan_out against the netlist
     reset_memo = {}
@@ -165,6 +193,9 @@ def main():
                         index, name, source))
                 else:
                     enable_ports.add(enable_port)
+                # Mask a flop that takes a memory output, because no read comes before the capture edge
+                data = netlist.pin_net(name, "D")
+                element["masked"] = data is not None and netlist.trace_back(data)[0] in memories
                 reset = netlist.pin_net(name, "RESET_B")
                 if reset is not None:
                     reset_ports |= netlist.port_cone(reset, reset_memo)
@@ -215,11 +246,13 @@ def main():
         out.write("# shift scan_in_delay, scan_out_delay: the scan port budgets of the shift mode in ns.\n")
         out.write("# tap ...: the TAP register that sets up capture, loaded least significant bit first.\n")
         out.write("# chain N SCAN_IN SCAN_OUT length L lockups K inversion none|inverted\n")
-        out.write("# cell POSITION CLOCK EDGE INV NAME: a scan flop; position 1 takes the first bit shifted in.\n")
+        out.write("# cell POSITION CLOCK EDGE INV MASK NAME: a scan flop; position 1 takes the first bit shifted in.\n")
         out.write("# lockup - CLOCK LEVEL INV NAME: a lockup latch, transparent while CLOCK is at LEVEL; it holds\n")
         out.write("#   no bit of its own.\n")
         out.write("# INV is 1 where the bit from SCAN_IN arrives inverted; a bit reaches SCAN_OUT inverted\n")
         out.write("#   from a cell where INV differs from the chain's inversion.\n")
+        out.write("# MASK is 1 where the flop captures an unknown value: mask its bit on every unload after a capture.\n")
+        out.write("#   These flops take the outputs of the memory macros, which are not read before the capture.\n")
         out.write("design %s\n" % args.design)
         out.write("netlist sha256 %s\n" % netlist_sha)
         for mode, constraints in (("shift", shift), ("capture", capture)):
@@ -243,8 +276,8 @@ def main():
             for element in chain["cells"]:
                 if element["kind"] == "flop":
                     position += 1
-                    out.write("cell %d %s %s %d %s\n" % (position, element["clock"], element["edge"],
-                                                         element["inverted"], element["name"]))
+                    out.write("cell %d %s %s %d %d %s\n" % (position, element["clock"], element["edge"],
+                                                            element["inverted"], element["masked"], element["name"]))
                 else:
                     out.write("lockup - %s %s %d %s\n" % (element["clock"], element["edge"],
                                                           element["inverted"], element["name"]))
@@ -256,6 +289,8 @@ def main():
     print("chains: PASS %d chains of %d to %d flops, %d lockup latches, inverted chains: %s" % (
         len(chains), min(lengths), max(lengths), lockups, " ".join(inverted) or "none"))
     print("chains: resets held high in test: %s" % " ".join(held_resets))
+    masked = sum(1 for chain in chains for element in chain["cells"] if element.get("masked"))
+    print("chains: %d flops masked on unload, behind the outputs of %d memory macros" % (masked, len(memories)))
     return 0
 
 

@@ -1,6 +1,6 @@
 # Hand-off of tsf_slice to the chip team
 
-HANDOFF_DIR = $(BUILD)/handoff
+# HANDOFF_DIR and LAYOUT_CHAINS are set with the checks' folders and sources in tests/checks.mk
 HANDOFF_THREADS ?= 4
 SDF_CORNERS = slow fast
 STA_TOOL = sta -no_splash -exit
@@ -53,11 +53,11 @@ $(HANDOFF_DIR)/$(DESIGN)_pin_order.txt: $(wildcard $(PIN_ORDER))
 	cp $(PIN_ORDER) $@
 
 # Describe the scan chains for the test program, checked against the routed netlist
-$(HANDOFF_DIR)/$(DESIGN).scan: $(LAYOUT_DIR)/5_place.chains $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.shift.sdc \
+$(HANDOFF_DIR)/$(DESIGN).scan: $(LAYOUT_CHAINS) $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.shift.sdc \
     $(LAYOUT_DIR)/6_final.capture.sdc doc/interface.rst handoff/chain_description.py handoff/netlist.py
 	@echo "== scan chain description"
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) handoff/chain_description.py --design $(DESIGN) --chains $(LAYOUT_DIR)/5_place.chains \
+	$(PYTHON_EXE) handoff/chain_description.py --design $(DESIGN) --chains $(LAYOUT_CHAINS) \
 	  --netlist $(LAYOUT_DIR)/6_final.v --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) \
 	  --shift-sdc $(LAYOUT_DIR)/6_final.shift.sdc --capture-sdc $(LAYOUT_DIR)/6_final.capture.sdc \
 	  --interface doc/interface.rst --resets "$(SYNTH_RESETS)" --output $@
@@ -106,7 +106,7 @@ $(VALIDATE_DIR)/flat_%.slacks: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.%
     handoff/validate_flat.tcl handoff/port_slacks.tcl flow/load.tcl
 	@echo "== $* port slacks of the routed netlist"
 	@mkdir -p $(@D)
-	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef FLOW_SDC=constraints/func.sdc CORNERS=$* \
+	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef FLOW_SDC=$(MODE_SDC_DIR)/func.sdc CORNERS=$* \
 	  CLOCK_TREE_BUILT=1 THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=handoff SLACKS_OUT=$@ \
 	  $(LAYOUT_TOOL) handoff/validate_flat.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -137,7 +137,7 @@ handoff-validate: $(foreach corner,$(READBACK_CORNERS),$(VALIDATE_DIR)/$(corner)
 
 # Each check of the hand-off on a bad input, which it must fail
 HANDOFF_CASES_DIR = $(HANDOFF_DIR)/cases
-handoff-cases: $(LAYOUT_DIR)/5_place.chains $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.shift.sdc $(LAYOUT_DIR)/6_final.capture.sdc \
+handoff-cases: $(LAYOUT_CHAINS) $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.shift.sdc $(LAYOUT_DIR)/6_final.capture.sdc \
     $(READBACK_DIR)/$(DESIGN)_readback.v $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
     $(VALIDATE_DIR)/flat_slow.slacks $(VALIDATE_DIR)/derated_fast.slacks $(VALIDATE_DIR)/plain_fast.slacks
 	@mkdir -p $(HANDOFF_CASES_DIR)

@@ -1,8 +1,23 @@
 # Scan shift and reset checks
 
-CHECKS_DIR = $(BUILD)/checks
+# Sources of the checks, which a run on another layout names for itself
+SOURCE_ROOT ?= .
+TB_DIR ?= $(SOURCE_ROOT)/tb
+MODEL_DIR ?= $(SOURCE_ROOT)/model
+DESIGN_JSON ?= $(SOURCE_ROOT)/design.json
+MODE_SDC_DIR ?= constraints
+LAYOUT_CHAINS ?= $(LAYOUT_DIR)/5_place.chains
+
+# Output folders; the hand-off sits beside the checks, so that runs on two layouts share neither
+CHECKS_DIR ?= $(BUILD)/checks
+HANDOFF_DIR ?= $(patsubst %/,%,$(dir $(CHECKS_DIR)))/handoff
+
 CELL_MODELS = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODEL = tb/sram_2p_256x32_model.sv
+# The macro model, after the package through which a bench plants its faults, where the bench has one
+SRAM_MODEL = $(wildcard $(TB_DIR)/tsf_macro_pkg.sv) $(TB_DIR)/sram_2p_256x32_model.sv
+BENCH_FILES = $(MODEL_DIR)/tsf_model_pkg.sv $(TB_DIR)/tsf_tb_if.sv $(TB_DIR)/tsf_tb_pkg.sv $(TB_DIR)/tsf_slice_tb.sv
+BENCH_HEADERS = $(wildcard $(TB_DIR)/*.svh)
+BENCH_INCLUDES = -I$(abspath $(TB_DIR)) -I$(abspath $(MODEL_DIR))
 
 .PHONY: scan-shift reset-x ir-workloads netlist-bench checks
 checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks handoff-checks
@@ -10,7 +25,7 @@ checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks h
 # Shift through every chain of the routed netlist
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan
 SCAN_SHIFT_NETLIST ?= $(LAYOUT_DIR)/6_final.v
-SCAN_SHIFT_CHAINS ?= $(LAYOUT_DIR)/5_place.chains
+SCAN_SHIFT_CHAINS ?= $(LAYOUT_CHAINS)
 SCAN_SHIFT_SKEWS = 0 5 -5
 
 scan-shift: $(SCAN_SHIFT_DIR)/scan_shift.pass
@@ -65,7 +80,7 @@ $(RESET_X_DIR)/reset_x.pass: $(RESET_X_DIR)/rtl.f
 # Each bench workload runs once to print its window, and again to dump that window.
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_NETLIST ?= $(LAYOUT_DIR)/6_final.v
-POWER_BENCH = model/tsf_model_pkg.sv tb/tsf_tb_if.sv tb/tsf_tb_pkg.sv tb/tsf_slice_tb.sv tests/power/power_window.sv
+POWER_BENCH = $(BENCH_FILES) tests/power/power_window.sv
 POWER_WORKLOADS = traffic bist shift
 POWER_RUN_traffic = +test=workload +seed=1
 POWER_RUN_bist = +test=bist +seed=9
@@ -78,9 +93,9 @@ POWER_SCOPE_shift = scan_shift_tb/dut
 
 ir-workloads: $(POWER_DIR)/ir.rpt $(POWER_DIR)/grid_cut.check $(POWER_DIR)/over_limit.check
 
-$(POWER_DIR)/bench.f: $(POWER_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) $(wildcard tb/*.svh)
+$(POWER_DIR)/bench.f: $(POWER_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) $(BENCH_HEADERS)
 	@mkdir -p $(@D)
-	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODEL) $(POWER_NETLIST) $(POWER_BENCH)) -I$(abspath tb) -I$(abspath model) > $@
+	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODEL) $(POWER_NETLIST) $(POWER_BENCH)) $(BENCH_INCLUDES) > $@
 
 $(POWER_DIR)/%.window: $(POWER_DIR)/bench.f
 	@echo "== $* workload on the final netlist"
@@ -107,7 +122,7 @@ $(POWER_DIR)/shift.vcd: $(SCAN_SHIFT_DIR)/real.f
 
 $(POWER_DIR)/%.ir: $(POWER_DIR)/%.vcd $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.typ.spef flow/power_ir.tcl flow/load.tcl
 	@echo "== $* workload, power and IR drop"
-	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=constraints/$(POWER_MODE_$*).sdc \
+	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=$(MODE_SDC_DIR)/$(POWER_MODE_$*).sdc \
 	  CORNERS=typ CLOCK_TREE_BUILT=1 VCD_IN=$< VCD_SCOPE=$(POWER_SCOPE_$*) TAP_FILE=$(LAYOUT_DIR)/taps.txt \
 	  WORKLOAD=$* REPORT_OUT=$@ $(LAYOUT_TOOL) flow/power_ir.tcl 2>&1 | tee $@.log
 
@@ -121,10 +136,10 @@ NETLIST_BENCH_DIR = $(CHECKS_DIR)/netlist_bench
 
 netlist-bench: $(NETLIST_BENCH_DIR)/bench.pass $(NETLIST_BENCH_DIR)/stuck_cell.check
 
-$(NETLIST_BENCH_DIR)/bench.pass: $(POWER_DIR)/bench.f design.json
+$(NETLIST_BENCH_DIR)/bench.pass: $(POWER_DIR)/bench.f $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	@rm -f $@
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(@D)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(@D)/runs.txt
 	@while read -r run; do \
 	  name=$$(echo "$$run" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p'); \
 	  echo "== bench run $$name on the final netlist"; \
@@ -151,7 +166,7 @@ $(POWER_DIR)/grid_cut.odb: $(LAYOUT_DIR)/8_final.odb tests/cases/grid_cut.tcl
 
 $(POWER_DIR)/grid_cut.check: $(POWER_DIR)/grid_cut.odb $(POWER_DIR)/traffic.vcd flow/power_ir.tcl
 	@echo "== power and IR drop of the cut grid, must fail"
-	$(call must_fail,DB_IN=$< SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=constraints/func.sdc CORNERS=typ CLOCK_TREE_BUILT=1 \
+	$(call must_fail,DB_IN=$< SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=$(MODE_SDC_DIR)/func.sdc CORNERS=typ CLOCK_TREE_BUILT=1 \
 	  VCD_IN=$(POWER_DIR)/traffic.vcd VCD_SCOPE=$(POWER_SCOPE_traffic) TAP_FILE=$(LAYOUT_DIR)/taps.txt WORKLOAD=grid_cut \
 	  REPORT_OUT=$(POWER_DIR)/grid_cut.ir $(LAYOUT_TOOL) flow/power_ir.tcl,power_ir: the solution of VDD is not clean)
 

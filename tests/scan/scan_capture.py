@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan capture inputs: the cells of every chain for the testbench, file lists, and a copy with one gate's test enable tied off."""
+"""Scan capture inputs: the cells of every chain and their mask flags for the testbench, file lists, and a copy with one gate's test enable tied off."""
 
 import argparse
 import sys
@@ -57,20 +57,49 @@ def chain_parities(chain, instances, drivers):
     return hops, parity
 
 
+def read_masks(path, chains):
+    # Take the mask flag of every flop from the hand-off chain description, which must list the same cells
+    listed = {}
+    problems = []
+    chain = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["chain"]:
+            chain = int(words[1])
+        elif words[:1] == ["cell"]:
+            if len(words) != 7 or words[5] not in ("0", "1"):
+                problems.append(f"no mask flag in '{line.strip()}'")
+                continue
+            listed[(chain, int(words[1]))] = (words[6], words[5] == "1")
+    masked = set()
+    for chain in chains:
+        for position, (_, _, name) in enumerate(chain["cells"], start=1):
+            entry = listed.pop((chain["index"], position), None)
+            if entry is None or entry[0] != name:
+                problems.append(f"chain {chain['index']} position {position}: {name} is not listed there")
+            elif entry[1]:
+                masked.add((chain["index"], position))
+    problems += [f"chain {index} position {position}: {name} is on no chain of the netlist"
+                 for (index, position), (name, _) in listed.items()]
+    return masked, problems
+
+
 def escaped(name):
     return f"\\{name} " if not name.isidentifier() else name
 
 
-def write_cells(path, chains, parities, scope):
+def write_cells(path, chains, parities, masked, scope):
     # Give the testbench each chain's length and hop parities, and the reference flops by chain and position
     longest = max(chain["length"] for chain in chains)
     out = ["// Scan cells of the routed netlist, from the chain description", ""]
     out.append(f"localparam int CHAINS = {len(chains)};")
     out.append(f"localparam int LONGEST = {longest};")
+    out.append(f"localparam int MASKED = {len(masked)};")
     out.append("int length [CHAINS] = '{" + ", ".join(str(chain["length"]) for chain in chains) + "};")
     out.append(f"bit in_parity [CHAINS][1:{longest}];")
     out.append(f"bit out_parity [CHAINS][1:{longest}];")
     out.append(f"string cell_name [CHAINS][1:{longest}];")
+    out.append(f"bit masked [CHAINS][1:{longest}];")
     out.append(f"bit load_bits [CHAINS][1:{longest}];")
     out.append(f"logic expected_bits [CHAINS][1:{longest}];")
     out.append("")
@@ -89,6 +118,8 @@ def write_cells(path, chains, parities, scope):
             running ^= hops[position - 1]
         for position, (_, _, name) in enumerate(chain["cells"], start=1):
             out.append(f"  cell_name[{index}][{position}] = \"{name}\";")
+            if (index, position) in masked:
+                out.append(f"  masked[{index}][{position}] = 1;")
     out.append("end")
     out.append("")
 
@@ -141,6 +172,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--testbench", required=True)
+    parser.add_argument("--description", required=True, help="chain description of the hand-off, with its mask flags")
     parser.add_argument("--tied-gate", default="egress[1].map.entry[5].slot_gate.gate")
     args = parser.parse_args()
 
@@ -171,8 +203,18 @@ def main():
     flops = sum(chain["length"] for chain in chains)
     print(f"scan capture: {len(chains)} chains, {flops} flops, {inverting} inverting hops")
 
+    # Read which flops the test program masks on unload
+    print(f"scan capture: reading the mask flags of {args.description}")
+    masked, problems = read_masks(args.description, chains)
+    for problem in problems[:20]:
+        print(f"scan capture: {problem}")
+    if problems:
+        print(f"SCAN FAIL: {len(problems)} differences between the chain description and the chains")
+        return 1
+    print(f"scan capture: {len(masked)} flops masked")
+
     # Write the cell list of the testbench, the copy with a tied gate and the file lists
-    write_cells(out / "scan_capture_cells.svh", chains, parities, "reference")
+    write_cells(out / "scan_capture_cells.svh", chains, parities, masked, "reference")
     tied_lines, change = tie_gate(lines, instances, args.tied_gate)
     tied = out / "tied_gate.v"
     tied.write_text("".join(tied_lines))

@@ -41,6 +41,8 @@ module scan_capture_tb;
   int checked = 0;
   int unknown = 0;
   int changed = 0;
+  int unmasked = 0;
+  int masked_known = 0;
 
   // One TAP cycle: TMS and TDI set while TCK is low, TDO taken at the rising edge
   task automatic tap_step(logic mode, logic data, output logic out);
@@ -180,7 +182,8 @@ module scan_capture_tb;
       $fatal(1, "no capture");
     end
 
-    // Shift the captured state out and compare it with the reference, flop by flop
+    // Shift the captured state out and compare it with the reference, flop by flop.
+    // An unknown bit must come exactly from the flops that the chain description masks.
     scan_en = 1'b1;
     #(2 * SHIFT_PERIOD);
     for (int cycle = 0; cycle < LONGEST; cycle++) begin
@@ -195,18 +198,33 @@ module scan_capture_tb;
             $display("scan capture: chain %0d position %0d (%s): unloaded %b, reference %b", chain, position,
                      cell_name[chain][position], seen[chain] ^ out_parity[chain][position], expected_bits[chain][position]);
         end
+        if ($isunknown(seen[chain]) && !masked[chain][position]) begin
+          unmasked++;
+          if (unmasked <= 20)
+            $display("scan capture: chain %0d position %0d (%s): unloaded %b, and not masked", chain, position,
+                     cell_name[chain][position], seen[chain]);
+        end
+        if (!$isunknown(seen[chain]) && masked[chain][position]) begin
+          masked_known++;
+          if (masked_known <= 20)
+            $display("scan capture: chain %0d position %0d (%s): masked, but unloaded %b", chain, position,
+                     cell_name[chain][position], seen[chain] ^ out_parity[chain][position]);
+        end
       end
       if (cycle % 200 == 199)
         $display("scan capture: unload cycle %0d of %0d, %0d flops checked, %0d mismatches", cycle + 1, LONGEST, checked,
                  errors);
     end
 
-    if (errors == 0 && checked > 0) begin
-      $display("SCAN PASS: %0d flops over %0d chains captured as the reference did (%0d unknown in both)", checked,
-               CHAINS, unknown);
+    if (errors == 0 && unmasked == 0 && masked_known == 0 && checked > 0) begin
+      $display("SCAN PASS: %0d flops over %0d chains captured as the reference did (%0d unknown in both, exactly the %0d masked)",
+               checked, CHAINS, unknown, MASKED);
       $finish;
     end
-    $display("SCAN FAIL: %0d of %0d flops differ from the reference", errors, checked);
+    if (unmasked > 0 || masked_known > 0)
+      $display("SCAN FAIL: mask of %0d flops, %0d unknown bits not masked and %0d masked bits known", MASKED, unmasked,
+               masked_known);
+    if (errors > 0 || checked == 0) $display("SCAN FAIL: %0d of %0d flops differ from the reference", errors, checked);
     $fatal(1, "scan capture mismatch");
   end
 

@@ -4,7 +4,7 @@ TIMED_DIR = $(CHECKS_DIR)/timed
 TIMED_CORNERS = slow fast
 TIMED_THREADS = 4
 TIMED_NETLIST = $(LAYOUT_DIR)/6_final.v
-TIMED_CHAINS = $(LAYOUT_DIR)/5_place.chains
+TIMED_CHAINS = $(LAYOUT_CHAINS)
 TIMED_LAYOUT = $(LAYOUT_DIR)/8_final.odb $(foreach corner,$(TIMED_CORNERS),$(LAYOUT_DIR)/6_final.$(corner).spef) \
     $(TIMED_NETLIST) $(TIMED_CHAINS)
 TIMED_SDF = $(foreach corner,$(TIMED_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).sdf)
@@ -27,7 +27,7 @@ timed-sdf: $(TIMED_SDF)
 
 $(LAYOUT_DIR)/6_final_%.sdf: $(TIMED_DIR)/layout.sha flow/sdf.tcl flow/load.tcl
 	@echo "== $* SDF"
-	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef SDF_OUT=$@ FLOW_SDC=constraints/func.sdc \
+	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.%CORNER%.spef SDF_OUT=$@ FLOW_SDC=$(MODE_SDC_DIR)/func.sdc \
 	  CORNERS=$* CLOCK_TREE_BUILT=1 THREADS=$(TIMED_THREADS) $(LAYOUT_TOOL) flow/sdf.tcl 2>&1 | tee $(TIMED_DIR)/sdf_$*.log
 	@grep -q "^sdf: $* corner written" $(TIMED_DIR)/sdf_$*.log
 
@@ -47,7 +47,7 @@ endef
 # BIST, TAP and TAP reset runs of the bench, at both corners
 TIMED_BENCH_DIR = $(TIMED_DIR)/bench
 TIMED_BENCH_TESTS = bist bist_fault tap reset_tap
-TIMED_BENCH_FILES = model/tsf_model_pkg.sv tb/tsf_tb_if.sv tb/tsf_tb_pkg.sv tb/tsf_slice_tb.sv
+TIMED_BENCH_FILES = $(BENCH_FILES)
 TIMED_BENCH_RESULTS = $(foreach test,$(TIMED_BENCH_TESTS),$(foreach corner,$(TIMED_CORNERS),$(TIMED_BENCH_DIR)/$(test)_$(corner).result))
 
 timed-bench: $(TIMED_DIR)/bench.pass
@@ -57,12 +57,12 @@ $(TIMED_BENCH_DIR)/scan_input_monitor.sv: $(TIMED_DIR)/layout.sha tests/timed/sc
 	@mkdir -p $(@D)
 	python3 tests/timed/scan_input_monitor.py --chains $(TIMED_CHAINS) --scope tsf_slice_tb.dut --out $@
 
-$(TIMED_BENCH_DIR)/bench.f: $(TIMED_DIR)/layout.sha $(SRAM_MODEL) $(TIMED_BENCH_FILES) $(wildcard tb/*.svh) design.json \
+$(TIMED_BENCH_DIR)/bench.f: $(TIMED_DIR)/layout.sha $(SRAM_MODEL) $(TIMED_BENCH_FILES) $(BENCH_HEADERS) $(DESIGN_JSON) \
     $(TIMED_BENCH_DIR)/scan_input_monitor.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODEL) $(TIMED_NETLIST) $(TIMED_BENCH_FILES) \
-	  $(TIMED_BENCH_DIR)/scan_input_monitor.sv) -I$(abspath tb) -I$(abspath model) > $@
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(@D)/runs.txt
+	  $(TIMED_BENCH_DIR)/scan_input_monitor.sv) $(BENCH_INCLUDES) > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(@D)/runs.txt
 
 # Take each run's plusargs from the design's bench list; a result is named by test and corner
 timed_corner = $(lastword $(subst _, ,$(1)))
@@ -70,7 +70,7 @@ timed_test = $(patsubst %_$(call timed_corner,$(1)),%,$(1))
 
 $(TIMED_BENCH_DIR)/%.result: $(TIMED_BENCH_DIR)/bench.f $(TIMED_SDF) tests/timed/judge_run.py
 	@grep -q -- "+test=$(call timed_test,$*) " $(@D)/runs.txt || \
-	  { echo "TIMED FAIL: no run $(call timed_test,$*) in design.json"; exit 1; }
+	  { echo "TIMED FAIL: no run $(call timed_test,$*) in $(DESIGN_JSON)"; exit 1; }
 	$(call timed_run,$(call timed_test,$*),$(call timed_corner,$*),$(TIMED_BENCH_SIM) $<,tsf_slice_tb.dut,^BENCH PASS,\
 	  +timed $$(grep -- "+test=$(call timed_test,$*) " $(@D)/runs.txt))
 
@@ -87,25 +87,59 @@ $(TIMED_BENCH_DIR)/untimed_drive.check: $(TIMED_BENCH_DIR)/bench.f $(LAYOUT_DIR)
 	  echo "TIMED FAIL: the run driven without the timed option passed"; exit 1; fi
 	@head -n 4 $@.log | tee $@
 
-$(TIMED_DIR)/bench.pass: $(TIMED_BENCH_RESULTS) $(TIMED_BENCH_DIR)/untimed_drive.check
+# See the TAP runs fail at each corner on an SDF copy in which tms reaches the TAP late.
+# 30 ns is the 60% of the 50 ns tck period that the 40% input budget leaves to the block, so tms arrives after the
+# rising edge that should take it, and the TAP's state register follows the pin one cycle late.
+TAP_LATE_PORT = tms
+TAP_LATE_DELAY_NS = 30
+TAP_LATE_TESTS = tap reset_tap
+TAP_LATE_SDF = $(foreach corner,$(TIMED_CORNERS),$(TIMED_BENCH_DIR)/late_$(TAP_LATE_PORT)_$(corner).sdf)
+TAP_LATE_CHECKS = $(foreach test,$(TAP_LATE_TESTS),$(foreach corner,$(TIMED_CORNERS),\
+    $(TIMED_BENCH_DIR)/late_$(TAP_LATE_PORT)_$(test)_$(corner).check))
+
+$(TAP_LATE_SDF): $(TIMED_BENCH_DIR)/late_$(TAP_LATE_PORT)_%.sdf: $(LAYOUT_DIR)/6_final_%.sdf $(TIMED_DIR)/layout.sha \
+    tests/timed/sdf_late_input.py
+	@mkdir -p $(@D)
+	python3 tests/timed/sdf_late_input.py --sdf $< --port $(TAP_LATE_PORT) --delay-ns $(TAP_LATE_DELAY_NS) --out $@
+
+$(TAP_LATE_CHECKS): $(TIMED_BENCH_DIR)/late_$(TAP_LATE_PORT)_%.check: $(TIMED_BENCH_DIR)/bench.f $(TAP_LATE_SDF) \
+    tests/timed/judge_run.py
+	@echo "== $(call timed_test,$*), $(call timed_corner,$*) corner, $(TAP_LATE_PORT) $(TAP_LATE_DELAY_NS) ns late, must fail"
+	@rm -f $@
+	@$(TIMED_BENCH_SIM) $< $(call timed_sdf,tsf_slice_tb.dut,$(call timed_corner,$*),$(@D)/late_$(TAP_LATE_PORT)_$(call timed_corner,$*).sdf) \
+	  $(call timed_report,$(@D)/late_$(TAP_LATE_PORT)_$*.tchk) +timed $$(grep -- "+test=$(call timed_test,$*) " $(@D)/runs.txt) \
+	  > $(@D)/late_$(TAP_LATE_PORT)_$*.log 2>&1 || true
+	@if $(TIMED_JUDGE) --name "$(call timed_test,$*) $(call timed_corner,$*), $(TAP_LATE_PORT) late" \
+	  --log $(@D)/late_$(TAP_LATE_PORT)_$*.log --pass-line '^BENCH PASS' --report $(@D)/late_$(TAP_LATE_PORT)_$*.tchk \
+	  $(TIMED_LOG_FORMAT) --out $(@D)/late_$(TAP_LATE_PORT)_$*.result > $@.log; then \
+	  echo "TIMED FAIL: the $(call timed_test,$*) run with $(TAP_LATE_PORT) late passed at the $(call timed_corner,$*) corner"; exit 1; fi
+	@if grep -q "problem: annotation\|problem: no SDF\|problem: no violation report" $@.log; then \
+	  cat $@.log; echo "TIMED FAIL: the copy with $(TAP_LATE_PORT) late did not run with its delays"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(@D)/late_$(TAP_LATE_PORT)_$*.log || { tail -n 5 $(@D)/late_$(TAP_LATE_PORT)_$*.log; exit 1; }
+	@{ head -n 1 $@.log; grep -m 1 "^ERROR" $(@D)/late_$(TAP_LATE_PORT)_$*.log; } | tee $@
+
+$(TIMED_DIR)/bench.pass: $(TIMED_BENCH_RESULTS) $(TIMED_BENCH_DIR)/untimed_drive.check $(TAP_LATE_CHECKS)
 	@head -q -n 1 $(TIMED_BENCH_RESULTS) > $@.new
 	@echo "must fail: $$(head -n 1 $(TIMED_BENCH_DIR)/untimed_drive.check)" >> $@.new
+	@for check in $(TAP_LATE_CHECKS); do echo "must fail: $$(head -n 1 $$check | cut -d: -f1), $$(tail -n 1 $$check)"; done >> $@.new
 	@mv $@.new $@
 
-# Scan capture: load random bits, one capture pulse, unload, against a reference copy loaded by deposit
+# Scan capture: load random bits, one capture pulse, unload, against a reference copy loaded by deposit.
+# The unknown bits of every unload must be exactly the flops that the hand-off's chain description masks.
 SCAN_CAPTURE_DIR = $(TIMED_DIR)/scan_capture
 SCAN_CAPTURE_SEED = 1
+SCAN_DESCRIPTION ?= $(HANDOFF_DIR)/$(DESIGN).scan
 SCAN_CAPTURE_RESULTS = $(SCAN_CAPTURE_DIR)/scan_capture_untimed.result \
     $(foreach corner,$(TIMED_CORNERS),$(SCAN_CAPTURE_DIR)/scan_capture_$(corner).result) \
     $(foreach corner,$(TIMED_CORNERS),$(SCAN_CAPTURE_DIR)/scan_capture_open_$(corner).result)
 
 scan-capture: $(SCAN_CAPTURE_DIR)/scan_capture.pass
 
-$(SCAN_CAPTURE_DIR)/real.f: $(TIMED_DIR)/layout.sha tests/scan/scan_capture.py tests/scan/scan_shift.py \
+$(SCAN_CAPTURE_DIR)/real.f: $(TIMED_DIR)/layout.sha $(SCAN_DESCRIPTION) tests/scan/scan_capture.py tests/scan/scan_shift.py \
     tests/scan/scan_capture_tb.sv $(SRAM_MODEL)
 	@echo "== scan capture inputs"
-	python3 tests/scan/scan_capture.py --chains $(TIMED_CHAINS) --netlist $(TIMED_NETLIST) --out $(@D) \
-	  --models $(CELL_MODELS) $(SRAM_MODEL) --testbench tests/scan/scan_capture_tb.sv
+	python3 tests/scan/scan_capture.py --chains $(TIMED_CHAINS) --netlist $(TIMED_NETLIST) --description $(SCAN_DESCRIPTION) \
+	  --out $(@D) --models $(CELL_MODELS) $(SRAM_MODEL) --testbench tests/scan/scan_capture_tb.sv
 
 $(SCAN_CAPTURE_DIR)/scan_capture_untimed.result: $(SCAN_CAPTURE_DIR)/real.f tests/timed/judge_run.py
 	@echo "== scan_capture, without delays"
@@ -131,9 +165,37 @@ $(SCAN_CAPTURE_DIR)/tied_gate.check: $(SCAN_CAPTURE_DIR)/real.f
 	@grep -q "^SCAN FAIL" $(@D)/tied_gate.log || { tail -n 5 $(@D)/tied_gate.log; exit 1; }
 	@{ grep "^scan capture: chain" $(@D)/tied_gate.log | head -n 2; grep "^SCAN FAIL" $(@D)/tied_gate.log; } | tee $@
 
-$(SCAN_CAPTURE_DIR)/scan_capture.pass: $(SCAN_CAPTURE_RESULTS) $(SCAN_CAPTURE_DIR)/tied_gate.check
+# See the mask check fail on two copies of the chain description: in one the first masked flop loses its flag,
+# in the other the first flop without a flag gains one
+SCAN_MASK_CASES = missing extra
+SCAN_MASK_FLAG_missing = 1
+SCAN_MASK_FLAG_extra = 0
+SCAN_MASK_LINE_missing = and not masked
+SCAN_MASK_LINE_extra = masked, but unloaded
+SCAN_MASK_CHECKS = $(foreach case,$(SCAN_MASK_CASES),$(SCAN_CAPTURE_DIR)/mask_$(case).check)
+
+$(SCAN_CAPTURE_DIR)/mask_%/real.f: $(SCAN_CAPTURE_DIR)/real.f
+	@echo "== scan capture inputs, $* mask flag in the chain description"
+	@mkdir -p $(@D)
+	awk '$$1 == "cell" && $$6 == $(SCAN_MASK_FLAG_$*) && !changed { $$6 = 1 - $$6; changed = 1; \
+	  print "changed: " $$0 > "/dev/stderr" } { print }' $(SCAN_DESCRIPTION) > $(@D)/$(DESIGN).scan
+	python3 tests/scan/scan_capture.py --chains $(TIMED_CHAINS) --netlist $(TIMED_NETLIST) --description $(@D)/$(DESIGN).scan \
+	  --out $(@D) --models $(CELL_MODELS) $(SRAM_MODEL) --testbench tests/scan/scan_capture_tb.sv
+
+$(SCAN_MASK_CHECKS): $(SCAN_CAPTURE_DIR)/mask_%.check: $(SCAN_CAPTURE_DIR)/mask_%/real.f
+	@echo "== scan capture, $* mask flag in the chain description, without delays, must fail"
+	@if $(UNTIMED_CAPTURE_SIM) $< +seed=$(SCAN_CAPTURE_SEED) > $(@D)/mask_$*.log 2>&1; then \
+	  echo "SCAN FAIL: the chain description with the $* mask flag passed"; exit 1; fi
+	@grep -q "^SCAN FAIL: mask" $(@D)/mask_$*.log || { tail -n 5 $(@D)/mask_$*.log; exit 1; }
+	@grep -q "$(SCAN_MASK_LINE_$*)" $(@D)/mask_$*.log || { grep "^scan capture: chain" $(@D)/mask_$*.log | head -n 5; exit 1; }
+	@if grep "differ from the reference" $(@D)/mask_$*.log; then echo "SCAN FAIL: the copy failed on more than its mask"; exit 1; fi
+	@{ grep "$(SCAN_MASK_LINE_$*)" $(@D)/mask_$*.log | head -n 2; grep "^SCAN FAIL" $(@D)/mask_$*.log; } | tee $@
+
+$(SCAN_CAPTURE_DIR)/scan_capture.pass: $(SCAN_CAPTURE_RESULTS) $(SCAN_CAPTURE_DIR)/tied_gate.check $(SCAN_MASK_CHECKS)
 	@head -q -n 1 $(SCAN_CAPTURE_RESULTS) > $@.new
 	@echo "must fail: tied gate, $$(tail -n 1 $(SCAN_CAPTURE_DIR)/tied_gate.check)" >> $@.new
+	@for case in $(SCAN_MASK_CASES); do \
+	  echo "must fail: mask $$case, $$(grep '^SCAN FAIL: mask' $(SCAN_CAPTURE_DIR)/mask_$$case.check)"; done >> $@.new
 	@mv $@.new $@
 
 # Scan shift through every chain with the clock trees' real skew
