@@ -31,6 +31,8 @@ SRAM_GDS = $(PDK_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 export FLOW_DIR = flow
 export RTL_FILES = rtl/files.f
 export FLOW_SDC ?= constraints/flow.sdc
+# Folder of the constraints of each sign-off mode
+MODE_SDC_DIR ?= constraints
 export SYNTH_SDC ?= $(FLOW_SDC)
 export SIGNOFF_SDC_DIR = /opt/signoff
 BUILD = build
@@ -69,7 +71,8 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff signoff-timing signoff-bist-power ci function early picture handoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff signoff-frozen signoff-eco release-frozen release-eco \
+    signoff-timing signoff-bist-power ci function early picture handoff clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -90,12 +93,24 @@ runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	@echo "== picture for the README"
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
-# Judge the whole design, built to GDS, then the BIST workload's power and the project's own checks
+# Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side; then the BIST workload's
+# power and the project's own checks on the ECO layout; then the release bars of both
 # The checks run side by side, each simulation on two threads
 CHECKS_JOBS = 4
-signoff: final gds views picture
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks
+signoff: final gds views picture eco-final
+	$(MAKE) -j2 signoff-frozen signoff-eco
+	$(MAKE) -j$(CHECKS_JOBS) eco-bist-power eco-checks
+	$(MAKE) -j2 release-frozen release-eco
+
+# Judge one configuration, each in a folder of its own
+signoff-frozen:
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+signoff-eco: eco-final
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --out $(BUILD)/signoff/$(DESIGN)_$(ECO_NAME)
+release-frozen:
+	signoff run signoff/$(DESIGN).toml --release --out $(BUILD)/signoff/$(DESIGN).release
+release-eco: eco-final
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --release --out $(BUILD)/signoff/$(DESIGN)_$(ECO_NAME).release
 
 # Judge timing, design rules and clocks of the final layout alone
 signoff-timing: final gds
@@ -106,7 +121,7 @@ signoff-bist-power: final
 	  -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
 
 # Run each step of the test command on its own, and report how many passed
-CI_STEPS = function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+CI_STEPS = function eco-function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -165,6 +180,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
 include handoff/handoff.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

@@ -258,6 +258,144 @@ picture. L1 to L5 are its findings.
      - Build folders are named relative to the checkout.
      - *Floorplan: where the spare width goes* (runs)
 
+ECO 1 review
+------------
+
+The BIST failure diagnosis of release 1.1 changes the architecture, so its
+plan (*ECO 1: BIST failure diagnosis* in the design plan) had the same review.
+E1 to E5 were found in the change request before the plan was written and are
+fixed in it. E6 to E10 come from a reviewer who had no part in the plan and
+worked cases through it. R1 to R4 are findings of the release review of 1.0,
+closed in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Chains of 555 and 556 flops allow 566. The 70 flops beside the engine
+       in the chain of their strip give 585 or more, 5% over, while the other
+       chains gain nothing.
+     - high
+     - The ECO stage splices each new flop into the chain of its strip and
+       then moves flops at the strip boundaries into the neighbouring chain
+       until all chains hold 564 or 565. Moved flops keep their places.
+     - chain balance in the ECO stage and the floorplan check of the ECO
+       layout; scan shift on the ECO's routed netlist
+   * - E2
+     - Leaves take at most 8 sinks. New flops need new leaf buffers, and a
+       frozen check that excepts only the added flops and removed gates then
+       fails on them.
+     - medium
+     - New flops join leaves with room, else new leaf buffers named
+       ``eco_clock_leaf_*``, which the frozen check excepts with the added
+       flops. Existing clock cells keep place and size.
+     - sign-off frozen check of the ECO configuration
+   * - E3
+     - The 1.0 layout stands at 55.4% of the fixed core, and the change has
+       no area bound.
+     - high
+     - The plan estimates cells and area, keeps new flops few (no ``tck``
+       copy of the result), and a goal bounds the cell area.
+     - sign-off goals; utilization in the floorplan check of the ECO layout
+   * - E4
+     - The frozen file list and synthesis script resolve ``rtl/...`` from the
+       project root, so synthesis of the patched copy reads the 1.0 RTL and
+       the ECO finds no changed register.
+     - high
+     - The copy gets its own file list, and the ECO synthesis stops unless
+       the netlist holds the diagnosis registers.
+     - the synthesis target's own failure on an unpatched copy; sign-off
+       equiv of the final netlist with the patched synthesis
+   * - E5
+     - Hold cell share and the project's own IR run are no figures of the
+       sign-off run, so goals on them can never pass.
+     - medium
+     - Goals bound only sign-off figures (cells moved, cells added, cell
+       area, die area). Hold share, chain balance, utilization and own IR
+       stay project checks on the ECO layout.
+     - sign-off goals of the ECO configuration; ``make checks`` on the ECO
+   * - E6
+     - The floorplan check caps the placed design at 56.00%. With 855,025
+       um2 of cells at 55.35%, the ECO may add 23,720 um2, and the plan's
+       first estimate (25,000 um2) and its goal (880,025 um2) gave 56.04%.
+     - high
+     - The comparator's mismatch now reads the same difference word as the
+       bit encoder, so the ECO removes the old byte compares, and the area
+       goal is the cap itself, 878,745 um2.
+     - sign-off goals; utilization in the floorplan check of the ECO layout
+   * - E7
+     - ``rst_n`` falls after a run. With the record cleared by ``rst_n`` and
+       gated by done, the word at the TAP changes while the TAP's copy of
+       done is still high for up to two ``tck`` edges, and a Capture-DR in
+       that window loads a mix of the old word and 0.
+     - medium
+     - The record has no reset and clears only when a run starts. AXI reads
+       it gated by done, and the TAP by its own copy of done, with no request
+       or acknowledge pending, so the word is still whenever the TAP can load
+       it.
+     - sign-off crossings (qualified entry); test=bist_fault (capture right
+       after ``rst_n``, survival of ``trst_n``)
+   * - E8
+     - New cells and repair could move or resize 1.0 cells, which the frozen
+       placement check forbids.
+     - medium
+     - Every 1.0 cell is locked and marked don't-touch during the ECO's
+       placement and repair. Only new cells are placed and sized, and the
+       stage writes the list of added, removed and rerouted objects.
+     - sign-off frozen check and goal ``cells_moved`` = 0
+   * - E9
+     - Fault-free macros leave BIST_DIAG at 0 in every run, so mutants of
+       the macro choice, the bit or the saturation survive.
+     - medium
+     - The macro model plants stuck cells and stuck data pins in named
+       macros, and the bench checks exact words against the model, with two
+       macros failing together and more than 255 failing compares.
+     - test=bist_fault and the added diagnosis runs; sign-off mutants
+   * - E10
+     - The plan omitted the readable decode of 0x024 (a read would answer
+       ``SLVERR``), DESIGN_ID and the IDCODE version, and counted the
+       functional pass's extra edge from the macro sample instead of the
+       engine's launch.
+     - low
+     - The plan lists all four changes and counts edges from the engine's
+       launch.
+     - test=axi, test=tap
+   * - R1
+     - The 384 DOUT registers capture unknown values in scan capture, since
+       no macro is read, but the chain description and the test program
+       sequence did not say to mask them.
+     - medium
+     - The chain description marks each of them as masked on the unload
+       after a capture, and the test program sequence says so.
+     - the scan capture check, which confirms that the masked cells are
+       exactly the cells that capture unknowns
+   * - R2
+     - The surviving mutant ``slot_memory.macro[2].read_enable`` stuck at 1
+       breaks the rule that a copy reads only bank p / 4 for an equipped slot
+       and no bank for an unequipped one, and no test checked that rule.
+     - medium
+     - The bench checks every macro's read enable against the rule on every
+       cycle of the traffic runs.
+     - test=workload, changeover, boundary and skew; sign-off mutants
+   * - R3
+     - The timed TAP runs had no bad input of their own.
+     - low
+     - A copy with a slowed TAP path must fail both timed TAP runs at both
+       corners.
+     - ``make timed-checks``
+   * - R4
+     - ``signoff run --release`` was not run for 1.0.
+     - low
+     - It runs for both configurations at 1.1, and what it fails stands in
+       the pending list with its reason.
+     - *Release 1.1* (runs)
+
 Adopted rules
 -------------
 

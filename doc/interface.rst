@@ -1,8 +1,8 @@
 Interface of tsf_slice
 ======================
 
-This page specifies what you see at the ports and registers of ``tsf_slice``.
-It is complete enough to build a testbench from. Sizes follow the parameter
+This page specifies what you see at the ports and registers of ``tsf_slice``
+release 1.1. It is complete enough to build a testbench from. Sizes follow the parameter
 ``SLOTS`` (timeslots per frame, 32 to 64) and ``SLOT_BITS``, the width of a
 slot number, which is 6 for 33 to 64 slots and 5 for 32.
 
@@ -196,7 +196,7 @@ with ``OKAY`` and changes nothing; to any other address it completes with
 ================== =========================== ====== ============ ===================================================
 Address            Name                        Access Reset        Fields
 ================== =========================== ====== ============ ===================================================
-0x000              DESIGN_ID                   RO     0x5453_4601  fixed value
+0x000              DESIGN_ID                   RO     0x5453_4602  fixed value
 0x004              FRAME_SLOTS                 RO     ``SLOTS``    [7:0] slots per frame
 0x008              CHANGEOVER                  RW     0            write [0] = 1 requests a changeover, 0 does nothing;
                                                                    read [0] pending, [31:16] changeover count
@@ -208,6 +208,8 @@ Address            Name                        Access Reset        Fields
 0x018              OFFSETS_HIGH                RO     0            offset of port p (8 to 11) in [4(p-8)+2:4(p-8)]
 0x020              BIST_STATUS                 RO     0            [0] busy, [1] done, [2] pass, [3] 0,
                                                                    [15:4] fail map, bit 4+m for macro m
+0x024              BIST_DIAG                   RO     0            first failure of the last run, see
+                                                                   *Failure diagnosis*
 0x400 + 0x100e     SHADOW_MAP(e, s)            RW     0x0001_0000  [16] unequipped, [11:8] source port,
 + 4s, s < SLOTS                                                    [SLOT_BITS-1:0] source slot
 0x800 + 0x100e     ACTIVE_MAP(e, s)            RO     0x0001_0000  as SHADOW_MAP
@@ -331,7 +333,7 @@ first. Unused instruction codes select BYPASS.
 ====== =========== ====== =========================================================
 Code   Instruction Length Data register
 ====== =========== ====== =========================================================
-0x1    IDCODE      32     {4'h1, 16'h5446, ``MANUFACTURER``, 1'b1}; selected at reset
+0x1    IDCODE      32     {4'h2, 16'h5446, ``MANUFACTURER``, 1'b1}; selected at reset
 0x2    BIST_CTRL   1      Update-DR with 1 requests a BIST run; Capture-DR loads
                           1 while a request waits for the engine
 0x3    BIST_STATUS 16     Capture-DR only: [0] busy, [1] done, [2] pass,
@@ -339,6 +341,9 @@ Code   Instruction Length Data register
 0x4    SCAN_CTRL   2      [0] clock gates open during capture, [1] memories idle
                           during capture; both 0 after ``trst_n``; Capture-DR
                           loads the current settings
+0x5    BIST_DIAG   32     Capture-DR only: the record of the last run (fields as
+                          BIST_DIAG), or 0 while the TAP's copy of done is low or a
+                          BIST request or its acknowledge is pending
 0xF    BYPASS      1      captures 0
 ====== =========== ====== =========================================================
 
@@ -407,3 +412,43 @@ bit read 0 during a run and are loaded when it ends, with done.
 
 A run takes about 10 x 256 + 4 x 128 cycles plus a few cycles between
 elements: about 22 us at 140 MHz.
+
+Failure diagnosis
+~~~~~~~~~~~~~~~~~
+
+A compare is one word read from one macro during a run and checked against its
+expected word, which holds the expected byte in each of its four bytes. Every
+read of a run reads all 12 macros, so each read gives 12 compares. The compare
+fails where any bit of the word differs from the expected word. BIST_DIAG
+records the first failing compare of the run: the one of the earliest read,
+and of the lowest macro index among the macros that fail on that read.
+
+======= ============ ===========================================================
+Bits    Field        Value
+======= ============ ===========================================================
+[7:0]   FAIL_COUNT   failing compares of the run over all macros, saturating
+                     at 255
+[15:8]  ADDRESS      word address at the macro's read port for the first
+                     failing compare: the March address, or the functional
+                     address 0 to 127
+[20:16] BIT          lowest bit (0 to 31) of that word that differs from the
+                     expected word
+[23:21] STEP         step of the run for that compare: March C- element 0 to 5,
+                     6 for the pattern half and 7 for the complement half of the
+                     functional pass
+[27:24] MACRO        macro index 0 to 11
+[30:28] --           0
+[31]    RECORDED     1 when the run had a failing compare
+======= ============ ===========================================================
+
+BIST_DIAG behaves like the fail map: it reads 0 from the start of a run, is
+loaded with done at the end of the run, and clears when the next run starts and
+on ``rst_n``. ``trst_n`` leaves it unchanged. The TAP sees done through its own
+two-flop copy, so for up to two ``tck`` cycles after ``rst_n`` clears done the
+TAP can still load the last record, never a mix of it and 0. A run without a
+failing compare leaves BIST_DIAG at 0. March element 0 only writes, so STEP is
+never 0 in a recorded failure.
+
+Release 1.0 had no BIST_DIAG register and no BIST_DIAG instruction (code 0x5
+selected BYPASS), its DESIGN_ID read 0x5453_4601 and its IDCODE version field
+was 1.

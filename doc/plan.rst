@@ -764,6 +764,124 @@ columns and the halos. With the frozen core and 110 um gaps the row takes
 2,329 um, and the columns 230 and 141 um. The four rows take 548 um of height, which leaves about
 790 um for the two channels, the gap and the two bands.
 
+ECO 1: BIST failure diagnosis
+-----------------------------
+
+Release 1.1 adds the BIST failure diagnosis of *Interface of tsf_slice*,
+section *Failure diagnosis*, as a functional ECO on the routed layout of
+release 1.0. The 1.0 RTL, constraints and flow scripts stay as they are, so
+that ``make`` still builds the 1.0 database. The RTL, model and bench changes
+are a patch in ``eco/``, which the build applies to a copy. The ECO stage then
+copies the changed logic into the routed 1.0 database.
+
+Logic and its place
+~~~~~~~~~~~~~~~~~~~
+
+Each comparator in the channels gains a bit encoder. It XORs the word from
+the DOUT register with four copies of the expected byte and finds the lowest
+differing bit. The mismatch is now the OR of the same difference word, so the
+1.0 byte compares drive nothing and leave the layout with the ECO. The
+comparator registers its mismatch and that bit index beside its macro, 6
+flops a macro, at the edge where the fail bit loads. For a read launched by
+the engine at edge k - 1 that is edge k + 2, and k + 3 in the functional pass
+(see *Memory BIST*). The 72 wires from the 12 comparators to the engine in the
+south band cross the macro rows through the bank gaps, so they get the whole
+next cycle.
+
+The engine delays the step and word address of each read to line up with the
+registered mismatch. A stage of 8 flops holds the functional half and address
+for the extra edge of the functional pass, and three stages of 11 flops follow
+the expected byte's pipeline. The capture stands beside the engine and loads
+one edge after the registered mismatch: the first failing macro (lowest
+index), its bit, the step and address, the recorded flag and the saturating
+count of failing compares, 29 flops. The last compare of a run reaches the
+capture two cycles before the engine's finish.
+
+The record has no reset and clears only when a run starts. AXI4-Lite reads it
+ANDed with done, so it reads 0 during a run and after ``rst_n`` without a
+second copy. The TAP loads it into its 32-bit shift register at Capture-DR of
+instruction 0x5, selected only while its synchronized done flag is high and no
+BIST request or acknowledge is pending. The record is still whenever the TAP
+can load it, also in the two ``tck`` cycles in which the TAP's copy of done
+still shows a run that ``rst_n`` has just cleared, so the TAP needs no
+``tck`` copy of it and no new flop.
+
+The ECO changes the logic of these registers, and adds no other:
+
+* the register file's read value and read decode: BIST_DIAG at 0x024 reads
+  and answers ``OKAY``, and DESIGN_ID reads 0x5453_4602,
+* the TAP's shift register: the BIST_DIAG instruction's 32-bit capture and
+  shift, and the IDCODE version field 2,
+* the comparators' fail bits, through the new difference word.
+
+New flops: 72 in the channels and 70 beside the engine, 142 in all, every
+one a ``clk`` scan flop without a clock gate.
+
+Area
+~~~~
+
+The first estimate, from the content of the change, was 142 scan flops
+(9,000 um2), 384 XORs and 12 bit encoders (8,000 um2), the capture, tag and
+read multiplexers (3,000 um2) and copied cones and repair (5,000 um2), less the
+1.0 byte compares (4,000 um2): about 21,000 um2. The ECO's cone comparison
+(see *Build and checks*) then gave the cells to copy before any layout work:
+
+============================================= ======== ============
+Part                                          Cells    Area (um2)
+============================================= ======== ============
+Diagnosis flops, as scan flops                142      9,100
+Gates copied from the new netlist             1,729    17,900
+Leaf buffers for the new flops (estimate)     25       400
+1.0 gates that drive nothing after the ECO    -820     -9,800
+Repair of the new wires (estimate)            500      4,500
+Total                                         1,900    22,100
+                                              added
+============================================= ======== ============
+
+The copied gates hold the bit encoders, the capture, the tag stages, and the
+new cones of the register file's read value, the TAP's shift register and the
+comparators' fail bits, which replace the old ones. The 1.0 layout has 855,025
+um2 of cells, 55.35% of the core with the macros. The floorplan check holds the
+placed design to 56.00%, which leaves 23,720 um2 for the ECO. The sign-off goals
+of the ECO bound the cell area at that cap, 878,745 um2, and the cells added at
+2,400: the 1,900 of the cone comparison and 500 repair buffers.
+
+Scan chains after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 chains hold 555 and 556 flops, and the 2% rule allows 566 against the
+shortest. The 70 flops beside the engine fall in one or two strips, so they
+cannot join their strip's chain alone. The ECO stage inserts each new flop
+into the chain of its strip, where the chain passes nearest, and then moves
+flops at the strip boundaries into the neighbouring chain until every chain
+holds 564 or 565 of the 9,036 flops. A moved flop keeps its place, and only
+its scan nets change. Every new flop is a ``clk`` flop spliced between two
+``clk`` flops of the same clock, so no lockup latch is added, and no chain
+ends on a synchronizer's first stage.
+
+Clock tree after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every 1.0 clock cell keeps its place and size. A new flop joins the nearest
+``clk`` leaf net that has fewer than 8 sinks. Where none is near, a new leaf
+buffer is placed beside the new flops, driven from the nearest net of the
+level above that can take another load. The new buffers are named
+``eco_clock_leaf*``.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+The ECO build applies the patch to a copy under ``build/``, checks that it
+applies cleanly, synthesizes the copy with the 1.0 synthesis script and its
+own file list, and stops unless the netlist holds the diagnosis registers.
+The ECO stage compares each register's input cone in the 1.0 and the new
+netlist, copies the cones of changed and added registers into the routed
+database, removes the gates that drive nothing, and places the new cells
+with every other cell locked. It then stitches the new flops, repairs timing
+and routes the changed nets. Its sign-off configuration holds ports, pins,
+pin order, outline, placement and clock tree frozen against the 1.0 final
+database, apart from the added flops, leaf buffers and removed gates.
+
 Sign-off figures
 ----------------
 

@@ -1,0 +1,5 @@
+# TAP mode, release 1.1
+
+set eco_sdc_dir [file dirname [file normalize [info script]]]
+source $eco_sdc_dir/../tap.sdc
+source $eco_sdc_dir/../diagnosis.sdc
