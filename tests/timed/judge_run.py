@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--reset-window-ns", type=float, default=7.142)
     parser.add_argument("--excused-checks", nargs="*", default=["$setup", "$hold", "$setuphold"])
     parser.add_argument("--scan-input-match-ns", type=float, default=0.001)
+    parser.add_argument("--synchronizer-first", help="regular expression of the first stages of synchronizers")
     parser.add_argument("--seconds", type=int)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -83,6 +84,8 @@ def main():
         except (OSError, ValueError) as problem:
             rows = []
             problems.append(f"no violation report: {problem}")
+        # Excuse a check on the first stage of a synchronizer, which samples a signal of another clock and
+        # may go metastable by design, its second stage giving the bit a whole cycle to settle.
         # Excuse too a check on a scan flop whose scan input, driven by a lockup latch, changed at the checked
         # time while its scan enable was low, since the cell models check that input whatever the enable holds
         scan_changes = [(match.group(1), float(match.group(2))) for match in map(SCAN_INPUT.match, lines) if match]
@@ -98,6 +101,9 @@ def main():
                 explained.append(f"asynchronous rst_n assertion: {entry}, {event - cause:.3f} ns after rst_n fell")
             elif scan_input and check in args.excused_checks:
                 explained.append(f"scan input behind a lockup latch, scan enable low: {entry}")
+            elif (args.synchronizer_first and re.search(args.synchronizer_first, instance)
+                  and check in args.excused_checks):
+                explained.append(f"first stage of a synchronizer, whose input is asynchronous: {entry}")
             else:
                 unexplained.append(entry)
         if unexplained:

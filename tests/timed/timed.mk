@@ -41,8 +41,11 @@ define timed_run
 	  $(3) $(call timed_sdf,$(4),$(2),$(LAYOUT_DIR)/6_final_$(2).sdf) $(call timed_report,$(@D)/$(1)_$(2).tchk) $(6) \
 	    > $(@D)/$(1)_$(2).log 2>&1 || true; \
 	  $(TIMED_JUDGE) --name "$(1) $(2)" --log $(@D)/$(1)_$(2).log --pass-line '$(5)' --report $(@D)/$(1)_$(2).tchk \
-	    $(TIMED_LOG_FORMAT) --seconds $$((SECONDS - start)) --out $@
+	    $(TIMED_LOG_FORMAT) --synchronizer-first '$(TIMED_SYNC_FIRST)' --seconds $$((SECONDS - start)) --out $@
 endef
+
+# First stages of the synchronizers, whose checks may fail where an asynchronous input changes
+TIMED_SYNC_FIRST = _sync\.stage\[0\]
 
 # BIST, TAP and TAP reset runs of the bench, at both corners
 TIMED_BENCH_DIR = $(TIMED_DIR)/bench
