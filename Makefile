@@ -87,11 +87,9 @@ final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
-# Small picture of the final layout for the README
-picture: runs/layout.png
-runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
-	@echo "== picture for the README"
-	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
+# Small picture of the final layout of release 1.1 for the README (the rule stands with the ECO's)
+picture: eco-final
+	$(MAKE) --no-print-directory runs/layout.png
 
 # Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side; then the BIST workload's
 # power and the project's own checks on the ECO layout; then the release bars of both

@@ -872,15 +872,32 @@ Build and checks
 ~~~~~~~~~~~~~~~~
 
 The ECO build applies the patch to a copy under ``build/``, checks that it
-applies cleanly, synthesizes the copy with the 1.0 synthesis script and its
+applies exactly, synthesizes the copy with the 1.0 synthesis script and its
 own file list, and stops unless the netlist holds the diagnosis registers.
-The ECO stage compares each register's input cone in the 1.0 and the new
-netlist, copies the cones of changed and added registers into the routed
+
+The ECO stage then needs to know which registers changed, and which nets of the
+new netlist the layout already has. No tool computes a functional patch, so
+the cone comparison (``flow/eco_cones.py``) simulates both the new netlist and
+the routed 1.0 netlist on the same random words at every register, port and
+macro output, a quarter of them biased towards 0 and a quarter towards 1. A
+register whose input differs, or depends on an added register, is changed,
+and a new net whose value and inputs equal those of a layout net is taken from
+the layout. The routed netlist serves as the reference, not the 1.0
+synthesis, because repair rebuffers nets with pairs of inverters: a net can
+keep its synthesized name and carry its complement. Equal signatures are not
+a proof. The sign-off's equivalence check of the final netlist with the new
+synthesis is.
+
+The stage copies the cones of changed and added registers into the routed
 database, removes the gates that drive nothing, and places the new cells
-with every other cell locked. It then stitches the new flops, repairs timing
-and routes the changed nets. Its sign-off configuration holds ports, pins,
-pin order, outline, placement and clock tree frozen against the 1.0 final
-database, apart from the added flops, leaf buffers and removed gates.
+beside the module of their register with every 1.0 cell locked and marked
+don't-touch. It then hangs the new flops on clock leaves, cuts the chains
+again, repairs slew, setup and hold on the changed nets, routes them, and
+writes the change list and the chain description. The frozen final stage
+writes the final layout, GDS, SPEF, netlist and views. The ECO's sign-off
+configuration holds ports, pins, pin order, outline, placement and clock tree
+frozen against the 1.0 final database, apart from the added flops, leaf
+buffers and removed gates.
 
 Sign-off figures
 ----------------

@@ -92,6 +92,11 @@ $(ECO_LAYOUT)/eco.chains: $(ECO_LAYOUT)/7_route.odb ;
 eco-final: $(ECO_LAYOUT)/7_route.odb eco-frozen-list
 	$(ECO_MAKE) final gds views $(ECO_LAYOUT)/8_final.check
 
+# Draw the ECO layout for the README
+runs/layout.png: $(ECO_LAYOUT)/6_final.def flow/image.tcl
+	@echo "== picture for the README"
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(ECO_LAYOUT)/readme_image.log
+
 # Run the project's checks on the ECO layout, with the patched RTL, model and bench
 # The floorplan check's own cases stay with the 1.0 layout, whose placed stage they need.
 ECO_CHECKS = scan-shift reset-x netlist-bench ir-workloads timed-checks handoff-checks
