@@ -7,6 +7,10 @@ SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr -exit
 IMAGE_TOOL = openroad -no_init -no_splash -gui
 
+# Synthesis and the stages up to routing, which an ECO layout has not: its routed database comes from
+# the ECO stage alone, and a make on its folders must never build one of them
+ifndef ECO_STAGES
+
 # Synthesis
 $(NETLIST): $(SYNTH_DIR)/inputs.sha tools/synth.tcl
 	@echo "== synthesis"
@@ -53,6 +57,8 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha $(LAYOUT_DIR)/6_cts.odb
 	@mkdir -p $(LAYOUT_DIR)/reports/7_route
 	DB_IN=$(LAYOUT_DIR)/6_cts.odb DB_OUT=$@ REPORT_DIR=$(LAYOUT_DIR)/reports/7_route CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
 	  ROUTED_REPAIR=tools/routed_repair.tcl $(LAYOUT_TOOL) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/7_route.log
+
+endif
 
 $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.sha $(LAYOUT_DIR)/7_route.odb
 	@echo "== final layout, netlist and parasitics"
