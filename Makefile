@@ -91,13 +91,12 @@ views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/
 picture: eco-final
 	$(MAKE) --no-print-directory runs/layout.png
 
-# Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side; then the BIST workload's
+# Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side with the BIST workload's
 # power and the project's own checks on the ECO layout; then the release bars of both
-# The checks run side by side, each simulation on two threads
+# The checks run side by side, each simulation on two threads, beside the two sign-off runs.
 CHECKS_JOBS = 4
 signoff: final gds views picture eco-final
-	$(MAKE) -j2 signoff-frozen signoff-eco
-	$(MAKE) -j$(CHECKS_JOBS) eco-bist-power eco-checks
+	$(MAKE) -j4 signoff-frozen signoff-eco eco-bist-power eco-checks
 	$(MAKE) -j2 release-frozen release-eco
 
 # Judge one configuration, each in a folder of its own
@@ -141,6 +140,9 @@ function:
 early: $(LAYOUT_DIR)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/$(DESIGN).early
 
+# Inputs of synthesis and of the stages up to routing, which an ECO layout has not
+ifndef ECO_STAGES
+
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call hash_inputs,tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES),$(SYNTH_VARS))
 
@@ -164,6 +166,8 @@ $(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb FORCE
 
 $(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/6_cts.odb flow/load.tcl flow/route.tcl flow/route_capacity.tcl flow/repair_hold.tcl flow/repair_limits.tcl tools/routed_repair.tcl $(SDC_SOURCES),$(COMMON_VARS) $(ROUTE_VARS))
+
+endif
 
 $(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))

@@ -84,12 +84,17 @@ $(ECO_LAYOUT)/7_route.odb: $(ECO_LAYOUT)/7_route.sha $(FROZEN_LAYOUT)/8_final.od
 	  $(LAYOUT_TOOL) flow/eco.tcl 2>&1 | tee $(ECO_LAYOUT)/7_route.log
 
 # Final layout, GDS, views and reports of the ECO, by the frozen stages on the ECO's folders
-# The ECO's routed database, its netlist and what led to them stay as the ECO rules made them
-ECO_MAKE = $(MAKE) --no-print-directory ECO_STAGES=1 LAYOUT_DIR=$(ECO_LAYOUT) SYNTH_DIR=$(ECO_SYNTH) MODE_SDC_DIR=$(ECO_SDC_DIR) \
-    $(foreach file,$(ECO_LAYOUT)/7_route.odb $(ECO_LAYOUT)/7_route.sha $(ECO_LAYOUT)/6_cts.odb $(ECO_NETLIST) $(ECO_SYNTH)/inputs.sha,-o $(file))
+# With ECO_STAGES set, make knows no rule for synthesis or the stages up to routing, also in its own
+# recursions, so the ECO's routed database and netlist stay as the ECO rules made them.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_STAGES=1 LAYOUT_DIR=$(ECO_LAYOUT) SYNTH_DIR=$(ECO_SYNTH) MODE_SDC_DIR=$(ECO_SDC_DIR)
 $(ECO_LAYOUT)/eco.chains: $(ECO_LAYOUT)/7_route.odb ;
 
-eco-final: $(ECO_LAYOUT)/7_route.odb eco-frozen-list
+# Take the power taps of the frozen grid, which the project's IR runs feed
+$(ECO_LAYOUT)/taps.txt: $(FROZEN_LAYOUT)/taps.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-final: $(ECO_LAYOUT)/7_route.odb $(ECO_LAYOUT)/taps.txt eco-frozen-list
 	$(ECO_MAKE) final gds views $(ECO_LAYOUT)/8_final.check
 
 # Draw the ECO layout for the README
