@@ -392,9 +392,10 @@ closed in 1.1.
    * - R4
      - ``signoff run --release`` was not run for 1.0.
      - low
-     - It runs for both configurations at 1.1, and what it fails stands in
-       the pending list with its reason.
-     - *Release 1.1* (runs)
+     - It runs for both configurations at 1.1 (``make release-frozen
+       release-eco``, the last step of ``make signoff``), and what it fails
+       stands in the pending list with its reason.
+     - *ECO 1: BIST failure diagnosis* (runs)
 
 Adopted rules
 -------------

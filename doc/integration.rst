@@ -109,22 +109,24 @@ Clock insertion delay
 The port budgets count from the mean clock arrival at the block's registers,
 so balance the chip's tree to the block's clock pins with the insertion delay
 below. The figures are in ns from each clock pin to the clock pins of the
-registers (mean, least and greatest), measured on the final layout of commit
-``dc2d2fb`` with the flow's extracted parasitics, one corner at a time
-(``make final``, ``build/flow/reports/8_final/clocks.rpt``).
+registers (mean, least and greatest), measured on the final ECO layout of
+release 1.1 with the flow's extracted parasitics, one corner at a time
+(``make eco-final``, ``build/eco1/flow/reports/8_final/clocks.rpt``). The ECO
+added 142 ``clk`` registers, and moved the ``clk`` means by up to 19 ps from
+those of release 1.0.
 
 =========================== ======================= ======================= =======================
 Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
 =========================== ======================= ======================= =======================
-``clk``, 8,788 registers    2.180 (2.079 to 2.310)  1.361 (1.292 to 1.431)  0.888 (0.836 to 0.922)
-``clk``, 12 macros          2.122 (2.079 to 2.185)  1.323 (1.306 to 1.352)  0.864 (0.858 to 0.872)
-``aclk``, 75 registers      2.467 (2.463 to 2.472)  1.528 (1.524 to 1.531)  1.026 (1.022 to 1.029)
-``tck``, 71 registers       0.541 (0.533 to 0.556)  0.337 (0.332 to 0.347)  0.221 (0.218 to 0.227)
+``clk``, 8,930 registers    2.199 (2.088 to 2.371)  1.373 (1.299 to 1.483)  0.895 (0.841 to 0.962)
+``clk``, 12 macros          2.137 (2.088 to 2.205)  1.333 (1.311 to 1.365)  0.869 (0.862 to 0.879)
+``aclk``, 75 registers      2.474 (2.470 to 2.478)  1.532 (1.528 to 1.535)  1.027 (1.024 to 1.031)
+``tck``, 71 registers       0.548 (0.540 to 0.562)  0.341 (0.336 to 0.350)  0.223 (0.220 to 0.229)
 =========================== ======================= ======================= =======================
 
 Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
 pin must stay within 100 ps of the ``clk`` pin, so ``aclk`` follows the
-``clk`` figure. Its registers then see the clock 0.29 ns (slow) to 0.14 ns
+``clk`` figure. Its registers then see the clock 0.28 ns (slow) to 0.13 ns
 (fast) after the ``clk`` registers. The block's own timing covers that
 inside the block, and the AXI budgets, which count from the ``aclk``
 registers, move by the same amount against the chip's AXI registers.
@@ -179,18 +181,18 @@ is:
 ======================== ============== ============================================
 Workload                 Power          Source
 ======================== ============== ============================================
-Full traffic             111.8 mW       sign-off power check (104.8 mW in the
+Full traffic             113.8 mW       sign-off power check (106.3 mW in the
                                         project's own run)
-BIST on all 12 macros    73.2 mW        sign-off power check over the BIST window
-                                        (65.5 mW in the project's own run)
-Scan shift at 25 MHz     22.4 mW        the project's own run, random bits in
+BIST on all 12 macros    76.8 mW        sign-off power check over the BIST window
+                                        (68.8 mW in the project's own run)
+Scan shift at 25 MHz     23.4 mW        the project's own run, random bits in
                                         every chain
 ======================== ============== ============================================
 
-The figures come from the final layout of commit ``dc2d2fb`` (*Fourth whole
-sign-off run* and *Power and IR drop of the three workloads* in ``runs/``).
+The figures come from the final ECO layout of release 1.1 (*ECO 1: BIST
+failure diagnosis* in ``runs/``). Release 1.0 drew 111.8, 73.2 and 22.4 mW.
 
-Budget the chip's grid for 1.25 times full traffic, about 140 mW, at 1.2 V on
+Budget the chip's grid for 1.25 times full traffic, about 142 mW, at 1.2 V on
 the six VDD taps and the six VSS taps.
 
 Test pins
@@ -198,7 +200,7 @@ Test pins
 
 ``test_mode`` and ``scan_en`` must be low in service and during BIST. Drive
 them from the chip's test controller or from test pins. ``scan_in[15:0]`` and
-``scan_out[15:0]`` are the ends of 16 chains of 555 or 556 flops, shifted at
+``scan_out[15:0]`` are the ends of 16 chains of 564 or 565 flops, shifted at
 25 MHz while ``test_mode`` and ``scan_en`` are high.
 
 Scan test
@@ -235,7 +237,7 @@ Set the block up once:
 
 Then, for each pattern:
 
-1. Shift: set ``scan_en`` high and give 556 cycles of ``clk``, ``aclk`` and
+1. Shift: set ``scan_en`` high and give 565 cycles of ``clk``, ``aclk`` and
    ``tck`` in phase at 25 MHz (40 ns). Drive ``scan_in`` and sample
    ``scan_out`` within 40% of the period (16 ns) of the rising edge. The
    first bit shifted in ends in the last flop of its chain. The memory
@@ -284,8 +286,13 @@ low. Data registers shift least significant bit first.
    is 1. A run takes about 440 cycles of a 20 MHz ``tck``.
 6. Read pass from bit 2 and the fail map from bits 15:4. Bit 4 + m is set when
    macro m = 3c + b (copy c, bank b) failed.
+7. For a failing part, load instruction 0x5 (BIST_DIAG) and shift 32 bits:
+   the first failing compare of the run, with its macro, step, word address
+   and lowest failing bit, and the number of failing compares (*Interface of
+   tsf_slice*, section *Failure diagnosis*). Log it for yield analysis.
 
-The same status is readable over AXI4-Lite in the BIST_STATUS register. A
+The same status is readable over AXI4-Lite in the BIST_STATUS register, and
+the diagnosis in BIST_DIAG. A
 request while a run is busy is ignored, and ``rst_n`` stops a run and clears
 its result. If ``tck`` stops before the TAP sees the acknowledge, the request
 stays set. The run still takes place once, and a later core reset does not
@@ -294,9 +301,10 @@ start it again.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the final layout into
-``build/handoff/``, each named after the design, with a manifest of their
-checksums and the commit. Use each view for these steps:
+``make eco-handoff`` collects the views of the final layout of release 1.1
+into ``build/eco1/handoff/``, each named after the design, with a manifest of
+their checksums and the commit (``make handoff`` those of release 1.0 into
+``build/handoff/``). Use each view for these steps:
 
 =============================== ===============================================================
 View                            Use
@@ -321,7 +329,7 @@ View                            Use
 The timing views carry the block's 5% derates in their setup and hold arcs
 but not in their clock-to-output arcs. Time the chip with cell derates of 5%
 both ways, as the block's own constraints do. Read without them, every output
-of the view is up to 0.17 ns early at the slow corner, for setup and hold
+of the view is up to 0.18 ns early at the slow corner, for setup and hold
 alike (*Hand-off views and their read-back* in ``runs/``). The views were
 written without driving cells at the ports, so give the chip's own drivers.
 27 pins have no arc in the views: ``test_mode`` and ``scan_en``, which func

@@ -7,7 +7,8 @@ overflow in gcell edges over the adjusted capacity after global routing, DRC
 as the router's count (and the deck's where the whole sign-off ran), area as
 standard cells plus macros in um2. The trials of the bank gaps and the egress
 3 map give slack and overflow at the routing stage's first global route, where
-they were judged.
+they were judged. The ECO trials ran on the working tree before commit
+``a4310fc``, and their layouts were not kept.
 
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 Run                         Commit      Stage reached   WNS      TNS      Hold     Overflow  DRC   Area
@@ -32,6 +33,9 @@ Third whole sign-off run    ``caf102c`` SIGNOFF PASS    +0.653   0.000    +0.078
 Written pin order           ``dc2d2fb`` sign-off timing +0.596   0.000    +0.072   0         0     2,010,225
 Fourth whole sign-off run   ``dc2d2fb`` SIGNOFF PASS    +0.596   0.000    +0.072   0         0     2,010,225
 Release 1.0 run             ``4d8df95`` SIGNOFF PASS    +0.596   0.000    +0.072   0         0     2,010,225
+ECO 1, equal random bits    (trial)     equiv fails     n/a      n/a      n/a      n/a       0     n/a
+ECO 1, synthesized names    (trial)     equiv fails     n/a      n/a      n/a      n/a       0     n/a
+ECO 1 sign-off run          ``a4310fc`` SIGNOFF PASS    +0.588   0.000    +0.072   3         0     2,032,297
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -74,3 +78,6 @@ Records
 - *Release 1.0 run*: ``make signoff`` in a clean checkout of the release
   commit, every check line, the project's checks, and the figures against
   the README.
+- *ECO 1: BIST failure diagnosis*: the ECO stage on the routed 1.0 layout, the
+  faults of its first trials, the figures before and after, and the ECO
+  configuration's whole sign-off run.
