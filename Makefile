@@ -91,12 +91,14 @@ views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/
 picture: eco-final
 	$(MAKE) --no-print-directory runs/layout.png
 
-# Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side with the BIST workload's
+# Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side; then the BIST workload's
 # power and the project's own checks on the ECO layout; then the release bars of both
-# The checks run side by side, each simulation on two threads, beside the two sign-off runs.
+# The checks run side by side, each simulation on two threads, but not beside the sign-off runs: a scan
+# capture simulation takes up to 9 GB, and one was killed for memory beside the two runs' DRC and LVS.
 CHECKS_JOBS = 4
 signoff: final gds views picture eco-final
-	$(MAKE) -j4 signoff-frozen signoff-eco eco-bist-power eco-checks
+	$(MAKE) -j2 signoff-frozen signoff-eco
+	$(MAKE) -j$(CHECKS_JOBS) eco-bist-power eco-checks
 	$(MAKE) -j2 release-frozen release-eco
 
 # Judge one configuration, each in a folder of its own
