@@ -36,6 +36,7 @@ Release 1.0 run             ``4d8df95`` SIGNOFF PASS    +0.596   0.000    +0.072
 ECO 1, equal random bits    (trial)     equiv fails     n/a      n/a      n/a      n/a       0     n/a
 ECO 1, synthesized names    (trial)     equiv fails     n/a      n/a      n/a      n/a       0     n/a
 ECO 1 sign-off run          ``a4310fc`` SIGNOFF PASS    +0.588   0.000    +0.072   3         0     2,032,297
+Clean make signoff, 1.1     ``494988c`` checks killed   +0.588   0.000    +0.072   3         0     2,032,297
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records

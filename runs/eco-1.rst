@@ -188,6 +188,28 @@ ECO's, whose record check found its 23 figures within 2% of
    SIGNOFF PASS tsf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tsf_slice_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+Clean-checkout make signoff
+---------------------------
+
+``make signoff`` ran in a clean clone of commit ``494988c``, placed beside the
+project so that the lock check applied. Its build gave the final DEF of
+release 1.0 and the ECO's final DEF and netlist byte for byte as the working
+build. Both whole sign-off runs passed, with the lock and, for the ECO, the
+record of its 23 figures::
+
+   SIGNOFF PASS tsf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tsf_slice_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup +0.588 ns, hold +0.072 ns and 113.8 mW came out as in the working build,
+and the BIST window's power and IR checks passed. The target still failed:
+``make signoff`` then ran the ECO's checks beside the two runs, and the untimed
+scan capture simulation (9.8 GB) was killed for memory while both runs were in
+DRC and LVS (``Out of memory: Killed process 27581 (poppy)``), so the scan
+capture check saw an unfinished unload, and the release bars never ran. Every
+other check of the project that had finished passed. Commit ``955c867`` runs
+the checks after the two sign-off runs, as for release 1.0, and the clean run
+of the whole target is still to come.
+
 What was not checked
 --------------------
 
