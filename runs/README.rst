@@ -37,6 +37,7 @@ ECO 1, equal random bits    (trial)     equiv fails     n/a      n/a      n/a   
 ECO 1, synthesized names    (trial)     equiv fails     n/a      n/a      n/a      n/a       0     n/a
 ECO 1 sign-off run          ``a4310fc`` SIGNOFF PASS    +0.588   0.000    +0.072   3         0     2,032,297
 Clean make signoff, 1.1     ``494988c`` checks killed   +0.588   0.000    +0.072   3         0     2,032,297
+Release 1.1 run             ``0ed9f8a`` SIGNOFF PASS    +0.588   0.000    +0.072   3         0     2,032,297
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -82,3 +83,6 @@ Records
 - *ECO 1: BIST failure diagnosis*: the ECO stage on the routed 1.0 layout, the
   faults of its first trials, the figures before and after, and the ECO
   configuration's whole sign-off run.
+- *Release 1.1 run*: ``make signoff`` in a clean checkout of the release
+  commit, both configurations' whole runs and release bars, the project's
+  checks on the ECO layout, and the figures against the README.

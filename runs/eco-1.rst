@@ -207,8 +207,9 @@ scan capture simulation (9.8 GB) was killed for memory while both runs were in
 DRC and LVS (``Out of memory: Killed process 27581 (poppy)``), so the scan
 capture check saw an unfinished unload, and the release bars never ran. Every
 other check of the project that had finished passed. Commit ``955c867`` runs
-the checks after the two sign-off runs, as for release 1.0, and the clean run
-of the whole target is still to come.
+the checks after the two sign-off runs, as for release 1.0. In a clean
+checkout of commit ``0ed9f8a`` the whole target then passed, with figures
+equal to these (*Release 1.1 run*).
 
 What was not checked
 --------------------
