@@ -397,6 +397,146 @@ closed in 1.1.
        stands in the pending list with its reason.
      - *ECO 1: BIST failure diagnosis* (runs)
 
+Release 2.0 review
+------------------
+
+Release 2.0 folds ECO 1 into the RTL, lays the block out again in the same
+outline and adds spare cells and revision straps, so its plan (*Release 2.0:
+the next base layers* in the design plan) had the same review. S1 to S5
+were found in the change request before the plan was written and are fixed
+in it. S6 to S10 come from a reviewer who had no part in the plan and worked
+cases through it. R5 and R6 are findings of the release review of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A later fix is judged by a frozen table that keeps ``base_layers``,
+       but the only change stage of the flow, the ECO stage of 1.1, removes
+       and places fill, creates cells and leaf buffers, repairs with new
+       buffers and adds diodes, and no spare or strap was tried before
+       tapeout.
+     - high
+     - The plan says what a metal stage may do and how it meets hold, slew
+       and antennas without new cells. A trial re-strap from revision 3 to 4
+       on a copy of the 2.0 database only connects, disconnects and routes.
+     - the trial's configuration (frozen ``base_layers``), and its copy with
+       one added buffer, which must fail
+   * - S2
+     - The spare clusters, their ties and the unused cell of each strap serve
+       no function of 2.0, against the rule that every cell serves the
+       function.
+     - medium
+     - The plan states that they serve repair of the function after tapeout
+       and nothing else, bounds them at 1.5% of the cell area, and the
+       instance count is reported with and without them.
+     - *Release 2.0* in the plan; the synthesis and layout counts of the
+       run record
+   * - S3
+     - The 2.0 scan netlist fills about 53% of the frozen core, outside the
+       floorplan check's 52 +/- 0.5%, and the final layout about 56.4%,
+       over the 56% cap.
+     - medium
+     - The outline stays. The plan derives the 2.0 netlist's figure (52.5%)
+       and a placed cap (57.0%), each with its reason, and the README says
+       that 52% was the freeze's figure for 1.0.
+     - the floorplan check on every stage of 2.0 and its utilization bad
+       case (``make check-cases``)
+   * - S4
+     - A hold fix at a macro pin needs up to 1.0 ns at the slow corner.
+       From plain spare buffers (0.06 to 0.10 ns each at the fast corner) one
+       such fix would take the buffers of about three clusters.
+     - medium
+     - The mix holds sg13g2_dlygate4sd3_1, four in each channel cluster
+       beside the banks.
+     - the spare cell map of the hand-off and the plan's mix
+   * - S5
+     - The diagnosis crossing into ``tck`` and the diagnosis constraints
+       stood only in the ECO configuration and its mode files. With that
+       configuration retired, the crossing would be unlisted and the
+       ``clk`` to ``tck`` path timed without its bound.
+     - medium
+     - Both move into the main configuration and the constraints of every
+       mode. Only the patch, the ECO's mode wrappers and its frozen tables
+       leave main.
+     - sign-off crossings, constrained and slack on the 2.0 layout
+   * - S6
+     - A fix that makes a spare flop a register bit readable over AXI finds
+       its reset tied high. Every register of the interface has a reset
+       value, so the equivalence check against the fix's RTL fails, and the
+       nearest reset net may already drive 8 loads, the fanout limit.
+     - medium
+     - Each spare flop is reset by the reset net of the register beside
+       which its cluster stands, and repair buffers that net with the rest.
+       In scan it is reset from the pin like any other flop and captures 0.
+     - the spare cell map (reset net of every spare flop); sign-off
+       electrical and scan capture on the 2.0 layout
+   * - S7
+     - The re-strap passes only the frozen check: the RTL and equivalence
+       checks see revision 4 where the sources say 3, the strap cells are
+       don't-touch and refuse a new connection, and the interface calls
+       DESIGN_ID a fixed value.
+     - medium
+     - A metal change comes with a copy of the sources at its new function
+       (the trial's copy at revision 4), the stage lifts and restores the
+       don't-touch mark of the cells it connects, and the interface gives
+       DESIGN_ID bits 3:0 and the IDCODE version as the revision field.
+     - the trial's configuration (frozen, equivalence, RTL, routing,
+       antennas, LVS, DRC)
+   * - S8
+     - The k-means start lies at quantiles of each unit's registers, not
+       evenly along the width as the plan said, so the map's thin west end
+       of channel B gets clusters 570 um apart, and the select clusters in
+       the channels hold two delay cells, not four.
+     - medium
+     - The plan describes the start as it is, which spreads clusters by the
+       density of registers, and gives reach from the measured map. The
+       select clusters hold four delay cells like the other channel
+       clusters.
+     - the spare cell map's distance from every register to its unit's
+       nearest cluster
+   * - S9
+     - The figures do not hold: 1.0's own allowance was 3.99 points, so the
+       cap is 56.84%, not 57.0%; a band of 52.5 +/- 0.5% lets a netlist at
+       53.0% pass; the spares are 1.503% of the cell area, not within
+       1.5%; a delay cell's worth of plain buffers takes 3 to 9 clusters.
+     - low
+     - The band is 52.5 +/- 0.25% and the cap 56.9%, each with its reason;
+       the share is stated as about 1.5% with the exact figure, and the
+       buffer figure is restated.
+     - the floorplan check on every stage and its utilization bad case
+   * - S10
+     - The plan's fallback for a register on another clock (moving a spare
+       flop's clock pin to a near leaf) does not work: ``aclk`` and ``tck``
+       leaves exist only where their clusters stand, and a leaf built at 8
+       sinks cannot take a ninth within the fanout limit.
+     - low
+     - The fallback is dropped. A fix on ``aclk`` or ``tck`` takes a spare
+       flop of that clock's clusters, and a register on another clock
+       elsewhere is stated as beyond a change of metal.
+     - the plan's section *Spare cells*
+   * - R5
+     - A fresh clone lists no tags, while the README said that 1.0 and 1.1
+       are tagged.
+     - low
+     - The README names each release by its commit in one table, with how
+       to rebuild and judge it, and claims a tag only where a clone finds
+       one.
+     - the README's release table
+   * - R6
+     - The ECO placed 385 new cells more than 50 um from their module in
+       full channels.
+     - low
+     - 2.0 places the diagnosis logic with its unit in the whole flow, and
+       the same distance figure is reported for 2.0.
+     - *Release 2.0* (runs), with the figure of both layouts
+
 Adopted rules
 -------------
 

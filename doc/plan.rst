@@ -746,8 +746,9 @@ at the area of its scan flop, so that the scan swap does not raise the
 utilization. A scan flop (sg13g2_sdfrbpq_1, 63.5 um2) is 14.5 um2 larger than
 sg13g2_dfrbpq_1, which at about 8,900 flops is 0.129 mm2, or 3.6 points of
 utilization. The clock trees, lockup latches and repair buffers come on top
-of that, and the floorplan check lets the placed design reach at most 4
-points above 52%.
+of that, and the floorplan check let the placed 1.0 design reach at most 4
+points above 52%. *Utilization* under *Release 2.0* gives the figures of
+2.0.
 
 The outline was frozen at RTL freeze from the scan netlist of commit
 ``2c2c55a``: cells 733,742 um2 with every flop as its scan flop, macros
@@ -898,6 +899,193 @@ writes the final layout, GDS, SPEF, netlist and views. The ECO's sign-off
 configuration holds ports, pins, pin order, outline, placement and clock tree
 frozen against the 1.0 final database, apart from the added flops, leaf
 buffers and removed gates.
+
+Release 2.0: the next base layers
+---------------------------------
+
+Release 2.0 is the next tapeout of the block's base layers. It has the
+function of release 1.1, with the BIST failure diagnosis now part of the
+RTL, and is laid out again in the frozen outline with the same pins and pin
+order, so that the chip takes it in place of 1.1. It adds spare cells and a
+revision number that a change of metal alone can move. Release 1.0
+(``4d8df95``) and 1.1 (``0ed9f8a``) stay buildable at their own commits.
+
+The fold
+~~~~~~~~
+
+The diagnosis patch of release 1.1 is now ordinary source in the RTL, the
+reference model and the testbench. This is an RTL change after the freeze,
+and its reason is the change of release 1.1 (see *ECO 1: BIST failure
+diagnosis*). The only other functional change is the revision, which moves
+to 3: DESIGN_ID reads 0x5453_4603 and the IDCODE version field is 3. The
+diagnosis constraints and the crossing of the diagnosis record into ``tck``
+are part of every mode and of the main sign-off configuration.
+
+Revision straps
+~~~~~~~~~~~~~~~
+
+The revision is four bits wide. DESIGN_ID bits 3:0 and IDCODE bits 31:28
+read the same four bits, and DESIGN_ID bits 7:4 stay 0. Each bit comes from a
+``tsf_revision_strap`` wrapper that holds one sg13g2_tiehi and one
+sg13g2_tielo. The cell of the bit's value drives it, and the other stands
+beside it with its output open. Synthesis keeps both cells as instantiated
+(don't-touch), the floorplan marks them don't-touch before it repairs tie
+fanout, so that no tie cell of their own replaces them, and placement puts
+the unused cell next to the one in service.
+
+To move a bit, you cut its net from the output of the cell in service and
+connect it to the output of the cell beside it. Revision 4 changes bits 0
+and 1 from high to low and bit 2 from low to high, three nets in all.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix usually needs a register bit with its write decode and read-back,
+a gate in a select or an enable, an inverted or delayed control, or a hold
+fix. Each of 50 clusters therefore holds:
+
+================================== ===== ===========================================
+Cell                               Count Use
+================================== ===== ===========================================
+sg13g2_nand2_1, sg13g2_nor2_1      2, 2  decode, gating of a select or enable
+sg13g2_inv_1                       2     inverted control
+sg13g2_a21oi_1, sg13g2_o21ai_1     1, 1  AND-OR and OR-AND with an inverted output
+sg13g2_mux2_1                      1     select, register with a load enable
+sg13g2_xor2_1                      1     compare, inverted bit
+sg13g2_buf_1, sg13g2_buf_4         1, 1  delay, slew on a longer wire
+sg13g2_dlygate4sd3_1               2     hold, 4 in the channel clusters
+sg13g2_sdfrbpq_1                   1     register bit, on its unit's clock
+sg13g2_antennanp                   1     antenna diode for a fix's new wire
+sg13g2_tielo                       4     every input tied low, 8 loads at most each
+================================== ===== ===========================================
+
+A hold fix at a macro pin took one or two sg13g2_dlygate4sd3_1 a pin in 1.0.
+One delay cell gives 0.54 to 0.70 ns at the slow corner and 0.27 to 0.32 ns
+at the fast corner, so two meet the 1.0 ns of the worst pin. A plain
+sg13g2_buf_1 gives 0.04 to 0.10 ns at the fast corner, so one delay cell's
+worth from buffers alone would take those of 3 to 9 clusters. The clusters
+that stand in the channels beside the banks (map, slot memory and select)
+therefore hold four delay cells.
+
+Every data input is tied low and every output is open. A spare flop is
+clocked from its unit's clock port (``clk``, ``aclk`` or ``tck``) ahead of any
+clock gate, so the tree builder balances it with the unit's registers, and
+it is reset by the reset net of the register beside which its cluster
+stands, so repair buffers that net with the rest. It is stitched into the
+chains like any other flop, with its D input tied low. A fix that makes it a
+register therefore needs no new clock, reset or scan connection. A fix that
+needs a register on another clock takes a spare flop of a cluster on that
+clock: ``aclk`` drives only the AXI slave and ``tck`` only the TAP, and their
+clusters stand there. A register on another clock elsewhere cannot be made
+by a change of metal, because it would need a new clock leaf and, in its
+chain, a lockup latch. The chain description is written again from the
+changed database after every fix.
+
+A metal change cannot add a diode. The router avoids most antenna faults by
+changing layers near the input, and where a new wire still needs a diode it
+takes the cluster's spare diode.
+
+The clusters are spread by the density of registers. After global
+placement, the flow groups each unit's registers into its share of clusters
+by k-means, started at even quantiles of the registers along x, so that the
+denser parts of a unit get more clusters. It puts each cluster beside the
+register nearest its group's centre, and detailed placement then legalizes
+it with the rest:
+
+============= ===================== ======== ========
+Unit          Part of the floorplan Clusters Clock
+============= ===================== ======== ========
+axi_slave     north band            3        ``aclk``
+registers     north band            4        ``clk``
+tap           south band            3        ``tck``
+mbist         south band            4        ``clk``
+ingress_align west column           5        ``clk``
+frame_timer   west column           2        ``clk``
+slot_memory   west column, channels 6        ``clk``
+select        east column, channels 6        ``clk``
+map           channels              17       ``clk``
+============= ===================== ======== ========
+
+A cluster is named for the unit that it stands beside, and its cells are
+``spare_<unit>_<n>_<role>_<k>``. The 17 map clusters share two channels of
+about 2,300 um, so they stand about 270 um apart on average and more where
+the maps are thin, and a fix in a map reaches a cluster within about 200 um
+along the channel. A wire across a macro row must pass a bank gap, because
+the macros block Metal1 to Metal4, so a fix takes a cluster on its own side
+of the row. The spare cell map of the hand-off gives the distance from every
+register to the nearest cluster of its unit.
+
+Count and area: 50 clusters hold 858 spare cells and 200 tie cells, 13,104
+um2, about 1.5% of the cell area (about 885,000 um2), with the four unused
+strap cells 29 um2 more.
+
+Why these cells are there
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask that every cell serve the function. The spare cells
+and the second cell of each strap serve the repair of the function after
+tapeout, which a production block must allow, and nothing else. Their share
+stays at about 1.5% of the cell area. The instance count is reported with and
+without them, and the count compared with the estimate of 32,000 is the one
+without them.
+
+Utilization
+~~~~~~~~~~~
+
+The outline of the freeze stays. 52% was the freeze's figure for the 1.0
+scan netlist, which filled 52.01% of the frozen core. The 2.0 scan netlist,
+with the diagnosis folded in, fills 52.48%, so the floorplan check holds the
+unplaced stages to 52.5 +/- 0.25%. The band takes a change of synthesis of
+9,000 um2 either way, but not a change of content the size of the fold
+(17,000 um2). The spare clusters, 0.36 points, come in at global placement.
+1.0's cap allowed 4 points for clock trees, lockup latches and repair above
+the scan netlist, and used 3.3. The placed cap is therefore 52.5 + 4 + 0.4 =
+56.9%, with the spares rounded up. The final layout is expected near 56.2%.
+
+How the spares and straps meet each check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Equivalence and the RTL match: the straps are in the RTL and the
+  synthesized netlist, so both compare them like any cell. The spare cells
+  drive nothing. The spare flops are added at layout, as scan is, and the
+  comparison in functional mode (``scan_en`` 0) sees them feed no function.
+* Structure: a spare output has no net, and each tie net drives inputs
+  only, so no net is unread or undriven. A trial of
+  ``signoff run --only size,structure,equiv,rtl,crossings`` on the first 2.0
+  layout passed before the layout depended on it.
+* Scan capture: a spare flop captures its D input, which is tied low, so it
+  loads a known 0 and needs no mask.
+* Timing: a spare flop has a scan path only. The spare gates have no path.
+* Power: the spare flops load the clock trees, 50 of 9,086 sinks.
+* LVS: open outputs and tied inputs are ordinary connections.
+* Chain description: spare flops are listed like other cells, with their
+  cluster's name.
+* Hold cell share: the check counts the cells that hold repair adds. A later
+  fix that uses spare delay cells for hold counts them too.
+
+The next metal change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal change is judged by a configuration of its own with a ``[frozen]``
+table that keeps ``base_layers`` (the same cells in the same places, fill
+too), pins, pin order and outline. The spares, straps and filler cells of
+2.0 are all that it can use. The ECO stage of 1.1 removes and places fill,
+creates cells, adds clock leaf buffers and diodes and repairs with new
+buffers, so none of it is a metal change. A metal stage may only connect
+and disconnect pins of existing cells and route the changed nets
+incrementally. It resizes nothing, adds no buffer or diode, and meets hold
+with spare delay cells, slew with spare sg13g2_buf_4 and antennas with
+layer changes or a spare diode.
+
+Every metal change also changes the function, so it has a copy of the
+sources with the change, as the trial below has with the revision, and its
+equivalence and RTL checks compare against that copy. The straps and spare
+cells are don't-touch in the database, and the stage lifts that mark on the
+cells that it connects anew and sets it again.
+
+A trial re-strap of the revision from 3 to 4, on a copy of the 2.0 final
+database and not released, shows that such a stage passes the frozen check
+of ``base_layers``, and a copy of it with one added buffer must fail.
 
 Sign-off figures
 ----------------

@@ -1,5 +1,0 @@
-# Functional mode, release 1.1
-
-set eco_sdc_dir [file dirname [file normalize [info script]]]
-source $eco_sdc_dir/../func.sdc
-source $eco_sdc_dir/../diagnosis.sdc

@@ -1,5 +1,0 @@
-# TAP mode, release 1.1
-
-set eco_sdc_dir [file dirname [file normalize [info script]]]
-source $eco_sdc_dir/../tap.sdc
-source $eco_sdc_dir/../diagnosis.sdc
