@@ -13,7 +13,9 @@
     "rtl/tsf_select.sv",
     "rtl/tsf_axi_slave.sv",
     "rtl/tsf_registers.sv",
+    "rtl/tsf_mbist_diag.sv",
     "rtl/tsf_mbist.sv",
+    "rtl/tsf_revision_strap.sv",
     "rtl/tsf_tap.sv",
     "rtl/tsf_slice.sv"
   ],
@@ -31,6 +33,7 @@
   "bench": {
     "top": "tsf_slice_tb",
     "files": [
+      "tb/tsf_macro_pkg.sv",
       "model/tsf_model_pkg.sv",
       "tb/tsf_tb_if.sv",
       "tb/tsf_tb_pkg.sv",

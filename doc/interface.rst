@@ -196,7 +196,7 @@ with ``OKAY`` and changes nothing; to any other address it completes with
 ================== =========================== ====== ============ ===================================================
 Address            Name                        Access Reset        Fields
 ================== =========================== ====== ============ ===================================================
-0x000              DESIGN_ID                   RO     0x5453_4602  fixed value
+0x000              DESIGN_ID                   RO     0x5453_4603  [31:4] 0x5453_460, [3:0] revision (3 in 2.0)
 0x004              FRAME_SLOTS                 RO     ``SLOTS``    [7:0] slots per frame
 0x008              CHANGEOVER                  RW     0            write [0] = 1 requests a changeover, 0 does nothing;
                                                                    read [0] pending, [31:16] changeover count
@@ -333,7 +333,7 @@ first. Unused instruction codes select BYPASS.
 ====== =========== ====== =========================================================
 Code   Instruction Length Data register
 ====== =========== ====== =========================================================
-0x1    IDCODE      32     {4'h2, 16'h5446, ``MANUFACTURER``, 1'b1}; selected at reset
+0x1    IDCODE      32     {revision, 16'h5446, ``MANUFACTURER``, 1'b1}; selected at reset
 0x2    BIST_CTRL   1      Update-DR with 1 requests a BIST run; Capture-DR loads
                           1 while a request waits for the engine
 0x3    BIST_STATUS 16     Capture-DR only: [0] busy, [1] done, [2] pass,
@@ -451,4 +451,8 @@ never 0 in a recorded failure.
 
 Release 1.0 had no BIST_DIAG register and no BIST_DIAG instruction (code 0x5
 selected BYPASS), its DESIGN_ID read 0x5453_4601 and its IDCODE version field
-was 1.
+was 1. Release 1.1 reads revision 2.
+
+The revision is the same four bits in DESIGN_ID [3:0] and in the IDCODE
+version field [31:28]. It is 3 in release 2.0, and a change of metal alone can
+set it to any value from 0 to 15.

@@ -2,12 +2,18 @@
 
 package tsf_model_pkg;
 
+  import tsf_macro_pkg::cell_fault_t;
+  import tsf_macro_pkg::pin_fault_t;
+
   localparam int PORTS = 12;
   localparam int EGRESS = 4;
   localparam int MAX_SLOTS = 64;
   localparam int HISTORY = 1024;
   localparam int EGRESS_DELAY = 12;
   localparam int WINDOW = 4;
+
+  // The macros sample the read of an egress slot three edges before it leaves, nine after its counter cycle
+  localparam int READ_DELAY = 9;
 
   // The model runs this many cycles behind the pins, so that a test can settle an
   // outcome that the specification leaves open (which frame boundary took a request)
@@ -33,9 +39,10 @@ package tsf_model_pkg;
   localparam logic [11:0] ADDR_OFFSETS_LOW = 12'h014;
   localparam logic [11:0] ADDR_OFFSETS_HIGH = 12'h018;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_BIST_DIAG = 12'h024;
   localparam logic [11:0] ADDR_SHADOW = 12'h400;
   localparam logic [11:0] ADDR_ACTIVE = 12'h800;
-  localparam logic [31:0] DESIGN_ID = 32'h5453_4601;
+  localparam logic [31:0] DESIGN_ID = 32'h5453_4603;
   localparam logic [31:0] ENTRY_RESET = 32'h0001_0000;
 
   typedef enum int {
@@ -91,6 +98,123 @@ package tsf_model_pkg;
     logic [31:0] care_a;
   } read_check_t;
 
+  // Outcome of a BIST run, with the fields of BIST_DIAG
+  typedef struct {
+    bit   recorded;
+    int   step;
+    int   address;
+    int   macro;
+    int   bit_index;
+    int   failures;
+    logic [11:0] fail_map;
+  } bist_result_t;
+
+  localparam int FAIL_COUNT_MAX = 255;
+  localparam int FUNCTIONAL_WORDS = 128;
+
+  function automatic logic [31:0] diag_word(bist_result_t result);
+    logic [31:0] word;
+    if (!result.recorded) return '0;
+    word = '0;
+    word[7:0] = (result.failures > FAIL_COUNT_MAX) ? 8'(FAIL_COUNT_MAX) : 8'(result.failures);
+    word[15:8] = 8'(result.address);
+    word[20:16] = 5'(result.bit_index);
+    word[23:21] = 3'(result.step);
+    word[27:24] = 4'(result.macro);
+    word[31] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic string diag_text(logic [31:0] word);
+    if (word[31] !== 1'b1) return $sformatf("0x%08h (nothing recorded)", word);
+    return $sformatf("0x%08h (macro %0d, step %0d, address %0d, bit %0d, %0d failures)", word, word[27:24], word[23:21],
+                     word[15:8], word[20:16], word[7:0]);
+  endfunction
+
+  // Replay of one BIST run on the 12 macros with planted faults, finding every failing compare.
+  // Each read compares the macros in index order, so the first failure found is the one that BIST_DIAG records.
+  class bist_replay;
+
+    cell_fault_t  cells[$];
+    pin_fault_t   pins[$];
+    logic [31:0]  memory[12][256];
+    bist_result_t result;
+
+    function new(cell_fault_t cell_faults[$], pin_fault_t pin_faults[$]);
+      cells = cell_faults;
+      pins = pin_faults;
+      result.recorded = 0;
+      result.step = 0;
+      result.address = 0;
+      result.macro = 0;
+      result.bit_index = 0;
+      result.failures = 0;
+      result.fail_map = '0;
+    endfunction
+
+    function bist_result_t run();
+      logic [7:0] background[6];
+      logic [7:0] written[6];
+      bit         descending[6];
+
+      // March C-: element e reads background[e], then writes written[e]
+      background = '{8'h00, 8'h00, 8'hFF, 8'h00, 8'hFF, 8'h00};
+      written = '{8'h00, 8'hFF, 8'h00, 8'hFF, 8'h00, 8'h00};
+      descending = '{0, 0, 0, 1, 1, 0};
+      for (int element = 0; element < 6; element++)
+        for (int i = 0; i < 256; i++) begin
+          int address;
+          address = descending[element] ? 255 - i : i;
+          if (element > 0) compare(element, address, background[element]);
+          if (element < 5)
+            for (int m = 0; m < 12; m++) memory[m][address] = {4{written[element]}};
+        end
+
+      // Functional pass: words 0 to 127 with the address byte, then with its complement
+      for (int half = 0; half < 2; half++) begin
+        for (int address = 0; address < FUNCTIONAL_WORDS; address++)
+          for (int m = 0; m < 12; m++) memory[m][address] = functional_write(m, {4{pattern(half, address)}});
+        for (int address = 0; address < FUNCTIONAL_WORDS; address++) compare(6 + half, address, pattern(half, address));
+      end
+      return result;
+    endfunction
+
+    function logic [7:0] pattern(int half, int address);
+      return half ? ~8'(address) : 8'(address);
+    endfunction
+
+    function logic [31:0] functional_write(int macro, logic [31:0] word);
+      logic [31:0] stored;
+      stored = word;
+      foreach (pins[i])
+        if (pins[i].macro == macro) stored[pins[i].bit_index] = pins[i].value;
+      return stored;
+    endfunction
+
+    function void compare(int step, int address, logic [7:0] expected);
+      logic [31:0] word;
+      logic [31:0] differ;
+      for (int m = 0; m < 12; m++) begin
+        word = memory[m][address];
+        foreach (cells[i])
+          if (cells[i].macro == m && address >= cells[i].address && address < cells[i].address + cells[i].words)
+            word[cells[i].bit_index] = cells[i].value;
+        differ = word ^ {4{expected}};
+        if (differ == '0) continue;
+        result.failures++;
+        result.fail_map[m] = 1'b1;
+        if (result.recorded) continue;
+        result.recorded = 1;
+        result.step = step;
+        result.address = address;
+        result.macro = m;
+        for (int b = 31; b >= 0; b--)
+          if (differ[b]) result.bit_index = b;
+      end
+    endfunction
+
+  endclass
+
   class tsf_model;
 
     int slots;
@@ -104,6 +228,10 @@ package tsf_model_pkg;
     logic        in_rst[HISTORY];
     logic [31:0] out_data[HISTORY];
     logic [3:0]  out_fp[HISTORY];
+    logic [11:0] port_select[HISTORY];
+    logic [11:0] port_enable[HISTORY];
+    logic [11:0] port_bist[HISTORY];
+    logic        test_at[HISTORY];
     longint      recorded;
     longint      now;
 
@@ -159,6 +287,8 @@ package tsf_model_pkg;
     int     max_latency;
     int     latency_samples;
     longint fp_seen;
+    longint read_cycles;
+    longint read_enables;
 
     function new(int frame_slots, real clock_ns);
       slots = frame_slots;
@@ -175,6 +305,8 @@ package tsf_model_pkg;
       max_latency = 0;
       latency_samples = 0;
       fp_seen = 0;
+      read_cycles = 0;
+      read_enables = 0;
       release_time = -1;
       memory_spoilt = 0;
       for (int i = 0; i < HISTORY; i++) begin
@@ -184,6 +316,10 @@ package tsf_model_pkg;
         in_rst[i] = 1'b0;
         out_data[i] = '0;
         out_fp[i] = '0;
+        port_select[i] = '0;
+        port_enable[i] = '0;
+        port_bist[i] = '0;
+        test_at[i] = 1'b0;
       end
       reset_state(0);
       begin
@@ -217,6 +353,17 @@ package tsf_model_pkg;
       out_data[slot_index] = egress_data;
       out_fp[slot_index] = egress_fp;
       recorded = cycle;
+    endfunction
+
+    // Record the functional read ports of the 12 macros as sampled at a cycle's edge, and test_mode
+    function void record_read_ports(longint cycle, logic [11:0] select, logic [11:0] enable, logic [11:0] bist,
+                                    logic test_mode);
+      int slot_index;
+      slot_index = int'(cycle % HISTORY);
+      port_select[slot_index] = select;
+      port_enable[slot_index] = enable;
+      port_bist[slot_index] = bist;
+      test_at[slot_index] = test_mode;
     endfunction
 
     function logic [95:0] data_at(longint cycle);
@@ -541,6 +688,46 @@ package tsf_model_pkg;
       return found;
     endfunction
 
+    // In traffic a copy enables the read port of the bank that holds the source port of an equipped slot, and of no
+    // other bank, to save read power. Check each macro's port B at the edge that reads for this counter cycle.
+    function void check_read_ports(longint n);
+      longint      edge_at;
+      int          slot_index;
+      logic [31:0] entry;
+      bit          expected;
+      logic        select;
+      logic        enable;
+      string       wanted;
+      string       source;
+      edge_at = n + READ_DELAY;
+      if (in_reset || !phase_known) return;
+      if (edge_at + 3 > recorded) begin
+        fail("bench: read ports checked before they were recorded");
+        return;
+      end
+      for (longint k = n; k <= edge_at + 3; k++)
+        if (rst_at(k) !== 1'b1 || test_at[int'(k % HISTORY)] !== 1'b0) return;
+      if (bist_at(n) != BIST_OFF || bist_at(edge_at) != BIST_OFF || bist_at(n + EGRESS_DELAY) != BIST_OFF) return;
+      if (held(edge_at) != 0) return;
+      slot_index = int'(edge_at % HISTORY);
+      read_cycles++;
+      if (port_bist[slot_index] !== 12'h000)
+        fail($sformatf("BIST_EN of macros %b high at edge %0d in traffic", port_bist[slot_index], edge_at));
+      for (int m = 0; m < 12; m++) begin
+        entry = active[m / 3][count];
+        expected = !entry_idle(entry) && int'(entry[11:8]) / 4 == m % 3;
+        select = port_select[slot_index][m];
+        enable = port_enable[slot_index][m];
+        if (expected) read_enables++;
+        if (select !== expected || (expected && enable !== 1'b1)) begin
+          wanted = expected ? "a read" : "no read";
+          source = entry_idle(entry) ? "unequipped" : $sformatf("source port %0d slot %0d", entry[11:8], entry[5:0]);
+          fail($sformatf("macro %0d (copy %0d, bank %0d) read port at edge %0d has B_MEN %b B_REN %b, expected %s for egress slot %0d (%s)",
+                         m, m / 3, m % 3, edge_at, select, enable, wanted, count, source));
+        end
+      end
+    endfunction
+
     // One counter cycle: frame timing, alignment, memory write, and the egress it gives 12 cycles later
     function void step(longint n);
       bit          at_reference;
@@ -693,6 +880,7 @@ package tsf_model_pkg;
       end
 
       settle_reads(n);
+      check_read_ports(n);
 
       // expected egress
       idle_at = idle_index(m);

@@ -10,6 +10,8 @@ rtl/tsf_connection_map.sv
 rtl/tsf_select.sv
 rtl/tsf_axi_slave.sv
 rtl/tsf_registers.sv
+rtl/tsf_mbist_diag.sv
 rtl/tsf_mbist.sv
+rtl/tsf_revision_strap.sv
 rtl/tsf_tap.sv
 rtl/tsf_slice.sv

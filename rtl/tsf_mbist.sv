@@ -28,6 +28,10 @@ module tsf_mbist (
   output logic        expect_valid,
   output logic [7:0]  expect_byte,
   input  logic [11:0] cmp_fail,
+  input  logic [11:0] diag_fail,
+  input  logic [11:0][4:0] diag_bit,
+  output logic [31:0] bist_diag,
+  output logic [31:0] bist_diag_record,
   output logic        write_hold,
   output logic        traffic_hold,
   input  logic        frame_boundary
@@ -74,7 +78,21 @@ module tsf_mbist (
   logic [7:0] pattern;
   logic       function_expect_valid;
   logic [7:0] function_expect_byte;
+  logic       function_tag_half;
+  logic [6:0] function_tag_address;
+  logic [2:0] expect_tag_step;
+  logic [7:0] expect_tag_address;
+  logic [2:0] compare_tag_step;
+  logic [7:0] compare_tag_address;
+  logic [2:0] fail_tag_step;
+  logic [7:0] fail_tag_address;
   logic       frame_seen;
+  logic       recorded;
+  logic [3:0] fail_macro;
+  logic [2:0] fail_step;
+  logic [7:0] fail_address;
+  logic [4:0] fail_bit;
+  logic [7:0] fail_count;
 
   // Synchronize the TAP request, kept through core reset so that a stale request is seen
   tsf_sync #(
@@ -251,6 +269,50 @@ module tsf_mbist (
       expect_byte <= function_expect_valid ? function_expect_byte : pattern;
     end
   end
+
+  // Delay the step and word address of each read like the expected word, then by two more edges
+  // to meet the registered result of the comparators
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      function_tag_half <= 1'b0;
+      function_tag_address <= '0;
+      expect_tag_step <= '0;
+      expect_tag_address <= '0;
+      compare_tag_step <= '0;
+      compare_tag_address <= '0;
+      fail_tag_step <= '0;
+      fail_tag_address <= '0;
+    end else begin
+      function_tag_half <= element[1];
+      function_tag_address <= address[6:0];
+      expect_tag_step <= function_expect_valid ? {2'b11, function_tag_half} : element;
+      expect_tag_address <= function_expect_valid ? {1'b0, function_tag_address} : address;
+      compare_tag_step <= expect_tag_step;
+      compare_tag_address <= expect_tag_address;
+      fail_tag_step <= compare_tag_step;
+      fail_tag_address <= compare_tag_address;
+    end
+  end
+
+  // Record the first failing compare of the run and count them all
+  tsf_mbist_diag diag (
+    .clk          (clk),
+    .clear        (start),
+    .diag_fail    (diag_fail),
+    .diag_bit     (diag_bit),
+    .tag_step     (fail_tag_step),
+    .tag_address  (fail_tag_address),
+    .recorded     (recorded),
+    .fail_macro   (fail_macro),
+    .fail_step    (fail_step),
+    .fail_address (fail_address),
+    .fail_bit     (fail_bit),
+    .fail_count   (fail_count)
+  );
+
+  // Publish the record with done only, so that it reads 0 during a run without a second copy
+  assign bist_diag_record = {recorded, 3'b000, fail_macro, fail_step, fail_bit, fail_address, fail_count};
+  assign bist_diag = bist_done ? bist_diag_record : '0;
 
   // Hold ingress writes for the run, and egress traffic until two frame boundaries after it
   always_ff @(posedge clk or negedge rst_n) begin

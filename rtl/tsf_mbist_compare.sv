@@ -7,14 +7,16 @@ module tsf_mbist_compare (
   input  logic        compare_clear,
   input  logic        expect_valid,
   input  logic [7:0]  expect_byte,
-  output logic        fail
+  output logic        fail,
+  output logic        diag_fail,
+  output logic [4:0]  diag_bit
 );
 
-  logic       compare_valid;
-  logic [7:0] compare_byte;
-  logic       bytes_differ;
-  logic       first_differs;
-  logic       mismatch;
+  logic        compare_valid;
+  logic [7:0]  compare_byte;
+  logic        mismatch;
+  logic [31:0] difference;
+  logic [4:0]  lowest_bit;
 
   // Copy the expected byte beside the macro, so that its wire from the engine has a whole cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -27,11 +29,31 @@ module tsf_mbist_compare (
     end
   end
 
-  // Compare the upper bytes with the lowest one, and only the lowest with the expected byte,
-  // which gives the expected byte a quarter of the loads. The word is four copies of that byte.
-  assign bytes_differ = (read_data[15:8] != read_data[7:0]) | (read_data[23:16] != read_data[7:0]) | (read_data[31:24] != read_data[7:0]);
-  assign first_differs = (read_data[7:0] != compare_byte);
-  assign mismatch = compare_valid & (bytes_differ | first_differs);
+  // Compare the word with four copies of the expected byte
+  assign difference = read_data ^ {4{compare_byte}};
+  assign mismatch = compare_valid & (|difference);
+
+  // Find the lowest bit that differs from the expected word
+
+  always_comb begin
+    lowest_bit = '0;
+    for (int index = 31; index >= 0; index--) begin
+      if (difference[index]) begin
+        lowest_bit = 5'(index);
+      end
+    end
+  end
+
+  // Register the compare result beside the macro, so that its wire to the engine has a whole cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diag_fail <= 1'b0;
+      diag_bit <= '0;
+    end else begin
+      diag_fail <= mismatch;
+      diag_bit <= lowest_bit;
+    end
+  end
 
   // Keep the first mismatch until the next run
   always_ff @(posedge clk or negedge rst_n) begin

@@ -38,10 +38,11 @@ module tsf_registers #(
   input  logic                  bist_busy,
   input  logic                  bist_done,
   input  logic                  bist_pass,
-  input  logic [11:0]           bist_fail
+  input  logic [11:0]           bist_fail,
+  input  logic [31:0]           bist_diag,
+  input  logic [3:0]            revision
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h5453_4601;
   localparam logic [6:0]  SLOT_LIMIT = 7'(SLOTS);
 
   // Word addresses
@@ -53,6 +54,7 @@ module tsf_registers #(
   localparam logic [9:0] ADDRESS_OFFSETS_LOW  = 10'h005;
   localparam logic [9:0] ADDRESS_OFFSETS_HIGH = 10'h006;
   localparam logic [9:0] ADDRESS_BIST_STATUS  = 10'h008;
+  localparam logic [9:0] ADDRESS_BIST_DIAG    = 10'h009;
 
   logic                  handoff_clear;
   logic                  request_sample;
@@ -142,7 +144,8 @@ module tsf_registers #(
       ADDRESS_FRAME_SLOTS,
       ADDRESS_OFFSETS_LOW,
       ADDRESS_OFFSETS_HIGH,
-      ADDRESS_BIST_STATUS: register_readable = 1'b1;
+      ADDRESS_BIST_STATUS,
+      ADDRESS_BIST_DIAG: register_readable = 1'b1;
       ADDRESS_CHANGEOVER,
       ADDRESS_IDLE_BYTE,
       ADDRESS_ALARMS: begin
@@ -258,7 +261,7 @@ module tsf_registers #(
       read_value[SLOT_BITS-1:0] = read_entry[SLOT_BITS-1:0];
     end else begin
       case (held_address)
-        ADDRESS_DESIGN_ID: read_value = DESIGN_ID;
+        ADDRESS_DESIGN_ID: read_value = {28'h5453_460, revision};
         ADDRESS_FRAME_SLOTS: read_value[7:0] = 8'(SLOTS);
         ADDRESS_CHANGEOVER: read_value = {changeover_count, 15'h0000, changeover_pending};
         ADDRESS_IDLE_BYTE: read_value[7:0] = idle_byte;
@@ -266,6 +269,7 @@ module tsf_registers #(
         ADDRESS_OFFSETS_LOW: read_value = offsets_low;
         ADDRESS_OFFSETS_HIGH: read_value = offsets_high;
         ADDRESS_BIST_STATUS: read_value[15:0] = {bist_fail, 1'b0, bist_pass, bist_done, bist_busy};
+        ADDRESS_BIST_DIAG: read_value = bist_diag;
         default: ;
       endcase
     end

@@ -46,8 +46,10 @@ module tsf_slice #(
 
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int ENTRY_BITS = 5 + SLOT_BITS;
+  localparam logic [3:0] REVISION = 4'h3;
 
   logic                      core_rst_n;
+  logic [3:0]                revision;
   logic                      bus_core_live;
   logic                      core_ready;
   logic                      bus_ready;
@@ -105,6 +107,10 @@ module tsf_slice #(
   logic                      expect_valid;
   logic [7:0]                expect_byte;
   logic [11:0]               cmp_fail;
+  logic [11:0]               diag_fail;
+  logic [11:0][4:0]          diag_bit;
+  logic [31:0]               bist_diag;
+  logic [31:0]               bist_diag_record;
   logic                      write_hold;
   logic                      traffic_hold;
   logic                      bist_busy;
@@ -196,7 +202,9 @@ module tsf_slice #(
     .cmp_clear       (cmp_clear),
     .expect_valid    (expect_valid),
     .expect_byte     (expect_byte),
-    .cmp_fail        (cmp_fail)
+    .cmp_fail        (cmp_fail),
+    .diag_fail       (diag_fail),
+    .diag_bit        (diag_bit)
   );
 
   // Map, lookup and select of each egress port, looked up three cycles ahead of W2
@@ -286,6 +294,13 @@ module tsf_slice #(
     .answer_data     (answer_data)
   );
 
+  // Design revision, on straps that a metal change can move
+  tsf_revision_strap #(
+    .REVISION (REVISION)
+  ) revision_strap (
+    .revision (revision)
+  );
+
   tsf_registers #(
     .SLOTS (SLOTS)
   ) registers (
@@ -318,7 +333,9 @@ module tsf_slice #(
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_pass       (bist_pass),
-    .bist_fail       (bist_fail)
+    .bist_fail       (bist_fail),
+    .bist_diag       (bist_diag),
+    .revision        (revision)
   );
 
   tsf_mbist mbist (
@@ -349,6 +366,10 @@ module tsf_slice #(
     .expect_valid    (expect_valid),
     .expect_byte     (expect_byte),
     .cmp_fail        (cmp_fail),
+    .diag_fail       (diag_fail),
+    .diag_bit        (diag_bit),
+    .bist_diag       (bist_diag),
+    .bist_diag_record (bist_diag_record),
     .write_hold      (write_hold),
     .traffic_hold    (traffic_hold),
     .frame_boundary  (frame_boundary)
@@ -369,9 +390,11 @@ module tsf_slice #(
     .bist_done            (bist_done),
     .bist_pass            (bist_pass),
     .bist_fail            (bist_fail),
+    .bist_diag_record     (bist_diag_record),
     .core_ready           (core_ready),
     .scan_ctrl_gates_open (scan_ctrl_gates_open),
-    .scan_ctrl_mem_idle   (scan_ctrl_mem_idle)
+    .scan_ctrl_mem_idle   (scan_ctrl_mem_idle),
+    .revision             (revision)
   );
 
 endmodule

@@ -32,7 +32,9 @@ module tsf_slot_memory #(
   input  logic                      cmp_clear,
   input  logic                      expect_valid,
   input  logic [7:0]                expect_byte,
-  output logic [11:0]               cmp_fail
+  output logic [11:0]               cmp_fail,
+  output logic [11:0]               diag_fail,
+  output logic [11:0][4:0]          diag_bit
 );
 
   logic             write_valid_next;
@@ -146,7 +148,9 @@ module tsf_slot_memory #(
       .compare_clear (cmp_clear),
       .expect_valid  (expect_valid),
       .expect_byte   (expect_byte),
-      .fail          (cmp_fail[m])
+      .fail          (cmp_fail[m]),
+      .diag_fail     (diag_fail[m]),
+      .diag_bit      (diag_bit[m])
     );
 
   end

@@ -15,9 +15,11 @@ module tsf_tap #(
   input  logic        bist_done,
   input  logic        bist_pass,
   input  logic [11:0] bist_fail,
+  input  logic [31:0] bist_diag_record,
   input  logic        core_ready,
   output logic        scan_ctrl_gates_open,
-  output logic        scan_ctrl_mem_idle
+  output logic        scan_ctrl_mem_idle,
+  input  logic [3:0]  revision
 );
 
   typedef enum logic [3:0] {
@@ -44,8 +46,7 @@ module tsf_tap #(
   localparam logic [3:0] BIST_CTRL   = 4'h2;
   localparam logic [3:0] BIST_STATUS = 4'h3;
   localparam logic [3:0] SCAN_CTRL   = 4'h4;
-
-  localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h5446, MANUFACTURER, 1'b1};
+  localparam logic [3:0] BIST_DIAG   = 4'h5;
 
   tap_state_t  state;
   tap_state_t  state_next;
@@ -57,6 +58,7 @@ module tsf_tap #(
   logic        select_bist_ctrl;
   logic        select_bist_status;
   logic        select_scan_ctrl;
+  logic        select_bist_diag;
   logic        ack_seen;
   logic        busy_seen;
   logic        done_seen;
@@ -122,6 +124,7 @@ module tsf_tap #(
   assign select_bist_ctrl = (instruction == BIST_CTRL);
   assign select_bist_status = (instruction == BIST_STATUS);
   assign select_scan_ctrl = (instruction == SCAN_CTRL);
+  assign select_bist_diag = (instruction == BIST_DIAG);
 
   // Bring the core side's flags into tck
   tsf_sync #(
@@ -185,13 +188,17 @@ module tsf_tap #(
   always_comb begin
     data_capture = '0;
     if (select_idcode) begin
-      data_capture = IDCODE_VALUE;
+      data_capture = {revision, 16'h5446, MANUFACTURER, 1'b1};
     end else if (select_bist_ctrl) begin
       data_capture[0] = bist_request;
     end else if (select_bist_status) begin
       data_capture[15:0] = {status_fail, ~ready_seen, status_pass, status_valid, busy_seen};
     end else if (select_scan_ctrl) begin
       data_capture[1:0] = {scan_ctrl_mem_idle, scan_ctrl_gates_open};
+    end else if (select_bist_diag & done_seen & !bist_request & !ack_seen) begin
+      // Load the core's record straight into the shift register, which is safe only while the engine
+      // holds it: after done and before a request or its acknowledge
+      data_capture = bist_diag_record;
     end
   end
 
@@ -207,7 +214,7 @@ module tsf_tap #(
       data_shift[15] <= select_bist_status ? tdi : data_shift[16];
       data_shift[14:2] <= data_shift[15:3];
       data_shift[1] <= select_scan_ctrl ? tdi : data_shift[2];
-      data_shift[0] <= (select_idcode | select_bist_status | select_scan_ctrl) ? data_shift[1] : tdi;
+      data_shift[0] <= (select_idcode | select_bist_status | select_scan_ctrl | select_bist_diag) ? data_shift[1] : tdi;
     end
   end
 

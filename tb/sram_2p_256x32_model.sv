@@ -1,4 +1,4 @@
-// Two-port 256x32 SRAM model with a stuck-at bit
+// Two-port 256x32 SRAM model with stuck-at faults
 
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
@@ -41,17 +41,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] a_read;
   logic [31:0] b_read;
 
-  // A stuck cell is off unless +sram_fault names part of this instance's path;
-  // +sram_fault_addr, +sram_fault_bit and +sram_fault_value place it. A stuck data
-  // pin of port A, seen only by functional writes, is chosen the same way by
-  // +sram_pin_fault, +sram_pin_bit and +sram_pin_value.
-  bit   fault_on;
-  int   fault_addr;
-  int   fault_bit;
-  logic fault_value;
-  bit   pin_on;
-  int   pin_bit;
-  logic pin_value;
+  // A stuck cell is planted where +sram_fault names part of this instance's path;
+  // +sram_fault_addr, +sram_fault_bit and +sram_fault_value place it, and +sram_fault_words
+  // stretches it over more words. A stuck data pin of port A, seen only by functional
+  // writes, is chosen the same way by +sram_pin_fault, +sram_pin_bit and +sram_pin_value.
+  // Both go into the fault table of tsf_macro_pkg, which a test may rewrite between runs.
+  int macro_index;
 
   function automatic bit path_holds(string path, string part);
     if (part.len() == 0 || part.len() > path.len()) return 0;
@@ -63,37 +58,40 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   initial begin
     string part;
     int value;
-    fault_on = 0;
-    fault_addr = 8'h5A;
-    fault_bit = 13;
-    fault_value = 1'b1;
-    if ($value$plusargs("sram_fault=%s", part)) fault_on = path_holds($sformatf("%m"), part);
-    if ($value$plusargs("sram_fault_addr=%d", value)) fault_addr = value;
-    if ($value$plusargs("sram_fault_bit=%d", value)) fault_bit = value;
-    if ($value$plusargs("sram_fault_value=%d", value)) fault_value = value[0];
-    if (fault_on)
-      $display("sram model: %m holds bit %0d of word 0x%02h stuck at %0d", fault_bit, fault_addr, fault_value);
-    pin_on = 0;
-    pin_bit = 9;
-    pin_value = 1'b0;
-    if ($value$plusargs("sram_pin_fault=%s", part)) pin_on = path_holds($sformatf("%m"), part);
-    if ($value$plusargs("sram_pin_bit=%d", value)) pin_bit = value;
-    if ($value$plusargs("sram_pin_value=%d", value)) pin_value = value[0];
-    if (pin_on) $display("sram model: %m holds A_DIN[%0d] stuck at %0d", pin_bit, pin_value);
+    int address;
+    int words;
+    int bit_index;
+    logic stuck;
+    macro_index = tsf_macro_pkg::macro_of($sformatf("%m"));
+    tsf_macro_pkg::add_model(macro_index);
+    if ($value$plusargs("sram_fault=%s", part) && path_holds($sformatf("%m"), part)) begin
+      address = tsf_macro_pkg::CELL_ADDRESS;
+      words = 1;
+      bit_index = tsf_macro_pkg::CELL_BIT;
+      stuck = tsf_macro_pkg::CELL_VALUE;
+      if ($value$plusargs("sram_fault_addr=%d", value)) address = value;
+      if ($value$plusargs("sram_fault_words=%d", value)) words = value;
+      if ($value$plusargs("sram_fault_bit=%d", value)) bit_index = value;
+      if ($value$plusargs("sram_fault_value=%d", value)) stuck = value[0];
+      tsf_macro_pkg::add_cell_fault(macro_index, address, words, bit_index, stuck);
+      $display("sram model: %m holds bit %0d of %0d words from 0x%02h stuck at %0d", bit_index, words, address, stuck);
+    end
+    if ($value$plusargs("sram_pin_fault=%s", part) && path_holds($sformatf("%m"), part)) begin
+      bit_index = tsf_macro_pkg::PIN_BIT;
+      stuck = tsf_macro_pkg::PIN_VALUE;
+      if ($value$plusargs("sram_pin_bit=%d", value)) bit_index = value;
+      if ($value$plusargs("sram_pin_value=%d", value)) stuck = value[0];
+      tsf_macro_pkg::add_pin_fault(macro_index, bit_index, stuck);
+      $display("sram model: %m holds A_DIN[%0d] stuck at %0d", bit_index, stuck);
+    end
   end
 
   function automatic logic [31:0] pin_data(logic [31:0] word);
-    logic [31:0] result;
-    result = word;
-    if (pin_on) result[pin_bit] = pin_value;
-    return result;
+    return tsf_macro_pkg::pin_write(macro_index, word);
   endfunction
 
   function automatic logic [31:0] stored(logic [7:0] addr, logic [31:0] word);
-    logic [31:0] result;
-    result = word;
-    if (fault_on && int'(addr) == fault_addr) result[fault_bit] = fault_value;
-    return result;
+    return tsf_macro_pkg::cell_read(macro_index, int'(addr), word);
   endfunction
 
   // Select the BIST or the functional pins of each port
@@ -117,7 +115,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
   assign a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
   assign a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  assign a_din = A_BIST_EN ? A_BIST_DIN : pin_data(A_DIN);
+  assign a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
   assign a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
   assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
   assign b_men = B_BIST_EN ? B_BIST_MEN : B_MEN;
@@ -129,9 +127,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // Port A: masked write, or read into the output register
   always @(posedge a_clock) begin
+    logic [31:0] data;
+    data = A_BIST_EN ? a_din : pin_data(a_din);
     if (a_men == 1'b1 && a_wen == 1'b1) begin
-      memory[a_addr] <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
-      if (a_ren == 1'b1) a_read <= stored(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
+      memory[a_addr] <= (memory[a_addr] & ~a_bm) | (data & a_bm);
+      if (a_ren == 1'b1) a_read <= stored(a_addr, (memory[a_addr] & ~a_bm) | (data & a_bm));
     end else if (a_men == 1'b1 && a_ren == 1'b1) begin
       a_read <= stored(a_addr, memory[a_addr]);
     end
@@ -146,6 +146,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       b_read <= stored(b_addr, memory[b_addr]);
     end
   end
+
+  // Publish the functional read port as the macro samples it
+  always @(posedge B_CLK) tsf_macro_pkg::sample_read_port(macro_index, B_BIST_EN, B_MEN, B_REN);
 
   assign A_DOUT = a_read;
   assign B_DOUT = b_read;

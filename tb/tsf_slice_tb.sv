@@ -194,6 +194,8 @@ module tsf_slice_tb;
                seen_rst_n);
     drive_traffic();
     if (model != null) begin
+      model.record_read_ports(pins.cycle, tsf_macro_pkg::read_select, tsf_macro_pkg::read_enable, tsf_macro_pkg::bist_enable,
+                              pins.test_mode);
       model.record(pins.cycle, pins.ing_data, pins.ing_fp, pins.ing_fabric_fp, seen_rst_n, seen_data, seen_fp);
       model.advance();
       while (model.errors.size() > 0) report::error(model.errors.pop_front());

@@ -13,6 +13,10 @@
   logic [7:0]  reg_idle = 8'h00;
   bit          shadow_open[4][64];
 
+  // BIST_DIAG as the last run left it; open while a requested run has not been seen to start
+  logic [31:0] diag_expect = '0;
+  bit          diag_open = 0;
+
   function void clear_bus_registers();
     for (int e = 0; e < 4; e++)
       for (int s = 0; s < 64; s++) begin
@@ -20,6 +24,7 @@
         shadow_open[e][s] = 0;
       end
     reg_idle = 8'h00;
+    diag_expect = '0;
   endfunction
 
   // Sample points: mid-cycle before an aclk edge, and just after the edge
@@ -49,7 +54,7 @@
     readable = 0;
     writable = 0;
     case (word)
-      ADDR_DESIGN_ID, ADDR_FRAME_SLOTS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH, ADDR_BIST_STATUS: readable = 1;
+      ADDR_DESIGN_ID, ADDR_FRAME_SLOTS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH, ADDR_BIST_STATUS, ADDR_BIST_DIAG: readable = 1;
       ADDR_CHANGEOVER, ADDR_IDLE_BYTE, ADDR_ALARMS: begin
         readable = 1;
         writable = 1;
@@ -243,6 +248,11 @@
         if (data !== {24'h0, reg_idle}) error($sformatf("IDLE_BYTE read 0x%08h, expected 0x%02h", data, reg_idle));
       ADDR_BIST_STATUS:
         if (data[31:16] !== 16'h0 || data[3] !== 1'b0) error($sformatf("BIST_STATUS read 0x%08h, reserved bits set", data));
+      ADDR_BIST_DIAG: begin
+        if (data[30:28] !== 3'b000) error($sformatf("BIST_DIAG read 0x%08h, reserved bits set", data));
+        if (!diag_open && data !== diag_expect)
+          error($sformatf("BIST_DIAG read %s, expected %s", diag_text(data), diag_text(diag_expect)));
+      end
       ADDR_CHANGEOVER, ADDR_ALARMS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH:
         model.check_read(word, data, accepted, answered, last_write_answered + 1);
       default: begin

@@ -5,6 +5,8 @@
 package tsf_tb_pkg;
 
   import tsf_model_pkg::*;
+  import tsf_macro_pkg::cell_fault_t;
+  import tsf_macro_pkg::pin_fault_t;
 
   typedef enum int {
     TLR,
@@ -29,8 +31,9 @@ package tsf_tb_pkg;
   localparam logic [3:0] IR_BIST_CTRL = 4'h2;
   localparam logic [3:0] IR_BIST_STATUS = 4'h3;
   localparam logic [3:0] IR_SCAN_CTRL = 4'h4;
+  localparam logic [3:0] IR_BIST_DIAG = 4'h5;
   localparam logic [3:0] IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE = {4'h1, 16'h5446, 11'h000, 1'b1};
+  localparam logic [31:0] IDCODE = {4'h3, 16'h5446, 11'h000, 1'b1};
 
   function automatic tap_state_t tap_next(tap_state_t state, logic mode);
     case (state)

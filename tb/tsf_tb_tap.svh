@@ -68,6 +68,15 @@
     if ($isunknown(status)) error($sformatf("BIST_STATUS through the TAP has unknown bits %b", status));
   endtask
 
+  // Read BIST_DIAG through the TAP
+  task tap_bist_diag(output logic [31:0] diag);
+    logic [63:0] data_out;
+    tap_ir(IR_BIST_DIAG);
+    tap_dr(32, 64'h0, data_out);
+    diag = data_out[31:0];
+    if ($isunknown(diag)) error($sformatf("BIST_DIAG through the TAP has unknown bits %b", diag));
+  endtask
+
   // Request a BIST run; update_cycle marks the Update-DR
   task tap_bist_request();
     logic [63:0] data_out;

@@ -134,11 +134,27 @@
     if (model.events.size() > 0) error($sformatf("bench: %0d model events never reached", model.events.size()));
     note($sformatf("%0d data bytes and %0d idle bytes checked, %0d frame pulses", model.checked_bytes,
                    model.idle_bytes, model.fp_seen));
+    read_port_summary();
     if (model.latency_samples > 0) $display("FIGURE latency_cycles %0d", model.max_latency);
     report::finished = 1;
     if (report::errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endtask
+
+  // Report the read-port check; it must have run through the traffic tests, on all 12 macro models
+  task read_port_summary();
+    bit traffic;
+    traffic = report::test == "workload" || report::test == "changeover" || report::test == "boundary" || report::test == "skew";
+    note($sformatf("read ports checked on %0d cycles, with %0d macro reads expected", model.read_cycles,
+                   model.read_enables));
+    for (int m = 0; m < tsf_macro_pkg::MACROS; m++)
+      if (tsf_macro_pkg::models[m] != 1)
+        error($sformatf("bench: %0d macro models take the index of macro %0d from their path", tsf_macro_pkg::models[m], m));
+    if (tsf_macro_pkg::unplaced > 0)
+      error($sformatf("bench: %0d macro models have no macro index in their path", tsf_macro_pkg::unplaced));
+    if (traffic && (model.read_cycles < 10 * vif.slots || model.read_enables == 0))
+      error("the read-port check ran on too few cycles of traffic");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1382,7 +1398,7 @@
     logic [63:0] pattern;
     logic out;
     logic [3:0] captured;
-    logic [3:0] unused_codes[8] = '{4'h0, 4'h5, 4'h6, 4'h7, 4'h8, 4'hA, 4'hC, 4'hE};
+    logic [3:0] unused_codes[10] = '{4'h0, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE};
     startup();
     plan_random(10);
     load_and_switch();
@@ -1432,6 +1448,14 @@
       tap_dr(9, 64'h1B3, data_out);
       if (data_out[8:0] !== {8'hB3, 1'b0}) error($sformatf("code %h does not act as BYPASS: %b", unused_codes[i], data_out[8:0]));
     end
+
+    note("BIST_DIAG is 32 bits long and loads only at Capture-DR");
+    tap_ir(IR_BIST_DIAG);
+    tap_dr(40, 64'hC3_5A5A_5A5A, data_out);
+    if (data_out[39:0] !== 40'h5A_0000_0000)
+      error($sformatf("BIST_DIAG shifted 0x%010h, expected 32 zeros and then the shifted bits 0x5A", data_out[39:0]));
+    tap_dr(32, 64'hFFFF_FFFF, data_out);
+    if (data_out[31:0] !== 32'h0) error($sformatf("BIST_DIAG took shifted bits: 0x%08h", data_out[31:0]));
 
     note("IDCODE by instruction, with a pause in the shift");
     tap_ir(IR_IDCODE);
@@ -1618,6 +1642,7 @@
     longint accepted;
     longint answered;
     int polls;
+    diag_open = 1;
     tap_bist_request();
     model.bist_phase(update_cycle - 8, BIST_START);
     polls = 0;
@@ -1636,6 +1661,9 @@
     note("BIST busy");
     model.bist_phase(answered, BIST_HOLD);
     if (status[15:1] !== 15'h0) error($sformatf("BIST_STATUS 0x%08h at the start of a run, done and fail map not clear", status));
+    diag_expect = '0;
+    diag_open = 0;
+    diag_check("during the run");
   endtask
 
   task bist_finish(longint busy_at, bit pass, logic [11:0] fail_map, output logic [31:0] status,
@@ -1660,6 +1688,39 @@
       error($sformatf("BIST took %0d cycles, expected about 10 x 256 + 4 x 128", done_at - busy_at));
     if (status !== {16'h0, fail_map, 1'b0, pass, 2'b10})
       error($sformatf("BIST_STATUS after the run is 0x%08h, expected 0x%08h", status, {16'h0, fail_map, 1'b0, pass, 2'b10}));
+
+    // Take the model's outcome for the faults in force, and read BIST_DIAG both ways
+    predict_run();
+    if (run_expect.fail_map !== fail_map || pass !== (fail_map == '0))
+      error($sformatf("bench: the test expects fail map %b, the model %b", fail_map, run_expect.fail_map));
+    diag_expect = diag_word(run_expect);
+    diag_open = 0;
+    diag_check("after the run");
+  endtask
+
+  bist_result_t run_expect;
+
+  // Replay a run with the faults that the macro models hold now
+  function void predict_run();
+    bist_replay replay;
+    replay = new(tsf_macro_pkg::cell_faults, tsf_macro_pkg::pin_faults);
+    run_expect = replay.run();
+  endfunction
+
+  // Read BIST_DIAG through AXI, and through the TAP unless TCK stands still
+  task diag_check(string when);
+    logic [31:0] data;
+    logic [31:0] diag;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    axi_read_timed(ADDR_BIST_DIAG, 0, data, resp, accepted, answered);
+    if (resp !== 2'b00 || data !== diag_expect)
+      error($sformatf("BIST_DIAG %s read %b %s over AXI, expected %s", when, resp, diag_text(data), diag_text(diag_expect)));
+    if (!vif.tck_run) return;
+    tap_bist_diag(diag);
+    if (diag !== diag_expect)
+      error($sformatf("BIST_DIAG %s read %s through the TAP, expected %s", when, diag_text(diag), diag_text(diag_expect)));
   endtask
 
   // Check that no run starts for a while
@@ -1708,15 +1769,12 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // A stuck bit in one named macro shows in the fail map, and only there
+  // Stuck cells and data pins: fail map and BIST_DIAG against the model, through AXI and the TAP
   task test_bist_fault();
     int macro;
-    longint busy_at;
-    longint done_at;
-    logic [31:0] result;
-    logic [15:0] status;
-    logic [11:0] fail_map;
     int pin_macro;
+    logic [15:0] status;
+    logic [31:0] diag;
     macro = -1;
     pin_macro = -1;
     void'($value$plusargs("fault_macro=%d", macro));
@@ -1725,24 +1783,37 @@
       error("bench: +fault_macro and +pin_fault_macro must name the macros that +sram_fault and +sram_pin_fault reach");
       return;
     end
-    fail_map = (12'h1 << macro) | (12'h1 << pin_macro);
     startup();
-    note($sformatf("stuck cell in macro %0d, stuck data pin in macro %0d", macro, pin_macro));
-    bist_start(busy_at);
-    bist_finish(busy_at, 0, fail_map, result, done_at);
-    tap_bist_status(status);
-    if (status !== {fail_map, 4'b0010})
-      error($sformatf("BIST_STATUS through the TAP is 0x%04h, expected 0x%04h", status, {fail_map, 4'b0010}));
+    check_planted(macro, pin_macro);
 
-    note("second run clears the results at its start");
+    note($sformatf("stuck cell in macro %0d, stuck data pin in macro %0d", macro, pin_macro));
+    fault_run();
+    tap_bist_status(status);
+    if (status !== {run_expect.fail_map, 4'b0010})
+      error($sformatf("BIST_STATUS through the TAP is 0x%04h, expected 0x%04h", status, {run_expect.fail_map, 4'b0010}));
+    note("a request waiting while clk stands still hides BIST_DIAG from the TAP, and trst_n keeps it");
+    stop_clock();
+    tap_bist_request();
+    tap_bist_diag(diag);
+    if (diag !== 32'h0) error($sformatf("BIST_DIAG through the TAP with a request waiting is %s, expected 0", diag_text(diag)));
+    tap_pulse_reset();
+    start_clock();
+    bist_stays_idle(200, 1);
+    diag_check("after trst_n");
+
+    note("stuck at 0 in the lowest byte of macros 9 and 10, failing on the same reads; trst_n during the run");
     wait_frames(4);
-    bist_start(busy_at);
-    bist_finish(busy_at, 0, fail_map, result, done_at);
+    tsf_macro_pkg::clear_faults();
+    tsf_macro_pkg::add_cell_fault(10, 75, 1, 5, 1'b0);
+    tsf_macro_pkg::add_cell_fault(9, 75, 1, 3, 1'b0);
+    fault_run(1);
 
     note("rst_n during a TAP status read");
     for (int trial = 0; trial < 2; trial++) begin
       logic out;
       logic [15:0] captured;
+      logic [11:0] fail_map;
+      fail_map = run_expect.fail_map;
       tap_ir(IR_BIST_STATUS);
       tap_step(1'b1, 1'b0, out);
       if (trial == 0) core_reset_assert();
@@ -1768,17 +1839,80 @@
         error($sformatf("BIST_STATUS captured as rst_n came is 0x%04h, neither the result nor cleared", captured));
       tap_bist_status(status);
       if (status !== 16'h0008) error($sformatf("BIST_STATUS during rst_n is 0x%04h, expected 0x0008", status));
+      tap_bist_diag(diag);
+      if (diag !== 32'h0) error($sformatf("BIST_DIAG through the TAP during rst_n is %s, expected 0", diag_text(diag)));
       core_reset_release();
       wait_frames(1);
       bist_stays_idle(80, 0);
+      diag_check("after rst_n");
       if (trial == 0) begin
+        note("stuck data pins in macros 3 and 6, found by the functional pass alone, 256 failures");
         wait_frames(2);
-        bist_start(busy_at);
-        bist_finish(busy_at, 0, fail_map, result, done_at);
+        tsf_macro_pkg::clear_faults();
+        tsf_macro_pkg::add_pin_fault(3, 4, 1'b0);
+        tsf_macro_pkg::add_pin_fault(6, 18, 1'b0);
+        fault_run();
         wait_frames(4);
       end
     end
+
+    note("bit 31 of every word of macro 11 stuck at 1");
+    wait_frames(2);
+    tsf_macro_pkg::clear_faults();
+    tsf_macro_pkg::add_cell_fault(11, 0, 256, 31, 1'b1);
+    fault_run();
+    wait_frames(2);
+
+    // Macro 0 fails first, and its encoder must pass over bits 0 to 30 that agree
+    note("bit 31 of every word of macro 0 stuck at 1");
+    tsf_macro_pkg::clear_faults();
+    tsf_macro_pkg::add_cell_fault(0, 0, 256, 31, 1'b1);
+    fault_run();
+    wait_frames(2);
   endtask
+
+  // One BIST run with the faults in force, checked against the model; trst_n may come in the middle
+  task fault_run(bit tap_reset = 0);
+    longint busy_at;
+    longint done_at;
+    logic [31:0] result;
+    predict_run();
+    note($sformatf("the model expects fail map %b and BIST_DIAG %s from %0d failing compares", run_expect.fail_map,
+                   diag_text(diag_word(run_expect)), run_expect.failures));
+    bist_start(busy_at);
+    if (tap_reset) tap_pulse_reset();
+    bist_finish(busy_at, run_expect.fail_map == '0, run_expect.fail_map, result, done_at);
+  endtask
+
+  // Check that the macro models planted the faults of the plusargs in the macros that the test names
+  function void check_planted(int macro, int pin_macro);
+    cell_fault_t stuck_cell;
+    pin_fault_t stuck_pin;
+    int value;
+    stuck_cell.macro = macro;
+    stuck_cell.address = tsf_macro_pkg::CELL_ADDRESS;
+    stuck_cell.words = 1;
+    stuck_cell.bit_index = tsf_macro_pkg::CELL_BIT;
+    stuck_cell.value = tsf_macro_pkg::CELL_VALUE;
+    if ($value$plusargs("sram_fault_addr=%d", value)) stuck_cell.address = value;
+    if ($value$plusargs("sram_fault_words=%d", value)) stuck_cell.words = value;
+    if ($value$plusargs("sram_fault_bit=%d", value)) stuck_cell.bit_index = value;
+    if ($value$plusargs("sram_fault_value=%d", value)) stuck_cell.value = value[0];
+    stuck_pin.macro = pin_macro;
+    stuck_pin.bit_index = tsf_macro_pkg::PIN_BIT;
+    stuck_pin.value = tsf_macro_pkg::PIN_VALUE;
+    if ($value$plusargs("sram_pin_bit=%d", value)) stuck_pin.bit_index = value;
+    if ($value$plusargs("sram_pin_value=%d", value)) stuck_pin.value = value[0];
+    if (tsf_macro_pkg::cell_faults.size() != 1 || tsf_macro_pkg::cell_faults[0].macro != stuck_cell.macro ||
+        tsf_macro_pkg::cell_faults[0].address != stuck_cell.address || tsf_macro_pkg::cell_faults[0].words != stuck_cell.words ||
+        tsf_macro_pkg::cell_faults[0].bit_index != stuck_cell.bit_index || tsf_macro_pkg::cell_faults[0].value !== stuck_cell.value)
+      error($sformatf("bench: the macro models hold %0d stuck cells, not the one of +sram_fault in macro %0d",
+                      tsf_macro_pkg::cell_faults.size(), macro));
+    if (tsf_macro_pkg::pin_faults.size() != 1 || tsf_macro_pkg::pin_faults[0].macro != stuck_pin.macro ||
+        tsf_macro_pkg::pin_faults[0].bit_index != stuck_pin.bit_index || tsf_macro_pkg::pin_faults[0].value !== stuck_pin.value)
+      error($sformatf("bench: the macro models hold %0d stuck pins, not the one of +sram_pin_fault in macro %0d",
+                      tsf_macro_pkg::pin_faults.size(), pin_macro));
+  endfunction
 
   //--------------------------------------------------------------------------------------------
   // BIST requests around rst_n and while busy
@@ -2013,6 +2147,8 @@
     axi_check(ADDR_CHANGEOVER);
     axi_check(ADDR_IDLE_BYTE);
     axi_check(ADDR_BIST_STATUS);
+    axi_check(ADDR_BIST_DIAG);
+    axi_check(ADDR_BIST_DIAG + 12'h2);
 
     note("address before data, data before address, both together");
     axi_write_timed(ADDR_IDLE_BYTE, 32'h11, 4'hF, 0, 3, 0, resp, accepted, answered);
@@ -2034,9 +2170,9 @@
     read_done(shadow_addr(1, 1), data, resp, accepted, answered);
 
     note("SLVERR for unmapped addresses, read-only registers and slots past the frame");
-    errors_read = '{12'h01C, 12'h024, 12'h3FC, 12'h0FC, 12'hC00, 12'hFFC};
+    errors_read = '{12'h01C, 12'h028, 12'h3FC, 12'h0FC, 12'hC00, 12'hFFC};
     errors_write = '{ADDR_DESIGN_ID, ADDR_FRAME_SLOTS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH, ADDR_BIST_STATUS,
-                     12'h800, 12'hA00 + 12'(4 * (vif.slots - 1)), 12'h01C, 12'hC00};
+                     ADDR_BIST_DIAG, 12'h800, 12'hA00 + 12'(4 * (vif.slots - 1)), 12'h01C, 12'hC00};
     if (vif.slots < 64) begin
       errors_read.push_back(12'h400 + 12'(4 * vif.slots));
       errors_read.push_back(12'h7FC);
@@ -2053,6 +2189,7 @@
     axi_check(active_addr(0, 0));
     axi_check(active_addr(2, vif.slots - 1));
     axi_check(ADDR_BIST_STATUS);
+    axi_check(ADDR_BIST_DIAG);
 
     note("byte lanes of a map entry and of the registers");
     map_write(2, 9, ENTRY_RESET);
