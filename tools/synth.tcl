@@ -44,6 +44,13 @@ puts "synth.tcl: [llength $sources] source files"
 
 set_reset_inputs $::env(SYNTH_RESETS)
 read_rtl -top $top {*}$sources
+# Keep both tie cells of every revision strap, the unused one for a change of metal alone
+set strap_cells [get_cells -hierarchical {revision_strap*tie_*}]
+if {[llength $strap_cells] != 8} {
+  error "synth.tcl: [llength $strap_cells] revision strap cells, 8 expected"
+}
+set_dont_touch $strap_cells
+
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize
