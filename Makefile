@@ -50,11 +50,13 @@ COMMON_VARS = DESIGN TECH_LEF THREADS FLOW_SDC FLOW_DONT_USE PLATFORM_DIR
 SYNTH_VARS = DESIGN TECH_LEF SYNTH_DONT_USE SYNTH_RESETS SYNTH_SDC
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y NORTH_BAND SOUTH_BAND WEST_COLUMN BANK_GAP \
     MIN_BANK_GAP MACRO_HALO PIN_ORDER PIN_OFFSET_TOLERANCE AXI_PIN_SPAN MIN_ROUTING_LAYER \
-    MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y CHECK_UTILIZATION_TOLERANCE CHECK_UTILIZATION_GROWTH
+    MAX_ROUTING_LAYER TRACK_PITCH_X TRACK_PITCH_Y
+CHECK_VARS = CHECK_UTILIZATION CHECK_UTILIZATION_TOLERANCE CHECK_UTILIZATION_GROWTH
 SCAN_VARS = SCAN_TAP_INSTANCE SCAN_KEEP_PLAIN
 PDN_VARS = PDN_M5_WIDTH PDN_M5_CORE_WIDTH PDN_RAIL_VIA_COLUMNS PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_STEP PDN_TM1_PITCH PDN_TM1_GROUP TAP_SIZE TAP_SHARES MACRO_HALO
 GLOBAL_PLACE_VARS = CHECK_SETUP_ARGS SEED_NORTH_BAND SEED_CHANNEL_A SEED_CHANNEL_B SEED_SOUTH_BAND \
-    SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_CHANNEL_B_EAST SEED_FANOUT_LIMIT SEED_PASSES FENCE_WEST_COLUMN MACRO_HALO PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST
+    SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_CHANNEL_B_EAST SEED_FANOUT_LIMIT SEED_PASSES FENCE_WEST_COLUMN MACRO_HALO PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST \
+    SPARE_PLAN SPARE_CELLS SPARE_CHANNEL_DELAYS SPARE_TIE_FANOUT
 PLACE_VARS = PLACE_DENSITY MACRO_HALO ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_ADJUST_GAP ROUTE_GAP_MOUTH ROUTE_GCELL
 CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ACLK_DELAY_CELL CTS_ACLK_DELAY_LIMIT REPAIR_CORNERS REPAIR_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN \
     SRAM_HOLD_UNCERTAINTY HOLD_AREA_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
@@ -71,7 +73,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff signoff-frozen signoff-eco release-frozen release-eco \
+.PHONY: all synth floorplan place cts route final gds views signoff signoff-main release-main \
     signoff-timing signoff-bist-power ci function early picture handoff clean FORCE
 all: place
 
@@ -87,29 +89,27 @@ final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
-# Small picture of the final layout of release 1.1 for the README (the rule stands with the ECO's)
-picture: eco-final
-	$(MAKE) --no-print-directory runs/layout.png
+# Small picture of the final layout for the README
+picture: runs/layout.png
+runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
+	@echo "== picture for the README"
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
-# Judge release 1.0 and the ECO of release 1.1, both built to GDS, side by side; then the BIST workload's
-# power and the project's own checks on the ECO layout; then the release bars of both
+# Judge release 2.0 and the trial metal change side by side; then the BIST workload's power, the
+# project's own checks and the trial's bad copy; then the release bars
 # The checks run side by side, each simulation on two threads, but not beside the sign-off runs: a scan
-# capture simulation takes up to 9 GB, and one was killed for memory beside the two runs' DRC and LVS.
+# capture simulation takes up to 9 GB, and one was killed for memory beside two runs' DRC and LVS.
 CHECKS_JOBS = 4
-signoff: final gds views picture eco-final
-	$(MAKE) -j2 signoff-frozen signoff-eco
-	$(MAKE) -j$(CHECKS_JOBS) eco-bist-power eco-checks
-	$(MAKE) -j2 release-frozen release-eco
+signoff: final gds views picture restrap-final restrap-synth
+	$(MAKE) -j2 signoff-main signoff-restrap
+	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks restrap-cases
+	$(MAKE) release-main
 
-# Judge one configuration, each in a folder of its own
-signoff-frozen:
+# Judge the whole design, and its release bars, each in a folder of its own
+signoff-main:
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
-signoff-eco: eco-final
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --out $(BUILD)/signoff/$(DESIGN)_$(ECO_NAME)
-release-frozen:
+release-main:
 	signoff run signoff/$(DESIGN).toml --release --out $(BUILD)/signoff/$(DESIGN).release
-release-eco: eco-final
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --release --out $(BUILD)/signoff/$(DESIGN)_$(ECO_NAME).release
 
 # Judge timing, design rules and clocks of the final layout alone
 signoff-timing: final gds
@@ -120,7 +120,7 @@ signoff-bist-power: final
 	  -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
 
 # Run each step of the test command on its own, and report how many passed
-CI_STEPS = function eco-function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+CI_STEPS = function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -142,8 +142,7 @@ function:
 early: $(LAYOUT_DIR)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/$(DESIGN).early
 
-# Inputs of synthesis and of the stages up to routing, which an ECO layout has not
-ifndef ECO_STAGES
+# Inputs of synthesis and of the stages up to routing
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call hash_inputs,tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES),$(SYNTH_VARS))
@@ -158,7 +157,7 @@ $(LAYOUT_DIR)/3_pdn.sha: $(LAYOUT_DIR)/2_scan_swap.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/2_scan_swap.odb flow/load.tcl flow/pdn.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PDN_VARS))
 
 $(LAYOUT_DIR)/4_global_place.sha: $(LAYOUT_DIR)/3_pdn.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/3_pdn.odb flow/load.tcl flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_SOURCES),$(COMMON_VARS) $(GLOBAL_PLACE_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/3_pdn.odb flow/load.tcl flow/global_place.tcl flow/spare_cells.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_SOURCES),$(COMMON_VARS) $(GLOBAL_PLACE_VARS))
 
 $(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl flow/route_capacity.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
@@ -169,13 +168,11 @@ $(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb FORCE
 $(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/6_cts.odb flow/load.tcl flow/route.tcl flow/route_capacity.tcl flow/repair_hold.tcl flow/repair_limits.tcl tools/routed_repair.tcl $(SDC_SOURCES),$(COMMON_VARS) $(ROUTE_VARS))
 
-endif
-
 $(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(CHECK_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
 
 # The floorplan check of a stitched stage writes its chain description
 $(LAYOUT_DIR)/%.chains: $(LAYOUT_DIR)/%.check ;
@@ -183,8 +180,9 @@ $(LAYOUT_DIR)/%.chains: $(LAYOUT_DIR)/%.check ;
 include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
+include tests/pins/pins.mk
 include handoff/handoff.mk
-include eco/eco.mk
+include eco/metal_change.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

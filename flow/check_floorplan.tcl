@@ -49,13 +49,13 @@ foreach inst $cells {
   if {[string match sg13g2_df* $name]} { incr plain_flops }
 }
 set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%%" \
-  $utilization $cell_area $macro_area $core_area $::env(CORE_UTILIZATION)]
+  $utilization $cell_area $macro_area $core_area $::env(CHECK_UTILIZATION)]
 set placed_stage [expr {[lsearch -exact {1_floorplan 2_scan_swap 3_pdn} $::env(CHECK_STAGE)] < 0}]
 if {$scan_flops == 0} {
   fail "no scan flops: utilization is measured on the scan netlist"
-} elseif {!$placed_stage && abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
+} elseif {!$placed_stage && abs($utilization - $::env(CHECK_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
   fail "scan netlist $message"
-} elseif {$placed_stage && $utilization > $::env(CORE_UTILIZATION) + $::env(CHECK_UTILIZATION_GROWTH)} {
+} elseif {$placed_stage && $utilization > $::env(CHECK_UTILIZATION) + $::env(CHECK_UTILIZATION_GROWTH)} {
   fail "placed $message, with more repair than the outline allows for"
 } else {
   pass "[expr {$placed_stage ? "placed" : "scan netlist"}] $message, $scan_flops scan flops and $plain_flops plain"

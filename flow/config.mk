@@ -31,8 +31,11 @@ export WEST_COLUMN = 230
 export BANK_GAP = 110
 export MACRO_HALO = 4
 export MIN_BANK_GAP = 40
-export CHECK_UTILIZATION_TOLERANCE = 0.5
-export CHECK_UTILIZATION_GROWTH = 4
+# The check holds the 2.0 scan netlist to its own figure, and the placed design to the 4 points of
+# clock trees and repair above it that 1.0 allowed, plus the spare clusters' 0.37
+export CHECK_UTILIZATION = 52.5
+export CHECK_UTILIZATION_TOLERANCE = 0.25
+export CHECK_UTILIZATION_GROWTH = 4.4
 
 # Pins
 # The pin order gives each pin's edge, offset and layer; the check allows half a track's drift.
@@ -55,6 +58,14 @@ export SCAN_CHAINS = 16
 export SCAN_BAND = 15.12
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_SYNC_FIRST = *.stage\[0\]*
+
+# Spare cells for a change of metal alone, in clusters beside the registers of each unit
+# The channel clusters carry twice the delay cells, for hold fixes at the macro pins.
+export SPARE_CELLS = nand:sg13g2_nand2_1:2 nor:sg13g2_nor2_1:2 inv:sg13g2_inv_1:2 and_or:sg13g2_a21oi_1:1 \
+    or_and:sg13g2_o21ai_1:1 mux:sg13g2_mux2_1:1 xor:sg13g2_xor2_1:1 buf:sg13g2_buf_1:1 buf_strong:sg13g2_buf_4:1 \
+    delay:sg13g2_dlygate4sd3_1:2 flop:sg13g2_sdfrbpq_1:1 diode:sg13g2_antennanp:1
+export SPARE_CHANNEL_DELAYS = map slot_memory select
+export SPARE_TIE_FANOUT = 8
 
 # Power grid
 export PDN_M5_WIDTH = 2.4
@@ -83,6 +94,9 @@ export SEED_EAST_COLUMN = egress*.select.egress_*
 export SEED_CHANNEL_B_EAST = egress?3?.map.*
 export SEED_FANOUT_LIMIT = 40
 export FENCE_WEST_COLUMN = slot_memory.w1_*
+export SPARE_PLAN = axi_slave:3:axi_slave.* registers:4:registers.* tap:3:tap.* mbist:4:mbist.* \
+    ingress_align:5:ingress_align.* frame_timer:2:frame_timer.* slot_memory:6:slot_memory.* \
+    select:6:egress*.select.* map:17:egress*.map.*
 export SEED_PASSES = 20
 # The constraints must pass every check of check_setup, as sign-off asks; a list of its options narrows it.
 export CHECK_SETUP_ARGS =

@@ -10,6 +10,18 @@ proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# Keep the revision straps as they are, each tie cell on every load of its bit
+set straps 0
+foreach inst [$block getInsts] {
+  if {[string match {revision_strap.strap*.tie_*} [string map {\\ {}} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    incr straps
+  }
+}
+if {$straps != 8} {
+  error "floorplan: $straps revision strap cells, 8 expected"
+}
+
 # Tie each constant input to a tie cell of its own
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -205,6 +205,9 @@ dict for {part members} $fences {
 # The channels have room to spare, so a lower target would only stretch the buses.
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Add the spare clusters beside the registers of their units, and pair the revision straps
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # Stitch the scan chains by place
 if {[file exists $::env(FLOW_DIR)/scan_stitch.tcl]} {
   source $::env(FLOW_DIR)/scan_stitch.tcl

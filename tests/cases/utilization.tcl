@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set limit [expr {$::env(CORE_UTILIZATION) + $::env(CHECK_UTILIZATION_GROWTH)}]
+set limit [expr {$::env(CHECK_UTILIZATION) + $::env(CHECK_UTILIZATION_GROWTH)}]
 puts [format "utilization: %.2f%% before, limit %s%%" [expr {100.0 * $used_area / $core_area}] $limit]
 
 # Add unplaced flops until the limit is passed by CASE_EXCESS points
