@@ -182,6 +182,7 @@ include tools/equiv.mk
 include tests/checks.mk
 include tests/pins/pins.mk
 include handoff/handoff.mk
+include handoff/spares.mk
 include eco/metal_change.mk
 
 clean:

@@ -9,7 +9,7 @@ READBACK_TOOL = openroad -no_splash -no_init -exit
 # The model may differ from the routed netlist by this much at any port, in ns
 MODEL_TOLERANCE = 0.02
 
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),_pin_order.txt .gds .v .lef .scan) \
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),_pin_order.txt .gds .v .lef .scan .spares) \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN).$(corner).spef) \
     $(foreach mode,$(SIGNOFF_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc) \
     $(foreach corner,$(SDF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).sdf)
@@ -17,7 +17,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),_pin_order.txt .gds .v .lef
 .PHONY: handoff handoff-readback handoff-validate handoff-cases handoff-checks
 
 # Collect the views, read them back, compare the model with the netlist, and see each check fail once
-handoff-checks: handoff handoff-readback handoff-validate handoff-cases
+handoff-checks: handoff handoff-readback handoff-validate handoff-cases spare-map
 
 handoff: $(HANDOFF_DIR)/$(DESIGN).manifest
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and the manifest in $(HANDOFF_DIR)"
