@@ -109,24 +109,24 @@ Clock insertion delay
 The port budgets count from the mean clock arrival at the block's registers,
 so balance the chip's tree to the block's clock pins with the insertion delay
 below. The figures are in ns from each clock pin to the clock pins of the
-registers (mean, least and greatest), measured on the final ECO layout of
-release 1.1 with the flow's extracted parasitics, one corner at a time
-(``make eco-final``, ``build/eco1/flow/reports/8_final/clocks.rpt``). The ECO
-added 142 ``clk`` registers, and moved the ``clk`` means by up to 19 ps from
-those of release 1.0.
+registers (mean, least and greatest), measured on the final layout of
+release 2.0 with the flow's extracted parasitics, one corner at a time
+(``make final``, ``build/flow/reports/8_final/clocks.rpt``). The ``clk`` tree
+of 2.0 is 0.36 ns shorter at the slow corner than that of release 1.1, whose
+mean was 2.199 ns, so rebalance the chip's tree when 2.0 replaces 1.1.
 
 =========================== ======================= ======================= =======================
 Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
 =========================== ======================= ======================= =======================
-``clk``, 8,930 registers    2.199 (2.088 to 2.371)  1.373 (1.299 to 1.483)  0.895 (0.841 to 0.962)
-``clk``, 12 macros          2.137 (2.088 to 2.205)  1.333 (1.311 to 1.365)  0.869 (0.862 to 0.879)
-``aclk``, 75 registers      2.474 (2.470 to 2.478)  1.532 (1.528 to 1.535)  1.027 (1.024 to 1.031)
-``tck``, 71 registers       0.548 (0.540 to 0.562)  0.341 (0.336 to 0.350)  0.223 (0.220 to 0.229)
+``clk``, 8,974 registers    1.835 (1.691 to 1.972)  1.142 (1.042 to 1.217)  0.745 (0.668 to 0.787)
+``clk``, 12 macros          1.806 (1.691 to 1.900)  1.123 (1.056 to 1.167)  0.732 (0.690 to 0.756)
+``aclk``, 78 registers      2.075 (2.071 to 2.080)  1.289 (1.286 to 1.291)  0.869 (0.868 to 0.871)
+``tck``, 74 registers       0.683 (0.653 to 0.695)  0.421 (0.395 to 0.431)  0.268 (0.248 to 0.277)
 =========================== ======================= ======================= =======================
 
 Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
 pin must stay within 100 ps of the ``clk`` pin, so ``aclk`` follows the
-``clk`` figure. Its registers then see the clock 0.28 ns (slow) to 0.13 ns
+``clk`` figure. Its registers then see the clock 0.24 ns (slow) to 0.12 ns
 (fast) after the ``clk`` registers. The block's own timing covers that
 inside the block, and the AXI budgets, which count from the ``aclk``
 registers, move by the same amount against the chip's AXI registers.
@@ -200,7 +200,7 @@ Test pins
 
 ``test_mode`` and ``scan_en`` must be low in service and during BIST. Drive
 them from the chip's test controller or from test pins. ``scan_in[15:0]`` and
-``scan_out[15:0]`` are the ends of 16 chains of 564 or 565 flops, shifted at
+``scan_out[15:0]`` are the ends of 16 chains of 567 or 568 flops, shifted at
 25 MHz while ``test_mode`` and ``scan_en`` are high.
 
 Scan test
@@ -301,10 +301,9 @@ start it again.
 Hand-off views
 --------------
 
-``make eco-handoff`` collects the views of the final layout of release 1.1
-into ``build/eco1/handoff/``, each named after the design, with a manifest of
-their checksums and the commit (``make handoff`` those of release 1.0 into
-``build/handoff/``). Use each view for these steps:
+``make handoff`` collects the views of the final layout of release 2.0 into
+``build/handoff/``, each named after the design, with a manifest of their
+checksums and the commit. Use each view for these steps:
 
 =============================== ===============================================================
 View                            Use
@@ -324,6 +323,7 @@ View                            Use
                                 timed simulation
 ``tsf_slice.scan``              the chain description for the test program
 ``tsf_slice_pin_order.txt``     the pin order that the floorplan places the pins from
+``tsf_slice.spares``            the spare cells and revision straps, for a fix in metal alone
 =============================== ===============================================================
 
 The timing views carry the block's 5% derates in their setup and hold arcs
@@ -336,6 +336,32 @@ written without driving cells at the ports, so give the chip's own drivers.
 mode holds low, and bits that the block never reads or drives
 (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_wdata[31:17]``,
 ``axi_wdata[15:13]``, ``axi_wstrb[3]``, ``axi_bresp[0]``, ``axi_rresp[0]``).
+
+Fixes in metal alone
+--------------------
+
+Release 2.0 has the pins, pin order and outline of release 1.1, so the chip
+takes it in place of 1.1. Its base layers hold 50 clusters of spare cells
+and four revision straps, so that a later fix can be made by changing metal
+alone. ``tsf_slice.spares`` of the hand-off lists them.
+
+To plan a fix, you take the spares from the cluster of the unit that the fix
+touches: gates for a decode, a select or an enable, the flop for a register
+bit, delay cells for hold, the strong buffer for a long wire and the diode
+where the new wire breaks an antenna rule. Each spare flop already has its
+unit's clock, its anchor register's reset and a place in a scan chain, and
+captures 0 in scan. A fix connects and disconnects pins of these cells and
+routes the changed nets, and moves, adds or resizes no cell.
+
+The revision in DESIGN_ID [3:0] and the IDCODE version field is 3. To change
+it, you connect each changed bit's net to the tie cell beside the one that
+drives it now. The strap table of the map gives the change for each bit.
+
+A fix of this kind changes the function, so judge it as the trial re-strap
+of the release record was judged: against a copy of the sources with the fix,
+with a ``[frozen]`` table that keeps ``base_layers``, pins, pin order and
+outline, and with the chain description written again from the changed
+layout.
 
 What was not checked
 --------------------

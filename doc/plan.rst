@@ -768,6 +768,10 @@ columns and the halos. With the frozen core and 110 um gaps the row takes
 ECO 1: BIST failure diagnosis
 -----------------------------
 
+This section describes release 1.1 as commit ``0ed9f8a`` builds it. Release
+2.0 folds the change into the RTL (see *Release 2.0: the next base layers*),
+and the ECO's make rules, patch and configuration stand at that commit.
+
 Release 1.1 adds the BIST failure diagnosis of *Interface of tsf_slice*,
 section *Failure diagnosis*, as a functional ECO on the routed layout of
 release 1.0. The 1.0 RTL, constraints and flow scripts stay as they are, so
@@ -973,7 +977,10 @@ clock gate, so the tree builder balances it with the unit's registers, and
 it is reset by the reset net of the register beside which its cluster
 stands, so repair buffers that net with the rest. It is stitched into the
 chains like any other flop, with its D input tied low. A fix that makes it a
-register therefore needs no new clock, reset or scan connection. A fix that
+register therefore needs no new clock, reset or scan connection. The spare
+flops are not don't-touch, because the tree builder connects their clock
+pins, so repair may size one like any register (one stands as
+sg13g2_sdfrbpq_2 in 2.0). A fix that
 needs a register on another clock takes a spare flop of a cluster on that
 clock: ``aclk`` drives only the AXI slave and ``tck`` only the TAP, and their
 clusters stand there. A register on another clock elsewhere cannot be made
@@ -1009,11 +1016,15 @@ map           channels              17       ``clk``
 A cluster is named for the unit that it stands beside, and its cells are
 ``spare_<unit>_<n>_<role>_<k>``. The 17 map clusters share two channels of
 about 2,300 um, so they stand about 270 um apart on average and more where
-the maps are thin, and a fix in a map reaches a cluster within about 200 um
-along the channel. A wire across a macro row must pass a bank gap, because
+the maps are thin. A wire across a macro row must pass a bank gap, because
 the macros block Metal1 to Metal4, so a fix takes a cluster on its own side
-of the row. The spare cell map of the hand-off gives the distance from every
-register to the nearest cluster of its unit.
+of the row, of its own unit or of a unit beside it on the same clock. The
+spare cell map of the hand-off gives the distance from every register to the
+nearest cluster of its unit. On the 2.0 layout, nine registers in ten of
+each unit have one within 240 um (Manhattan), apart from the select stages
+(410 um) and the slot memory (530 um), whose registers stand beside all 12
+macros and share the channels with the 17 map clusters. Every macro has a
+cluster with four delay cells within 170 um.
 
 Count and area: 50 clusters hold 858 spare cells and 200 tie cells, 13,104
 um2, about 1.5% of the cell area (about 885,000 um2), with the four unused
