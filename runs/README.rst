@@ -40,6 +40,7 @@ Clean make signoff, 1.1     ``494988c`` checks killed   +0.588   0.000    +0.072
 Release 1.1 run             ``0ed9f8a`` SIGNOFF PASS    +0.588   0.000    +0.072   3         0     2,032,297
 Release 2.0 layout          ``eb41582`` SIGNOFF PASS    +0.665   0.000    +0.072   0         0     2,045,417
 Trial re-strap to rev. 4    ``eb41582`` 7 checks pass   n/a      n/a      n/a      n/a       0     2,045,417
+Release 2.0 run             ``6609b5d`` SIGNOFF PASS    +0.665   0.000    +0.072   0         0     2,045,417
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -92,3 +93,6 @@ Records
   spare clusters, the flow and the whole sign-off run of the 2.0 layout, the
   project's checks on it, the trial metal change to revision 4 and its bad
   copy, and the figures against 1.1.
+- *Release 2.0 run*: ``make signoff`` in a clean checkout of the release
+  commit, the whole run and release bars, the trial's checks, the project's
+  checks, and the figures against the README.
