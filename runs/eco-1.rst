@@ -204,7 +204,7 @@ Setup +0.588 ns, hold +0.072 ns and 113.8 mW came out as in the working build,
 and the BIST window's power and IR checks passed. The target still failed:
 ``make signoff`` then ran the ECO's checks beside the two runs, and the untimed
 scan capture simulation (9.8 GB) was killed for memory while both runs were in
-DRC and LVS (``Out of memory: Killed process 27581 (poppy)``), so the scan
+DRC and LVS, so the scan
 capture check saw an unfinished unload, and the release bars never ran. Every
 other check of the project that had finished passed. Commit ``955c867`` runs
 the checks after the two sign-off runs, as for release 1.0. In a clean
