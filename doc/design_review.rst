@@ -537,6 +537,86 @@ cases through it. R5 and R6 are findings of the release review of 1.1.
        the same distance figure is reported for 2.0.
      - *Release 2.0* (runs), with the figure of both layouts
 
+ECO 2 review
+------------
+
+ECO 2 adds FORCE_IDLE and revision 4 to release 2.0 in metal alone, so its
+plan (*ECO 2: forced idle in metal* in the design plan) had the same review.
+T1 to T3 were found in the change request before it was filed and are fixed
+in it. R7 to R10 are findings of the release review of 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - 97 of the register file's 169 flops on the 2.0 layout have no
+       asynchronous reset, so their ``RESET_B`` and that of a spare flop
+       beside them sit on a tie-high net. A FORCE_IDLE bit on such a flop is never
+       cleared by ``rst_n``: a port stays forced after reset.
+     - high
+     - The stage takes only spare flops whose ``RESET_B`` traces back to the
+       core reset, and the spare map gives each spare flop's reset net and
+       source.
+     - ``rst_n`` in mid-force in the bench on the RTL, the routed netlist and
+       the timed runs; ``equiv`` and ``rtl`` of the ECO configuration
+   * - T2
+     - The request counted the forced byte from the ``clk`` cycle in which
+       the access reaches the core, which no port shows and no netlist net
+       names, so no check could run at gate level.
+     - medium
+     - The edge is counted from the rising ``aclk`` edge that accepts the
+       write's last part, which the bench sees at the ports.
+     - the bench's forced-idle checks on the RTL, the routed netlist and the
+       timed runs
+   * - T3
+     - A pending row for the frozen check's ``cells_removed`` or a spare miss
+       cannot stand beside SIGNOFF PASS: a failing item on the list gives
+       SIGNOFF OPEN.
+     - medium
+     - Goals bound ``cells_added``, ``cells_moved`` and ``cells_resized``;
+       ``base_layers`` fails on a removed cell; the ``cells_removed`` figure
+       is traced in the run record, with a comparison of the DEFs'
+       components standing in where the figure is wrong.
+     - goals and frozen check of the ECO configuration; the component
+       comparison's bad copy (``make layout-compare-cases``)
+   * - R7
+     - The README had grown to about 23,000 characters with two release
+       sections and long tables, against a short README with one picture
+       and the targets table.
+     - low
+     - The README keeps the design, the picture, the targets, the release
+       table, the test command and what is open; the rest moved to
+       *Releases of tsf_slice* (runs) and *Building and checking tsf_slice*.
+     - the README
+   * - R8
+     - The project's IR run put the worst rail at 1.28% at 1.25 times full
+       traffic on 2.0 against 1.04% on 1.1, with the same grid, taps and
+       power, and the cause was not traced.
+     - medium
+     - See *ECO 2 run* (runs).
+     - the project's IR run of the three workloads (``make ir-workloads``)
+   * - R9
+     - The trial's frozen check read ``cells_removed`` 3 while no instance
+       left the DEF.
+     - low
+     - Traced in *ECO 2 run* (runs); a comparison of the two DEFs'
+       components stands beside it.
+     - ``make layout-compare`` and its bad copies
+   * - R10
+     - The plan of 2.0 said that a fix that makes a spare flop a register
+       needs no new reset connection, which is false beside a register
+       without an asynchronous reset.
+     - medium
+     - The plan says which clusters' flops have a core reset, and the spare
+       map gives each spare flop's reset net and source.
+     - the spare map (``make spare-map``) and the plan's *Spare cells*
+
 Adopted rules
 -------------
 

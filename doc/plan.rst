@@ -977,7 +977,12 @@ clock gate, so the tree builder balances it with the unit's registers, and
 it is reset by the reset net of the register beside which its cluster
 stands, so repair buffers that net with the rest. It is stitched into the
 chains like any other flop, with its D input tied low. A fix that makes it a
-register therefore needs no new clock, reset or scan connection. The spare
+register therefore needs no new clock or scan connection. Its reset is a
+reset only where that register has one: the spare map gives each spare flop's
+reset net and its source, and in seven clusters beside registers without an
+asynchronous reset (three of the AXI slave, two of the register file and two
+of the BIST controller) it is a tie-high net, so a register there needs
+its ``RESET_B`` moved to a branch of the core reset in metal. The spare
 flops are not don't-touch, because the tree builder connects their clock
 pins, so repair may size one like any register (one stands as
 sg13g2_sdfrbpq_2 in 2.0). A fix that
@@ -1097,6 +1102,181 @@ cells that it connects anew and sets it again.
 A trial re-strap of the revision from 3 to 4, on a copy of the 2.0 final
 database and not released, shows that such a stage passes the frozen check
 of ``base_layers``, and a copy of it with one added buffer must fail.
+
+ECO 2: forced idle in metal
+---------------------------
+
+Release 2.1 adds one register, FORCE_IDLE, and moves the revision to 4, as a
+change of metal alone on the 2.0 layout. The base-layer masks of 2.0 serve
+unchanged. A port can then be squelched with one write, for example while its
+far end is switched, without loading 64 unequipped entries and waiting for a
+changeover. As for ECO 1, the RTL, model and bench of 2.0 stay as they are so
+that ``make`` rebuilds the 2.0 database, and the change is the patch
+``eco/force_idle.patch``, which ``make`` applies to a copy.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+FORCE_IDLE is word 0x00A (byte address 0x028) of the register file, RW, reset
+0 by the core reset like IDLE_BYTE. Bit e is ANDed, inverted, into the
+equipped flag of port e's select stage where it enters ``merge_equipped``, so
+the forced port sends the idle byte in every slot and the changeover, the maps
+and the frame pulse go on as before. The write is taken in the access cycle
+with byte lane 0, the address becomes readable and writable for the access
+check, and the read value takes the four bits. The revision moves to 4 on the
+straps, as in the trial re-strap.
+
+Counted from the rising ``aclk`` edge that accepts the write's last part,
+which is also a rising ``clk`` edge (edge 0), the request toggle is sampled at
+edge 1, the access cycle runs from edge 1 to edge 2, FORCE_IDLE changes at edge
+2, ``merge_equipped`` at edge 3 and ``egr_data`` at edge 4. The byte launched at
+edge 4 is the first that follows the new setting, on every port that the write
+changes. The bench checks this edge at the ports on the RTL and the netlists.
+
+The gate-level patch
+~~~~~~~~~~~~~~~~~~~~
+
+The cone of the change on the 2.0 routed netlist is small, because the
+register file already decodes its held word address in terms that the new
+word shares:
+
+* ``address_7_2_low`` is low for words 0x008 to 0x00B (bits 7:2 = 0000_10),
+  ``address_9_8_zero`` is high below the map windows and ``address_0_low``
+  is the inverted bit 0.
+* ``not_writable`` is high where no writable register is addressed. It
+  feeds both the write error and the readable term of the read error, so
+  ANDing it with the inverted FORCE_IDLE decode makes the word writable and
+  readable at once. The write access, the answer's error bit (SLVERR to
+  OKAY) and the zeroing of the answer data for an error all follow.
+* The write access (inverted), ``held_strobe[0]``, ``held_data[3:0]``, the
+  read value's load enable (``reply_capture`` and no hand-off clear,
+  inverted) and the next state of ``read_held[3:0]``.
+* ``equipped[2]`` of each select stage, which drives ``merge_equipped``.
+
+The stage finds these nets from the register names by following each to the
+one cell of a given kind that it enters, and stops if any is not there as
+planned. The nets' names in the 2.0 database are ``_03673_``, ``_03660_``,
+``_03654_``, ``_03665_``, ``_16096_`` and ``_08368_``.
+
+The patch, in spare cells:
+
+=============================== ========== =====================================================
+Function                        Cells      Inputs
+=============================== ========== =====================================================
+word 0x00A, low active          nand, nor, ``held_address[1]``, ``address_0_low``,
+                                nand, inv  ``address_7_2_low``, ``address_9_8_zero``
+not_writable without 0x00A      nand, inv  ``not_writable``, decode (both loads move over)
+FORCE_IDLE write                nand, nor  decode, ``held_strobe[0]``, write access (inverted)
+read value taken at 0x00A       nor        read load enable (inverted), decode (inverted)
+register bit e                  flop, mux  mux: bit, ``held_data[e]``, write; flop D from the mux
+read value bit e                a21oi, inv read taken, bit, old next state of ``read_held[e]``
+wire to the select stage        buf_4      bit e
+select stage of port e          mux        ``equipped[2]``, tied low, forced bit; to ``merge_equipped``
+=============================== ========== =====================================================
+
+That takes 33 spare cells: 8 mux2, 4 sdfrbpq, 4 buf_4, 4 nand2, 3 nor2, 6
+inv and 4 a21oi. The inverted bit of a spare mux2 is its tied-low A1 input,
+so a select gate costs one cell. The stage takes each cell from the free spare
+of its kind nearest the centre of what it connects, the flops and their load
+mux and buffer first:
+
+=================== ======================================================== ================================
+Cluster             Cells used                                               Left free
+=================== ======================================================== ================================
+spare_registers_2   2 nand2, 2 nor2, 2 inv (decode, write), a21oi (read 1),  o21ai, xor2, buf_1, buf_4, 2
+                    mux2 (select stage of port 1)                             delay, flop, diode
+spare_map_3         2 nand2, nor2, inv, a21oi (read 0), inv (read 1); flop,  nor2, o21ai, xor2, buf_1, 4
+                    mux2 and buf_4 of FORCE_IDLE[1]                           delay, diode
+spare_registers_4   flop, mux2 and buf_4 of FORCE_IDLE[0]                    all else
+spare_map_7         flop, mux2 and buf_4 of FORCE_IDLE[2]                    all else
+spare_select_1      flop, mux2 and buf_4 of FORCE_IDLE[3]; a21oi and 2 inv   nand2, nor2, o21ai, xor2, buf_1,
+                    (read 2 and 3)                                           4 delay, diode
+spare_registers_1   a21oi (read 3)                                           all else
+spare_map_13        mux2, select stage of port 0                             all else
+spare_select_3      mux2, select stage of port 2                             all else
+spare_mbist_4       mux2, select stage of port 3                             all else
+=================== ======================================================== ================================
+
+Every tapped net keeps eight loads or fewer, the fanout limit.
+
+Where the register bits stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register bit is one spare flop, and each cluster has one. Four clusters
+stand beside the register file and six beside the select stages, but two of
+the register file's four flops (``spare_registers_2`` and
+``spare_registers_3``) sit beside registers that are cleared synchronously,
+so their ``RESET_B`` is on a tie-high net and the bit would never be cleared
+by ``rst_n``. The stage therefore takes only flops whose ``RESET_B`` traces
+back to the core reset, the driver of IDLE_BYTE's reset, and needs no new
+reset connection. Each bit has three wires on the register file's side (the
+write data, the shared write enable and the read-back) and one to its select
+stage, so the stage weighs a flop's distance from ``held_data`` twice and its
+distance from the port's select stage once, over the eight nearest such
+flops. The four bits stand in ``spare_registers_4`` (port 0), ``spare_map_3``
+(port 1), ``spare_map_7`` (port 2) and ``spare_select_1`` (port 3), 190 to
+480 um from the held write data. Their ``RESET_B`` nets (net12029, net7145,
+net12434 and net12436 in the spare map) are branches of the core reset tree,
+already timed for recovery and removal in every mode.
+
+Timing
+~~~~~~
+
+Every new path is a ``clk`` path with one cycle, 7.142 ns, less 210 ps of
+uncertainty and 5% OCV at the slow corner:
+
+* Write decode to a register bit: held address to the decode gates within
+  60 um, then the write enable to the four load muxes, 150 to 470 um.
+* Read-back: a register bit to its a21oi beside ``read_held``, 100 to 500
+  um, with the read load's own decode path.
+* Register bit to its port's select stage, through the cluster's buf_4:
+  190 um (port 1), 510 um (port 2), 990 um (port 0) and 1,140 um (port 3),
+  the last two across a macro row through the bank gaps.
+
+The nearest measure on the 2.0 layout is IDLE_BYTE, whose bits run 1,500 to
+2,500 um from the register file to the egress registers at the east edge and
+meet their cycle with margin; the forced bit runs less far and enters a
+register stage earlier. A buf_4 drives 1,100 um of wire well inside the slew
+limit. The old ``equipped[2]`` to ``merge_equipped`` path gains a mux and up
+to 130 um of wire, which adds to hold margin. If a hold check at the fast
+corner misses, a spare delay cell goes into that wire; the channel clusters
+hold four. Shift mode times only the scan paths, which do not change, and
+capture, BIST and TAP modes time these paths like the functional mode.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO netlist is compared with a synthesis of the patched copy (``equiv``)
+and with the patched RTL (``rtl``). The register bits keep their spare names
+and are matched by function. A first netlist, with the connections made and
+before the routing was relied on, passed ``signoff run --only
+structure,equiv,rtl``; the unchanged 2.0 netlist against the same synthesis
+fails ``equiv`` with four FORCE_IDLE registers unmatched and 44 next states
+different.
+
+Scan
+~~~~
+
+The used spare flops stay where they are in their chains. They now capture
+their function, through the load mux, so the chain description and its
+capture masks are written again from the changed database. No new flop
+takes a memory output, so no new mask is expected.
+
+What the metal stage may do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in *The next metal change*: connect and disconnect pins of existing cells,
+lift and restore don't-touch on the cells that it connects, and route the
+changed nets incrementally. No cell is added, removed, moved or resized,
+fill included, and neither repair with new buffers nor diode insertion runs.
+Antennas are met with layer changes or a spare diode. The stage compares
+every cell's master, place and orientation with the start and stops on any
+difference.
+
+If the spares cannot close a path, no cell is added. After three
+well-founded attempts the miss stands in ``signoff/pending`` with its figure
+and cause, release 2.1 is not signed off, and it is released from the best
+routed database with the README saying so.
 
 Sign-off figures
 ----------------
