@@ -96,3 +96,6 @@ Records
 - *Release 2.0 run*: ``make signoff`` in a clean checkout of the release
   commit, the whole run and release bars, the trial's checks, the project's
   checks, and the figures against the README.
+- *Releases of tsf_slice*: the targets table of release 2.0 with the run
+  behind each figure, what release 2.0 changed, closed and left open, and the
+  RTL freeze.

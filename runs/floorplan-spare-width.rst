@@ -33,6 +33,6 @@ read-back (``egress[3].map.shadow_read_select[3]`` to
 ``group_read[35]``, -0.085 ns) and puts 97 edges over in the same place. The
 floorplan in use is the only one of the three with no edge over capacity at
 placement, so the east column keeps the spare width, and the outline was
-frozen with it (*RTL freeze* in the README).
+frozen with it (*Releases of tsf_slice*, section *RTL freeze*).
 
 The routed layouts of the two trials were not built.
