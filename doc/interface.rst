@@ -2,7 +2,8 @@ Interface of tsf_slice
 ======================
 
 This page specifies what you see at the ports and registers of ``tsf_slice``
-release 1.1. It is complete enough to build a testbench from. Sizes follow the parameter
+releases 2.0 and 2.1. It is complete enough to build a testbench from. Release
+2.1 differs from 2.0 in the FORCE_IDLE register and the revision alone. Sizes follow the parameter
 ``SLOTS`` (timeslots per frame, 32 to 64) and ``SLOT_BITS``, the width of a
 slot number, which is 6 for 33 to 64 slots and 5 for 32.
 
@@ -182,6 +183,27 @@ shadow write and changeover in the same access   not possible: they are differen
 Both maps reset to all entries unequipped, so the egress ports send the idle
 byte until you load a map and request a changeover.
 
+Forced idle
+~~~~~~~~~~~
+
+Release 2.1 adds FORCE_IDLE. While its bit e is 1, egress port e sends the
+IDLE_BYTE value in every slot, whatever its active map holds, so you can
+squelch a port with one write. ``egr_fp``, the maps, the changeover and the
+other ports go on as before. A changeover while a port is forced switches all
+four active maps in the same slot, and the forced port shows its new map once
+it is released. A forced port follows a change of IDLE_BYTE in the same
+cycle as the unequipped slots of the other ports.
+
+Byte lane 0 writes bits 3:0. A write without lane 0 completes with ``OKAY``
+and changes nothing. A read returns the four bits in [3:0] and 0 above.
+
+A write that sets or clears bits takes effect at an exact ``clk`` edge. Count
+the rising ``aclk`` edge that accepts the write's last part (the later of the
+address and the data) as ``clk`` edge 0, since ``aclk`` rises with every
+second ``clk`` edge. The bytes that ``egr_data`` launches at edges 1 to 3 follow
+the old setting, and the byte launched at edge 4 and every later one follow
+the new setting. All ports that one write changes change at the same edge.
+
 Registers
 ---------
 
@@ -196,7 +218,8 @@ with ``OKAY`` and changes nothing; to any other address it completes with
 ================== =========================== ====== ============ ===================================================
 Address            Name                        Access Reset        Fields
 ================== =========================== ====== ============ ===================================================
-0x000              DESIGN_ID                   RO     0x5453_4603  [31:4] 0x5453_460, [3:0] revision (3 in 2.0)
+0x000              DESIGN_ID                   RO     0x5453_4604  [31:4] 0x5453_460, [3:0] revision (3 in 2.0,
+                                                                   4 in 2.1)
 0x004              FRAME_SLOTS                 RO     ``SLOTS``    [7:0] slots per frame
 0x008              CHANGEOVER                  RW     0            write [0] = 1 requests a changeover, 0 does nothing;
                                                                    read [0] pending, [31:16] changeover count
@@ -210,11 +233,16 @@ Address            Name                        Access Reset        Fields
                                                                    [15:4] fail map, bit 4+m for macro m
 0x024              BIST_DIAG                   RO     0            first failure of the last run, see
                                                                    *Failure diagnosis*
+0x028              FORCE_IDLE (2.1)            RW     0            [3:0] bit e sends the idle byte on egress
+                                                                   port e in every slot, see *Forced idle*
 0x400 + 0x100e     SHADOW_MAP(e, s)            RW     0x0001_0000  [16] unequipped, [11:8] source port,
 + 4s, s < SLOTS                                                    [SLOT_BITS-1:0] source slot
 0x800 + 0x100e     ACTIVE_MAP(e, s)            RO     0x0001_0000  as SHADOW_MAP
 + 4s, s < SLOTS
 ================== =========================== ====== ============ ===================================================
+
+In release 2.0, 0x028 is not in the table and an access to it completes
+with ``SLVERR``. In 2.1 it completes with ``OKAY``.
 
 A map entry's byte lanes are independent: lane 0 writes the source slot, lane 1
 the source port and lane 2 the unequipped flag. An entry keeps what was written
@@ -251,8 +279,8 @@ slave sees through a synchronizer, as stated below.
 ~~~~~~~~~~~~~~~
 
 Asserting ``rst_n`` clears the datapath, the offsets, both maps (all entries
-unequipped), the changeover flag and count, the idle byte, the alarms and the
-BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
+unequipped), the changeover flag and count, the idle byte, FORCE_IDLE (2.1),
+the alarms and the BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
 while the core is in reset.
 
 The AXI4-Lite slave is in the ``aresetn`` domain and keeps running. The
@@ -295,8 +323,8 @@ Asserting ``aresetn`` resets the AXI4-Lite slave at once: ``axi_bvalid``,
 ``axi_rvalid`` and all three ready outputs go low. A write whose address and
 data were both accepted before the reset is applied, and gets no response. A
 write of which only one part was accepted is dropped whole. A read that was
-accepted gets no response. Maps, traffic, the changeover flag and a running
-BIST are not affected. The slave accepts accesses again at most three ``aclk``
+accepted gets no response. Maps, traffic, the changeover flag, FORCE_IDLE and
+a running BIST are not affected. The slave accepts accesses again at most three ``aclk``
 cycles after ``aresetn`` rises.
 
 ``trst_n`` alone
@@ -454,5 +482,5 @@ selected BYPASS), its DESIGN_ID read 0x5453_4601 and its IDCODE version field
 was 1. Release 1.1 reads revision 2.
 
 The revision is the same four bits in DESIGN_ID [3:0] and in the IDCODE
-version field [31:28]. It is 3 in release 2.0, and a change of metal alone can
-set it to any value from 0 to 15.
+version field [31:28]. It is 3 in release 2.0 and 4 in release 2.1, and a
+change of metal alone can set it to any value from 0 to 15.
