@@ -184,6 +184,7 @@ include tests/pins/pins.mk
 include handoff/handoff.mk
 include handoff/spares.mk
 include eco/metal_change.mk
+include eco/force_idle.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
