@@ -95,15 +95,15 @@ runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	@echo "== picture for the README"
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
-# Judge release 2.0 and the trial metal change side by side; then the BIST workload's power, the
-# project's own checks and the trial's bad copy; then the release bars
+# Judge release 2.0 and ECO 2 on top of it (release 2.1) side by side; then each one's BIST workload
+# power, the project's own checks, the ECO's layout comparison and bad copies; then the release bars
 # The checks run side by side, each simulation on two threads, but not beside the sign-off runs: a scan
 # capture simulation takes up to 9 GB, and one was killed for memory beside two runs' DRC and LVS.
 CHECKS_JOBS = 4
-signoff: final gds views picture restrap-final restrap-synth
-	$(MAKE) -j2 signoff-main signoff-restrap
-	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks restrap-cases
-	$(MAKE) release-main
+signoff: final gds views picture eco2-final eco2-synth eco2-paths
+	$(MAKE) -j2 signoff-main signoff-eco2
+	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power eco2-bist-power checks eco2-checks eco2-compare eco2-cases
+	$(MAKE) release-main release-eco2
 
 # Judge the whole design, and its release bars, each in a folder of its own
 signoff-main:
@@ -185,6 +185,7 @@ include handoff/handoff.mk
 include handoff/spares.mk
 include eco/metal_change.mk
 include eco/force_idle.mk
+include handoff/compare.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

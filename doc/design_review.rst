@@ -543,7 +543,9 @@ ECO 2 review
 ECO 2 adds FORCE_IDLE and revision 4 to release 2.0 in metal alone, so its
 plan (*ECO 2: forced idle in metal* in the design plan) had the same review.
 T1 to T3 were found in the change request before it was filed and are fixed
-in it. R7 to R10 are findings of the release review of 2.0.
+in it. F1 to F3 come from a reviewer who had no part in the plan and worked
+cases through it and through the first metal stage. R7 to R10 are findings
+of the release review of 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +587,42 @@ in it. R7 to R10 are findings of the release review of 2.0.
        components standing in where the figure is wrong.
      - goals and frozen check of the ECO configuration; the component
        comparison's bad copy (``make layout-compare-cases``)
+   * - F1
+     - The first patch changed the RTL alone: the 2.0 model and bench expect
+       revision 3 and ``SLVERR`` at 0x028, so all twelve runs fail on the
+       patched copy (``test=axi`` reads DESIGN_ID 0x5453_4604), and no run
+       writes FORCE_IDLE, so a mutant that drops the force survives.
+     - high
+     - The patch carries the model and bench: revision 4, 0x028 readable and
+       writable (0x02C takes its place among the unmapped addresses), and the
+       ``force_idle`` run. ``reset_core`` and ``reset_axi`` share one run to
+       stay within twelve.
+     - ``make eco2-function`` (bench, coverage, mutants of the patched copy,
+       also in CI); the ``force_idle`` run fails on the 2.0 RTL
+   * - F2
+     - The interface described 2.0 alone: no FORCE_IDLE row, revision 3, and
+       neither the edge, the resets' effect nor a changeover while forced,
+       so a bench written from it expects ``SLVERR`` at 0x028.
+     - medium
+     - *Interface of tsf_slice* describes releases 2.0 and 2.1, with the
+       register, *Forced idle* (edge 4, lane rule, changeover, idle byte)
+       and both resets.
+     - the ``force_idle`` run, written from it
+   * - F3
+     - The first metal stage took spares in the order of the plan, so
+       ``not_writable`` ran out to ``spare_map_3`` and back (setup WNS 0.592
+       to 0.462 ns, the new worst path), one nor2_1 drove the write enable
+       to four clusters (1.86 ns slew), and a read-back gate stood 270 um
+       from its register. Some new paths also start at ``aclk`` flops, with
+       310 ps of uncertainty, not 210.
+     - low
+     - The stage takes a NAND from a spare o21ai as well as a nand2, so the
+       decode and ``not_writable`` stay in ``spare_registers_2``; drives the
+       write enable from that cluster's buf_4; and gives the read value bits
+       the a21oi cells that make their four wires shortest. The plan gives
+       the measured slacks.
+     - the slack report of the new nets in four modes at both corners
+       (``make eco2-paths``) and the sign-off's slack in every mode
    * - R7
      - The README had grown to about 23,000 characters with two release
        sections and long tables, against a short README with one picture

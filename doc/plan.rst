@@ -1160,44 +1160,51 @@ planned. The nets' names in the 2.0 database are ``_03673_``, ``_03660_``,
 
 The patch, in spare cells:
 
-=============================== ========== =====================================================
-Function                        Cells      Inputs
-=============================== ========== =====================================================
-word 0x00A, low active          nand, nor, ``held_address[1]``, ``address_0_low``,
-                                nand, inv  ``address_7_2_low``, ``address_9_8_zero``
-not_writable without 0x00A      nand, inv  ``not_writable``, decode (both loads move over)
-FORCE_IDLE write                nand, nor  decode, ``held_strobe[0]``, write access (inverted)
-read value taken at 0x00A       nor        read load enable (inverted), decode (inverted)
-register bit e                  flop, mux  mux: bit, ``held_data[e]``, write; flop D from the mux
-read value bit e                a21oi, inv read taken, bit, old next state of ``read_held[e]``
-wire to the select stage        buf_4      bit e
-select stage of port e          mux        ``equipped[2]``, tied low, forced bit; to ``merge_equipped``
-=============================== ========== =====================================================
+=============================== ============ =====================================================
+Function                        Cells        Inputs
+=============================== ============ =====================================================
+word 0x00A, low active          NAND, nor,   ``held_address[1]``, ``address_0_low``,
+                                NAND, inv    ``address_7_2_low``, ``address_9_8_zero``
+not_writable without 0x00A      NAND, inv    ``not_writable``, decode (both loads move over)
+FORCE_IDLE write                NAND, nor,   decode, ``held_strobe[0]``, write access (inverted);
+                                buf_4        the buffer drives the four load muxes
+read value taken at 0x00A       nor          read load enable (inverted), decode (inverted)
+register bit e                  flop, mux    mux: bit, ``held_data[e]``, write; flop D from the mux
+read value bit e                a21oi, inv   read taken, bit, old next state of ``read_held[e]``
+wire to the select stage        buf_4        bit e
+select stage of port e          mux          ``equipped[2]``, tied low, forced bit; to ``merge_equipped``
+=============================== ============ =====================================================
 
-That takes 33 spare cells: 8 mux2, 4 sdfrbpq, 4 buf_4, 4 nand2, 3 nor2, 6
-inv and 4 a21oi. The inverted bit of a spare mux2 is its tied-low A1 input,
-so a select gate costs one cell. The stage takes each cell from the free spare
-of its kind nearest the centre of what it connects, the flops and their load
-mux and buffer first:
+That takes 34 spare cells: 8 mux2, 4 sdfrbpq, 5 buf_4, 2 nand2, 2 o21ai, 3
+nor2, 6 inv and 4 a21oi. A NAND is a spare nand2 or a spare o21ai whose A2
+stays tied low, whichever stands nearer. The inverted bit of a spare mux2 is
+its tied-low A1 input, so a select gate costs one cell. The stage takes the
+flops with their load mux and buffer first, then each gate from the free
+spare of its kind nearest the centre of what it connects, and gives the four
+read value bits the a21oi cells that make their four wires to ``read_held``
+shortest, each with an inverter of its own cluster where one is free:
 
 =================== ======================================================== ================================
 Cluster             Cells used                                               Left free
 =================== ======================================================== ================================
-spare_registers_2   2 nand2, 2 nor2, 2 inv (decode, write), a21oi (read 1),  o21ai, xor2, buf_1, buf_4, 2
-                    mux2 (select stage of port 1)                             delay, flop, diode
-spare_map_3         2 nand2, nor2, inv, a21oi (read 0), inv (read 1); flop,  nor2, o21ai, xor2, buf_1, 4
-                    mux2 and buf_4 of FORCE_IDLE[1]                           delay, diode
+spare_registers_2   2 nand2, o21ai, 2 nor2, 2 inv, buf_4 (decode and         xor2, buf_1, 2 delay, flop,
+                    write); a21oi (read 1); mux2 (select stage of port 1)    diode
+spare_map_3         o21ai (lane 0), nor2 (read taken), a21oi (read 0),       2 nand2, nor2, xor2, buf_1,
+                    2 inv (read 0 and 1); flop, mux2 and buf_4 of            4 delay, diode
+                    FORCE_IDLE[1]
 spare_registers_4   flop, mux2 and buf_4 of FORCE_IDLE[0]                    all else
 spare_map_7         flop, mux2 and buf_4 of FORCE_IDLE[2]                    all else
-spare_select_1      flop, mux2 and buf_4 of FORCE_IDLE[3]; a21oi and 2 inv   nand2, nor2, o21ai, xor2, buf_1,
-                    (read 2 and 3)                                           4 delay, diode
-spare_registers_1   a21oi (read 3)                                           all else
+spare_select_1      flop, mux2 and buf_4 of FORCE_IDLE[3]; a21oi and inv     2 nand2, 2 nor2, inv, o21ai,
+                    (read 3)                                                 xor2, buf_1, 4 delay, diode
+spare_registers_1   a21oi and inv (read 2)                                   all else
 spare_map_13        mux2, select stage of port 0                             all else
 spare_select_3      mux2, select stage of port 2                             all else
 spare_mbist_4       mux2, select stage of port 3                             all else
 =================== ======================================================== ================================
 
-Every tapped net keeps eight loads or fewer, the fanout limit.
+Every tapped net keeps eight loads or fewer, the fanout limit. The tie net
+of ``spare_registers_2`` whose loads all move away is removed, and its tie
+cell's output is left open like a spare's.
 
 Where the register bits stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1214,31 +1221,42 @@ write data, the shared write enable and the read-back) and one to its select
 stage, so the stage weighs a flop's distance from ``held_data`` twice and its
 distance from the port's select stage once, over the eight nearest such
 flops. The four bits stand in ``spare_registers_4`` (port 0), ``spare_map_3``
-(port 1), ``spare_map_7`` (port 2) and ``spare_select_1`` (port 3), 190 to
-480 um from the held write data. Their ``RESET_B`` nets (net12029, net7145,
+(port 1), ``spare_map_7`` (port 2) and ``spare_select_1`` (port 3), 180 to
+370 um from the held write data. Their ``RESET_B`` nets (net12029, net7145,
 net12434 and net12436 in the spare map) are branches of the core reset tree,
 already timed for recovery and removal in every mode.
 
 Timing
 ~~~~~~
 
-Every new path is a ``clk`` path with one cycle, 7.142 ns, less 210 ps of
-uncertainty and 5% OCV at the slow corner:
+Every new path ends at a ``clk`` register within one cycle, 7.142 ns, at the
+slow corner with 5% OCV and 210 ps of uncertainty, or 310 ps where it starts
+at an ``aclk`` flop (the hand-off clear from the bus reset synchronizer):
 
-* Write decode to a register bit: held address to the decode gates within
-  60 um, then the write enable to the four load muxes, 150 to 470 um.
-* Read-back: a register bit to its a21oi beside ``read_held``, 100 to 500
-  um, with the read load's own decode path.
+* Write decode to a register bit: held address to the decode gates in
+  ``spare_registers_2``, within 60 um, then the buffered write enable to the
+  four load muxes, 150 to 470 um.
+* Read-back: a register bit to its a21oi, and from there to ``read_held``,
+  up to 250 um (bit 2), with the read load's own decode path.
 * Register bit to its port's select stage, through the cluster's buf_4:
   190 um (port 1), 510 um (port 2), 990 um (port 0) and 1,140 um (port 3),
-  the last two across a macro row through the bank gaps.
+  the last two across a macro row through the bank gaps. The select mux of
+  port 1 stands 240 um from ``merge_equipped``, the others 70 to 130 um.
 
 The nearest measure on the 2.0 layout is IDLE_BYTE, whose bits run 1,500 to
 2,500 um from the register file to the egress registers at the east edge and
 meet their cycle with margin; the forced bit runs less far and enters a
 register stage earlier. A buf_4 drives 1,100 um of wire well inside the slew
 limit. The old ``equipped[2]`` to ``merge_equipped`` path gains a mux and up
-to 130 um of wire, which adds to hold margin. If a hold check at the fast
+to 240 um of wire, which adds to hold margin.
+
+Measured on the routed 2.1 layout with its extracted parasitics (``make
+eco2-paths``), the worst path through a new net has +0.560 ns of setup slack
+at the slow corner (the read value of bit 1, whose old next state is the
+register file's read multiplexer across the die) and +0.241 ns of hold slack
+at the fast corner (the select stage of port 2), the same in the func,
+capture, BIST and TAP modes. ``not_writable`` keeps +1.27 ns and the write
+enable +2.13 ns. If a hold check at the fast
 corner misses, a spare delay cell goes into that wire; the channel clusters
 hold four. Shift mode times only the scan paths, which do not change, and
 capture, BIST and TAP modes time these paths like the functional mode.

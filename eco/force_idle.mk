@@ -17,7 +17,7 @@ BASE_LAYOUT = $(BUILD)/flow
 ifndef ECO_STAGES
 
 .PHONY: eco2-source eco2-synth eco2-layout eco2-final eco2-function eco2-logic signoff-eco2 release-eco2 \
-    eco2-bist-power eco2-checks eco2-handoff eco2-cases eco2-paths
+    eco2-bist-power eco2-checks eco2-handoff eco2-cases eco2-paths eco2-compare
 eco2-source: $(ECO2_DIR)/design.json
 eco2-synth: $(ECO2_NETLIST)
 eco2-layout: $(ECO2_LAYOUT)/7_route.odb
@@ -131,5 +131,27 @@ $(ECO2_LAYOUT)/reports/new_paths/%.rpt: $(ECO2_LAYOUT)/8_final.odb flow/new_path
 	DB_IN=$< FLOW_SDC=$(MODE_SDC_DIR)/$(basename $*).sdc CORNERS=$(subst .,,$(suffix $*)) CLOCK_TREE_BUILT=1 \
 	  PARASITICS=$(ECO2_LAYOUT)/6_final.%CORNER%.spef NEW_NETS='force_idle*' REPORT_OUT=$@ THREADS=2 \
 	  $(LAYOUT_TOOL) flow/new_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Hold the 2.1 layout to the 2.0 one: every component and every base layer the same. Then see the
+# ECO's own checks fail on bad inputs: the comparisons on a DEF without one cell and a GDS with one
+# cell shifted, and the ECO synthesis on a copy that moves the revision but lacks FORCE_IDLE.
+ECO2_COMPARE_DIR = $(ECO2_DIR)/compare
+ECO2_COMPARE_MAKE = $(MAKE) --no-print-directory COMPARE_START_DEF=$(BASE_LAYOUT)/6_final.def \
+  COMPARE_FINAL_DEF=$(ECO2_LAYOUT)/6_final.def COMPARE_START_GDS=$(BASE_LAYOUT)/6_final.gds \
+  COMPARE_FINAL_GDS=$(ECO2_LAYOUT)/6_final.gds COMPARE_DIR=$(ECO2_COMPARE_DIR)
+eco2-compare: eco2-final gds
+	$(ECO2_COMPARE_MAKE) layout-compare
+
+eco2-cases: eco2-final gds
+	$(ECO2_COMPARE_MAKE) layout-compare-cases
+	@echo "== ECO 2 synthesis of a copy with the revision alone, must fail"
+	@mkdir -p $(BUILD)/cases
+	@if $(MAKE) --no-print-directory ECO2_NAME=cases/eco2_revision_only ECO2_PATCH=tests/cases/eco2_revision_only.patch \
+	    eco2-synth > $(BUILD)/cases/eco2_revision_only.log 2>&1; then \
+	  echo "ECO 2 CASE FAIL: the synthesis of a copy without FORCE_IDLE passed"; exit 1; fi
+	@grep "^eco2: the ECO netlist has no register" $(BUILD)/cases/eco2_revision_only.log
+	@echo "the ECO 2 cases failed as they must" | tee $(BUILD)/cases/eco2_cases.pass
 endif
 
+# Run the bench, coverage and mutants of the patched sources in CI, since they are the shipped function
+CI_STEPS += eco2-function
