@@ -114,12 +114,12 @@ ECO2_CHECKS = scan-shift reset-x netlist-bench ir-workloads timed-checks handoff
 ECO2_TIMED_TESTS = bist bist_fault tap reset_tap force_idle
 ECO2_USED = $(ECO2_LAYOUT)/reports/eco2/spares_used.txt
 ECO2_CHECK_MAKE = $(ECO2_MAKE) CHECKS_DIR=$(ECO2_DIR)/checks SOURCE_ROOT=$(ECO2_SRC) RTL_FILES=$(ECO2_DIR)/files.f \
-  LAYOUT_CHAINS=$(ECO2_LAYOUT)/8_final.chains SPARE_IN_USE="$$(cat $(ECO2_USED))" TIMED_BENCH_TESTS="$(ECO2_TIMED_TESTS)"
-eco2-checks: eco2-final $(ECO2_LAYOUT)/8_final.chains
+  LAYOUT_CHAINS=$(ECO2_LAYOUT)/8_final.chains SPARE_IN_USE="$$(tr '\n' ' ' < $(ECO2_USED))" TIMED_BENCH_TESTS="$(ECO2_TIMED_TESTS)"
+eco2-checks: eco2-final $(ECO2_LAYOUT)/8_final.chains $(ECO2_DIR)/design.json
 	$(ECO2_CHECK_MAKE) -j$(CHECKS_JOBS) $(ECO2_CHECKS)
 
 # Collect the hand-off views of release 2.1 from the ECO layout
-eco2-handoff: eco2-final $(ECO2_LAYOUT)/8_final.chains
+eco2-handoff: eco2-final $(ECO2_LAYOUT)/8_final.chains $(ECO2_DIR)/design.json
 	$(ECO2_CHECK_MAKE) handoff
 
 # Report the slack of the paths through the new nets in each mode that times them, at both corners
