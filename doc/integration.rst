@@ -261,7 +261,8 @@ The instruction, the BIST request and SCAN_CTRL are loaded on the rising edge
 of ``tck`` that enters Update-IR or Update-DR. You may therefore stop ``tck``
 in Update-DR after a BIST request.
 
-The IDCODE is {4'h1, 16'h5446, ``MANUFACTURER``, 1'b1}. ``MANUFACTURER`` is an
+The IDCODE is {revision, 16'h5446, ``MANUFACTURER``, 1'b1}, with revision 3
+in release 2.0 and 4 in release 2.1. ``MANUFACTURER`` is an
 11-bit parameter for the JEDEC code of the chip's maker, 0 by default. The
 value is built into the hard block, so give it before the block is hardened,
 or rebuild the block with the parameter set.
@@ -302,7 +303,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of the final layout of release 2.0 into
-``build/handoff/``, each named after the design, with a manifest of their
+``build/handoff/``, and ``make eco2-handoff`` those of release 2.1 into
+``build/eco2/handoff/``, each named after the design, with a manifest of their
 checksums and the commit. Use each view for these steps:
 
 =============================== ===============================================================
@@ -353,15 +355,51 @@ unit's clock, its anchor register's reset and a place in a scan chain, and
 captures 0 in scan. A fix connects and disconnects pins of these cells and
 routes the changed nets, and moves, adds or resizes no cell.
 
-The revision in DESIGN_ID [3:0] and the IDCODE version field is 3. To change
-it, you connect each changed bit's net to the tie cell beside the one that
-drives it now. The strap table of the map gives the change for each bit.
+The revision in DESIGN_ID [3:0] and the IDCODE version field is 3 in 2.0
+and 4 in 2.1. To change it, you connect each changed bit's net to the tie
+cell beside the one that drives it now. The strap table of the map gives the change for each bit.
 
-A fix of this kind changes the function, so judge it as the trial re-strap
-of the release record was judged: against a copy of the sources with the fix,
+A spare flop's reset is its anchor register's, which is a tie-high net in
+seven clusters (the map's reset source column says which), so a register
+bit there needs its reset moved to the core reset in metal. A fix of this
+kind changes the function, so judge it as ECO 2 (release 2.1) was judged: against a copy of the sources with the fix,
 with a ``[frozen]`` table that keeps ``base_layers``, pins, pin order and
 outline, and with the chain description written again from the changed
 layout.
+
+Release 2.1
+-----------
+
+Release 2.1 is a revision of 2.0 in metal alone. Every cell of 2.0, fill
+included, stands in the same place with the same orientation, and the pins,
+pin order and outline are those of 2.0, so the chip takes it in place of 2.0
+with the same base-layer masks. It adds FORCE_IDLE at 0x028 (bit e sends the
+idle byte on egress port e, see *Interface of tsf_slice*, section *Forced
+idle*) and reads revision 4 in DESIGN_ID and the IDCODE.
+
+A layer-by-layer comparison of the two GDS files (``make eco2-compare``)
+finds these layers different, and no other:
+
+============ ================= ==========
+Layer        GDS layer         Area, um2
+============ ================= ==========
+Metal1       8/0               19
+Via1         19/0              5
+Metal2       10/0              549
+Via2         29/0              13
+Metal3       30/0              1,155
+Via3         49/0              8
+Metal4       50/0              1,435
+Via4         66/0              4
+Metal5       67/0              517
+============ ================= ==========
+
+Every base layer up to and including Cont is the same, as are TopVia1 and
+TopMetal1 with the grid. The change uses 34 spare cells of nine clusters
+(``tsf_slice.spares`` of the 2.1 hand-off shows them in use), and the chain
+description is written again from the changed layout: the chains are those
+of 2.0, and the four spare flops that hold FORCE_IDLE now capture its next
+state.
 
 What was not checked
 --------------------

@@ -281,7 +281,9 @@ slave sees through a synchronizer, as stated below.
 Asserting ``rst_n`` clears the datapath, the offsets, both maps (all entries
 unequipped), the changeover flag and count, the idle byte, FORCE_IDLE (2.1),
 the alarms and the BIST results, and stops a running BIST. ``egr_data`` and ``egr_fp`` are 0
-while the core is in reset.
+while the core is in reset. The clear reaches them asynchronously within 4 ns
+of ``rst_n`` falling, so a sample taken sooner may still show the last
+bytes.
 
 The AXI4-Lite slave is in the ``aresetn`` domain and keeps running. The
 register file and the maps behind it are in the core domain, so the slave
