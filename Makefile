@@ -89,18 +89,15 @@ final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
-# Small picture of the final layout for the README
+# Small picture of the final layout of release 2.1 for the README, drawn by the ECO's rules
 picture: runs/layout.png
-runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
-	@echo "== picture for the README"
-	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_image.log
 
 # Judge release 2.0 and ECO 2 on top of it (release 2.1) side by side; then each one's BIST workload
 # power, the project's own checks, the ECO's layout comparison and bad copies; then the release bars
 # The checks run side by side, each simulation on two threads, but not beside the sign-off runs: a scan
 # capture simulation takes up to 9 GB, and one was killed for memory beside two runs' DRC and LVS.
 CHECKS_JOBS = 4
-signoff: final gds views picture eco2-final eco2-synth eco2-paths
+signoff: final gds views eco2-final eco2-synth eco2-paths picture
 	$(MAKE) -j2 signoff-main signoff-eco2
 	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power eco2-bist-power checks eco2-checks eco2-compare eco2-cases
 	$(MAKE) release-main release-eco2

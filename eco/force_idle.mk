@@ -151,6 +151,13 @@ eco2-cases: eco2-final gds
 	  echo "ECO 2 CASE FAIL: the synthesis of a copy without FORCE_IDLE passed"; exit 1; fi
 	@grep "^eco2: the ECO netlist has no register" $(BUILD)/cases/eco2_revision_only.log
 	@echo "the ECO 2 cases failed as they must" | tee $(BUILD)/cases/eco2_cases.pass
+
+# Draw the final layout of release 2.1 for the README
+runs/layout.png: $(ECO2_LAYOUT)/7_route.odb flow/image.tcl
+	$(ECO2_MAKE) $(ECO2_LAYOUT)/6_final.def
+	@echo "== picture for the README"
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(ECO2_LAYOUT)/6_final.def IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 \
+	  | tee $(ECO2_LAYOUT)/readme_image.log
 endif
 
 # Run the bench, coverage and mutants of the patched sources in CI, since they are the shipped function
