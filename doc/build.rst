@@ -23,9 +23,16 @@ Target              Result
 ``make restrap``    the trial metal change to revision 4 on a copy of the final
                     database (``build/restrap/``) and its GDS; ``make
                     restrap-synth`` synthesizes the sources at revision 4
-``make signoff``    all of the above; the whole sign-off run of 2.0 and the
-                    trial's run side by side; the BIST power, every check of the
-                    project and the trial's bad copy; the release bars
+``make eco2-final`` release 2.1: ``eco/force_idle.patch`` on a copy of the sources
+                    (``build/eco2/src``), its synthesis, the metal stage on a copy
+                    of the final database, and the final DEF, netlist, SPEF, SDC,
+                    GDS and views in ``build/eco2/flow``
+``make eco2-paths`` slack of the paths through the new nets in four modes at both
+                    corners
+``make signoff``    all of the above; the whole sign-off runs of 2.0 and 2.1 side
+                    by side; the BIST power of each, every check of the project on
+                    both layouts, the layout comparison of 2.1 with 2.0 and the
+                    ECO's bad inputs; the release bars of both
 =================== ================================================================
 
 Project checks
@@ -56,10 +63,20 @@ Target                       Check
 ``make signoff-bist-power``  the sign-off's power and IR checks over the BIST window
 ``make restrap-cases``       the trial metal change with one added buffer, which the
                              frozen check must fail
+``make eco2-checks``         the checks above but the floorplan cases, on the 2.1 layout
+                             with the patched bench, and the FORCE_IDLE run with the
+                             layout's delays
+``make eco2-compare``        every DEF component and GDS layer of 2.1 against 2.0
+``make eco2-cases``          the comparisons on a DEF without one cell and a GDS with one
+                             cell shifted, and the ECO synthesis of a copy without
+                             FORCE_IDLE, all of which must fail
+``make eco2-logic``          structure, equivalence and RTL match of the metal stage's
+                             netlist, before the routing is relied on
 ============================ ==============================================================
 
 The results of these checks on release 2.0, and the bad inputs that failed,
-are in *Release 2.0: the next base layers*, section *Project checks*.
+are in *Release 2.0: the next base layers*, section *Project checks*, and on
+release 2.1 in *ECO 2: forced idle in metal*.
 
 Hand-off
 --------
@@ -95,7 +112,8 @@ Repository
 Folder          Contents
 =============== ===============================================================
 ``rtl/``        SystemVerilog, one module per file (``files.f``)
-``eco/``        the trial metal change's make include
+``eco/``        the make includes of the trial metal change and of ECO 2, and
+                the ECO 2 patch
 ``model/``      reference model that the testbench checks against
 ``tb/``         self-checking testbench with twelve runs, and an SRAM model
 ``tests/``      the project's own checks and their bad inputs (``tests/cases``)
@@ -104,7 +122,7 @@ Folder          Contents
 ``flow/``       layout stages as OpenROAD Tcl, and the flow's settings
 ``tools/``      everything that names the four tools: make include, synthesis
                 script, equivalence job, log excerpts
-``signoff/``    sign-off configurations of 2.0 and of the trial metal change,
+``signoff/``    sign-off configurations of 2.0, of 2.1 and of the trial metal change,
                 their shared part, locked limits and open items
 ``doc/``        plan, interface, integration notes, design review, and this
                 page
