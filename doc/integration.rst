@@ -181,16 +181,17 @@ is:
 ======================== ============== ============================================
 Workload                 Power          Source
 ======================== ============== ============================================
-Full traffic             113.8 mW       sign-off power check (106.3 mW in the
+Full traffic             113.7 mW       sign-off power check (106.2 mW in the
                                         project's own run)
-BIST on all 12 macros    76.8 mW        sign-off power check over the BIST window
-                                        (68.8 mW in the project's own run)
-Scan shift at 25 MHz     23.4 mW        the project's own run, random bits in
+BIST on all 12 macros    75.9 mW        sign-off power check over the BIST window
+                                        (67.8 mW in the project's own run)
+Scan shift at 25 MHz     23.1 mW        the project's own run, random bits in
                                         every chain
 ======================== ============== ============================================
 
-The figures come from the final ECO layout of release 1.1 (*ECO 1: BIST
-failure diagnosis* in ``runs/``). Release 1.0 drew 111.8, 73.2 and 22.4 mW.
+The figures come from the final layout of release 2.1 (*ECO 2: forced idle in
+metal* in ``runs/``), and are those of 2.0 within 0.1 mW. Release 1.1 drew
+113.8, 76.8 and 23.4 mW.
 
 Budget the chip's grid for 1.25 times full traffic, about 142 mW, at 1.2 V on
 the six VDD taps and the six VSS taps.
