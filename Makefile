@@ -93,13 +93,16 @@ views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/
 picture: runs/layout.png
 
 # Judge release 2.0 and ECO 2 on top of it (release 2.1) side by side; then each one's BIST workload
-# power, the project's own checks, the ECO's layout comparison and bad copies; then the release bars
-# The checks run side by side, each simulation on two threads, but not beside the sign-off runs: a scan
-# capture simulation takes up to 9 GB, and one was killed for memory beside two runs' DRC and LVS.
-CHECKS_JOBS = 4
+# power and the project's own checks of 2.0, then those of 2.1 with the ECO's layout comparison and
+# bad copies; then the release bars
+# The checks run side by side, each simulation on two threads, but not beside the sign-off runs and
+# not beside the other release's checks: a scan capture simulation takes up to 12 GB, and one was
+# killed for memory when the checks of 2.0 and 2.1 ran at once.
+CHECKS_JOBS = 3
 signoff: final gds views eco2-final eco2-synth eco2-paths picture
 	$(MAKE) -j2 signoff-main signoff-eco2
-	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power eco2-bist-power checks eco2-checks eco2-compare eco2-cases
+	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power eco2-bist-power checks
+	$(MAKE) eco2-checks eco2-compare eco2-cases
 	$(MAKE) release-main release-eco2
 
 # Judge the whole design, and its release bars, each in a folder of its own
