@@ -8,7 +8,9 @@ as the router's count (and the deck's where the whole sign-off ran), area as
 standard cells plus macros in um2. The trials of the bank gaps and the egress
 3 map give slack and overflow at the routing stage's first global route, where
 they were judged. The ECO trials ran on the working tree before commit
-``a4310fc``, and their layouts were not kept.
+``a4310fc``, and their layouts were not kept. The first ECO 2 metal stage
+ran on the working tree before commit ``c8dce6c``, and the ECO 2 stage row
+is the working build's run of the checks that give the recorded figures.
 
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 Run                         Commit      Stage reached   WNS      TNS      Hold     Overflow  DRC   Area
@@ -41,6 +43,10 @@ Release 1.1 run             ``0ed9f8a`` SIGNOFF PASS    +0.588   0.000    +0.072
 Release 2.0 layout          ``eb41582`` SIGNOFF PASS    +0.665   0.000    +0.072   0         0     2,045,417
 Trial re-strap to rev. 4    ``eb41582`` 7 checks pass   n/a      n/a      n/a      n/a       0     2,045,417
 Release 2.0 run             ``6609b5d`` SIGNOFF PASS    +0.665   0.000    +0.072   0         0     2,045,417
+ECO 2, first metal stage    (trial)     19 checks pass  +0.587   0.000    +0.072   n/a       0     2,045,417
+ECO 2 metal stage           ``9f3b5ed`` 11 checks pass  +0.665   0.000    +0.072   n/a       0     2,045,417
+Run at ``9f3b5ed``          ``9f3b5ed`` SIGNOFF PASS    +0.665   0.000    +0.072   n/a       0     2,045,417
+Release 2.1 run             ``c1d3101`` SIGNOFF PASS    +0.665   0.000    +0.072   n/a       0     2,045,417
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -56,6 +62,10 @@ Records
 - *Floorplan: where the spare width goes*: two trials that move the east
   column's spare width into the bank gaps or the west column, and why the
   floorplan in use was kept.
+- *ECO 2: forced idle in metal*: the metal stage of release 2.1 on the spare
+  cells of 2.0, its first run and review, the sign-off, what
+  ``cells_removed`` counts, the fault of the project's IR run, the checks and
+  the table against 2.0.
 - *Power and IR drop of the three workloads*: full traffic, BIST and scan
   shift on the final netlist, the peak, and the drop at 1.25 times each.
 - *Second whole sign-off run*: the run after RTL freeze, with the BIST window,
@@ -96,6 +106,10 @@ Records
 - *Release 2.0 run*: ``make signoff`` in a clean checkout of the release
   commit, the whole run and release bars, the trial's checks, the project's
   checks, and the figures against the README.
+- *Release 2.1 run*: ``make signoff`` in a clean checkout of the release
+  commit of 2.1, both configurations' whole runs and release bars, the
+  project's checks on both layouts, the layouts' comparison, the inputs'
+  hashes and the figures against the README.
 - *Releases of tsf_slice*: the targets table of release 2.0 with the run
   behind each figure, what release 2.0 changed, closed and left open, and the
   RTL freeze.

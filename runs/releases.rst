@@ -3,15 +3,126 @@ Releases of tsf_slice
 
 Every release of ``tsf_slice`` is a commit that ``make signoff`` built and
 judged in a clean checkout. Release 1.0 (``4d8df95``) is the first tapeout,
-release 1.1 (``0ed9f8a``) adds ECO 1 on all layers, and release 2.0
-(``6609b5d``) is the next tapeout of the base layers. The README's release
-table tells you how to rebuild each one, and *Release 1.0 run*, *Release 1.1
-run* and *Release 2.0 run* hold their sign-off runs.
+release 1.1 (``0ed9f8a``) adds ECO 1 on all layers, release 2.0
+(``6609b5d``) is the next tapeout of the base layers, and release 2.1
+(``c1d3101``) is a change of metal alone on 2.0. The README's release table
+tells you how to rebuild each one, and *Release 1.0 run*, *Release 1.1 run*,
+*Release 2.0 run* and *Release 2.1 run* hold their sign-off runs.
 
 Up to commit ``6609b5d`` the targets table with its runs and the sections on
 release 2.0 and the RTL freeze stood in the README, and the release runs
 compared their figures against them there. They stand here now, unchanged in
 their figures.
+
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2 on the layout of release 2.0, made in metal alone: the
+base-layer masks of 2.0 serve unchanged. Changes against release 2.0:
+
+* FORCE_IDLE at 0x028: bit e sends the idle byte on egress port e from the
+  byte launched at the fourth ``clk`` edge after the ``aclk`` edge that
+  accepts the write (*Interface of tsf_slice*, section *Forced idle*).
+  0x028 now completes with ``OKAY``.
+* Revision 4: DESIGN_ID reads 0x5453_4604 and the IDCODE version is 4, by
+  the re-strap of the 2.0 trial.
+* 34 spare cells of nine clusters carry the change, connected and routed by
+  ``flow/force_idle.tcl`` on a copy of the 2.0 final database. No cell was
+  added, removed, moved, turned or resized, and only Metal1 to Metal5 and
+  Via1 to Via4 differ from 2.0 (*Integration of tsf_slice*, section *Release
+  2.1*).
+* The RTL, model and bench of 2.0 stay on main, so that ``make`` rebuilds
+  the 2.0 database, and ``eco/force_idle.patch`` carries the change to a
+  copy. ``signoff/tsf_slice_eco2.toml`` judges 2.1 with a ``[frozen]`` table
+  that keeps ``base_layers``, pins, pin order and outline, and goals of its
+  own. ``make signoff`` builds and judges both releases.
+
+The run record is *ECO 2: forced idle in metal* in ``runs/``, with the
+metal stage, the sign-off, the project's checks and the table against 2.0;
+*Release 2.1 run* holds the clean-checkout run of the release commit.
+
+Sign-off of 2.1
+~~~~~~~~~~~~~~~
+
+Release 2.1 is commit ``c1d3101``. ``make signoff`` in a clean checkout of
+that commit rebuilt the 2.0 database and the change on top, gave SIGNOFF PASS
+for both configurations in their whole runs and in the release bars, passed
+every check of the project on both layouts with each bad input failing, and
+matched every figure of the README (*Release 2.1 run*). The frozen check
+again read ``cells_removed`` 4, still counting tie cells left without a
+connection. An earlier clean-checkout run at ``9f3b5ed`` gave SIGNOFF PASS
+too, but its project checks of the two releases ran at once and one scan
+capture simulation was killed for memory; ``c1d3101`` runs them one release
+after the other and changes nothing else.
+
+Closed with 2.1
+~~~~~~~~~~~~~~~
+
+* FORCE_IDLE and revision 4 in metal alone, with the plan's section and its
+  review (T1 to T3, F1 to F3 and R7 to R10 of *Design review of tsf_slice*).
+* The cause of the rise of the project's IR figure from 1.1 to 2.0 (R8): a
+  fault of the run, fixed, with the corrected figures of 2.0 and 2.1.
+* What ``cells_removed`` counts (R9), and the spare map's reset sources
+  (R10).
+* The README is short again (R7).
+
+Left open with 2.1
+~~~~~~~~~~~~~~~~~~
+
+* tool: the frozen check's ``cells_removed`` reads 4 on 2.1 and counts tie
+  cells left with no connection, not cells that left the layout; the
+  comparison of the DEFs' components stands in.
+* ``reset_core`` and ``reset_axi`` share one run of the patched bench, to
+  stay within the twelve runs that the sign-off allows.
+* The project's report of the new paths reads about 0.1 ns below the
+  sign-off on the same paths.
+* The items left open with 2.0 below, but the first: a fix with spare logic
+  has now been made.
+
+Targets and results of release 2.1
+----------------------------------
+
+Measured on the layout of release 2.1 by its sign-off configuration and the
+project's checks with the patched bench (``make eco2-checks``), unless the
+last column names another run. Conditions as for 2.0 below.
+
+=============================== =============================== ============================== ==========================
+Target                          Specification                   Measured                       Run
+=============================== =============================== ============================== ==========================
+Core clock, setup               140 MHz, 210 ps uncertainty     +0.665 ns in func, capture,    sign-off slack;
+                                                                bist and tap; the new paths    eco2-paths
+                                                                +0.560 ns (project's report)
+Hold                            50 ps uncertainty, fast corner  +0.072 ns, worst of all modes; sign-off slack;
+                                                                the new paths +0.241 ns        eco2-paths
+Five modes                      setup and hold met in each      met in all five                sign-off slack
+Latency, frame pulse to frame   one frame + 16 cycles (80)      76 cycles                      bench, test=workload
+pulse
+Egress throughput               4 bytes a cycle, 4.47 Gb/s      4.48 Gb/s                      bench, test=workload
+FORCE_IDLE                      exact edge from the accepting   edge 4 on every port and       bench, test=force_idle;
+                                ``aclk`` edge (interface)       write; with the layout's       netlist-bench,
+                                                                delays at both corners         timed-checks
+Peak workload                   heaviest of traffic, scan       full traffic: 113.7 mW;        sign-off power;
+                                shift and BIST, each measured   BIST 75.9 mW; scan shift 23.1  eco2-bist-power;
+                                                                mW                             ir-workloads
+Static IR drop                  2% at 1.25 x peak (1.6% at the  VDD 0.30%, VSS 0.36% at        sign-off ir; ir-workloads
+                                workload)                       full traffic; worst rail at
+                                                                1.25 x each workload 0.73%
+                                                                (own run)
+Hold buffers                    under 8% of cell area           3.64% (no spare delay cell     final stage
+                                                                used)
+Scan chains                     16, longest within 2%           16 of 567 to 568 flops, the    chain trace, scan-shift,
+                                                                chains of 2.0                  scan-capture
+Metal-only change               no cell added, removed, moved   none; every base layer equal   sign-off frozen and
+                                or resized; base layers of 2.0  to 2.0; 297 pins as 1.1        goals; eco2-compare;
+                                                                                               pins-check
+Spare cells                     repair in metal after tapeout   34 of 858 used, 9 clusters     spare-map
+DRC and LVS                     clean, no waiver                clean, main and extra rules    sign-off drc, lvs
+BIST and TAP                    working on the routed netlist   all twelve bench runs pass     sign-off gatesim,
+                                                                on it; BIST, TAP, FORCE_IDLE   netlist-bench,
+                                                                and scan pass with the         timed-checks
+                                                                layout's delays at both
+                                                                corners
+=============================== =============================== ============================== ==========================
 
 Targets and results of release 2.0
 ----------------------------------
