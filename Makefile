@@ -89,21 +89,16 @@ final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
-# Small picture of the final layout of release 2.1 for the README, drawn by the ECO's rules
+# Small picture of the final layout for the README
 picture: runs/layout.png
 
-# Judge release 2.0 and ECO 2 on top of it (release 2.1) side by side; then each one's BIST workload
-# power and the project's own checks of 2.0, then those of 2.1 with the ECO's layout comparison and
-# bad copies; then the release bars
-# The checks run side by side, each simulation on two threads, but not beside the sign-off runs and
-# not beside the other release's checks: a scan capture simulation takes up to 12 GB, and one was
-# killed for memory when the checks of 2.0 and 2.1 ran at once.
+# Judge the design and its BIST workload power, run the project's own checks three at a time, then the
+# release bars. The checks do not run beside the sign-off run: a scan capture simulation takes up to 12 GB.
 CHECKS_JOBS = 3
-signoff: final gds views eco2-final eco2-synth eco2-paths picture
-	$(MAKE) -j2 signoff-main signoff-eco2
-	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power eco2-bist-power checks
-	$(MAKE) eco2-checks eco2-compare eco2-cases
-	$(MAKE) release-main release-eco2
+signoff: final gds views picture
+	$(MAKE) signoff-main
+	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks
+	$(MAKE) release-main
 
 # Judge the whole design, and its release bars, each in a folder of its own
 signoff-main:
@@ -120,7 +115,8 @@ signoff-bist-power: final
 	  -D power_run=test=bist,seed=9 -D power_from=bist_from_ns -D power_to=bist_to_ns
 
 # Run each step of the test command on its own, and report how many passed
-CI_STEPS = function $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.check early
+CI_STEPS = function model-compare port-compare release-compare-cases $(LAYOUT_DIR)/4_global_place.def \
+    $(LAYOUT_DIR)/4_global_place.check early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -141,6 +137,12 @@ function:
 # Judge the placed design's constraints and taps before routing
 early: $(LAYOUT_DIR)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/$(DESIGN).early
+
+# Draw the final layout for the README
+runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
+	@echo "== picture for the README"
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_TOOL) flow/image.tcl 2>&1 \
+	  | tee $(LAYOUT_DIR)/readme_image.log
 
 # Inputs of synthesis and of the stages up to routing
 
@@ -181,11 +183,10 @@ include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
 include tests/pins/pins.mk
+include tests/release/release.mk
 include handoff/handoff.mk
 include handoff/spares.mk
 include eco/metal_change.mk
-include eco/force_idle.mk
-include handoff/compare.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

@@ -20,19 +20,11 @@ Target              Result
 ``make final``      final DEF, netlist, SPEF, one SDC per mode, timing, picture
 ``make gds``        ``build/flow/6_final.gds``
 ``make views``      abstract LEF and Liberty for the slow, fast and typical corners
-``make restrap``    the trial metal change to revision 4 on a copy of the final
+``make restrap``    the trial metal change to revision 6 on a copy of the final
                     database (``build/restrap/``) and its GDS; ``make
-                    restrap-synth`` synthesizes the sources at revision 4
-``make eco2-final`` release 2.1: ``eco/force_idle.patch`` on a copy of the sources
-                    (``build/eco2/src``), its synthesis, the metal stage on a copy
-                    of the final database, and the final DEF, netlist, SPEF, SDC,
-                    GDS and views in ``build/eco2/flow``
-``make eco2-paths`` slack of the paths through the new nets in four modes at both
-                    corners
-``make signoff``    all of the above; the whole sign-off runs of 2.0 and 2.1 side
-                    by side; the BIST power of each, every check of the project on
-                    both layouts, the layout comparison of 2.1 with 2.0 and the
-                    ECO's bad inputs; the release bars of both
+                    restrap-synth`` synthesizes the sources at revision 6
+``make signoff``    all of the above; the whole sign-off run, the BIST power,
+                    every check of the project, then the release bars
 =================== ================================================================
 
 Project checks
@@ -63,25 +55,17 @@ Target                       Check
 ``make signoff-bist-power``  the sign-off's power and IR checks over the BIST window
 ``make restrap-cases``       the trial metal change with one added buffer, which the
                              frozen check must fail
-``make eco2-checks``         the checks above but the floorplan cases, on the 2.1 layout
-                             with the patched bench, and the FORCE_IDLE run with the
-                             layout's delays
-``make eco2-compare``        every DEF component and GDS layer of 2.1 against 2.0
-``make eco2-cases``          the comparisons on a DEF without one cell and a GDS with one
-                             cell shifted, and the ECO synthesis of a copy without
-                             FORCE_IDLE, all of which must fail
-``make eco2-logic``          structure, equivalence and RTL match of the metal stage's
-                             netlist, before the routing is relied on
 ============================ ==============================================================
 
 The results of these checks on release 2.0, and the bad inputs that failed,
 are in *Release 2.0: the next base layers*, section *Project checks*, and on
-release 2.1 in *ECO 2: forced idle in metal*.
+release 2.1 in *ECO 2: forced idle in metal*. Those releases are rebuilt at
+their own commits, where the ECO's targets still stand.
 
 Hand-off
 --------
 
-``make handoff`` collects the views of the release 2.0 layout into
+``make handoff`` collects the views of the final layout into
 ``build/handoff/`` with a manifest of checksums and the commit. *Integration
 of tsf_slice*, section *Hand-off views*, says which view serves which step.
 
@@ -122,8 +106,9 @@ Folder          Contents
 ``flow/``       layout stages as OpenROAD Tcl, and the flow's settings
 ``tools/``      everything that names the four tools: make include, synthesis
                 script, equivalence job, log excerpts
-``signoff/``    sign-off configurations of 2.0, of 2.1 and of the trial metal change,
-                their shared part, locked limits and open items
+``signoff/``    sign-off configurations of the design and of the trial metal change,
+                their shared part, locked limits, open items and the pin and
+                outline view of release 2.0
 ``doc/``        plan, interface, integration notes, design review, and this
                 page
 ``runs/``       run table, run records, release records and sign-off report

@@ -303,10 +303,10 @@ start it again.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the final layout of release 2.0 into
-``build/handoff/``, and ``make eco2-handoff`` those of release 2.1 into
-``build/eco2/handoff/``, each named after the design, with a manifest of their
-checksums and the commit. Use each view for these steps:
+``make handoff`` collects the views of the final layout into
+``build/handoff/``, named after the design, with a manifest of their
+checksums and the commit. The views of releases 2.0 and 2.1 are made by the
+same target at their commits (``make eco2-handoff`` for 2.1). Use each view for these steps:
 
 =============================== ===============================================================
 View                            Use

@@ -2,8 +2,9 @@ Interface of tsf_slice
 ======================
 
 This page specifies what you see at the ports and registers of ``tsf_slice``
-releases 2.0 and 2.1. It is complete enough to build a testbench from. Release
-2.1 differs from 2.0 in the FORCE_IDLE register and the revision alone. Sizes follow the parameter
+releases 2.0, 2.1 and 3.0. It is complete enough to build a testbench from. Release
+2.1 differs from 2.0 in the FORCE_IDLE register and the revision alone, and 3.0
+differs from 2.1 in the revision alone. Sizes follow the parameter
 ``SLOTS`` (timeslots per frame, 32 to 64) and ``SLOT_BITS``, the width of a
 slot number, which is 6 for 33 to 64 slots and 5 for 32.
 
@@ -218,8 +219,8 @@ with ``OKAY`` and changes nothing; to any other address it completes with
 ================== =========================== ====== ============ ===================================================
 Address            Name                        Access Reset        Fields
 ================== =========================== ====== ============ ===================================================
-0x000              DESIGN_ID                   RO     0x5453_4604  [31:4] 0x5453_460, [3:0] revision (3 in 2.0,
-                                                                   4 in 2.1)
+0x000              DESIGN_ID                   RO     0x5453_4605  [31:4] 0x5453_460, [3:0] revision (3 in 2.0,
+                                                                   4 in 2.1, 5 in 3.0)
 0x004              FRAME_SLOTS                 RO     ``SLOTS``    [7:0] slots per frame
 0x008              CHANGEOVER                  RW     0            write [0] = 1 requests a changeover, 0 does nothing;
                                                                    read [0] pending, [31:16] changeover count
@@ -242,7 +243,7 @@ Address            Name                        Access Reset        Fields
 ================== =========================== ====== ============ ===================================================
 
 In release 2.0, 0x028 is not in the table and an access to it completes
-with ``SLVERR``. In 2.1 it completes with ``OKAY``.
+with ``SLVERR``. In 2.1 and 3.0 it completes with ``OKAY``.
 
 A map entry's byte lanes are independent: lane 0 writes the source slot, lane 1
 the source port and lane 2 the unequipped flag. An entry keeps what was written
@@ -484,5 +485,5 @@ selected BYPASS), its DESIGN_ID read 0x5453_4601 and its IDCODE version field
 was 1. Release 1.1 reads revision 2.
 
 The revision is the same four bits in DESIGN_ID [3:0] and in the IDCODE
-version field [31:28]. It is 3 in release 2.0 and 4 in release 2.1, and a
-change of metal alone can set it to any value from 0 to 15.
+version field [31:28]. It is 3 in release 2.0, 4 in release 2.1 and 5 in
+release 3.0, and a change of metal alone can set it to any value from 0 to 15.

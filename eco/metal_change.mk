@@ -1,11 +1,11 @@
-# Trial metal change: the revision moved from 3 to 4 on a copy of the final 2.0 database
+# Trial metal change: the revision moved from 5 to 6 on a copy of the final database
 
 METAL_NAME = restrap
 METAL_DIR = $(BUILD)/$(METAL_NAME)
 METAL_SRC = $(METAL_DIR)/src
 METAL_SYNTH = $(METAL_DIR)/synth
 METAL_LAYOUT = $(METAL_DIR)/flow
-METAL_REVISION = 4
+METAL_REVISION = 6
 METAL_SOURCES = design.json $(RTL_FILES) $(RTL_SOURCES) $(wildcard model/*.sv tb/*.sv tb/*.svh)
 METAL_CHECKS = frozen,equiv,rtl,routing,antenna,lvs,drc
 

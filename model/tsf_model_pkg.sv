@@ -31,6 +31,10 @@ package tsf_model_pkg;
   localparam int ZONE_BEFORE = 8;
   localparam int ZONE_AFTER = 12;
 
+  // A FORCE_IDLE write acts on the egress byte launched at the fourth clk edge after the aclk edge that
+  // completes it, on every port whose bit it changes
+  localparam int FORCE_DELAY = 4;
+
   localparam logic [11:0] ADDR_DESIGN_ID = 12'h000;
   localparam logic [11:0] ADDR_FRAME_SLOTS = 12'h004;
   localparam logic [11:0] ADDR_CHANGEOVER = 12'h008;
@@ -40,9 +44,10 @@ package tsf_model_pkg;
   localparam logic [11:0] ADDR_OFFSETS_HIGH = 12'h018;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h020;
   localparam logic [11:0] ADDR_BIST_DIAG = 12'h024;
+  localparam logic [11:0] ADDR_FORCE_IDLE = 12'h028;
   localparam logic [11:0] ADDR_SHADOW = 12'h400;
   localparam logic [11:0] ADDR_ACTIVE = 12'h800;
-  localparam logic [31:0] DESIGN_ID = 32'h5453_4603;
+  localparam logic [31:0] DESIGN_ID = 32'h5453_4605;
   localparam logic [31:0] ENTRY_RESET = 32'h0001_0000;
 
   typedef enum int {
@@ -82,6 +87,12 @@ package tsf_model_pkg;
     bist_phase_t phase;
     bit          switched;
   } bist_change_t;
+
+  typedef struct {
+    longint     written;
+    longint     start;
+    logic [3:0] value;
+  } force_change_t;
 
   typedef struct {
     longint start;
@@ -276,10 +287,15 @@ package tsf_model_pkg;
     hold_window_t holds[$];
     read_check_t  reads[$];
 
+    // ports forced to idle bytes, as the egress byte of the cycle being checked sees them
+    force_change_t force_changes[$];
+    logic [3:0]    forced;
+
     // results
     string  errors[$];
     longint checked_bytes;
     longint idle_bytes;
+    longint port_bytes[EGRESS];
     longint measure_from;
     longint measure_to;
     longint measured_bytes;
@@ -309,6 +325,8 @@ package tsf_model_pkg;
       read_enables = 0;
       release_time = -1;
       memory_spoilt = 0;
+      forced = '0;
+      for (int e = 0; e < EGRESS; e++) port_bytes[e] = 0;
       for (int i = 0; i < HISTORY; i++) begin
         in_data[i] = '0;
         in_fp[i] = '0;
@@ -364,6 +382,17 @@ package tsf_model_pkg;
       port_enable[slot_index] = enable;
       port_bist[slot_index] = bist;
       test_at[slot_index] = test_mode;
+    endfunction
+
+    // Egress byte of one port as recorded at a cycle
+    function logic [7:0] egress_byte(longint cycle, int egress);
+      logic [31:0] word;
+      if (cycle > recorded || cycle <= recorded - HISTORY) begin
+        fail($sformatf("bench: egress of cycle %0d asked for outside the history", cycle));
+        return 'x;
+      end
+      word = out_data[int'(cycle % HISTORY)];
+      return word[8 * egress +: 8];
     endfunction
 
     function logic [95:0] data_at(longint cycle);
@@ -502,6 +531,16 @@ package tsf_model_pkg;
       item.value = value;
       item.switched = 0;
       idle_changes.push_back(item);
+    endfunction
+
+    // FORCE_IDLE written at the aclk edge of cycle written
+    function void force_change(longint written, logic [3:0] value);
+      force_change_t item;
+      item.written = written;
+      item.start = written + FORCE_DELAY;
+      item.value = value;
+      if (item.start <= now + EGRESS_DELAY) fail("bench: FORCE_IDLE change pushed too late");
+      force_changes.push_back(item);
     endfunction
 
     function void bist_phase(longint start, bist_phase_t phase);
@@ -896,6 +935,18 @@ package tsf_model_pkg;
         if (rst_at(k) !== 1'b1) flushed = 1;
       fp_known = phase_known && !flushed;
       fp_value = phase_known && (count == 0);
+
+      // take the FORCE_IDLE changes that reach this egress byte; rst_n clears the register
+      while (force_changes.size() > 0 && force_changes[0].start <= m) begin
+        force_change_t change;
+        change = force_changes.pop_front();
+        forced = change.value;
+      end
+      if (rst_at(m) !== 1'b1) begin
+        forced = '0;
+        while (force_changes.size() > 0 && force_changes[0].written <= m) void'(force_changes.pop_front());
+      end
+
       for (int e = 0; e < EGRESS; e++) begin
         accepted[e] = 0;
         anything[e] = 0;
@@ -953,6 +1004,13 @@ package tsf_model_pkg;
             end
             default: ;
           endcase
+          if (forced[e]) begin
+            accept[e][0] = idle_now;
+            accept[e][1] = idle_before;
+            accepted[e] = 2;
+            anything[e] = 0;
+            is_data[e] = 0;
+          end
         end
       end
 
@@ -997,6 +1055,7 @@ package tsf_model_pkg;
         if (is_data[e]) begin
           checked_bytes++;
           data_bytes++;
+          port_bytes[e]++;
         end else begin
           idle_bytes++;
         end

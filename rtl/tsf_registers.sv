@@ -32,6 +32,7 @@ module tsf_registers #(
   input  logic                  frame_boundary,
   output logic                  map_copy,
   output logic [7:0]            idle_byte,
+  output logic [3:0]            force_idle,
   input  logic [11:0]           port_alarm_set,
   input  logic                  ref_alarm_set,
   input  logic [2:0]            port_offset [12],
@@ -55,6 +56,7 @@ module tsf_registers #(
   localparam logic [9:0] ADDRESS_OFFSETS_HIGH = 10'h006;
   localparam logic [9:0] ADDRESS_BIST_STATUS  = 10'h008;
   localparam logic [9:0] ADDRESS_BIST_DIAG    = 10'h009;
+  localparam logic [9:0] ADDRESS_FORCE_IDLE   = 10'h00A;
 
   logic                  handoff_clear;
   logic                  request_sample;
@@ -148,7 +150,8 @@ module tsf_registers #(
       ADDRESS_BIST_DIAG: register_readable = 1'b1;
       ADDRESS_CHANGEOVER,
       ADDRESS_IDLE_BYTE,
-      ADDRESS_ALARMS: begin
+      ADDRESS_ALARMS,
+      ADDRESS_FORCE_IDLE: begin
         register_readable = 1'b1;
         register_writable = 1'b1;
       end
@@ -178,6 +181,15 @@ module tsf_registers #(
       idle_byte <= 8'h00;
     end else if (write_access & (held_address == ADDRESS_IDLE_BYTE) & held_strobe[0]) begin
       idle_byte <= held_data[7:0];
+    end
+  end
+
+  // Hold the ports forced to idle bytes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_idle <= 4'h0;
+    end else if (write_access & (held_address == ADDRESS_FORCE_IDLE) & held_strobe[0]) begin
+      force_idle <= held_data[3:0];
     end
   end
 
@@ -270,6 +282,7 @@ module tsf_registers #(
         ADDRESS_OFFSETS_HIGH: read_value = offsets_high;
         ADDRESS_BIST_STATUS: read_value[15:0] = {bist_fail, 1'b0, bist_pass, bist_done, bist_busy};
         ADDRESS_BIST_DIAG: read_value = bist_diag;
+        ADDRESS_FORCE_IDLE: read_value[3:0] = force_idle;
         default: ;
       endcase
     end

@@ -8,6 +8,7 @@ module tsf_select (
   input  logic            lookup_first,
   input  logic [2:0][31:0] read_data,
   input  logic [7:0]      idle_byte,
+  input  logic            force_idle,
   output logic [7:0]      egress_data,
   output logic            egress_fp
 );
@@ -55,7 +56,7 @@ module tsf_select (
       merge_first <= 1'b0;
     end else begin
       merge_data <= merge_next;
-      merge_equipped <= equipped[2];
+      merge_equipped <= equipped[2] & ~force_idle;
       merge_first <= first[2];
     end
   end

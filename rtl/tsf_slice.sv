@@ -46,7 +46,7 @@ module tsf_slice #(
 
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int ENTRY_BITS = 5 + SLOT_BITS;
-  localparam logic [3:0] REVISION = 4'h3;
+  localparam logic [3:0] REVISION = 4'h5;
 
   logic                      core_rst_n;
   logic [3:0]                revision;
@@ -88,6 +88,7 @@ module tsf_slice #(
   logic [ENTRY_BITS-1:0]     map_rd_entry [4];
   logic                      map_copy;
   logic [7:0]                idle_byte;
+  logic [3:0]                force_idle;
 
   logic                      bist_en;
   logic                      bist_a_men;
@@ -242,6 +243,7 @@ module tsf_slice #(
       .lookup_first    (lookup_first[e]),
       .read_data       (read_data[3*e +: 3]),
       .idle_byte       (idle_byte),
+      .force_idle      (force_idle[e]),
       .egress_data     (egr_data[8*e +: 8]),
       .egress_fp       (egr_fp[e])
     );
@@ -327,6 +329,7 @@ module tsf_slice #(
     .frame_boundary  (frame_boundary),
     .map_copy        (map_copy),
     .idle_byte       (idle_byte),
+    .force_idle      (force_idle),
     .port_alarm_set  (port_alarm_set),
     .ref_alarm_set   (ref_alarm_set),
     .port_offset     (port_offset),

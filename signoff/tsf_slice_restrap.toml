@@ -1,7 +1,7 @@
 include = ["signoff/tsf_slice.limits.toml", "signoff/tsf_slice.design.toml"]
 name = "tsf_slice_restrap"
-# Trial metal change on a copy of the release 2.0 layout, not released: the revision moves from 3 to 4 on
-# its straps, and the copy of the RTL at revision 4 is the reference
+# Trial metal change on a copy of the final layout, not released: the revision moves from 5 to 6 on
+# its straps, and the copy of the RTL at revision 6 is the reference
 design = "build/restrap/design.json"
 
 # The copy with one added buffer, which the frozen check must fail, is judged with -D restrap_def=...

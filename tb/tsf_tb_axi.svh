@@ -11,6 +11,8 @@
   // Register contents that only the bus changes
   logic [31:0] reg_shadow[4][64];
   logic [7:0]  reg_idle = 8'h00;
+  logic [3:0]  reg_force = 4'h0;
+  int          force_edge = 0;
   bit          shadow_open[4][64];
 
   // BIST_DIAG as the last run left it; open while a requested run has not been seen to start
@@ -24,6 +26,7 @@
         shadow_open[e][s] = 0;
       end
     reg_idle = 8'h00;
+    reg_force = 4'h0;
     diag_expect = '0;
   endfunction
 
@@ -55,7 +58,7 @@
     writable = 0;
     case (word)
       ADDR_DESIGN_ID, ADDR_FRAME_SLOTS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH, ADDR_BIST_STATUS, ADDR_BIST_DIAG: readable = 1;
-      ADDR_CHANGEOVER, ADDR_IDLE_BYTE, ADDR_ALARMS: begin
+      ADDR_CHANGEOVER, ADDR_IDLE_BYTE, ADDR_ALARMS, ADDR_FORCE_IDLE: begin
         readable = 1;
         writable = 1;
       end
@@ -205,6 +208,9 @@
     end else if (word == ADDR_IDLE_BYTE && strb[0]) begin
       reg_idle = data[7:0];
       model.idle_change(accepted, answered + EGRESS_DELAY + 4, data[7:0]);
+    end else if (word == ADDR_FORCE_IDLE && strb[0]) begin
+      reg_force = data[3:0];
+      model.force_change(accepted, data[3:0]);
     end else if (word == ADDR_ALARMS && (strb[0] || strb[1])) begin
       logic [12:0] mask;
       mask = data[12:0];
@@ -246,6 +252,8 @@
         if (data !== 32'(vif.slots)) error($sformatf("FRAME_SLOTS read 0x%08h, expected %0d", data, vif.slots));
       ADDR_IDLE_BYTE:
         if (data !== {24'h0, reg_idle}) error($sformatf("IDLE_BYTE read 0x%08h, expected 0x%02h", data, reg_idle));
+      ADDR_FORCE_IDLE:
+        if (data !== {28'h0, reg_force}) error($sformatf("FORCE_IDLE read 0x%08h, expected 0x%08h", data, {28'h0, reg_force}));
       ADDR_BIST_STATUS:
         if (data[31:16] !== 16'h0 || data[3] !== 1'b0) error($sformatf("BIST_STATUS read 0x%08h, reserved bits set", data));
       ADDR_BIST_DIAG: begin

@@ -64,8 +64,9 @@ interface tsf_tb_if;
   longint cycle = 0;
   int     slots = 48;
 
-  // Reference generator
+  // Reference generator, and bit 7 of every ingress byte held low while low_bytes is set
   bit     traffic_on = 0;
+  bit     low_bytes = 0;
   int     gen_slot = -1;
   int     gen_period = 48;
   int     gen_next_period = 0;

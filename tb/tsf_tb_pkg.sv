@@ -33,7 +33,7 @@ package tsf_tb_pkg;
   localparam logic [3:0] IR_SCAN_CTRL = 4'h4;
   localparam logic [3:0] IR_BIST_DIAG = 4'h5;
   localparam logic [3:0] IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE = {4'h3, 16'h5446, 11'h000, 1'b1};
+  localparam logic [31:0] IDCODE = {DESIGN_ID[3:0], 16'h5446, 11'h000, 1'b1};
 
   function automatic tap_state_t tap_next(tap_state_t state, logic mode);
     case (state)
@@ -113,8 +113,19 @@ package tsf_tb_pkg;
 `include "tsf_tb_tap.svh"
 `include "tsf_tb_tests.svh"
 
-    // Run one test and give the verdict
-    task run(string name);
+    // Run the tests of a comma-separated list in one simulation, and give the verdict
+    task run(string names);
+      int from;
+      from = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          run_one(names.substr(from, i - 1));
+          from = i + 1;
+        end
+      finish_test();
+    endtask
+
+    task run_one(string name);
       case (name)
         "workload": test_workload();
         "changeover": test_changeover();
@@ -128,9 +139,9 @@ package tsf_tb_pkg;
         "bist_fault": test_bist_fault();
         "bist_reset": test_bist_reset();
         "axi": test_axi();
+        "force_idle": test_force_idle();
         default: error($sformatf("unknown test %s", name));
       endcase
-      finish_test();
     endtask
 
   endclass

@@ -70,12 +70,19 @@
     end
   endtask
 
-  // Bring the slice out of reset, read its frame size and start the traffic
+  bit started = 0;
+
+  // Bring the slice out of reset, read its frame size and start the traffic; a later test of the run goes on from there
   task startup();
     logic [31:0] data;
     logic [1:0] resp;
     longint accepted;
     longint answered;
+    if (started) begin
+      note("running on from the test before");
+      return;
+    end
+    started = 1;
     wait_cycles(6);
     vif.monitor_on = 1;
     @(posedge vif.aclk);
@@ -132,6 +139,8 @@
     while (model.errors.size() > 0) error(model.errors.pop_front());
     if (model.reads.size() > 0) error($sformatf("bench: %0d register reads left unchecked", model.reads.size()));
     if (model.events.size() > 0) error($sformatf("bench: %0d model events never reached", model.events.size()));
+    if (model.force_changes.size() > 0)
+      error($sformatf("bench: %0d FORCE_IDLE changes never reached the model", model.force_changes.size()));
     note($sformatf("%0d data bytes and %0d idle bytes checked, %0d frame pulses", model.checked_bytes,
                    model.idle_bytes, model.fp_seen));
     read_port_summary();
@@ -2149,6 +2158,7 @@
     axi_check(ADDR_BIST_STATUS);
     axi_check(ADDR_BIST_DIAG);
     axi_check(ADDR_BIST_DIAG + 12'h2);
+    axi_check(ADDR_FORCE_IDLE);
 
     note("address before data, data before address, both together");
     axi_write_timed(ADDR_IDLE_BYTE, 32'h11, 4'hF, 0, 3, 0, resp, accepted, answered);
@@ -2170,9 +2180,9 @@
     read_done(shadow_addr(1, 1), data, resp, accepted, answered);
 
     note("SLVERR for unmapped addresses, read-only registers and slots past the frame");
-    errors_read = '{12'h01C, 12'h028, 12'h3FC, 12'h0FC, 12'hC00, 12'hFFC};
+    errors_read = '{12'h01C, 12'h02C, 12'h3FC, 12'h0FC, 12'hC00, 12'hFFC};
     errors_write = '{ADDR_DESIGN_ID, ADDR_FRAME_SLOTS, ADDR_OFFSETS_LOW, ADDR_OFFSETS_HIGH, ADDR_BIST_STATUS,
-                     ADDR_BIST_DIAG, 12'h800, 12'hA00 + 12'(4 * (vif.slots - 1)), 12'h01C, 12'hC00};
+                     ADDR_BIST_DIAG, 12'h800, 12'hA00 + 12'(4 * (vif.slots - 1)), 12'h01C, 12'h02C, 12'hC00};
     if (vif.slots < 64) begin
       errors_read.push_back(12'h400 + 12'(4 * vif.slots));
       errors_read.push_back(12'h7FC);
@@ -2284,4 +2294,194 @@
     end
     axi_check(ADDR_CHANGEOVER);
     wait_frames(2);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // FORCE_IDLE: ports forced and released at their edge, through a changeover, an idle byte change and rst_n
+  task test_force_idle();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    longint counted[4];
+
+    // Keep traffic bytes below 0x80 and idle bytes above, so that every forced byte differs from traffic
+    vif.low_bytes = 1;
+    startup();
+    idcode_check("at start");
+    axi_check(ADDR_FORCE_IDLE);
+    axi_write(ADDR_IDLE_BYTE, 32'hA5);
+    plan_random(0);
+    load_and_switch();
+    wait_frames(2);
+
+    note("port 2 forced and released in mid-traffic, the data three aclk cycles after the address, then the other way");
+    wait_slot(20);
+    force_write(32'h4, 4'hF, 0, 3);
+    wait_frames(1);
+    wait_slot(37);
+    force_write(32'h0, 4'hF, 4, 0);
+    wait_frames(1);
+
+    note("all four ports forced in one write, released in another");
+    wait_slot(5);
+    force_write(32'hF);
+    wait_cycles(90);
+    force_write(32'h0);
+    wait_cycles(40);
+    note("ports 0 and 2 forced, then 1 and 3 in the write that releases 0 and 2");
+    force_write(32'h5);
+    wait_cycles(70);
+    force_write(32'hA);
+    wait_cycles(30);
+    force_write(32'h0);
+    wait_frames(1);
+
+    note("writes without byte lane 0 complete and change nothing");
+    force_write(32'h3);
+    force_write(32'hFFFF_FFFC, 4'b1110);
+    axi_check(ADDR_FORCE_IDLE);
+    force_write(32'h0, 4'b0000);
+    axi_check(ADDR_FORCE_IDLE);
+    force_write(32'h0000_000C, 4'b1000);
+    axi_check(ADDR_FORCE_IDLE);
+
+    note("read-back: bits 3:0 as written, bits 31:4 read 0");
+    force_write(32'hFFFF_FFF9);
+    axi_check(ADDR_FORCE_IDLE);
+    force_write(32'h5A5A_5A56, 4'b0001);
+    axi_check(ADDR_FORCE_IDLE + 12'h3);
+    force_write(32'h0);
+    axi_check(ADDR_FORCE_IDLE);
+    wait_frames(1);
+
+    note("changeover while port 1 is forced");
+    force_write(32'h2);
+    plan_moved();
+    load_and_switch();
+    axi_check(ADDR_FORCE_IDLE);
+    for (int e = 0; e < 4; e++) begin
+      axi_check(active_addr(e, 0));
+      axi_check(active_addr(e, vif.slots - 1));
+    end
+    wait_frames(1);
+    force_write(32'h0);
+    wait_frames(2);
+
+    note("IDLE_BYTE changed while port 3 is forced");
+    force_write(32'h8);
+    wait_frames(1);
+    axi_write(ADDR_IDLE_BYTE, 32'hC3);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_check(ADDR_FORCE_IDLE);
+    wait_cycles(vif.slots + 16);
+    forced_bytes(3, 8'hC3, vif.slots);
+    force_write(32'h0);
+    wait_frames(1);
+
+    note("rst_n while ports 1 and 3 are forced");
+    force_write(32'hA);
+    wait_frames(1);
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    note("FORCE_IDLE read in the first aclk cycle after rst_n rises");
+    axi_read_timed(ADDR_FORCE_IDLE, 0, data, resp, accepted, answered);
+    read_done(ADDR_FORCE_IDLE, data, resp, accepted, answered);
+    note($sformatf("read taken %0d cycles after rst_n rose", accepted - release_cycle));
+    if (accepted - release_cycle > 18) error("AXI ready low for more than eight aclk cycles after rst_n rose");
+    axi_check(ADDR_IDLE_BYTE);
+    wait_frames(1);
+
+    note("maps loaded again: every port carries traffic");
+    axi_write(ADDR_IDLE_BYTE, 32'h96);
+    plan_random(0);
+    load_and_switch();
+    for (int e = 0; e < 4; e++) counted[e] = model.port_bytes[e];
+    wait_frames(5);
+    for (int e = 0; e < 4; e++)
+      if (model.port_bytes[e] - counted[e] < vif.slots)
+        error($sformatf("egress %0d carried %0d checked data bytes after the reset and a changeover", e,
+                        model.port_bytes[e] - counted[e]));
+    note("aresetn while ports 1 and 2 are forced leaves them forced");
+    force_write(32'h6);
+    post_edge();
+    bus_reset(0);
+    bus_release_and_read(ADDR_FORCE_IDLE);
+    wait_frames(1);
+    force_write(32'h0);
+    axi_check(ADDR_FORCE_IDLE);
+    idcode_check("after rst_n");
+    wait_frames(1);
+    $display("FIGURE force_idle_edge %0d", force_edge);
+  endtask
+
+  // Write FORCE_IDLE, address and data after their own delays in aclk cycles, and check each port whose bit
+  // changed at the third and fourth clk edges after the edge that completes the write: the third edge launches
+  // a byte of the old setting, the fourth one of the new
+  task force_write(logic [31:0] value, logic [3:0] strb = 4'hF, int aw_wait = 0, int w_wait = 0);
+    logic [3:0] previous;
+    logic [1:0] resp;
+    longint accepted;
+    longint answered;
+    logic [7:0] old_byte;
+    logic [7:0] new_byte;
+    int edge_seen;
+    string ports;
+    previous = reg_force;
+    axi_write_timed(ADDR_FORCE_IDLE, value, strb, aw_wait, w_wait, 0, resp, accepted, answered);
+    write_done(ADDR_FORCE_IDLE, value, strb, resp, accepted, answered, 1);
+    while (model.recorded < accepted + FORCE_DELAY + 4) @(negedge vif.clk);
+    ports = "";
+    for (int e = 0; e < 4; e++) begin
+      if (previous[e] == reg_force[e]) continue;
+      // Measure the first edge whose byte follows the new setting, the same for every port and write
+      edge_seen = 0;
+      for (int edge_index = 1; edge_index <= FORCE_DELAY + 4 && edge_seen == 0; edge_index++)
+        if ((model.egress_byte(accepted + edge_index, e) === reg_idle) === reg_force[e]) edge_seen = edge_index;
+      if (force_edge == 0) force_edge = edge_seen;
+      else if (edge_seen != force_edge)
+        error($sformatf("egress %0d followed FORCE_IDLE at clk edge %0d, earlier writes at edge %0d", e, edge_seen, force_edge));
+      old_byte = model.egress_byte(accepted + FORCE_DELAY - 1, e);
+      new_byte = model.egress_byte(accepted + FORCE_DELAY, e);
+      if ((old_byte === reg_idle) !== previous[e] || (new_byte === reg_idle) !== reg_force[e])
+        error($sformatf("egress %0d sent 0x%02h and 0x%02h at clk edges 3 and 4 after FORCE_IDLE went from %b to %b (idle byte 0x%02h)",
+                        e, old_byte, new_byte, previous, reg_force, reg_idle));
+      ports = {ports, $sformatf(" %0d", e)};
+    end
+    settle();
+    if (ports == "") note($sformatf("FORCE_IDLE write of 0x%08h, lanes %b: no port changed", value, strb));
+    else note($sformatf("FORCE_IDLE %b to %b: ports%s changed at clk edge 4", previous, reg_force, ports));
+  endtask
+
+  // Check that an egress port sent only the given byte over the last cycles, and no other port did
+  task forced_bytes(int egress, logic [7:0] value, int cycles);
+    logic [7:0] seen;
+    for (longint cycle = model.recorded - cycles + 1; cycle <= model.recorded; cycle++)
+      for (int e = 0; e < 4; e++) begin
+        seen = model.egress_byte(cycle, e);
+        if ((seen === value) != (e == egress))
+          error($sformatf("egress %0d sent 0x%02h at cycle %0d while only egress %0d is forced to 0x%02h", e, seen, cycle,
+                          egress, value));
+      end
+    settle();
+  endtask
+
+  // Give every entry of the plan a source other than the one in the shadow map
+  function void plan_moved();
+    plan_random(0);
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < vif.slots; s++)
+        if (plan[e][s] === reg_shadow[e][s])
+          plan[e][s] = make_entry(0, (int'(plan[e][s][11:8]) + 1) % 12, int'(plan[e][s][5:0]));
+  endfunction
+
+  // Read IDCODE through the TAP; its version field is the revision
+  task idcode_check(string when);
+    logic [63:0] data_out;
+    tap_ir(IR_IDCODE);
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE)
+      error($sformatf("IDCODE %s read 0x%08h, expected 0x%08h", when, data_out[31:0], IDCODE));
+    else note($sformatf("IDCODE %s 0x%08h, revision %0d", when, data_out[31:0], data_out[31:28]));
   endtask

@@ -49,7 +49,7 @@ TIMED_SYNC_FIRST = _sync\.stage\[0\]
 
 # BIST, TAP and TAP reset runs of the bench, at both corners
 TIMED_BENCH_DIR = $(TIMED_DIR)/bench
-TIMED_BENCH_TESTS = bist bist_fault tap reset_tap
+TIMED_BENCH_TESTS = bist bist_fault tap reset_tap force_idle
 TIMED_BENCH_FILES = $(BENCH_FILES)
 TIMED_BENCH_RESULTS = $(foreach test,$(TIMED_BENCH_TESTS),$(foreach corner,$(TIMED_CORNERS),$(TIMED_BENCH_DIR)/$(test)_$(corner).result))
 
