@@ -655,6 +655,107 @@ of the release review of 2.0.
        map gives each spare flop's reset net and source.
      - the spare map (``make spare-map``) and the plan's *Spare cells*
 
+Release 3.0 review
+------------------
+
+Release 3.0 lays the block out again on new base layers to use less power,
+with the function of 2.1, a planned ``clk`` tree and more clock gating
+(*Release 3.0: power recovery* in the design plan). P1 to P7 were found in
+the change request before it was filed and are fixed in it. The rows that
+follow them come from a reviewer who had no part in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Goals were set on BIST and scan shift power, the hold cell share,
+       chain balance, spares, the scan netlist's utilization, the own IR run
+       and the project's clock report. The goals check reads only the
+       sign-off run's figures and fails on a missing one, the BIST power is
+       the same ``power_mw`` figure measured only in a run of its own, the
+       sign-off runs no scan shift workload, and ``clock_latency_ns`` takes
+       the latest clock, ``aclk``. No SIGNOFF PASS was possible.
+     - high
+     - Goals bound only the sign-off's figures: ``power_mw``, the setup
+       slack of func, capture, bist and tap at the slow corner, the ``clk``
+       arrival at the slow corner, ``bench_latency_cycles`` and
+       ``bench_force_idle_edge``. The rest are project checks of ``make
+       signoff``, each with its bad input.
+     - the goals check of the 3.0 run; ``make release-bounds`` and its bad
+       inputs
+   * - P2
+     - A power aim left pending after three attempts fails the release bars,
+       so a tapeout meeting every requirement would stay unsigned for an aim
+       that the project set itself.
+     - medium
+     - The goal is ``power_mw`` at most 108 mW, 5% below 2.1. The aim of
+       105 mW stands in the plan and the record with the figure reached.
+       Only a miss of 108 mW after three well-founded attempts leaves 3.0
+       unsigned.
+     - the goals check; the run record's before-and-after table
+   * - P3
+     - The bench takes its expected bytes, delays and checks from the model
+       and its runs from ``design.json``, neither locked. A change that moved
+       the model's egress delay from 12 to 13 cycles would pass the bench,
+       the latency limit and the record check (76 to 77 cycles is within
+       2%).
+     - high
+     - Goals hold ``bench_latency_cycles`` at 76 and
+       ``bench_force_idle_edge`` at 4. ``make model-compare`` holds the model
+       and the bench entries of ``design.json`` to 2.1's, DESIGN_ID aside,
+       and ``make port-compare`` compares every output port with the 2.1
+       RTL, cycle by cycle, over the twelve runs. Both run in CI.
+     - ``make release-compare-cases``: the model with the egress delay at 13
+       and ``design.json`` without the ``force_idle`` run fail
+       ``model-compare``, a copy with one egress byte a cycle late fails
+       ``port-compare``
+   * - P4
+     - The whole locked ``tb/``, its ``pending`` file included, beside
+       ``signoff/pending`` makes the sign-off refuse to run with two lists
+       of open items, CI's run among them.
+     - medium
+     - ``tb/`` is copied from the lock without its ``pending`` file, and
+       ``signoff/pending`` stays the one list.
+     - CI's lock, design and bench checks
+   * - P5
+     - Rebuilding 2.0 or 2.1 at its commit beside the lock of 3.0 fails the
+       lock check: their bench files differ from the locked bench of 2.1 (5
+       of 9 files at 2.0 and 2.1).
+     - medium
+     - Each release is judged with the locked files of its own time, the
+       limits alone before 3.0, and the README's release table says so.
+     - the README's release table
+   * - P6
+     - New gates take the test enable of the others, low in scan capture,
+       so a gate in front of DOUT registers follows an enable loaded from a
+       random scan bit. About half of the 12 groups are not clocked, keep
+       their loaded bits while masked, and the capture check fails on
+       "masked, but unloaded"; the 384 masks no longer name exactly the
+       unknown flops.
+     - high
+     - A gate in front of flops that capture macro outputs also opens
+       whenever ``test_mode`` is high, so capture clocks them in every
+       pattern.
+     - the scan capture check with its masks, untimed and at both corners
+   * - P7
+     - At a release the sign-off counts only the locked bench in the mutant
+       and coverage checks, so a mutant of the new gating that a port could
+       show but the twelve runs miss cannot be answered by a test in
+       ``tests/``, and it uses the margin of the bars, where 2.1 already has
+       two survivors.
+     - medium
+     - Each new enable either reaches a port in the twelve runs or changes
+       no output, so that the sign-off's proof replaces its mutant; mutants
+       run on the 3.0 RTL before it lands, and a survivor is listed with its
+       cause.
+     - the mutants check of the 3.0 RTL (``make function``)
+
 Adopted rules
 -------------
 

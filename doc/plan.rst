@@ -1296,6 +1296,238 @@ well-founded attempts the miss stands in ``signoff/pending`` with its figure
 and cause, release 2.1 is not signed off, and it is released from the best
 routed database with the README saying so.
 
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is the next set of base layers. It keeps the function of 2.1 at
+every port, cycle by cycle, moves the revision to 5, and keeps the outline,
+the pins and their order, the 12 macros' places, the spare clusters and the
+four revision straps of 2.0. It is laid out again to use less power, with
+no timing margin given away. The bench of 2.1 is locked and stays as it is,
+and the model and run list may differ from 2.1's only in DESIGN_ID.
+
+Targets
+~~~~~~~
+
+============================================ ==================== ===================
+Figure                                       2.1                  3.0
+============================================ ==================== ===================
+Full traffic power, sign-off (``power_mw``)  113.7 mW             at most 108 mW, aim
+                                                                  105 mW
+Setup slack of func, capture, bist, tap,     +0.665 ns            at least +0.60 ns
+slow corner
+``clk`` arrival at the slow corner           1.773 ns             at most 1.4 ns
+(sign-off's ``clock_arrival``)
+Spread of the ``clk`` registers' arrivals    0.28 ns              at most 0.28 ns
+(project's clock report, slow)
+BIST power (sign-off's BIST run)             75.9 mW              not above 2.1's
+Scan shift power (project's own run)         23.1 mW              not above 2.1's
+Hold cells                                   3.64% of cell area   under 8%
+Latency, FORCE_IDLE edge                     76 cycles, edge 4    the same
+============================================ ==================== ===================
+
+The sign-off's goals bound only figures of its own run: the power, the
+slacks, the ``clk`` arrival, the latency and the FORCE_IDLE edge. The rest
+are project checks of ``make signoff``. The aim of 105 mW is about a sixth
+of the 50 mW that the macros leave.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+*Power of release 2.1 by unit* (runs) splits the 2.1 layout's power. Of
+113.7 mW at full traffic, 63.7 mW is the macros, which every byte written
+into four copies in every cycle and one bank read per copy fix. The clock
+network draws 13.9 mW: 2,524 cells in ten levels with 230 mm of wire,
+772 of them the clock gates of the shadow maps, which sit on the free
+clock although a map is written only by AXI. Of the registers and logic,
+the largest shares are the repair buffers of the write path (4.7 mW), W2
+(4.2 mW), the map lookup (3.9 mW), the aligner's delay line (3.7 mW), W1
+(2.9 mW) and the DOUT registers (2.7 mW). 1,406 flops on ``clk`` and
+``aclk`` hold their value in at least 90% of the cycles and still take every
+clock edge.
+
+The sign-off charges a flop whose output never moves about 6.1 uW, twice
+the Liberty clock-pin energy that the project's own run counts (3.1 uW), so
+each flop gated saves about twice in the sign-off's figure what the own run
+shows. Estimates below are in the sign-off's terms.
+
+Measures
+~~~~~~~~
+
+===================================== ======== ============================================================
+Measure                               Saving,  Cost
+                                      mW
+===================================== ======== ============================================================
+Map branch gates                      2.5      4 gates and flops; the entry gates' enables keep their
+                                               cycle; no timing path of note
+Aligner delay line written in place   2.7      4 gates, a 2-bit pointer, a rotated tap select per port;
+                                               the aligned register's input mux gains one level
+BIST engine, diagnosis, comparators   1.8      about 14 gates; gates open whenever BIST can run
+gated in function
+DOUT registers of unread banks        1.5      12 gates and 12 flops; gates open on ``test_mode``
+register file and map read-back       1.5 to   gates by access; enables from registers of the access
+gated                                 2.4      cycle
+Planned ``clk`` tree                  1 to 2   buffers sized by slew; branches balanced by the script
+Power sizing after routing            0.5      a scripted stage that keeps every slack above its margin
+===================================== ======== ============================================================
+
+The estimates add up to about 11 to 13 mW, which would give about 101 to
+103 mW. They overlap where a gate also removes tree buffers, so the plan
+counts on reaching the goal with the first four and the tree, and on the
+aim with all of them.
+
+Map branch gates
+~~~~~~~~~~~~~~~~
+
+Each map gets one gate, enabled by a shadow write to that map in the cycle
+that also enables its entry gates, and its gated clock feeds the clock pins
+of that map's 192 entry gates. A closed map gate then quiets its whole
+branch, the 768 entry gates among it. The entry gate's latch is transparent
+while its clock is low, so with the map gate closed it follows its enable,
+and in a write cycle it samples the same enable as before. The active
+gates stay on the free clock.
+
+Aligner delay line in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay line becomes four entries of 96 bits. A 2-bit pointer, reset by
+``rst_n``, names the entry written from the input registers in each cycle,
+and each entry has a gate enabled when the pointer names it. Data delayed by
+k cycles (k = 1 to 4) is then in the entry k places behind the pointer, so a
+port's tap (one-hot, as before) is rotated by the pointer into an entry
+select, and the aligned register takes exactly the byte that it took
+before, from the first cycle after reset. 96 flops are clocked in a cycle
+instead of 384, and only they toggle.
+
+BIST, diagnosis and comparators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST engine's march state, address and pattern registers load only
+while a run is busy, the comparators' registers only while they compare or
+clear, and the diagnosis record only when it captures. Each group gets a
+gate on that condition. The request and acknowledge flops, and every
+synchronizer, stay on the free clock, so that a request is seen in the same
+cycle as before.
+
+DOUT registers
+~~~~~~~~~~~~~~
+
+A macro is read in a third of the cycles on average, and its DOUT
+registers load the same value in the rest. Each macro's 32 DOUT registers
+get a gate enabled by a flop that holds the read enable that the macro
+sampled, so they load in the cycle after a read. The gate is also open
+while BIST can read the macro, because the comparators check the DOUT
+registers one cycle after a BIST read, and whenever ``test_mode`` is high.
+Scan capture then clocks the DOUT registers in every pattern, and the 384
+masks of the chain description stay exactly the flops that capture an
+unknown from a macro. Each read address register also holds its value
+while its read enable is low, so the macro's address pins move only for a
+read.
+
+Register file and map read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file's held access copies and read registers, and the maps'
+read-back registers, load only in the cycle of an AXI access, and each group
+gets a gate on the access. The request sample and last flags stay free, so
+the hand-off from ``aclk`` takes the same cycles.
+
+Rules for every new gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is a ``tsf_clock_gate`` whose test enable is that of the
+others, so shift clocks every flop. A gate in front of flops that capture
+macro outputs also opens on ``test_mode`` (P6). Each enable either reaches a
+port in the twelve bench runs or changes no output: a gate held open only
+costs power, and a gate held closed stops a load that a port shows. The
+sign-off's mutant check then proves the first kind and the bench kills the
+second (P7). Mutants run on the 3.0 RTL before it lands, and a survivor is
+listed with the reason no port can show it.
+
+Planned clk tree
+~~~~~~~~~~~~~~~~
+
+The tree is laid out from the floorplan by a script that finds the macros,
+regions and sinks by query. The root buffer stands at the ``clk`` pin on
+the south edge. A trunk runs along the south band and up the two bank gaps,
+the only vertical routes below Metal5 across a macro row, to branch points
+for the west column, channel B, channel A, the east column and the north
+band, and the south band takes its branch at the root. Each branch point
+drives the leaf tree of its region, built by the tree builder below the
+branch net with leaf clusters of at most 8 sinks (the library's fanout
+limit) and buffers chosen by slew. A clock gate stands at the root of its
+gated branch, so that a closed gate quiets every buffer below it.
+
+A macro's clock pins and its DOUT registers share their clock path down to
+the last level above the DOUT registers' leaf buffers, so that the part of
+the read path's clock that they do not share, which takes the 5% derate,
+is one leaf buffer. The branches are balanced by the script to one
+insertion delay, within the spread bound, so the tree is one balanced tree:
+a chain that passes from one branch to another needs no lockup latch, and
+latches stay where a chain passes between ``clk``, ``aclk`` and ``tck``. The
+``aclk`` tree is matched to the ``clk`` tree as before (AR8), with fewer
+delay cells because ``clk`` arrives earlier. *Release 3.0* (runs) draws the
+planned tree beside the built one.
+
+Power sizing after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted stage after routing sizes down cells on paths with setup slack
+above the flow's margin, then repairs hold and routes the changed nets
+incrementally, keeping every mode's slack above +0.60 ns at the slow
+corner.
+
+Buses
+~~~~~
+
+The write bus is 383 mm of wire and the read bus 275 mm in 2.1, most of it
+from W1 in the west column to W2 beside the banks. Their placement stays as
+in 2.1, with W1 at the channel mouths, and the run record reports both
+lengths again, since the new gates and tree move cells around them.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+Every ingress byte is written into the four copies in every cycle, and each
+copy reads one bank a cycle. No port shows a changed byte, response or
+cycle, and the bench, latency and FORCE_IDLE edge stay those of 2.1.
+
+Measures left out
+~~~~~~~~~~~~~~~~~
+
+* Gating the write registers or writing fewer copies. The requirements fix
+  every byte into four copies in every cycle.
+* Gating the macros' read clock in the cycles without a read. The Liberty
+  view charges no clock energy at B_CLK while its enables are low, so there
+  is nothing to save, and a gate would add delay to the read path.
+* Other threshold voltages or supplies. The kit's cell library has one of
+  each.
+* Moving W1 into the channels to shorten the write bus. It would need a
+  register stage more across the core or a new floorplan, against the
+  frozen outline and latency.
+
+Cost in scan, test, hold and IR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 50 gates and 20 flops are added and 288 flops fewer toggle. The
+chains are stitched again by placement with the new flops, 16 within 2%,
+and the masks stay the 384 DOUT registers. Hold cells come mostly from the
+SRAM inputs and stay under 8% of cell area. IR drop falls with the power,
+and the project's IR run names the peak of the three workloads again.
+
+Tests
+~~~~~
+
+``make model-compare`` and ``make port-compare`` run in CI. The second
+compares every output port of the 3.0 RTL with the 2.1 RTL at revision 5
+over the twelve runs, and fails on a copy whose new gate misses one enable
+cycle. The locked bench, coverage and mutants run on the 3.0 RTL; the
+netlist bench, gate-level simulation and the timed BIST, TAP, scan and
+FORCE_IDLE runs on the routed netlist at both corners; scan shift and
+capture with their masks, reset-x, chain trace and balance on the routed
+layout; and ``make release-bounds`` holds the BIST and shift power, hold
+cells, spread and counts to their bounds.
+
 Sign-off figures
 ----------------
 
