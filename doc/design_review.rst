@@ -661,8 +661,10 @@ Release 3.0 review
 Release 3.0 lays the block out again on new base layers to use less power,
 with the function of 2.1, a planned ``clk`` tree and more clock gating
 (*Release 3.0: power recovery* in the design plan). P1 to P7 were found in
-the change request before it was filed and are fixed in it. The rows that
-follow them come from a reviewer who had no part in the plan.
+the change request before it was filed and are fixed in it. N1 to N5 come
+from a reviewer who had no part in the plan and worked cases through it and
+through the RTL as it was being changed. R11 is a finding of the release
+review of 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -755,6 +757,88 @@ follow them come from a reviewer who had no part in the plan.
        run on the 3.0 RTL before it lands, and a survivor is listed with its
        cause.
      - the mutants check of the 3.0 RTL (``make function``)
+   * - N1
+     - Gating the register file's held copies and the maps' read-back on
+       the access clocks only its first edge. The copies load at edge 1 of
+       an access, the read-back stages at edges 2 to 5. After a read of
+       IDLE_BYTE, a write of 1 to FORCE_IDLE finds the held address and
+       write flag of the read and is lost, and a map read returns the
+       previous read's entry.
+     - high
+     - The held copies, the map write fields and the read-back stages stay
+       on the free clock. Only the changeover count (on the copy), the read
+       value (on its capture) and the answer (on the reply) are gated, each
+       also while the hand-off clears.
+     - ``test=axi`` and ``test=force_idle``; ``make port-compare``
+   * - N2
+     - The first planned tree built each region's leaves on its own and
+       padded early branches to a common mean, which makes them separately
+       balanced branches. Every chain passes south band, channel B, channel
+       A and north band and back, about 96 crossings without a lockup latch,
+       and a crossing into a branch up to 0.28 ns later can miss shift hold
+       at the fast corner.
+     - high
+     - The whole ``clk`` tree is balanced in one step over all its registers
+       with one skew bound after the trunk and branches are placed, so no
+       branch is balanced alone and no latch is needed between branches.
+     - the tree's level report and spread (*Release 3.0*, runs); the scan
+       shift check at three skews and the timed shift at both corners
+   * - N3
+     - With ``test_mode`` high and SCAN_CTRL bit 0 set, the test enable
+       holds the delay line's entry gates open and every entry loads each
+       cycle, so a port at offset 0 takes the byte of one cycle before
+       instead of four. With an equipped map in that window every egress
+       slot carries the wrong ingress byte; the bench's window has
+       unequipped maps and misses it.
+     - medium
+     - Each entry keeps its load condition in front of its flops, so an open
+       gate changes nothing. The rule stands for every gate: an open gate
+       leaves the flops loading what 2.1's flops loaded.
+     - ``make port-compare``; the rule in the plan's *Rules for every new
+       gate*
+   * - N4
+     - Gating the BIST engine only while busy loses the edge that leaves
+       idle, so a requested run never starts; a diagnosis record gated on
+       capture is never cleared by the next run; a comparator gated only on
+       compare or clear keeps its fail pulse through the next cycle and
+       counts a failure twice.
+     - medium
+     - The engine's gate opens on a seen request and stays open through a
+       run and four cycles after; the record is on the engine's gate; a
+       comparator's gate also opens in the cycle after a compare.
+     - ``test=bist``, ``test=bist_fault``, ``test=bist_reset`` on the RTL
+       and the routed netlist; timed BIST runs at both corners
+   * - N5
+     - A DOUT gate hung on the trunk as a branch of its own, apart from its
+       macro's branch buffer, leaves the macro and its DOUT registers
+       sharing only the trunk, and the padding balanced registers alone, so
+       nothing held the macro against its own DOUT registers on the path
+       with the least slack (+0.665 ns in 2.1).
+     - medium
+     - Each macro's clock pins and its DOUT gate hang on the branch of their
+       bank, the macro pins ahead of the DOUT registers; the run record
+       gives the read path's slack and its pessimism removal.
+     - the sign-off's slack in every mode; the run record of 3.0
+   * - R11
+     - The project's report of the new paths of 2.1 read about 0.1 ns below
+       the sign-off's slack on the same endpoints (0.560 against 0.680 ns at
+       ``read_held[1]``), and its clock report a mean ``clk`` arrival of
+       1.836 ns against the sign-off's 1.773 ns.
+     - medium
+     - Causes: the report timed with the kit's cell views (revision 0.1.4)
+       where the sign-off reads the platform's copy (0.1.3, faster cells),
+       0.137 ns at that endpoint; the router's extraction ran with the
+       platform's 2 ohm via cuts where the sign-off extracts with the
+       technology LEF's 20 ohm, up to 0.09 ns of slack and 0.048 ns of clock
+       arrival; the clock report took the late arrival, where the sign-off
+       takes each register halfway between early and late (0.111 ns), and
+       counted the macros. The new-path report now times with the sign-off's
+       cell views, the clock report takes midway arrivals of registers
+       alone, the final extraction puts the LEF's resistances back, and on
+       the sign-off's parasitics both agree within 1 ps (slack) and 0.3 ps
+       (clock mean).
+     - the clock and new-path reports against the sign-off's figures in
+       *Release 3.0* (runs)
 
 Adopted rules
 -------------

@@ -1358,34 +1358,36 @@ Measures
 Measure                               Saving,  Cost
                                       mW
 ===================================== ======== ============================================================
-Map branch gates                      2.5      4 gates and flops; the entry gates' enables keep their
-                                               cycle; no timing path of note
+Map gates in place of the 768 entry   2.5      4 gates; 2,816 muxes in front of the shadow flops, about
+gates                                          7,000 more synthesized cells and 45,000 um2
 Aligner delay line written in place   2.7      4 gates, a 2-bit pointer, a rotated tap select per port;
                                                the aligned register's input mux gains one level
-BIST engine, diagnosis, comparators   1.8      about 14 gates; gates open whenever BIST can run
+BIST engine, diagnosis, comparators   1.8      13 gates and 12 flops; gates open whenever BIST can run
 gated in function
 DOUT registers of unread banks        1.5      12 gates and 12 flops; gates open on ``test_mode``
-register file and map read-back       1.5 to   gates by access; enables from registers of the access
-gated                                 2.4      cycle
-Planned ``clk`` tree                  1 to 2   buffers sized by slew; branches balanced by the script
+Register file gated                   0.5      3 gates
+Planned ``clk`` tree                  1 to 2   buffers sized by slew; the macros ahead of their
+                                               registers, which also spares hold cells at their inputs
 Power sizing after routing            0.5      a scripted stage that keeps every slack above its margin
 ===================================== ======== ============================================================
 
-The estimates add up to about 11 to 13 mW, which would give about 101 to
-103 mW. They overlap where a gate also removes tree buffers, so the plan
-counts on reaching the goal with the first four and the tree, and on the
-aim with all of them.
+The estimates add up to about 10 to 11 mW, which would give about 103 mW.
+They overlap where a gate also removes tree buffers, so the plan counts on
+reaching the goal with the first four and the tree, and on the aim with all
+of them.
 
-Map branch gates
-~~~~~~~~~~~~~~~~
+Map gates
+~~~~~~~~~
 
-Each map gets one gate, enabled by a shadow write to that map in the cycle
-that also enables its entry gates, and its gated clock feeds the clock pins
-of that map's 192 entry gates. A closed map gate then quiets its whole
-branch, the 768 entry gates among it. The entry gate's latch is transparent
-while its clock is low, so with the map gate closed it follows its enable,
-and in a write cycle it samples the same enable as before. The active
-gates stay on the free clock.
+Each map gets one gate, enabled by a shadow write to that map, in front of
+its 704 shadow flops, and the 192 entry gates of each map go. A field loads
+through a mux when its lane of its entry is written, or while the test
+enable holds the gates open, which is when a gated field of 2.1 loaded too.
+A closed map gate then quiets the whole shadow map. The gates stay one
+level deep: a map gate in front of the entry gates would have put a gate, a
+fanout tree of 192 and a second gate between the tree and each shadow flop,
+about 0.4 ns more insertion than any other branch, which the tree would have
+had to give every other register too. The active gates stay as they are.
 
 Aligner delay line in place
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1397,52 +1399,66 @@ k cycles (k = 1 to 4) is then in the entry k places behind the pointer, so a
 port's tap (one-hot, as before) is rotated by the pointer into an entry
 select, and the aligned register takes exactly the byte that it took
 before, from the first cycle after reset. 96 flops are clocked in a cycle
-instead of 384, and only they toggle.
+instead of 384, and only they toggle. An entry also keeps its load
+condition in front of its flops, so that with the gates held open by
+SCAN_CTRL bit 0 in test mode it still loads only when the pointer names it
+and the aligned bytes are those of 2.1.
 
 BIST, diagnosis and comparators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The BIST engine's march state, address and pattern registers load only
-while a run is busy, the comparators' registers only while they compare or
-clear, and the diagnosis record only when it captures. Each group gets a
-gate on that condition. The request and acknowledge flops, and every
-synchronizer, stay on the free clock, so that a request is seen in the same
-cycle as before.
+One gate clocks the BIST engine's state, address, pattern, expect and tag
+registers and the diagnosis record. It opens on a seen request, and a free
+flop holds it open through a run and four cycles after it, so the start
+from idle, the clear of the record and the last compare all take their
+edges. Each comparator's gate opens on an expected byte, a compare, the
+cycle after a compare (which clears the fail pulse) and a clear. The
+request and acknowledge flops, the result flags, the holds of traffic and
+every synchronizer stay on the free clock, so that a request is seen in the
+same cycle as before.
 
 DOUT registers
 ~~~~~~~~~~~~~~
 
 A macro is read in a third of the cycles on average, and its DOUT
-registers load the same value in the rest. Each macro's 32 DOUT registers
-get a gate enabled by a flop that holds the read enable that the macro
-sampled, so they load in the cycle after a read. The gate is also open
-while BIST can read the macro, because the comparators check the DOUT
-registers one cycle after a BIST read, and whenever ``test_mode`` is high.
+registers load the same value in the rest, because the macro's output holds
+between reads. Each macro's 32 DOUT registers get a gate enabled by a flop
+that holds the read enable that the macro sampled, or BIST's ownership of
+the BIST pins, so they load in the cycle after a read. The flop resets to
+1, so the registers take the macro's output at the first edge after reset
+as they did. The gate is also open whenever ``test_mode`` is high.
 Scan capture then clocks the DOUT registers in every pattern, and the 384
 masks of the chain description stay exactly the flops that capture an
 unknown from a macro. Each read address register also holds its value
 while its read enable is low, so the macro's address pins move only for a
 read.
 
-Register file and map read-back
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Register file
+~~~~~~~~~~~~~
 
-The register file's held access copies and read registers, and the maps'
-read-back registers, load only in the cycle of an AXI access, and each group
-gets a gate on the access. The request sample and last flags stay free, so
-the hand-off from ``aclk`` takes the same cycles.
+The changeover count is gated by the copy, the read value by its capture
+and the answer by the reply, each also open while the hand-off clears. The
+held copies of an access, the map write fields and the read-back stages
+stay on the free clock, because each loads in a cycle of its own after the
+access (edges 1 to 5 of an AXI read of a map), and one gate per group on
+the access would clock only the first. The request sample and last flags
+and the answer toggle stay free, so the hand-off from ``aclk`` takes the
+same cycles.
 
 Rules for every new gate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every new gate is a ``tsf_clock_gate`` whose test enable is that of the
 others, so shift clocks every flop. A gate in front of flops that capture
-macro outputs also opens on ``test_mode`` (P6). Each enable either reaches a
-port in the twelve bench runs or changes no output: a gate held open only
-costs power, and a gate held closed stops a load that a port shows. The
-sign-off's mutant check then proves the first kind and the bench kills the
-second (P7). Mutants run on the 3.0 RTL before it lands, and a survivor is
-listed with the reason no port can show it.
+macro outputs also opens on ``test_mode`` (P6). Where a gate held open by
+the test enable would make its flops load other values than 2.1's flops
+took, the flops keep their load condition in front of them, so that every
+port also shows 2.1's bytes in a test-mode window with the gates open. Each
+enable either reaches a port in the twelve bench runs or changes no output:
+a gate held open only costs power, and a gate held closed stops a load that
+a port shows. The sign-off's mutant check then proves the first kind and
+the bench kills the second (P7). Mutants run on the 3.0 RTL before it lands,
+and a survivor is listed with the reason no port can show it.
 
 Planned clk tree
 ~~~~~~~~~~~~~~~~
@@ -1458,13 +1474,19 @@ branch net with leaf clusters of at most 8 sinks (the library's fanout
 limit) and buffers chosen by slew. A clock gate stands at the root of its
 gated branch, so that a closed gate quiets every buffer below it.
 
-A macro's clock pins and its DOUT registers share their clock path down to
-the last level above the DOUT registers' leaf buffers, so that the part of
-the read path's clock that they do not share, which takes the 5% derate,
-is one leaf buffer. The branches are balanced by the script to one
-insertion delay, within the spread bound, so the tree is one balanced tree:
-a chain that passes from one branch to another needs no lockup latch, and
-latches stay where a chain passes between ``clk``, ``aclk`` and ``tck``. The
+A macro's clock pins and its DOUT gate hang on the branch of their bank,
+the macro pins about one level above the DOUT registers, so that the read
+path's clock is shared down to that branch and the macro launches a little
+before its DOUT registers capture. The part that they do not share, which
+takes the 5% derate, is the DOUT gate and its leaf buffer. The macro then
+also takes its clock ahead of the W2 and read address registers that launch
+into it, which is hold margin at the SRAM inputs, where most hold cells of
+2.1 stand. The whole ``clk`` tree is balanced in one step over all its
+registers with one skew bound, after the trunk and branches are placed, so
+it is one balanced tree: no branch is balanced on its own and padded to the
+others, a chain that passes from one branch to another needs no lockup
+latch, and latches stay where a chain passes between ``clk``, ``aclk`` and
+``tck``. The
 ``aclk`` tree is matched to the ``clk`` tree as before (AR8), with fewer
 delay cells because ``clk`` arrives earlier. *Release 3.0* (runs) draws the
 planned tree beside the built one.
@@ -1509,11 +1531,14 @@ Measures left out
 Cost in scan, test, hold and IR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-About 50 gates and 20 flops are added and 288 flops fewer toggle. The
-chains are stitched again by placement with the new flops, 16 within 2%,
-and the masks stay the 384 DOUT registers. Hold cells come mostly from the
-SRAM inputs and stay under 8% of cell area. IR drop falls with the power,
-and the project's IR run names the peak of the three workloads again.
+36 gates and 32 flops are added, 768 gates go, and 288 flops fewer toggle.
+The chains are stitched again by placement with the new flops, 16 within
+2%, and the masks stay the 384 DOUT registers. Hold cells come mostly from
+the SRAM inputs and stay under 8% of cell area. IR drop falls with the
+power, and the project's IR run names the peak of the three workloads
+again. Scan shift opens every gate, so the new gates and muxes draw a little
+more in shift (about 0.1 mW), which the tree must win back to stay within
+2.1's 23.05 mW.
 
 Tests
 ~~~~~
