@@ -38,6 +38,8 @@ module tsf_connection_map #(
   logic [ENTRY_BITS-1:0]              write_entry;
   logic [2:0]                         write_lanes;
   logic [2:0]                         lane_write;
+  logic                               map_write;
+  logic                               map_clk;
   logic                               active_clk;
   logic [GROUPS-1:0][3:0]             index_low;
   logic [GROUP_BITS-1:0]              index_group;
@@ -71,62 +73,50 @@ module tsf_connection_map #(
   end
 
   // Enable the byte lanes of a write to this port
-  assign lane_write = {3{map_wr & write_port_match}} & write_lanes;
+  assign map_write = map_wr & write_port_match;
+  assign lane_write = {3{map_write}} & write_lanes;
 
-  // Write each field of a shadow entry through a clock gate of its own lane
+  // Clock the shadow map only in the cycle of a write to it
+  tsf_clock_gate map_gate (
+    .clk         (clk),
+    .enable      (map_write),
+    .test_enable (test_enable),
+    .gated_clk   (map_clk)
+  );
+
+  // Write each field of a shadow entry when its lane is written.
+  // A field also loads while the test enable holds the gate open, as a gated field did before.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : entry
 
     logic                 slot_hit;
-    logic                 slot_clk;
-    logic                 port_clk;
-    logic                 unequipped_clk;
+    logic [2:0]           field_write;
     logic [SLOT_BITS-1:0] source_slot;
     logic [3:0]           source_port;
     logic                 unequipped;
 
     assign slot_hit = (write_slot == SLOT_BITS'(slot));
+    assign field_write = ({3{slot_hit}} & lane_write) | {3{test_enable}};
 
-    tsf_clock_gate slot_gate (
-      .clk         (clk),
-      .enable      (slot_hit & lane_write[0]),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clk)
-    );
-
-    tsf_clock_gate port_gate (
-      .clk         (clk),
-      .enable      (slot_hit & lane_write[1]),
-      .test_enable (test_enable),
-      .gated_clk   (port_clk)
-    );
-
-    tsf_clock_gate unequipped_gate (
-      .clk         (clk),
-      .enable      (slot_hit & lane_write[2]),
-      .test_enable (test_enable),
-      .gated_clk   (unequipped_clk)
-    );
-
-    always_ff @(posedge slot_clk or negedge rst_n) begin
+    always_ff @(posedge map_clk or negedge rst_n) begin
       if (!rst_n) begin
         source_slot <= '0;
-      end else begin
+      end else if (field_write[0]) begin
         source_slot <= write_entry[SLOT_BITS-1:0];
       end
     end
 
-    always_ff @(posedge port_clk or negedge rst_n) begin
+    always_ff @(posedge map_clk or negedge rst_n) begin
       if (!rst_n) begin
         source_port <= '0;
-      end else begin
+      end else if (field_write[1]) begin
         source_port <= write_entry[SLOT_BITS +: 4];
       end
     end
 
-    always_ff @(posedge unequipped_clk or negedge rst_n) begin
+    always_ff @(posedge map_clk or negedge rst_n) begin
       if (!rst_n) begin
         unequipped <= 1'b1;
-      end else begin
+      end else if (field_write[2]) begin
         unequipped <= write_entry[ENTRY_BITS-1];
       end
     end

@@ -6,6 +6,7 @@ module tsf_ingress_align #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [95:0] ing_data,
   input  logic [11:0] ing_fp,
   input  logic        ing_fabric_fp,
@@ -20,13 +21,16 @@ module tsf_ingress_align #(
 
   logic [95:0]           data_in;
   logic [11:0]           fp_in;
-  logic [3:0][95:0]      delay;
+  logic [1:0]            pointer;
+  logic [3:0][95:0]      entry;
+  logic [3:0]            entry_write;
   logic [PHASE_BITS-1:0] phase_count;
   logic [PHASE_BITS-1:0] phase;
   logic                  measuring;
   logic [4:0]            window_tap;
   logic                  window_open;
   logic [4:0]            pulse_tap;
+  logic [3:0][3:0]       entry_age;
   logic                  in_window;
   logic                  frame_end;
 
@@ -43,13 +47,42 @@ module tsf_ingress_align #(
     end
   end
 
-  // Delay every port by four more cycles
+  // Delay every port by four more cycles, writing one entry in place each cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay <= '0;
+      pointer <= '0;
     end else begin
-      delay <= {delay[2:0], data_in};
+      pointer <= pointer + 1'b1;
     end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : delay_entry
+
+    logic entry_clk;
+
+    // Mark the entry written k + 1 cycles ago as delay stage k
+    for (genvar stage = 0; stage < 4; stage++) begin : age
+      assign entry_age[index][stage] = (pointer == 2'(index + stage + 1));
+    end
+
+    assign entry_write[index] = (pointer == 2'(index));
+
+    tsf_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[index]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    // Load only the entry that the pointer names, also while the test enable holds the gate open
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[index] <= '0;
+      end else if (entry_write[index]) begin
+        entry[index] <= data_in;
+      end
+    end
+
   end
 
   // Count cycles since the reference, saturating at one frame
@@ -71,6 +104,7 @@ module tsf_ingress_align #(
   end
 
   assign pulse_tap = reference_pulse ? 5'b10000 : window_tap;
+
   assign in_window = reference_pulse | window_open;
 
   // Start measuring at the first reference after reset
@@ -101,6 +135,7 @@ module tsf_ingress_align #(
     logic [2:0] offset;
     logic [4:0] offset_tap;
     logic [4:0] tap;
+    logic [3:0] entry_tap;
 
     assign good_pulse = fp_in[p] & in_window;
     assign bad_pulse = fp_in[p] & ~in_window & measuring;
@@ -140,14 +175,19 @@ module tsf_ingress_align #(
     assign offset_tap = 5'b10000 >> port_offset[p];
     assign tap = good_pulse ? pulse_tap : offset_tap;
 
+    // Turn tap k + 1 into the entry of delay stage k
+    for (genvar index = 0; index < 4; index++) begin : entry_select
+      assign entry_tap[index] = |(tap[4:1] & entry_age[index]);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         aligned_data[8*p +: 8] <= '0;
       end else begin
-        aligned_data[8*p +: 8] <= ({8{tap[4]}} & delay[3][8*p +: 8])
-                                | ({8{tap[3]}} & delay[2][8*p +: 8])
-                                | ({8{tap[2]}} & delay[1][8*p +: 8])
-                                | ({8{tap[1]}} & delay[0][8*p +: 8])
+        aligned_data[8*p +: 8] <= ({8{entry_tap[3]}} & entry[3][8*p +: 8])
+                                | ({8{entry_tap[2]}} & entry[2][8*p +: 8])
+                                | ({8{entry_tap[1]}} & entry[1][8*p +: 8])
+                                | ({8{entry_tap[0]}} & entry[0][8*p +: 8])
                                 | ({8{tap[0]}} & data_in[8*p +: 8]);
       end
     end

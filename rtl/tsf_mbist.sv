@@ -3,6 +3,7 @@
 module tsf_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        core_ready,
   input  logic        bist_request,
   output logic        bist_ack,
@@ -93,6 +94,9 @@ module tsf_mbist (
   logic [7:0] fail_address;
   logic [4:0] fail_bit;
   logic [7:0] fail_count;
+  logic [3:0] idle_tail;
+  logic       engine_open;
+  logic       engine_clk;
 
   // Synchronize the TAP request, kept through core reset so that a stale request is seen
   tsf_sync #(
@@ -123,6 +127,26 @@ module tsf_mbist (
 
   assign start = take & fresh & (phase == IDLE);
   assign finish = (phase == FINISH) & (address == FINISH_LAST);
+
+  // Keep the engine clocked through a run and four cycles after it.
+  // The tail lets the address, pattern and tag registers settle to their idle values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_tail <= '0;
+      engine_open <= 1'b0;
+    end else begin
+      idle_tail <= {idle_tail[2:0], phase != IDLE};
+      engine_open <= (phase_next != IDLE) | (phase != IDLE) | (|idle_tail[2:0]);
+    end
+  end
+
+  // Open the engine clock on a request too, because a run starts in the cycle that sees it
+  tsf_clock_gate engine_gate (
+    .clk         (clk),
+    .enable      (request_seen | engine_open),
+    .test_enable (test_enable),
+    .gated_clk   (engine_clk)
+  );
 
   // March C- elements 0 to 5 are w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0
   assign march_down = (element == 3'd3) | (element == 3'd4);
@@ -206,7 +230,7 @@ module tsf_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       element <= '0;
@@ -220,11 +244,19 @@ module tsf_mbist (
     end
   end
 
-  // Register every macro-side output
+  // Keep the functional pass select on the free clock, because it steers every read address register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en <= 1'b0;
       bist_func <= 1'b0;
+    end else begin
+      bist_func <= (phase_next == SWITCH) | (phase_next == FUNCTIONAL) | (phase_next == FINISH);
+    end
+  end
+
+  // Register every macro-side output
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
       march_write <= 1'b0;
       march_read <= 1'b0;
       bist_w_valid <= 1'b0;
@@ -233,7 +265,6 @@ module tsf_mbist (
       cmp_clear <= 1'b0;
     end else begin
       bist_en <= (phase_next == ENTER) | (phase_next == MARCH) | (phase_next == LEAVE);
-      bist_func <= (phase_next == SWITCH) | (phase_next == FUNCTIONAL) | (phase_next == FINISH);
       march_write <= march_write_next;
       march_read <= march_read_next;
       bist_w_valid <= function_write_next;
@@ -256,7 +287,7 @@ module tsf_mbist (
 
   // Delay the expected word by one edge after a BIST port read and by two after a functional read;
   // each comparator adds the last edge beside its macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       function_expect_valid <= 1'b0;
       function_expect_byte <= '0;
@@ -272,7 +303,7 @@ module tsf_mbist (
 
   // Delay the step and word address of each read like the expected word, then by two more edges
   // to meet the registered result of the comparators
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       function_tag_half <= 1'b0;
       function_tag_address <= '0;
@@ -296,7 +327,7 @@ module tsf_mbist (
 
   // Record the first failing compare of the run and count them all
   tsf_mbist_diag diag (
-    .clk          (clk),
+    .clk          (engine_clk),
     .clear        (start),
     .diag_fail    (diag_fail),
     .diag_bit     (diag_bit),

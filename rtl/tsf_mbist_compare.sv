@@ -3,6 +3,7 @@
 module tsf_mbist_compare (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [31:0] read_data,
   input  logic        compare_clear,
   input  logic        expect_valid,
@@ -17,14 +18,29 @@ module tsf_mbist_compare (
   logic        mismatch;
   logic [31:0] difference;
   logic [4:0]  lowest_bit;
+  logic        compare_clk;
+  logic        compare_late;
+
+  // Clock the comparator only around a compare or a clear.
+  // Outside these cycles the copied byte and the failing bit number may go stale, because nothing
+  // reads them while compare_valid and diag_fail are low. The late copy of compare_valid
+  // covers the edge that clears diag_fail.
+  tsf_clock_gate compare_gate (
+    .clk         (clk),
+    .enable      (expect_valid | compare_valid | compare_late | compare_clear),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk)
+  );
 
   // Copy the expected byte beside the macro, so that its wire from the engine has a whole cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
+      compare_late <= 1'b0;
       compare_byte <= '0;
     end else begin
       compare_valid <= expect_valid;
+      compare_late <= compare_valid;
       compare_byte <= expect_byte;
     end
   end
@@ -45,7 +61,7 @@ module tsf_mbist_compare (
   end
 
   // Register the compare result beside the macro, so that its wire to the engine has a whole cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       diag_fail <= 1'b0;
       diag_bit <= '0;
@@ -56,7 +72,7 @@ module tsf_mbist_compare (
   end
 
   // Keep the first mismatch until the next run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (compare_clear) begin

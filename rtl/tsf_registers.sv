@@ -9,6 +9,7 @@ module tsf_registers #(
   // verilator lint_off SYNCASYNCNET
   input  logic                  rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic                  test_enable,
   output logic                  core_ready,
   input  logic                  bus_ready,
   input  logic                  request_toggle,
@@ -88,6 +89,9 @@ module tsf_registers #(
   logic [31:0]           read_value;
   logic [31:0]           offsets_low;
   logic [31:0]           offsets_high;
+  logic                  count_clk;
+  logic                  read_clk;
+  logic                  answer_clk;
 
   // Synchronize the core reset for the hand-off registers
   tsf_sync #(
@@ -216,7 +220,15 @@ module tsf_registers #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the count only at a copy
+  tsf_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (map_copy),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       changeover_count <= '0;
     end else if (map_copy) begin
@@ -310,8 +322,23 @@ module tsf_registers #(
     end
   end
 
+  // Clock the read value and the answer only in their load cycles and while the hand-off clears
+  tsf_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (handoff_clear | reply_capture),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  tsf_clock_gate answer_gate (
+    .clk         (clk),
+    .enable      (handoff_clear | reply),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
   // Hold the read value one cycle ahead of the answer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (handoff_clear) begin
       read_held <= '0;
     end else if (reply_capture) begin
@@ -319,14 +346,21 @@ module tsf_registers #(
     end
   end
 
-  // Hand the answer to the bus side, cleared with the hand-off
+  // Hand the answer to the bus side, cleared with the hand-off.
+  // The toggle stays on the free clock, beside the request sampling.
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
       answer_toggle <= 1'b0;
+    end else if (reply) begin
+      answer_toggle <= request_last;
+    end
+  end
+
+  always_ff @(posedge answer_clk) begin
+    if (handoff_clear) begin
       answer_error <= 1'b0;
       answer_data <= '0;
     end else if (reply) begin
-      answer_toggle <= request_last;
       answer_error <= access_error;
       answer_data <= (held_write | access_error) ? '0 : read_held;
     end

@@ -150,6 +150,7 @@ module tsf_slice #(
   ) ingress_align (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .ing_data        (ing_data),
     .ing_fp          (ing_fp),
     .ing_fabric_fp   (ing_fabric_fp),
@@ -177,6 +178,8 @@ module tsf_slice #(
   ) slot_memory (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .test_enable     (test_enable),
     .mem_hold        (mem_hold),
     .write_hold      (write_hold),
     .aligned_data    (aligned_data),
@@ -308,6 +311,7 @@ module tsf_slice #(
   ) registers (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .core_ready      (core_ready),
     .bus_ready       (bus_ready),
     .request_toggle  (request_toggle),
@@ -344,6 +348,7 @@ module tsf_slice #(
   tsf_mbist mbist (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .core_ready      (core_ready),
     .bist_request    (bist_request),
     .bist_ack        (bist_ack),

@@ -6,6 +6,8 @@ module tsf_slot_memory #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic                      test_enable,
   input  logic                      mem_hold,
   input  logic                      write_hold,
   input  logic [95:0]               aligned_data,
@@ -81,6 +83,8 @@ module tsf_slot_memory #(
     logic        read_enable;
     logic [6:0]  read_address;
     logic [31:0] macro_data;
+    logic        read_sampled;
+    logic        dout_clk;
     logic [31:0] dout;
 
     // Register the bank's share of the write bus beside the bank
@@ -100,13 +104,19 @@ module tsf_slot_memory #(
     assign read_enable_next = bist_func ? bist_r_valid : lookup_equipped[COPY] & (lookup_port[COPY][3:2] == 2'(BANK));
     assign read_address_next = bist_func ? bist_r_addr : {~w1_address[CHANNEL][6], 6'(lookup_slot[COPY])};
 
-    // Register the read address beside the bank
+    // Register the read address beside the bank, holding it between reads
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_enable <= 1'b0;
-        read_address <= '0;
       end else begin
         read_enable <= read_enable_next;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_address <= '0;
+      end else if (read_enable_next) begin
         read_address <= read_address_next;
       end
     end
@@ -130,8 +140,27 @@ module tsf_slot_memory #(
       .bist_read_address  (bist_b_addr)
     );
 
-    // Capture the read data straight from the macro pins
+    // Note each edge at which the macro can read, through its functional or its BIST pins.
+    // Start with a load after reset, so that the read data takes the macro output as it did ungated.
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_sampled <= 1'b1;
+      end else begin
+        read_sampled <= read_enable | bist_en;
+      end
+    end
+
+    // Clock the read data only after a read, because the macro output holds between reads.
+    // Keep the gate open in test mode, so that scan capture loads the macro output in every pattern.
+    tsf_clock_gate dout_gate (
+      .clk         (clk),
+      .enable      (read_sampled | test_mode),
+      .test_enable (test_enable),
+      .gated_clk   (dout_clk)
+    );
+
+    // Capture the read data straight from the macro pins
+    always_ff @(posedge dout_clk or negedge rst_n) begin
       if (!rst_n) begin
         dout <= '0;
       end else begin
@@ -144,6 +173,7 @@ module tsf_slot_memory #(
     tsf_mbist_compare compare (
       .clk           (clk),
       .rst_n         (rst_n),
+      .test_enable   (test_enable),
       .read_data     (dout),
       .compare_clear (cmp_clear),
       .expect_valid  (expect_valid),

@@ -15,7 +15,7 @@ RELEASE_CELL_MODELS = $(CELL_MODELS)
 # Bad copies: a model and a design description kept whole, and patches of the working RTL
 RELEASE_MODEL_CASES = tests/cases/release_model_egress_delay.sv
 RELEASE_DESIGN_CASES = tests/cases/release_design_missing_run.json
-RELEASE_PORT_CASES = tests/cases/release_late_egress.patch
+RELEASE_PORT_CASES = tests/cases/release_late_egress.patch tests/cases/release_gate_missed_enable.patch
 
 # Revision of the working RTL, which the release's copy is moved to
 RELEASE_REVISION = $(shell sed -n "s/^ *localparam logic \[3:0\] REVISION = 4'h\([0-9A-Fa-f]\);.*/\1/p" rtl/tsf_slice.sv)
