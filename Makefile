@@ -98,6 +98,7 @@ CHECKS_JOBS = 3
 signoff: final gds views picture
 	$(MAKE) signoff-main
 	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks
+	$(MAKE) release-bounds release-bounds-cases
 	$(MAKE) release-main
 
 # Judge the whole design, and its release bars, each in a folder of its own
@@ -171,7 +172,7 @@ $(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/6_cts.odb flow/load.tcl flow/route.tcl flow/route_capacity.tcl flow/repair_hold.tcl flow/repair_limits.tcl tools/routed_repair.tcl $(SDC_SOURCES),$(COMMON_VARS) $(ROUTE_VARS))
 
 $(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/lef_resistance.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(CHECK_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))
@@ -184,6 +185,7 @@ include tools/equiv.mk
 include tests/checks.mk
 include tests/pins/pins.mk
 include tests/release/release.mk
+include tests/bounds/bounds.mk
 include handoff/handoff.mk
 include handoff/spares.mk
 include eco/metal_change.mk

@@ -8,6 +8,10 @@ write_def $::env(DEF_OUT)
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(NETLIST_OUT)
 source $::env(FLOW_DIR)/hold_cells.tcl
 
+# Extract with the technology LEF's via resistances, as the sign-off does
+source $::env(FLOW_DIR)/lef_resistance.tcl
+restore_lef_resistance final
+
 # Extract with the kit's nominal rules and scale the capacitance for the slow and fast corners
 # The kit's other rule sets lie 12% above and below the nominal one.
 define_process_corner -ext_model_index 0 nominal

@@ -3,28 +3,9 @@
 source $::env(FLOW_DIR)/load.tcl
 read_spef $::env(SPEF_IN)
 
-# Put the technology LEF's resistances back on every metal and cut layer
-# The platform's wire values, which each layout step sets, stay in the database's technology and would otherwise
-# give the solver Metal1 at 1.37 ohm a square and 2 ohm a via cut.
-set stream [open $::env(TECH_LEF)]
-set lef_lines [split [read $stream] "\n"]
-close $stream
-set lef_layer ""
-set restored 0
-foreach line $lef_lines {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line whole name]} { set lef_layer $name }
-  if {[regexp {^\s*END\s+(\S+)} $line whole name] && $name eq $lef_layer} { set lef_layer "" }
-  if {$lef_layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line whole value]} {
-    set layer [$tech findLayer $lef_layer]
-    if {$layer eq "NULL" || $layer eq ""} { error "power_ir: layer $lef_layer of the LEF is not in the database" }
-    puts [format "power_ir: %s resistance %.4g, was %.4g" $lef_layer $value [$layer getResistance]]
-    $layer setResistance $value
-    incr restored
-  }
-}
-if {$restored == 0} {
-  error "power_ir: no layer resistance read from $::env(TECH_LEF)"
-}
+# Put the technology LEF's resistances back before the grid is solved
+source $::env(FLOW_DIR)/lef_resistance.tcl
+restore_lef_resistance power_ir
 
 # Read the workload's activity and count the pins it reaches
 read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_IN)

@@ -120,7 +120,7 @@ $(POWER_DIR)/shift.vcd: $(SCAN_SHIFT_DIR)/real.f
 	$(SCAN_SHIFT_SIM) $< +power_cycles=$(POWER_SHIFT_CYCLES) +seed=1 +power_vcd=$(abspath $@) 2>&1 | tee $(POWER_DIR)/shift_dump.log
 	grep -q "^SCAN PASS" $(POWER_DIR)/shift_dump.log
 
-$(POWER_DIR)/%.ir: $(POWER_DIR)/%.vcd $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.typ.spef flow/power_ir.tcl flow/load.tcl
+$(POWER_DIR)/%.ir: $(POWER_DIR)/%.vcd $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.typ.spef flow/power_ir.tcl flow/lef_resistance.tcl flow/load.tcl
 	@echo "== $* workload, power and IR drop"
 	DB_IN=$(LAYOUT_DIR)/8_final.odb SPEF_IN=$(LAYOUT_DIR)/6_final.typ.spef FLOW_SDC=$(MODE_SDC_DIR)/$(POWER_MODE_$*).sdc \
 	  CORNERS=typ CLOCK_TREE_BUILT=1 VCD_IN=$< VCD_SCOPE=$(POWER_SCOPE_$*) TAP_FILE=$(LAYOUT_DIR)/taps.txt \
