@@ -47,7 +47,7 @@ $(LAYOUT_DIR)/5_place.def: $(LAYOUT_DIR)/5_place.odb
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.sha $(LAYOUT_DIR)/5_place.odb
 	@echo "== clock trees"
-	DB_IN=$(LAYOUT_DIR)/5_place.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/6_cts.def CORNERS="$(REPAIR_CORNERS)" \
+	DB_IN=$(LAYOUT_DIR)/5_place.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/6_cts.def CORNERS="$(REPAIR_CORNERS)" TRUNK_LAYERS=tools/trunk_layers.tcl \
 	  $(LAYOUT_TOOL) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/6_cts.log
 
 $(LAYOUT_DIR)/6_cts.def: $(LAYOUT_DIR)/6_cts.odb
@@ -58,11 +58,17 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha $(LAYOUT_DIR)/6_cts.odb
 	DB_IN=$(LAYOUT_DIR)/6_cts.odb DB_OUT=$@ REPORT_DIR=$(LAYOUT_DIR)/reports/7_route CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
 	  ROUTED_REPAIR=tools/routed_repair.tcl $(LAYOUT_TOOL) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/7_route.log
 
+$(LAYOUT_DIR)/7_sizing.odb: $(LAYOUT_DIR)/7_sizing.sha $(LAYOUT_DIR)/7_route.odb
+	@echo "== power sizing"
+	@mkdir -p $(LAYOUT_DIR)/reports/7_sizing
+	DB_IN=$(LAYOUT_DIR)/7_route.odb DB_OUT=$@ REPORT_DIR=$(LAYOUT_DIR)/reports/7_sizing CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(LAYOUT_TOOL) flow/power_sizing.tcl 2>&1 | tee $(LAYOUT_DIR)/7_sizing.log
+
 endif
 
-$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.sha $(LAYOUT_DIR)/7_route.odb
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.sha $(LAYOUT_DIR)/7_sizing.odb
 	@echo "== final layout, netlist and parasitics"
-	DB_IN=$(LAYOUT_DIR)/7_route.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/6_final.def NETLIST_OUT=$(LAYOUT_DIR)/6_final.v \
+	DB_IN=$(LAYOUT_DIR)/7_sizing.odb DB_OUT=$@ DEF_OUT=$(LAYOUT_DIR)/6_final.def NETLIST_OUT=$(LAYOUT_DIR)/6_final.v \
 	  SPEF_OUT=$(LAYOUT_DIR)/6_final.%CORNER%.spef CORNERS=typ CLOCK_TREE_BUILT=1 \
 	  $(LAYOUT_TOOL) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/8_final.log
 
