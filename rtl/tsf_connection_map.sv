@@ -39,8 +39,8 @@ module tsf_connection_map #(
   logic [2:0]                         write_lanes;
   logic [2:0]                         lane_write;
   logic                               map_write;
-  logic                               map_clk;
-  logic                               active_clk;
+  logic [GROUPS-1:0]                  map_clk;
+  logic [GROUPS-1:0]                  active_clk;
   logic [GROUPS-1:0][3:0]             index_low;
   logic [GROUP_BITS-1:0]              index_group;
   logic [GROUPS-1:0][ENTRY_BITS-1:0]  group_entry;
@@ -76,13 +76,26 @@ module tsf_connection_map #(
   assign map_write = map_wr & write_port_match;
   assign lane_write = {3{map_write}} & write_lanes;
 
-  // Clock the shadow map only in the cycle of a write to it
-  tsf_clock_gate map_gate (
-    .clk         (clk),
-    .enable      (map_write),
-    .test_enable (test_enable),
-    .gated_clk   (map_clk)
-  );
+  // Clock the shadow map only in the cycle of a write to it, and the active map only at a copy.
+  // Each group of 16 slots has gates of its own, so that no gate drives more than 176 flops
+  // and the gated branches stay as shallow as the rest of the clock tree.
+  for (genvar group = 0; group < GROUPS; group++) begin : group_gate
+
+    tsf_clock_gate map_gate (
+      .clk         (clk),
+      .enable      (map_write),
+      .test_enable (test_enable),
+      .gated_clk   (map_clk[group])
+    );
+
+    tsf_clock_gate active_gate (
+      .clk         (clk),
+      .enable      (map_copy),
+      .test_enable (test_enable),
+      .gated_clk   (active_clk[group])
+    );
+
+  end
 
   // Write each field of a shadow entry when its lane is written.
   // A field also loads while the test enable holds the gate open, as a gated field did before.
@@ -97,7 +110,7 @@ module tsf_connection_map #(
     assign slot_hit = (write_slot == SLOT_BITS'(slot));
     assign field_write = ({3{slot_hit}} & lane_write) | {3{test_enable}};
 
-    always_ff @(posedge map_clk or negedge rst_n) begin
+    always_ff @(posedge map_clk[slot / 16] or negedge rst_n) begin
       if (!rst_n) begin
         source_slot <= '0;
       end else if (field_write[0]) begin
@@ -105,7 +118,7 @@ module tsf_connection_map #(
       end
     end
 
-    always_ff @(posedge map_clk or negedge rst_n) begin
+    always_ff @(posedge map_clk[slot / 16] or negedge rst_n) begin
       if (!rst_n) begin
         source_port <= '0;
       end else if (field_write[1]) begin
@@ -113,7 +126,7 @@ module tsf_connection_map #(
       end
     end
 
-    always_ff @(posedge map_clk or negedge rst_n) begin
+    always_ff @(posedge map_clk[slot / 16] or negedge rst_n) begin
       if (!rst_n) begin
         unequipped <= 1'b1;
       end else if (field_write[2]) begin
@@ -126,19 +139,16 @@ module tsf_connection_map #(
   end
 
   // Copy every shadow entry into the active map at a frame boundary
-  tsf_clock_gate active_gate (
-    .clk         (clk),
-    .enable      (map_copy),
-    .test_enable (test_enable),
-    .gated_clk   (active_clk)
-  );
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : active_entry
 
-  always_ff @(posedge active_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= {SLOTS{UNEQUIPPED}};
-    end else begin
-      active <= shadow;
+    always_ff @(posedge active_clk[slot / 16] or negedge rst_n) begin
+      if (!rst_n) begin
+        active[slot] <= UNEQUIPPED;
+      end else begin
+        active[slot] <= shadow[slot];
+      end
     end
+
   end
 
   // Look up and read back in groups of 16 entries, each with its own copy of the slot number
