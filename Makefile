@@ -58,10 +58,13 @@ GLOBAL_PLACE_VARS = CHECK_SETUP_ARGS SEED_NORTH_BAND SEED_CHANNEL_A SEED_CHANNEL
     SEED_WEST_COLUMN SEED_EAST_COLUMN SEED_CHANNEL_B_EAST SEED_FANOUT_LIMIT SEED_PASSES FENCE_WEST_COLUMN MACRO_HALO PLACE_DENSITY SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_SYNC_FIRST \
     SPARE_PLAN SPARE_CELLS SPARE_CHANNEL_DELAYS SPARE_TIE_FANOUT
 PLACE_VARS = PLACE_DENSITY MACRO_HALO ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_ADJUST_GAP ROUTE_GAP_MOUTH ROUTE_GCELL
-CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ACLK_DELAY_CELL CTS_ACLK_DELAY_LIMIT REPAIR_CORNERS REPAIR_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN \
+CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ACLK_DELAY_CELL CTS_ACLK_DELAY_LIMIT CTS_ROOT_CELL CTS_TRUNK_CELL CTS_BRANCH_CELL \
+    CTS_TRUNK_LAYERS CTS_MIN_CHANNEL CTS_GATE_ROOT_LOADS REPAIR_CORNERS REPAIR_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN \
     SRAM_HOLD_UNCERTAINTY HOLD_AREA_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
 ROUTE_VARS = MACRO_HALO ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_ADJUST_GAP ROUTE_GAP_MOUTH ROUTE_GCELL \
     ROUTE_OVERFLOW_LIMIT ROUTE_SETUP_LIMIT ROUTE_SETUP_MARGIN ROUTED_SETUP_MARGIN EXTRACTION_RULES REPAIR_CORNERS REPAIR_MAX_SLEW HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+    FILL_CELLS DETAIL_ROUTE_BOTTOM_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_TIME_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
+SIZING_VARS = SIZING_RECOVER_PERCENT SIZING_SETUP_MARGIN EXTRACTION_RULES EXTRACTION_SCALE_SLOW EXTRACTION_SCALE_FAST REPAIR_CORNERS HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY \
     FILL_CELLS DETAIL_ROUTE_BOTTOM_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_TIME_LIMIT STDCELL_FAST_LIB SRAM_FAST_LIB
 FINAL_VARS = FILL_CELLS HOLD_AREA_LIMIT EXTRACTION_RULES EXTRACTION_SCALE_SLOW EXTRACTION_SCALE_FAST
 
@@ -73,7 +76,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff signoff-main release-main \
+.PHONY: all synth floorplan place cts route sizing final gds views signoff signoff-main release-main \
     signoff-timing signoff-bist-power ci function early picture handoff clean FORCE
 all: place
 
@@ -84,21 +87,26 @@ place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.check $(LAYOUT_DIR)/5_pla
 cts: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/reports/6_cts/clocks.rpt \
     $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/reports/6_cts/$(mode).timing)
 route: $(LAYOUT_DIR)/7_route.odb
+sizing: $(LAYOUT_DIR)/7_sizing.odb
 final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/reports/8_final/clocks.rpt \
     $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/reports/8_final/$(mode).timing)
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(LAYOUT_DIR)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
-# Small picture of the final layout for the README
-picture: runs/layout.png
+# Small picture of the final layout for the README, and pictures of the clk tree's planned levels and
+# of the whole built tree for the run record
+picture: runs/layout.png runs/clock-tree-planned.png runs/clock-tree-built.png
 
-# Judge the design and its BIST workload power, run the project's own checks three at a time, then the
-# release bars. The checks do not run beside the sign-off run: a scan capture simulation takes up to 12 GB.
+# Judge the design and its BIST workload power, run the project's own checks three at a time, hold the
+# release bounds, make and judge the trial metal change to the next revision, then the release bars.
+# The checks do not run beside the sign-off run: a scan capture simulation takes up to 12 GB.
 CHECKS_JOBS = 3
 signoff: final gds views picture
 	$(MAKE) signoff-main
 	$(MAKE) -j$(CHECKS_JOBS) signoff-bist-power checks
 	$(MAKE) release-bounds release-bounds-cases
+	$(MAKE) restrap-synth restrap
+	$(MAKE) signoff-restrap restrap-cases
 	$(MAKE) release-main
 
 # Judge the whole design, and its release bars, each in a folder of its own
@@ -139,6 +147,11 @@ function:
 early: $(LAYOUT_DIR)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/$(DESIGN).early
 
+# Draw the clk tree from the final DEF: the planned root, spines and branches alone, or every level
+runs/clock-tree-%.png: $(LAYOUT_DIR)/6_final.def flow/clock_image.py
+	@echo "== picture of the $* clk tree"
+	DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=800 IMAGE_PLANNED=$(if $(filter planned,$*),1,0) $(PYTHON_EXE) flow/clock_image.py
+
 # Draw the final layout for the README
 runs/layout.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	@echo "== picture for the README"
@@ -166,13 +179,16 @@ $(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/4_global_place.odb flow/load.tcl flow/place.tcl flow/route_capacity.tcl $(SDC_SOURCES),$(COMMON_VARS) $(PLACE_VARS))
 
 $(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/5_place.odb flow/load.tcl flow/cts.tcl flow/repair_hold.tcl flow/repair_limits.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(CTS_VARS))
+	$(call hash_inputs,$(LAYOUT_DIR)/5_place.odb flow/load.tcl flow/cts.tcl flow/clock_plan.tcl tools/trunk_layers.tcl flow/repair_hold.tcl flow/repair_limits.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(CTS_VARS))
 
 $(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/6_cts.odb flow/load.tcl flow/route.tcl flow/route_capacity.tcl flow/repair_hold.tcl flow/repair_limits.tcl tools/routed_repair.tcl $(SDC_SOURCES),$(COMMON_VARS) $(ROUTE_VARS))
 
-$(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_route.odb FORCE
-	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/final.tcl flow/lef_resistance.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
+$(LAYOUT_DIR)/7_sizing.sha: $(LAYOUT_DIR)/7_route.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/7_route.odb flow/load.tcl flow/power_sizing.tcl flow/lef_resistance.tcl flow/repair_hold.tcl $(SDC_SOURCES),$(COMMON_VARS) $(SIZING_VARS))
+
+$(LAYOUT_DIR)/8_final.sha: $(LAYOUT_DIR)/7_sizing.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/7_sizing.odb flow/load.tcl flow/final.tcl flow/lef_resistance.tcl flow/hold_cells.tcl $(SDC_SOURCES),$(COMMON_VARS) $(FINAL_VARS))
 
 $(LAYOUT_DIR)/%.check.sha: $(LAYOUT_DIR)/%.odb FORCE
 	$(call hash_inputs,$(LAYOUT_DIR)/$*.odb flow/load.tcl flow/check_floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) flow/scan_chains.tcl,$(COMMON_VARS) $(FLOORPLAN_VARS) $(CHECK_VARS) $(SCAN_VARS) $(GLOBAL_PLACE_VARS))

@@ -15,8 +15,11 @@ Target              Result
 ``make synth``      ``build/synth/tsf_slice.v`` and the instance count
 ``make floorplan``  floorplan, scan flop swap and power grid
 ``make place``      global placement, scan stitching, repair, detailed placement
-``make cts``        clock trees for ``clk``, ``aclk`` and ``tck``, timing repair
+``make cts``        the planned ``clk`` trunk, the clock trees of ``clk``, ``aclk``
+                    and ``tck``, timing repair
 ``make route``      global and detailed routing with antenna repair
+``make sizing``     smaller cells where the slow corner's setup slack allows, hold
+                    repair, and the changed nets routed again
 ``make final``      final DEF, netlist, SPEF, one SDC per mode, timing, picture
 ``make gds``        ``build/flow/6_final.gds``
 ``make views``      abstract LEF and Liberty for the slow, fast and typical corners
@@ -24,7 +27,8 @@ Target              Result
                     database (``build/restrap/``) and its GDS; ``make
                     restrap-synth`` synthesizes the sources at revision 6
 ``make signoff``    all of the above; the whole sign-off run, the BIST power,
-                    every check of the project, then the release bars
+                    every check of the project, the release bounds, the trial
+                    metal change and its frozen check, then the release bars
 =================== ================================================================
 
 Project checks
@@ -55,6 +59,14 @@ Target                       Check
 ``make signoff-bist-power``  the sign-off's power and IR checks over the BIST window
 ``make restrap-cases``       the trial metal change with one added buffer, which the
                              frozen check must fail
+``make release-bounds``      BIST and shift power, hold cells and ``clk`` spread against
+                             release 2.1's, utilization and counts; ``make
+                             release-bounds-cases`` runs its bad inputs (``tests/bounds``)
+``make model-compare``       the model and bench runs against release 2.1's, DESIGN_ID
+                             aside (``tests/release``)
+``make port-compare``        every output port of the RTL against the RTL of 2.1, cycle by
+                             cycle, over the twelve bench runs; ``make
+                             release-compare-cases`` runs the bad copies of both
 ============================ ==============================================================
 
 The results of these checks on release 2.0, and the bad inputs that failed,

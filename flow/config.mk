@@ -31,9 +31,10 @@ export WEST_COLUMN = 230
 export BANK_GAP = 110
 export MACRO_HALO = 4
 export MIN_BANK_GAP = 40
-# The check holds the 2.0 scan netlist to its own figure, and the placed design to the 4 points of
-# clock trees and repair above it that 1.0 allowed, plus the spare clusters' 0.37
-export CHECK_UTILIZATION = 52.5
+# The check holds the scan netlist to its own figure, and the placed design to the 4 points of clock
+# trees and repair above it that 1.0 allowed, plus the spare clusters' 0.37. The 3.0 netlist fills
+# 1.2 points more than 2.0's in the same outline, for the muxes in front of the shadow map flops.
+export CHECK_UTILIZATION = 53.75
 export CHECK_UTILIZATION_TOLERANCE = 0.25
 export CHECK_UTILIZATION_GROWTH = 4.4
 
@@ -119,6 +120,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_ACLK_DELAY_CELL = sg13g2_buf_2
 export CTS_ACLK_DELAY_LIMIT = 30
+# The clk tree is laid out from the floorplan down to its branch buffers, and the tree builder adds the
+# leaf levels. Spine drivers reach over a millimetre of Metal4 and Metal5 at the slow corner.
+export CTS_ROOT_CELL = sg13g2_buf_16
+export CTS_TRUNK_CELL = sg13g2_buf_16
+export CTS_BRANCH_CELL = sg13g2_buf_16
+export CTS_TRUNK_LAYERS = Metal4-Metal5
+export CTS_MIN_CHANNEL = 50
+# A gate with more loads than two leaf levels hold roots a branch of its own on a spine.
+export CTS_GATE_ROOT_LOADS = 64
 # Insertion delay and skew are reported at every corner of the views, for the chip's trees
 export CLOCK_REPORT_CORNERS = slow typ fast
 
@@ -143,6 +153,12 @@ export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export DETAIL_ROUTE_BOTTOM_LAYER = Metal1
 export DETAIL_ROUTE_TIME_LIMIT = 2700
+
+# Power sizing after routing
+# Cells on paths with more setup slack than the margin take smaller sizes; the margin keeps the slow
+# corner's +0.60 ns with room for the extraction's difference from the sign-off's.
+export SIZING_RECOVER_PERCENT = 100
+export SIZING_SETUP_MARGIN = 0.75
 
 # Power and IR drop of the workloads, at the typical corner
 # The grid must hold every rail within IR_LIMIT_PCT at POWER_SCALE times each workload.

@@ -12,7 +12,7 @@ set unit_patterns {
   macros            {slot_memory.macro*.sram.memory}
   macro_ties        {slot_memory.macro*.sram.memory_*}
   aligner_input     {ingress_align.data_in* ingress_align.fp_in*}
-  aligner_delay     {ingress_align.delay*}
+  aligner_delay     {ingress_align.delay* ingress_align.entry* ingress_align.pointer*}
   aligner_aligned   {ingress_align.aligned_data*}
   aligner_control   {ingress_align.*}
   frame_timer       {frame_timer.*}

@@ -10,7 +10,7 @@ from collections import defaultdict
 # Register groups and their instance patterns, the first match taking a register
 GROUPS = [
     ("aligner_input", ["ingress_align.data_in*", "ingress_align.fp_in*"]),
-    ("aligner_delay", ["ingress_align.delay*"]),
+    ("aligner_delay", ["ingress_align.delay*", "ingress_align.entry*", "ingress_align.pointer*"]),
     ("aligner_aligned", ["ingress_align.aligned_data*"]),
     ("aligner_control", ["ingress_align.*"]),
     ("frame_timer", ["frame_timer.*"]),

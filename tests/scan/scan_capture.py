@@ -173,7 +173,7 @@ def main():
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--description", required=True, help="chain description of the hand-off, with its mask flags")
-    parser.add_argument("--tied-gate", default="egress[1].map.entry[5].slot_gate.gate")
+    parser.add_argument("--tied-gate", default="egress[1].map.group_gate[0].map_gate.gate")
     args = parser.parse_args()
 
     out = Path(args.out)
