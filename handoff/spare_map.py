@@ -407,6 +407,23 @@ def main():
         if spare["source"].startswith(("undriven", "tie-low")) or spare["source"].endswith("inverted"):
             fault("the reset of %s (%s) is %s" % (inst, spare["reset"], spare["source"]))
 
+    # Follow a flop's output through the buffers and delay cells that hold repair puts on a scan
+    # connection, and tell whether it ends on scan inputs alone
+    def scan_only(inst, pin, seen=None):
+        seen = seen if seen is not None else set()
+        for other, other_pin in others(inst, pin):
+            master = components.get(other, ("",))[0]
+            if other_pin == "SCD":
+                continue
+            if other not in spares and other not in seen and other_pin == "A" and \
+                    re.match(r"sg13g2_(buf|dlygate)", master):
+                seen.add(other)
+                if not all(scan_only(other, out, seen) for out in output_pins(other)):
+                    return False
+                continue
+            return False
+        return True
+
     # Find the spares in service: an input off its cluster's tie cells, or an output with a load.
     # A spare flop's scan input, scan enable, clock and reset, and its output into scan inputs,
     # are its idle state.
@@ -419,7 +436,7 @@ def main():
             if others(inst, pin) and not on_cluster_tie(inst, pin):
                 spare["links"][pin] = pin_net[(inst, pin)]
         for pin in outputs(cell):
-            if [other for other in others(inst, pin) if not (flop and other[1] == "SCD")]:
+            if others(inst, pin) and not (flop and scan_only(inst, pin)):
                 spare["links"][pin] = pin_net[(inst, pin)]
 
     # Count a tie cell in service where it reaches a cell that is no spare
