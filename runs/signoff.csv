@@ -2,43 +2,22 @@ name,figure,value
 tsf_slice,bench_bist_from_ns,29035.8
 tsf_slice,bench_bist_to_ns,50561.8
 tsf_slice,bench_egress_gbps,4.4805
+tsf_slice,bench_force_idle_edge,4
 tsf_slice,bench_frame_slots,64
 tsf_slice,bench_latency_cycles,76
 tsf_slice,bench_traffic_from_ns,28164.5
 tsf_slice,bench_traffic_to_ns,46440.9
-tsf_slice,cell_area_um2,890217
+tsf_slice,cell_area_um2,942897
 tsf_slice,core_area_um2,3.63204e+06
 tsf_slice,die_area_um2,3.71953e+06
-tsf_slice,excepted_endpoints,38982
+tsf_slice,excepted_endpoints,47566
 tsf_slice,exceptions,30
-tsf_slice,hold_slack_ns,0.071766
+tsf_slice,hold_slack_ns,0.09049
 tsf_slice,latency_over_frame_cycles,12
 tsf_slice,max_delays_ns,7.142
 tsf_slice,period_ns,7.142
-tsf_slice,power_mw,113.675
-tsf_slice,setup_slack_ns,0.664762
-tsf_slice,synth_cells,23916
-tsf_slice,timed_endpoints,147418
-tsf_slice,wire_length_um,3.29882e+06
-tsf_slice_eco2,bench_bist_from_ns,29035.8
-tsf_slice_eco2,bench_bist_to_ns,50561.8
-tsf_slice_eco2,bench_egress_gbps,4.4805
-tsf_slice_eco2,bench_force_idle_edge,4
-tsf_slice_eco2,bench_frame_slots,64
-tsf_slice_eco2,bench_latency_cycles,76
-tsf_slice_eco2,bench_traffic_from_ns,28164.5
-tsf_slice_eco2,bench_traffic_to_ns,46440.9
-tsf_slice_eco2,cell_area_um2,890217
-tsf_slice_eco2,core_area_um2,3.63204e+06
-tsf_slice_eco2,die_area_um2,3.71953e+06
-tsf_slice_eco2,excepted_endpoints,38982
-tsf_slice_eco2,exceptions,30
-tsf_slice_eco2,hold_slack_ns,0.071766
-tsf_slice_eco2,latency_over_frame_cycles,12
-tsf_slice_eco2,max_delays_ns,7.142
-tsf_slice_eco2,period_ns,7.142
-tsf_slice_eco2,power_mw,113.683
-tsf_slice_eco2,setup_slack_ns,0.664762
-tsf_slice_eco2,synth_cells,23920
-tsf_slice_eco2,timed_endpoints,147438
-tsf_slice_eco2,wire_length_um,3.30851e+06
+tsf_slice,power_mw,103.487
+tsf_slice,setup_slack_ns,0.629651
+tsf_slice,synth_cells,31090
+tsf_slice,timed_endpoints,141543
+tsf_slice,wire_length_um,3.71397e+06

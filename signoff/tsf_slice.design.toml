@@ -108,8 +108,8 @@ reason = "the bus reset reaches the hand-off registers of the slave only through
 scheme = "other"
 from = ["aresetn"]
 to = ["axi_slave.address_offered", "axi_slave.data_offered", "axi_slave.read_offered", "axi_slave.axi_bvalid",
-      "axi_slave.axi_rvalid", "axi_slave.bus_live"]
-reason = "the handshake registers and bus_live clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK"
+      "axi_slave.axi_rvalid", "axi_slave.bus_live", "spare_axi_slave_2_flop_0"]
+reason = "the handshake registers and bus_live clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK. The spare flop beside axi_rvalid takes that register's reset, as every spare flop takes its anchor's"
 
 # Scan is stitched after global placement
 [[inserted]]
