@@ -110,23 +110,26 @@ The port budgets count from the mean clock arrival at the block's registers,
 so balance the chip's tree to the block's clock pins with the insertion delay
 below. The figures are in ns from each clock pin to the clock pins of the
 registers (mean, least and greatest), measured on the final layout of
-release 2.0 with the flow's extracted parasitics, one corner at a time
-(``make final``, ``build/flow/reports/8_final/clocks.rpt``). The ``clk`` tree
-of 2.0 is 0.36 ns shorter at the slow corner than that of release 1.1, whose
-mean was 2.199 ns, so rebalance the chip's tree when 2.0 replaces 1.1.
+release 3.0 with the flow's extracted parasitics, one corner at a time, each
+register taken halfway between its early and late arrival as the sign-off
+takes it (``make final``, ``build/flow/reports/8_final/clocks.rpt``). The
+``clk`` tree of 3.0 is a planned tree, about 0.2 ns shorter at the slow
+corner than that of 2.0 and 2.1 (1.77 ns by the same measure), so rebalance
+the chip's tree when 3.0 replaces 2.1. The pins, pin order and outline are
+those of 2.0 and 2.1.
 
 =========================== ======================= ======================= =======================
 Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
 =========================== ======================= ======================= =======================
-``clk``, 8,974 registers    1.835 (1.691 to 1.972)  1.142 (1.042 to 1.217)  0.745 (0.668 to 0.787)
-``clk``, 12 macros          1.806 (1.691 to 1.900)  1.123 (1.056 to 1.167)  0.732 (0.690 to 0.756)
-``aclk``, 78 registers      2.075 (2.071 to 2.080)  1.289 (1.286 to 1.291)  0.869 (0.868 to 0.871)
-``tck``, 74 registers       0.683 (0.653 to 0.695)  0.421 (0.395 to 0.431)  0.268 (0.248 to 0.277)
+``clk``, 8,986 registers    1.568 (1.474 to 1.692)  1.009 (0.946 to 1.100)  0.690 (0.638 to 0.763)
+``clk``, 12 macros          1.387 (1.317 to 1.446)  0.902 (0.845 to 0.942)  0.627 (0.581 to 0.655)
+``aclk``, 79 registers      1.720 (1.714 to 1.754)  1.069 (1.062 to 1.108)  0.719 (0.713 to 0.736)
+``tck``, 75 registers       0.608 (0.600 to 0.617)  0.377 (0.371 to 0.384)  0.250 (0.244 to 0.255)
 =========================== ======================= ======================= =======================
 
 Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
 pin must stay within 100 ps of the ``clk`` pin, so ``aclk`` follows the
-``clk`` figure. Its registers then see the clock 0.24 ns (slow) to 0.12 ns
+``clk`` figure. Its registers then see the clock 0.15 ns (slow) to 0.03 ns
 (fast) after the ``clk`` registers. The block's own timing covers that
 inside the block, and the AXI budgets, which count from the ``aclk``
 registers, move by the same amount against the chip's AXI registers.

@@ -1528,6 +1528,17 @@ Measures left out
   register stage more across the core or a new floorplan, against the
   frozen outline and latency.
 
+Utilization
+~~~~~~~~~~~
+
+The outline stays that of 1.0, frozen at 52%. The muxes in front of the
+shadow flops and the new gates add about 45,000 um2 to the synthesized
+netlist, so the 3.0 scan netlist fills 53.73% of the core and the placed
+design 55.71%. The floorplan check holds the scan netlist to 53.75% within a
+quarter of a point, and the placed design to the same growth above it as
+before (4.4 points). Routing at this density left no overflow beyond the
+route stage's limit and no router violation.
+
 Cost in scan, test, hold and IR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

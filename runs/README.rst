@@ -47,6 +47,12 @@ ECO 2, first metal stage    (trial)     19 checks pass  +0.587   0.000    +0.072
 ECO 2 metal stage           ``9f3b5ed`` 11 checks pass  +0.665   0.000    +0.072   n/a       0     2,045,417
 Run at ``9f3b5ed``          ``9f3b5ed`` SIGNOFF PASS    +0.665   0.000    +0.072   n/a       0     2,045,417
 Release 2.1 run             ``c1d3101`` SIGNOFF PASS    +0.665   0.000    +0.072   n/a       0     2,045,417
+3.0 RTL, stock tree (trial) (trial)     final           +0.464   0.000    +0.019   4         0     2,112,416
+Planned tree, nested gates  (trial)     tree stage      n/a      n/a      n/a      n/a       n/a   n/a
+One builder run (trial)     (trial)     final           +0.421   0.000    0.000    2         0     2,096,647
+Gates by 16 slots (trial)   (trial)     sign-off timing +0.611   0.000    +0.061   n/a       0     2,084,568
+3.0, first whole run        ``0b58d52`` crossings fail  +0.630   0.000    +0.090   6         0     2,098,097
+3.0, second whole run       ``fb3dd9d`` SIGNOFF OPEN    +0.630   0.000    +0.090   6         0     2,098,097
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -110,6 +116,12 @@ Records
   commit of 2.1, both configurations' whole runs and release bars, the
   project's checks on both layouts, the layouts' comparison, the inputs'
   hashes and the figures against the README.
+- *Power of release 2.1 by unit*: the power of the 2.1 layout by group,
+  unit, clock level, gate and bus in three workloads, before any change for
+  power.
+- *Release 3.0: power recovery*: the 3.0 layout against 2.1, power by group
+  and unit, the planned and built ``clk`` tree and its four attempts, timing,
+  area, buses, the sign-off runs and the project's checks, and what failed.
 - *Releases of tsf_slice*: the targets table of release 2.0 with the run
   behind each figure, what release 2.0 changed, closed and left open, and the
   RTL freeze.

@@ -14,6 +14,15 @@ release 2.0 and the RTL freeze stood in the README, and the release runs
 compared their figures against them there. They stand here now, unchanged in
 their figures.
 
+Release 3.0
+-----------
+
+Release 3.0 is in work and not released. Its layout in the working build
+passes every check of the whole sign-off run but the goal on the ``clk``
+arrival, and the project's checks but the bound on scan shift power;
+*Release 3.0: power recovery* gives its figures against 2.1 and what stays
+open.
+
 Release 2.1
 -----------
 
