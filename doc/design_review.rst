@@ -794,8 +794,9 @@ review of 2.1.
      - Each entry keeps its load condition in front of its flops, so an open
        gate changes nothing. The rule stands for every gate: an open gate
        leaves the flops loading what 2.1's flops loaded.
-     - ``make port-compare``; the rule in the plan's *Rules for every new
-       gate*
+     - the rule in the plan's *Rules for every new gate*; ``make
+       port-compare`` covers the bench's own window, whose maps are
+       unequipped, and no run yet drives the window with an equipped map
    * - N4
      - Gating the BIST engine only while busy loses the edge that leaves
        idle, so a requested run never starts; a diagnosis record gated on

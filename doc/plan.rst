@@ -1358,7 +1358,7 @@ Measures
 Measure                               Saving,  Cost
                                       mW
 ===================================== ======== ============================================================
-Map gates in place of the 768 entry   2.5      4 gates; 2,816 muxes in front of the shadow flops, about
+Map gates in place of the 768 entry   2.5      32 gates; 2,816 muxes in front of the shadow flops, about
 gates                                          7,000 more synthesized cells and 45,000 um2
 Aligner delay line written in place   2.7      4 gates, a 2-bit pointer, a rotated tap select per port;
                                                the aligned register's input mux gains one level
@@ -1379,15 +1379,17 @@ of them.
 Map gates
 ~~~~~~~~~
 
-Each map gets one gate, enabled by a shadow write to that map, in front of
-its 704 shadow flops, and the 192 entry gates of each map go. A field loads
-through a mux when its lane of its entry is written, or while the test
-enable holds the gates open, which is when a gated field of 2.1 loaded too.
-A closed map gate then quiets the whole shadow map. The gates stay one
-level deep: a map gate in front of the entry gates would have put a gate, a
-fanout tree of 192 and a second gate between the tree and each shadow flop,
-about 0.4 ns more insertion than any other branch, which the tree would have
-had to give every other register too. The active gates stay as they are.
+Each group of 16 slots of a map gets one gate, enabled by a shadow write to
+that map, in front of its 176 shadow flops, and the 192 entry gates of each
+map go. A field loads through a mux when its lane of its entry is written,
+or while the test enable holds the gates open, which is when a gated field
+of 2.1 loaded too. A closed gate then quiets its part of the shadow map. The
+active map's gate is split into the same groups with the copy as enable.
+The gates stay one level deep: a map gate in front of the entry gates would
+have put a gate, a fanout tree of 192 and a second gate between the tree and
+each shadow flop, about 0.4 ns more insertion than any other branch, which
+the tree would have had to give every other register too. Groups of 176
+flops instead of 704 take one buffer level less below their gates.
 
 Aligner delay line in place
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1474,8 +1476,14 @@ branch net with leaf clusters of at most 8 sinks (the library's fanout
 limit) and buffers chosen by slew. A clock gate stands at the root of its
 gated branch, so that a closed gate quiets every buffer below it.
 
-A macro's clock pins and its DOUT gate hang on the branch of their bank,
-the macro pins about one level above the DOUT registers, so that the read
+Gates with more than 64 loads (the map, active, delay line and BIST engine
+gates) are moved to the centre of their loads and hung on the spines as the
+roots of their branches; smaller gates stay in the branch where they stand.
+The builder's estimates take the technology LEF's via resistance, which the
+final extraction and the sign-off take, so that the branches it balances
+stay balanced once routed. A macro's clock pins and its DOUT gate hang on
+the branch of their bank, the macro pins about one level above the DOUT
+registers, so that the read
 path's clock is shared down to that branch and the macro launches a little
 before its DOUT registers capture. The part that they do not share, which
 takes the 5% derate, is the DOUT gate and its leaf buffer. The macro then

@@ -296,6 +296,10 @@ What failed or was not checked
   commit.
 * The savings by measure are differences of the own run's units between 2.1
   and 3.0, not runs with one measure at a time.
+* No run drives the test-mode window with the gates held open (SCAN_CTRL
+  bit 0) and an equipped map, where the delay line's load condition (N3)
+  keeps the aligned bytes those of 2.1; the bench's window has unequipped
+  maps, so ``make port-compare`` shows only that the ports agree there.
 * Mutants: ``bus_core_sync.stage[0]`` stuck at 1 and ``frame_timer.write_page``
   inverted survive as in 2.1. A draw during the work also left
   ``mbist.engine_gate.enable`` stuck at 1 alive, a gate held open that
