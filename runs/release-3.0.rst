@@ -103,6 +103,23 @@ select                      1.48    1.28    -0.20
 macros                      64.27   64.25   -0.02   fixed by the requirements
 =========================== ======= ======= ======= =============================================
 
+In scan shift every gate is open, and the own run reads 0.59 mW more than
+in 2.1. The units that grew:
+
+=========================== ======= ======= =======
+Unit, scan shift, mW        2.1     3.0     Change
+=========================== ======= ======= =======
+clock tree                  4.32    4.70    +0.38
+aligner delay line          0.54    0.64    +0.10
+repair and hold buffers     2.40    2.50    +0.10
+shadow and active maps      9.18    9.15    -0.03
+all other units             6.61    6.65    +0.04
+=========================== ======= ======= =======
+
+In 2.1 the 768 entry gates, counted with the shadow map, drove their one to
+six flops straight; in 3.0 the 32 map and active gates drive 5,632 flops
+through buffer trees of the clock tree, and in shift all of them switch.
+
 The sign-off counts about twice the own run's clock-pin energy of a flop
 (*Power of release 2.1 by unit*), which is why its saving (10.19 mW) is
 larger than the own run's 8.30 mW.
