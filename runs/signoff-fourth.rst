@@ -9,10 +9,10 @@ signoff-bist-power checks``, which is the sequence of ``make signoff`` with
 the figures recorded. The final DEF of the clone was byte for byte the one of
 the working build.
 
-The check lines of the run, in the order they finished::
+The check lines of the run, in the order they finished, but for the lock
+check's, which found no locked files beside the clone and compared nothing::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 10 s
