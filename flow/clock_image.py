@@ -9,11 +9,11 @@ import klayout.lay as lay
 DEF_IN = os.environ["DEF_IN"]
 IMAGE_OUT = os.environ["IMAGE_OUT"]
 WIDTH = int(os.environ.get("IMAGE_WIDTH", "1200"))
-# Levels drawn: all, or only the planned cells' nets (root, spines, branches)
+# Levels drawn: all, or only the planned cells' nets (pin, roots, spines, branches, macro feeds)
 PLANNED_ONLY = os.environ.get("IMAGE_PLANNED", "0") == "1"
 
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|slgcp)_")
-PLANNED_NET = re.compile(r"^clk_(root|spine|branch)")
+PLANNED_NET = re.compile(r"^clk_(pin|root|spine|branch|macros)")
 COLOURS = [0xff0000, 0xff8000, 0xe0c000, 0x40c040, 0x00c0c0, 0x4080ff, 0xa040ff, 0xff40c0]
 
 # Read the die, components and nets of the DEF

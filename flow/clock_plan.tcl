@@ -105,16 +105,71 @@ proc centre {places} {
   return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
 
-# Sort the loads of clk into branches
-# A clock gate with more loads than two leaf levels hold roots a branch of its own, hung on a spine
-# beside the branch buffers, so that a closed gate quiets its whole branch and the tree builder does
-# not bury it under leaf buffers. The gate moves to the centre of its loads, where its branch starts.
-# Smaller gates stay in the branch where they stand, so that a DOUT gate shares its bank's branch
-# with the macro beside it.
+# Copy a clock gate whose registers lie in more than one channel or band, one copy for each
+# The compare registers of a macro sit on both sides of its row, and one gate there took a branch of
+# five levels round the macros. A copy takes every input of the gate, so it opens exactly as the gate does.
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set clk_net [get_nets -of_objects [get_ports clk]]
+proc region_of {x y} {
+  set branch [branch_of $x $y]
+  return [expr {[string length $branch] == 2 ? [string index $branch 0] : $branch}]
+}
+set copies 0
+foreach pin [net_loads $clk_net] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_clock_gate]} {
+    continue
+  }
+  set regions [dict create]
+  foreach load [net_loads [output_net $cell]] {
+    dict lappend regions [region_of {*}[pin_place $load]] $load
+  }
+  if {[dict size $regions] < 2} {
+    continue
+  }
+  set by_size [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict values $regions]]
+  set gate [sta::sta_to_db_inst $cell]
+  foreach loads [lrange $by_size 1 end] {
+    if {[llength $loads] < $::env(CTS_COPY_MIN_LOADS)} {
+      continue
+    }
+    set region [region_of {*}[pin_place [lindex $loads 0]]]
+    set name "[$gate getName]_$region"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set gated_net [odb::dbNet_create $block ${name}_clock]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $gated_net
+      } else {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    lassign [centre [lmap load $loads {pin_place $load}]] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr copies
+    puts [format "clock_plan: gate %s copied for %d loads in %s" [$gate getName] [llength $loads] $region]
+  }
+}
+puts "clock_plan: $copies gate copies"
+
+# Sort the loads of clk into gate roots, macro feeds and branches
+# Every clock gate roots a branch of its own, hung on a spine beside the branch buffers, so that a
+# closed gate quiets its whole branch and no gate waits below leaf buffers. The gate moves to the
+# centre of its loads, where its branch starts. The macros of a bank get a feed of their own from the
+# spine, so that their clock leads that of the DOUT registers, which the read path needs.
 set branch_pins [dict create]
 set branch_places [dict create]
+set macro_pins [dict create]
 set macro_places [dict create]
 set gate_roots [dict create]
 foreach pin [net_loads $clk_net] {
@@ -122,38 +177,48 @@ foreach pin [net_loads $clk_net] {
   lassign [pin_place $pin] x y
   if {[get_property $cell is_clock_gate]} {
     set gated [net_loads [output_net $cell]]
-    if {[llength $gated] > $::env(CTS_GATE_ROOT_LOADS)} {
-      lassign [centre [lmap load $gated {pin_place $load}]] x y
-      [sta::sta_to_db_inst $cell] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      dict set gate_roots [get_full_name $cell] [list $pin [branch_of $x $y] $x $y [llength $gated]]
-      continue
-    }
+    lassign [centre [lmap load $gated {pin_place $load}]] x y
+    [sta::sta_to_db_inst $cell] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    dict set gate_roots [get_full_name $cell] [list $pin [branch_of $x $y] $x $y [llength $gated]]
+    continue
   }
   set branch [branch_of $x $y]
+  if {[string match RM_* [get_property $cell ref_name]]} {
+    dict lappend macro_pins $branch $pin
+    dict lappend macro_places $branch [list $x $y]
+    continue
+  }
   dict lappend branch_pins $branch $pin
   dict lappend branch_places $branch [list $x $y]
-  if {[string match RM_* [get_property $cell ref_name]]} {
-    dict lappend macro_places $branch [list $x $y]
-  }
 }
 
-# Put each branch point at its bank's macro clock pins, halfway across the channel, and others at
-# the centre of their loads
-# The DOUT registers sit at the macro pins, so a branch buffer there keeps their clock path and the
-# macros' in common down to the leaf levels.
-set branch_points [dict create]
-dict for {branch places} $branch_places {
-  lassign [centre $places] x y
-  set index [lsearch {A B C D E F} [string index $branch 0]]
-  if {[dict exists $macro_places $branch] && $index >= 0} {
-    set x [lindex [centre [dict get $macro_places $branch]] 0]
-    set y [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2.0}]
+# Cut each branch into pieces along x of at most the branch load count, each with its buffer at the
+# centre of its loads
+# A whole bank of a channel took five levels below its buffer and set the latest arrival of the tree.
+set points [dict create]
+set pieces [dict create]
+dict for {branch pins} $branch_pins {
+  set count [expr {([llength $pins] + $::env(CTS_BRANCH_LOADS) - 1) / $::env(CTS_BRANCH_LOADS)}]
+  set sorted [lsort -real -index 1 [lmap pin $pins place [dict get $branch_places $branch] {list $pin {*}$place}]]
+  set size [expr {([llength $sorted] + $count - 1) / $count}]
+  set piece 0
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set name [expr {$piece ? "${branch}_$piece" : $branch}]
+    set items [lrange $sorted $first [expr {$first + $size - 1}]]
+    dict set pieces $name [lmap item $items {lindex $item 0}]
+    dict set points $name [centre [lmap item $items {lrange $item 1 2}]]
+    incr piece
   }
-  dict set branch_points $branch [list $x $y]
+}
+set branch_pins $pieces
+set branch_points $points
+set macro_points [dict create]
+dict for {branch places} $macro_places {
+  dict set macro_points $branch [centre $places]
 }
 
-# Give each branch and gate root to a spine: one for each channel on each bank gap, and one for each
-# column and for the north band, all driven from the foot of their gaps
+# Give each branch, macro feed and gate root to a spine: one for each channel on each bank gap, and one
+# for each column and for the north band, all driven from the foot of their gaps
 # The bank gaps are the only vertical routes across a macro row below Metal5, so a spine runs from
 # the pin's edge up its gap, and the branches leave it along the channels and bands. The south band
 # hangs on the root.
@@ -174,14 +239,33 @@ proc spine_of {branch x} {
   if {$branch eq "south"} {
     return root
   }
-  if {$branch in {west east north}} {
-    return [nearest_gap $x]_$branch
+  if {[regexp {^(west|east|north)} $branch -> band]} {
+    return [nearest_gap $x]_$band
   }
   return [nearest_gap $x]_[string index $branch 0]
+}
+proc member_point {member} {
+  lassign $member kind name
+  switch $kind {
+    branch { return [dict get $::branch_points $name] }
+    macros { return [dict get $::macro_points $name] }
+    gate { return [lrange [dict get $::gate_roots $name] 2 3] }
+  }
+}
+proc member_pins {member} {
+  lassign $member kind name
+  switch $kind {
+    branch { return [dict get $::branch_pins $name] }
+    macros { return [dict get $::macro_pins $name] }
+    gate { return [list [lindex [dict get $::gate_roots $name] 0]] }
+  }
 }
 set spine_members [dict create]
 dict for {branch point} $branch_points {
   dict lappend spine_members [spine_of $branch [lindex $point 0]] [list branch $branch]
+}
+dict for {branch point} $macro_points {
+  dict lappend spine_members [spine_of $branch [lindex $point 0]] [list macros $branch]
 }
 dict for {gate root} $gate_roots {
   dict lappend spine_members [spine_of [lindex $root 1] [lindex $root 2]] [list gate $gate]
@@ -198,26 +282,24 @@ set root_net [output_net $root]
 set planned_cells [list $root]
 set trunk_nets [list $root_net]
 
-# Insert the spine drivers at the foot of their gaps, splitting a spine that outgrows the fanout limit
+# Insert the spine drivers at the foot of their gaps, each for a few neighbouring members along x
+# A spine runs about a millimetre up its gap, and with eight members on it the far gates of channel A
+# saw the clock 0.2 ns after the near ones.
 set branch_nets {}
+set macro_nets {}
 set gate_nets {}
-set branch_inputs [dict create]
 set spines 0
 dict for {spine members} $spine_members {
-  for {set first 0} {$first < [llength $members]} {incr first $fanout_limit} {
-    set group [lrange $members $first [expr {$first + $fanout_limit - 1}]]
-    set spine_pins {}
-    foreach member $group {
-      lassign $member kind name
-      if {$kind eq "branch"} {
-        lappend spine_pins {*}[dict get $branch_pins $name]
-      } else {
-        lappend spine_pins [lindex [dict get $gate_roots $name] 0]
-      }
-    }
+  set members [lsort -real -command {apply {{a b} {
+    expr {[lindex [member_point $a] 0] < [lindex [member_point $b] 0] ? -1 : 1}}}} $members]
+  set count [expr {([llength $members] + $::env(CTS_SPINE_LOADS) - 1) / $::env(CTS_SPINE_LOADS)}]
+  set size [expr {([llength $members] + $count - 1) / $count}]
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    set group [lrange $members $first [expr {$first + $size - 1}]]
     if {$spine eq "root"} {
       set spine_net $root_net
     } else {
+      set spine_pins [concat {*}[lmap member $group {member_pins $member}]]
       set gap [lindex [split $spine _] 0]
       set driver [insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins $spine_pins \
         -location [list [lindex $bank_gaps $gap] $pin_y] -buffer_name clk_spine_$spine -net_name clk_spine_$spine]
@@ -227,29 +309,55 @@ dict for {spine members} $spine_members {
       incr spines
     }
 
-    # Insert the branch buffers on the spine
+    # Insert the branch buffers and macro feeds on the spine
     foreach member $group {
       lassign $member kind name
       if {$kind eq "gate"} {
         lassign [dict get $gate_roots $name] pin branch x y count
-        set net [output_net [get_cells -of_objects $pin]]
-        lappend gate_nets $net
-        dict set branch_inputs [get_full_name $net] $pin
+        lappend gate_nets [output_net [get_cells -of_objects $pin]]
         puts [format "clock_plan: spine %-8s gate %s roots %d loads at (%.0f, %.0f)" $spine $name $count $x $y]
         continue
       }
-      set buffer [insert_buffer -buffer_cell $::env(CTS_BRANCH_CELL) -load_pins [dict get $branch_pins $name] \
-        -location [dict get $branch_points $name] -buffer_name clk_branch_$name -net_name clk_branch_$name]
+      set prefix [expr {$kind eq "macros" ? "clk_macros" : "clk_branch"}]
+      set buffer [insert_buffer -buffer_cell $::env(CTS_BRANCH_CELL) -load_pins [member_pins $member] \
+        -location [member_point $member] -buffer_name ${prefix}_$name -net_name ${prefix}_$name]
       lappend planned_cells $buffer
-      set net [output_net $buffer]
-      lappend branch_nets $net
-      dict set branch_inputs [get_full_name $net] [get_pins -of_objects $buffer -filter "direction == input"]
-      puts [format "clock_plan: spine %-8s branch %-6s %5d loads at (%.0f, %.0f)" $spine $name \
-        [llength [dict get $branch_pins $name]] {*}[dict get $branch_points $name]]
+      if {$kind eq "macros"} {
+        lappend macro_nets [output_net $buffer]
+      } else {
+        lappend branch_nets [output_net $buffer]
+      }
+      puts [format "clock_plan: spine %-8s %-6s %-6s %5d loads at (%.0f, %.0f)" $spine $kind $name \
+        [llength [member_pins $member]] {*}[member_point $member]]
     }
   }
 }
-puts "clock_plan: root, $spines spine drivers, [llength $branch_nets] branch buffers, [llength $gate_nets] gate roots"
+
+# Split the root's loads, the lowest first, among root buffers at the pin under one pin buffer
+# Each root takes few loads, since its spines run far, and the pin buffer spares the port a load of several roots.
+set loads [lsort -real -command {apply {{a b} {
+  expr {[lindex [pin_place $a] 1] < [lindex [pin_place $b] 1] ? -1 : 1}}}} [net_loads $root_net]]
+set size [expr {max($::env(CTS_ROOT_LOADS), ([llength $loads] + $fanout_limit - 1) / $fanout_limit)}]
+set roots 1
+set clk_db_net [[$block findBTerm clk] getNet]
+for {set first $size} {$first < [llength $loads]} {incr first $size} {
+  set extra [insert_buffer -buffer_cell $::env(CTS_ROOT_CELL) -load_pins [lrange $loads $first [expr {$first + $size - 1}]] \
+    -location [list $pin_x $pin_y] -buffer_name clk_root_$roots -net_name clk_root_$roots]
+  set input [sta::sta_to_db_pin [get_pins -of_objects $extra -filter "direction == input"]]
+  $input disconnect
+  $input connect $clk_db_net
+  lappend planned_cells $extra
+  lappend trunk_nets [output_net $extra]
+  incr roots
+}
+if {$roots > 1} {
+  set pin_buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_CELL) -net $clk_net -location [list $pin_x $pin_y] \
+    -buffer_name clk_pin -net_name clk_pin]
+  lappend planned_cells $pin_buffer
+  lappend trunk_nets [output_net $pin_buffer]
+}
+puts "clock_plan: $roots roots, $spines spine drivers, [llength $branch_nets] branch buffers,\
+  [llength $macro_nets] macro feeds, [llength $gate_nets] gate roots"
 
 # Route the trunk on the upper layers, where the make include names a way to
 if {[info exists ::env(TRUNK_LAYERS)]} {

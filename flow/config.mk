@@ -127,8 +127,18 @@ export CTS_TRUNK_CELL = sg13g2_buf_16
 export CTS_BRANCH_CELL = sg13g2_buf_16
 export CTS_TRUNK_LAYERS = Metal4-Metal5
 export CTS_MIN_CHANNEL = 50
-# A gate with more loads than two leaf levels hold roots a branch of its own on a spine.
-export CTS_GATE_ROOT_LOADS = 64
+# Each root buffer at the pin takes at most four spines, and each spine at most five branches, gates or
+# macro feeds. A branch takes at most 128 registers, three leaf levels of the tree builder.
+export CTS_ROOT_LOADS = 4
+export CTS_SPINE_LOADS = 5
+export CTS_BRANCH_LOADS = 128
+export CTS_BRANCH_LEAF_CELL = sg13g2_buf_4
+# A gate is copied for each further channel or band that holds four or more of its registers.
+export CTS_COPY_MIN_LOADS = 4
+# Branches that end more than 0.12 ns before the latest are delayed to that, 0.04 ns at a time.
+export CTS_BALANCE_SPREAD = 0.12
+export CTS_BALANCE_TOLERANCE = 0.04
+export CTS_BALANCE_CELL = sg13g2_buf_2
 # Insertion delay and skew are reported at every corner of the views, for the chip's trees
 export CLOCK_REPORT_CORNERS = slow typ fast
 
