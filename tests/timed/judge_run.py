@@ -54,7 +54,7 @@ def main():
     parser.add_argument("--check-column")
     parser.add_argument("--instance-column")
     parser.add_argument("--time-unit-ns", type=float)
-    parser.add_argument("--reset-window-ns", type=float, default=7.142)
+    parser.add_argument("--reset-window-ns", type=float, default=14.284)
     parser.add_argument("--excused-checks", nargs="*", default=["$setup", "$hold", "$setuphold"])
     parser.add_argument("--scan-input-match-ns", type=float, default=0.001)
     parser.add_argument("--synchronizer-first", help="regular expression of the first stages of synchronizers")
@@ -76,7 +76,9 @@ def main():
         if args.annotation:
             problems += check_annotation(lines, args.annotation, args.annotation_matched, args.annotation_zero)
 
-        # Excuse setup and hold checks that an asynchronous rst_n assertion starts, within the bound on rst_n paths
+        # Excuse setup and hold checks that an asynchronous rst_n assertion starts: within the bound on rst_n
+        # paths every register is in reset, and what a cleared register changes reaches the others within one
+        # more core period, while they are in reset
         falls = [float(match.group(1)) for match in map(RESET_FELL.match, lines) if match]
         columns = {"time": args.time_column, "check": args.check_column, "instance": args.instance_column}
         try:
