@@ -664,7 +664,9 @@ with the function of 2.1, a planned ``clk`` tree and more clock gating
 the change request before it was filed and are fixed in it. N1 to N5 come
 from a reviewer who had no part in the plan and worked cases through it and
 through the RTL as it was being changed. R11 is a finding of the release
-review of 2.1.
+review of 2.1. T1 to T4 come from a second reviewer with no part in the
+plan, who worked cases through the rebuilt ``clk`` tree (*Planned clk
+tree*) and its reports.
 
 .. list-table::
    :header-rows: 1
@@ -778,9 +780,14 @@ review of 2.1.
        and a crossing into a branch up to 0.28 ns later can miss shift hold
        at the fast corner.
      - high
-     - The whole ``clk`` tree is balanced in one step over all its registers
-       with one skew bound after the trunk and branches are placed, so no
-       branch is balanced alone and no latch is needed between branches.
+     - The whole ``clk`` tree ends in one window: the tree builder builds
+       each branch and gated branch, and a balance step delays every branch
+       that ends more than 0.12 ns before the latest into that window, so
+       the registers of every branch see the clock within 0.18 ns of each
+       other at the slow corner (the builder's one-run tree of the first
+       3.0 layout: 0.22 ns). The branches are balanced against each other,
+       not alone, and a chain that crosses them is timed for hold in shift
+       mode at both corners without a latch.
      - the tree's level report and spread (*Release 3.0*, runs); the scan
        shift check at three skews and the timed shift at both corners
    * - N3
@@ -840,6 +847,58 @@ review of 2.1.
        (clock mean).
      - the clock and new-path reports against the sign-off's figures in
        *Release 3.0* (runs)
+   * - T1
+     - The tree builder builds each branch and gated branch on its own, and
+       the balance step pads the early ones (167 buffers; the south band
+       sits behind nine in series), which is the reading that N2 calls
+       separately balanced. Chain 7 passes from ``w2_address[4]`` of
+       macro 10 into ``core_reset.release_sync.stage[0]`` on the south
+       branch, and the chains still hold 4 lockup latches, as in 2.1.
+     - high
+     - Not fixed in 3.0. The branches are balanced against each other into
+       one window (0.18 ns at slow, 0.10 ns at fast), and every crossing is
+       timed for hold in shift mode at both corners (+0.098 ns at the fast
+       corner). The 16 chains change branch 3,348 times in placement order,
+       so a latch at each change is no fix; stitching each chain branch by
+       branch after the tree, with a latch where it leaves one, stays open
+       for a later layout, and the README lists it.
+     - sign-off slack in shift mode; the scan shift check at three skews and
+       the timed shift at both corners (*Release 3.0*, runs)
+   * - T2
+     - The macro feeds are grouped by the macros' clock pins and the DOUT
+       gates by the centre of their registers, and the middle column lies
+       almost halfway between the two bank gaps, so the feeds of macros 1,
+       4, 7 and 10 and their DOUT gates hang on different spines. The worst
+       path in every mode at speed, macro 4 ``B_DOUT[8]`` to ``dout[8]``
+       (+0.738 ns), shares only the pin buffer and gets 0.02 ns back from
+       pessimism removal.
+     - medium
+     - Not fixed in 3.0: the path meets the goal of +0.60 ns with 0.14 ns to
+       spare. A feed for each macro on the spine of its DOUT gate is the fix
+       for a later layout; the plan states the shared part as it stands.
+     - sign-off slack in every mode; the worst path in *Release 3.0* (runs)
+   * - T3
+     - The plan counted on the tree to win back shift power, but every gate
+       and each of the 18 copies switches its clock pin in every cycle,
+       the balance buffers are ungated, and in shift every gated tree runs:
+       the own run gives 25.32 mW against 2.1's 23.05 mW, and the sign-off's
+       clock power rose from 9.31 to 11.61 mW at full traffic.
+     - medium
+     - Listed: the shift bound stands in ``signoff/pending`` and the missed
+       aim in the README. Dropping copies for a few registers and the
+       smaller leaf buffer below the gates (24.52 mW, but 1.40 ns of
+       arrival) were weighed against the arrival goal.
+     - ``make release-bounds``; the sign-off's power check
+   * - T4
+     - The ``aclk`` tree is matched to ``clk`` on placement estimates and a
+       mix of the corners. Routed, the ``aclk`` registers see the clock
+       0.111 ns after the ``clk`` registers at the slow corner, on top of the
+       100 ps the chip may leave between the pins, and nothing bounds it.
+     - low
+     - Not fixed in 3.0: the paths between the two clocks meet setup and hold
+       in every mode (+2.396 ns on the ``aclk`` paths). The integration notes
+       give the difference at each corner.
+     - sign-off slack; the clock report's ``aclk`` and ``clk`` rows
 
 Adopted rules
 -------------

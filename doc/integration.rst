@@ -113,23 +113,24 @@ registers (mean, least and greatest), measured on the final layout of
 release 3.0 with the flow's extracted parasitics, one corner at a time, each
 register taken halfway between its early and late arrival as the sign-off
 takes it (``make final``, ``build/flow/reports/8_final/clocks.rpt``). The
-``clk`` tree of 3.0 is a planned tree, about 0.2 ns shorter at the slow
+``clk`` tree of 3.0 is a planned tree, about 0.43 ns shorter at the slow
 corner than that of 2.0 and 2.1 (1.77 ns by the same measure), so rebalance
-the chip's tree when 3.0 replaces 2.1. The pins, pin order and outline are
-those of 2.0 and 2.1.
+the chip's tree when 3.0 replaces 2.1. The macros see the clock about
+0.5 ns before the registers, which the read path uses. The pins, pin order
+and outline are those of 2.0 and 2.1.
 
 =========================== ======================= ======================= =======================
 Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
 =========================== ======================= ======================= =======================
-``clk``, 8,986 registers    1.568 (1.474 to 1.692)  1.009 (0.946 to 1.100)  0.690 (0.638 to 0.763)
-``clk``, 12 macros          1.387 (1.317 to 1.446)  0.902 (0.845 to 0.942)  0.627 (0.581 to 0.655)
-``aclk``, 79 registers      1.720 (1.714 to 1.754)  1.069 (1.062 to 1.108)  0.719 (0.713 to 0.736)
-``tck``, 75 registers       0.608 (0.600 to 0.617)  0.377 (0.371 to 0.384)  0.250 (0.244 to 0.255)
+``clk``, 8,986 registers    1.342 (1.247 to 1.427)  0.878 (0.817 to 0.947)  0.609 (0.568 to 0.665)
+``clk``, 12 macros          0.805 (0.745 to 0.891)  0.547 (0.500 to 0.608)  0.395 (0.357 to 0.442)
+``aclk``, 79 registers      1.453 (1.430 to 1.461)  0.904 (0.900 to 0.910)  0.606 (0.600 to 0.610)
+``tck``, 75 registers       0.588 (0.538 to 0.598)  0.370 (0.337 to 0.379)  0.244 (0.222 to 0.258)
 =========================== ======================= ======================= =======================
 
 Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
 pin must stay within 100 ps of the ``clk`` pin, so ``aclk`` follows the
-``clk`` figure. Its registers then see the clock 0.15 ns (slow) to 0.03 ns
+``clk`` figure. Its registers then see the clock 0.11 ns (slow) to 0.00 ns
 (fast) after the ``clk`` registers. The block's own timing covers that
 inside the block, and the AXI budgets, which count from the ``aclk``
 registers, move by the same amount against the chip's AXI registers.

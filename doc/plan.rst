@@ -1466,38 +1466,50 @@ Planned clk tree
 ~~~~~~~~~~~~~~~~
 
 The tree is laid out from the floorplan by a script that finds the macros,
-regions and sinks by query. The root buffer stands at the ``clk`` pin on
-the south edge. A trunk runs along the south band and up the two bank gaps,
-the only vertical routes below Metal5 across a macro row, to branch points
-for the west column, channel B, channel A, the east column and the north
-band, and the south band takes its branch at the root. Each branch point
-drives the leaf tree of its region, built by the tree builder below the
-branch net with leaf clusters of at most 8 sinks (the library's fanout
-limit) and buffers chosen by slew. A clock gate stands at the root of its
-gated branch, so that a closed gate quiets every buffer below it.
+regions and sinks by query. A pin buffer and seven root buffers stand at
+the ``clk`` pin on the south edge, each root taking at most four spines.
+The spine drivers stand at the foot of the two bank gaps, the only
+vertical routes below Metal5 across a macro row, and each drives at most
+five members along the channel or band above it: branch buffers, macro
+feeds and clock gates. The south band takes its branch at a root.
 
-Gates with more than 64 loads (the map, active, delay line and BIST engine
-gates) are moved to the centre of their loads and hung on the spines as the
-roots of their branches; smaller gates stay in the branch where they stand.
-The builder's estimates take the technology LEF's via resistance, which the
-final extraction and the sign-off take, so that the branches it balances
-stay balanced once routed. A macro's clock pins and its DOUT gate hang on
-the branch of their bank, the macro pins about one level above the DOUT
-registers, so that the read
-path's clock is shared down to that branch and the macro launches a little
-before its DOUT registers capture. The part that they do not share, which
-takes the 5% derate, is the DOUT gate and its leaf buffer. The macro then
-also takes its clock ahead of the W2 and read address registers that launch
-into it, which is hold margin at the SRAM inputs, where most hold cells of
-2.1 stand. The whole ``clk`` tree is balanced in one step over all its
-registers with one skew bound, after the trunk and branches are placed, so
-it is one balanced tree: no branch is balanced on its own and padded to the
-others, a chain that passes from one branch to another needs no lockup
-latch, and latches stay where a chain passes between ``clk``, ``aclk`` and
-``tck``. The
-``aclk`` tree is matched to the ``clk`` tree as before (AR8), with fewer
-delay cells because ``clk`` arrives earlier. *Release 3.0* (runs) draws the
-planned tree beside the built one.
+Every clock gate roots a branch of its own. It is moved to the centre of
+its registers and hung on a spine, so that a closed gate quiets every
+buffer below it and no gate waits below leaf buffers. A gate whose
+registers lie in more than one channel or band is copied for each further
+region with four or more of them, the copy taking every input of the gate,
+so that no gated branch crosses a macro row (the compare registers of a
+macro sit on both sides of its row). The registers that no gate drives are
+cut along x into branches of at most 128, each with its buffer at the centre
+of its registers. The two macros of a bank take their four clock pins each
+from a macro feed of their own on the spine.
+
+The tree builder then builds the trees below the gates, and below the
+branch buffers with the smaller leaf buffer and no inverters, since those
+branches clock in every cycle. Leaf clusters hold at most 8 sinks (the
+library's fanout limit). Given these nets alone, the builder keeps the
+root, spines and macro feeds as laid out. It balances each net's tree on
+its own, so a last step delays each branch or gate that ends more than
+0.12 ns before the latest one, by buffers at its input, until it is within
+that window. The whole ``clk`` tree thus ends in one window (0.18 ns from
+the earliest to the latest register, against 0.22 ns for the tree that the
+builder balanced in one run). A chain that passes from one branch to
+another is timed for hold in shift mode at both corners and has no lockup
+latch there, which T1 of *Design review of tsf_slice* keeps open, and
+latches stay where a chain passes between ``clk``, ``aclk`` and ``tck``. The builder's estimates take the technology LEF's
+via resistance, which the final extraction and the sign-off take.
+
+The macros see the clock at the spine's level, about 0.5 ns before their
+DOUT registers, which stand behind the DOUT gates. The read path thus gains
+that time, more than the 5% derate costs it on the part of the clock path
+that the two do not share. A feed goes to the spine of its macros' clock
+pins and a DOUT gate to that of its registers, so in the middle column,
+which lies halfway between the two gaps, the two share no spine (T2 of
+*Design review of tsf_slice*). The macro also takes its
+clock well ahead of the W2 and read address registers that launch into it,
+which is hold margin at the SRAM inputs, where most hold cells of 2.1
+stand. The ``aclk`` tree is matched to the ``clk`` tree as before (AR8).
+*Release 3.0* (runs) draws the planned tree beside the built one.
 
 Power sizing after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,6 +53,9 @@ One builder run (trial)     (trial)     final           +0.421   0.000    0.000 
 Gates by 16 slots (trial)   (trial)     sign-off timing +0.611   0.000    +0.061   n/a       0     2,084,568
 3.0, first whole run        ``0b58d52`` crossings fail  +0.630   0.000    +0.090   6         0     2,098,097
 3.0, second whole run       ``fb3dd9d`` SIGNOFF OPEN    +0.630   0.000    +0.090   6         0     2,098,097
+Spines of 3 members (trial) (trial)     route stopped   n/a      n/a      n/a      12        n/a   n/a
+All gates on spines (trial) (trial)     final           +0.727   0.000    +0.085   n/a       0     n/a
+3.0, rebuilt tree, run      ``3eaa436`` SIGNOFF PASS    +0.738   0.000    +0.098   6         0     2,103,402
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
