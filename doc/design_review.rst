@@ -874,8 +874,11 @@ tree*) and its reports.
        pessimism removal.
      - medium
      - Not fixed in 3.0: the path meets the goal of +0.60 ns with 0.14 ns to
-       spare. A feed for each macro on the spine of its DOUT gate is the fix
-       for a later layout; the plan states the shared part as it stands.
+       spare. A trial with a feed for each macro on the spine of its DOUT
+       gate gave +0.829 ns by the project's report, but moved the spine
+       groups so that the registers spread 0.244 ns (the bound is 0.252 ns)
+       at a mean of 1.357 ns, so it was not taken. The plan states the
+       shared part as it stands.
      - sign-off slack in every mode; the worst path in *Release 3.0* (runs)
    * - T3
      - The plan counted on the tree to win back shift power, but every gate

@@ -237,7 +237,9 @@ at the centre of their members put the far loads on the root net and gave
 the project's own left the weak gate driving spread-out loads, up to
 3.06 ns; the smaller leaf buffer below the gates as well gave 1.401 ns
 routed for 0.8 mW less scan shift power; only the 2- to 8-drive buffers
-gave 1.435 ns.
+gave 1.435 ns. After the whole run, a feed for each macro on the spine of
+its DOUT gate (T2 of *Design review of tsf_slice*) gave +0.829 ns of setup
+routed, but a spread of 0.244 ns at a mean of 1.357 ns, and was not taken.
 
 Timing
 ------
