@@ -27,8 +27,9 @@ BOUNDS_RUN = python3 tests/bounds/bounds.py --bist-report $(BOUNDS_BIST_REPORT) 
 
 .PHONY: release-bounds release-bounds-cases
 
-# Hold the build's reports to the bounds
-release-bounds:
+# Hold the build's reports to the bounds, making first those that the layout's rules make
+# A clean checkout's make signoff reached this step without the floorplan check of the scan netlist.
+release-bounds: $(BOUNDS_SCAN_CHECK) $(BOUNDS_PLACED_CHECK) $(BOUNDS_CLOCK_REPORT)
 	@echo "== release bounds"
 	$(BOUNDS_RUN) --shift-ir $(BOUNDS_SHIFT_IR) --clock-report $(BOUNDS_CLOCK_REPORT)
 
