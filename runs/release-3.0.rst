@@ -17,8 +17,10 @@ of 3.0 below come from that layout in the working build: its whole sign-off
 run with ``--record`` (``signoff run signoff/tsf_slice.toml``), the
 sign-off's BIST run (``make signoff-bist-power``), ``make checks`` and
 ``make release-bounds`` at ``abf02c2``. The first layout's figures stand
-beside them where they differ. No clean-checkout run of 3.0 has been made,
-and the scan shift bound is still missed, so 3.0 is not released.
+beside them where they differ. A clean-checkout ``make signoff`` at
+``e51cbb9`` reproduced the layout byte for byte and SIGNOFF PASS, and
+stopped at the scan shift bound (*Clean-checkout run*), so 3.0 is not
+released.
 
 Sign-off
 --------
@@ -371,6 +373,32 @@ them on the scan connection. The map now follows a flop's output through
 buffers and delay cells and counts it idle when they end on scan inputs
 alone. A map that lists a spare in service as free still fails.
 
+Clean-checkout run
+------------------
+
+A fresh clone of ``e51cbb9`` with an empty build folder ran ``make
+signoff`` for 58 minutes. It rebuilt the layout from synthesis, and the
+final DEF and netlist were byte for byte those of the working build. Then::
+
+   PASS  drc          3 of 3 items passed, 2437 s
+   PASS  goals        19 of 19 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tsf_slice: 31 passed; not applicable: rebuilt, levels, faults
+   figures: power_mw=73.089                      (the sign-off's BIST run)
+   bounds: FAIL scan shift power by own run 25.320 mW, at most 23.05 mW
+   bounds: FAIL scan netlist utilization (%): build/flow/3_pdn.check: missing
+   make: *** [Makefile:108: signoff] Error 2
+
+Every project check of ``make checks`` passed with its bad inputs failing.
+The release bounds read the floorplan check of the scan netlist, which no
+earlier step of ``make signoff`` makes, so a clean build lacked it; the
+bounds now make the checks and the clock report that they read
+(``21a86c3``), and in the same clone they then failed on the shift power
+alone. The steps after the bounds ran in that clone by hand: the bounds'
+bad inputs failed, and the trial re-strap to revision 6 passed its 7 checks
+(DRC in 2216 s) with the copy holding an added buffer failing the frozen
+check. Every figure of the README's table matched this run.
+
 What failed or was not checked
 ------------------------------
 
@@ -388,9 +416,11 @@ What failed or was not checked
   latch (N2, and T1 of the second review of the tree, which counts this a
   fault against the requirement). Shift hold is met at both corners by the
   sign-off and by the timed shift runs; no run skews a single branch.
-* The release bars were not run: with an open item they cannot pass.
-* No clean-checkout ``make signoff`` of 3.0 has run, so 3.0 has no release
-  commit.
+* The clean-checkout ``make signoff`` stops at the scan shift bound, so
+  3.0 has no release commit.
+* The release bars (``make release-main``) were started in the clean clone
+  after the re-strap and had not ended when this record was written; they
+  are not counted.
 * The savings by measure are differences of the own run's units between 2.1
   and 3.0, not runs with one measure at a time.
 * No run drives the test-mode window with the gates held open (SCAN_CTRL
