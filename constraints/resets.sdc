@@ -9,7 +9,8 @@ set_input_delay 0.0 -clock reset_pins [get_ports {rst_n aresetn}]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound aresetn the same way, because it clears the AXI handshake outputs directly and reaches the rest of the slave
-# only through a synchronizer
+# Bound aresetn the same way, because it reaches only the bus reset synchronizer in service, and the bus state of
+# the AXI slave through the bypass in scan test. The synchronizer's output clears and releases that state and is
+# timed against aclk like any other path from clk to aclk.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]

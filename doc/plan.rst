@@ -270,10 +270,11 @@ all paths between ``clk`` and ``aclk``, in all modes, on top of the 210 ps
 setup and 50 ps hold uncertainty of each clock.
 
 The AXI slave hands each access to the register file as a set of ``aclk``
-registers that stay stable until the access is answered, with a toggle that
-marks a new access. The register file copies them into ``clk`` registers
-beside the toggle, decodes the access from the copies, and turns the toggle
-into a pulse of one ``clk`` cycle, so that an access acts once. Read data and
+registers that stay stable until the access is answered, with a write toggle
+and a read toggle that mark a new access. The register file copies them into
+``clk`` registers beside the toggles, decodes the access from the copies, and
+turns a toggle into a pulse of one ``clk`` cycle, so that an access acts
+once. Read data and
 the completion go back the same way, four ``clk`` cycles after the access
 (see *Lookup and read-back*).
 
@@ -322,26 +323,47 @@ after it. In summary:
 synchronizer is bypassed and the pin resets the core directly, so that the
 tester controls reset in scan.
 
-An asynchronous clear must not reach a register whose value is sampled by
-the other clock of the ``clk``/``aclk`` pair, because reset-tree skew could
-then present a request with its valid bit set and its address half cleared.
-The hand-off registers, and all flops that feed a ``clk``/``aclk`` crossing,
-are therefore cleared synchronously by a reset that is synchronized both on
-assertion and on release. Only the registers behind the AXI handshake
-outputs (the three ready offers, ``axi_bvalid`` and ``axi_rvalid``) and
-``bus_live`` are cleared directly by ``aresetn``. The synchronized reset
-reaches the hand-off registers at the second ``aclk`` edge after ``aresetn``
-falls, at least two ``aclk`` cycles after the last edge that can accept a
-write. A write accepted in full before the reset must be taken by the register
-file within that time, because the interface requires it to be applied. The
-BIST results clear so that done falls before the result bits change.
+An asynchronous clear must never change the data or the enable of a
+register that it does not clear itself, because such a register can then
+load a mix of old and new values at the edge next to the reset. The resets
+are therefore laid out by domain.
 
-``bus_live`` rises at the first ``aclk`` edge after ``aresetn`` is released,
-and ``axi_bvalid`` and ``axi_rvalid`` can rise only while it is high. After a
-pulse of ``aresetn`` across a single ``aclk`` edge, the hand-off clear has not
-yet seen the reset at the first edge after the release, and the answer of the
-dropped access can still arrive there. ``bus_live`` keeps that answer off the
-bus.
+``aresetn`` is asserted asynchronously and released through a second
+``tsf_reset_sync``, ``bus_reset``, of two ``clk`` flops. Its output clears
+the bus state of the slave at once: the three ready offers, the halves held
+of a write, the busy flag, ``axi_bvalid``, ``axi_rvalid`` and the response
+registers. Every pulse of ``aresetn``, however short, therefore resets that
+state, which leaves reset at one ``aclk`` edge, since the output is timed
+against ``aclk`` for recovery and removal. Two ``clk`` flops take one
+``aclk`` cycle, so the slave offers ready at the second ``aclk`` edge after
+the release and takes an access at the third, as with a release in step with
+``aclk``.
+
+The slave hands an access to the core through registers that ``aresetn``
+does not clear, because a write accepted in full before the reset must still
+be applied. There is a write toggle and a read toggle, and the address, data
+and strobes of each part. A data register loads from the pins while its part
+is not frozen, and freezes from the edge that accepts its part until the core
+has answered. The freeze flags and the toggles are single flops that sample
+the bus state, which the reset may clear inside their setup window. Each
+settles either way without breaking an access, because a data register's
+enable comes from a freeze flag's output, which changes only at edges, and a
+toggle that flips hands over parts that were frozen before or load from the
+pins at the same edge. An access that the reset meets is therefore applied
+whole or dropped whole. The core echoes both toggles with its answer, and
+the slave finishes an access once both echoes match, so the answer of an
+access that a bus reset left in flight can never finish a later one. The
+toggles, the core's copies of them and the answer registers are cleared
+synchronously while the core is in reset, through ``core_ready``, a
+``tsf_sync`` of two ``clk`` flops that samples the core's synchronized reset.
+
+In the core, the answer steps of the register file have no asynchronous
+clear, so that the answer toggles, data and error always load together. The
+copy of the read value loads at an odd ``clk`` edge after the accepting
+``aclk`` edge. A core reset inside that edge's setup window can leave it
+holding a mix of old and cleared bits, but ``core_ready`` is then low at the
+``aclk`` edge that takes the answer, and the slave ends the read with
+``SLVERR``.
 
 The three AXI ready outputs are also gated by ``bus_core_sync``, a
 ``tsf_sync`` of two ``aclk`` flops that samples ``rst_n`` without a clear of
@@ -472,7 +494,11 @@ A run takes 3,072 cycles plus a few idle cycles between elements, about
 memory, so traffic is held by two signals of the engine. ``write_hold`` stops
 the write valid at W1 for the run only. ``traffic_hold`` sends every lookup as
 unequipped, so that every egress slot carries the idle byte, from the start of
-the run until the second frame boundary after its end. Ingress writes resume
+the run until the second frame boundary after its end. The frame boundary
+marks the first lookup stage's last slot, while the hold acts at the second
+stage, so each map keeps a copy of ``traffic_hold`` beside its first stage
+and holds the second stage one cycle longer. The hold therefore ends with a
+whole egress frame, slot ``SLOTS`` - 1 included. Ingress writes resume
 when the run ends, so the first egress frame after the hold reads a page that
 was written with traffic in the frame before, not one that holds BIST data.
 
@@ -1444,7 +1470,7 @@ held copies of an access, the map write fields and the read-back stages
 stay on the free clock, because each loads in a cycle of its own after the
 access (edges 1 to 5 of an AXI read of a map), and one gate per group on
 the access would clock only the first. The request sample and last flags
-and the answer toggle stay free, so the hand-off from ``aclk`` takes the
+and the answer toggles stay free, so the hand-off from ``aclk`` takes the
 same cycles.
 
 Rules for every new gate

@@ -46,6 +46,7 @@ module tsf_connection_map #(
   logic [GROUPS-1:0][ENTRY_BITS-1:0]  group_entry;
   logic [GROUPS-1:0][ENTRY_BITS-1:0]  group_read;
   logic [GROUP_BITS-1:0]              lookup_group;
+  logic                               lookup_hold;
   logic                               group_first;
   logic [ENTRY_BITS-1:0]              lookup_entry;
   logic                               lookup_in_range;
@@ -223,14 +224,18 @@ module tsf_connection_map #(
     end
   end
 
-  // Keep the group and the first-slot mark with the first lookup stage
+  // Keep the group, the first-slot mark and the traffic hold with the first lookup stage. The hold
+  // ends at a frame boundary, which marks the first stage's last slot, so the second stage takes it
+  // one cycle later and the last slot of the held frame stays idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_group <= '0;
       group_first <= 1'b0;
+      lookup_hold <= 1'b0;
     end else begin
       lookup_group <= index_group;
       group_first <= (index_group == '0) & (index_low[0] == '0);
+      lookup_hold <= traffic_hold;
     end
   end
 
@@ -246,7 +251,7 @@ module tsf_connection_map #(
       lookup_slot <= '0;
       lookup_first <= 1'b0;
     end else begin
-      lookup_equipped <= ~lookup_entry[ENTRY_BITS-1] & lookup_in_range & ~traffic_hold;
+      lookup_equipped <= ~lookup_entry[ENTRY_BITS-1] & lookup_in_range & ~traffic_hold & ~lookup_hold;
       lookup_port <= lookup_entry[SLOT_BITS +: 4];
       lookup_slot <= lookup_entry[SLOT_BITS-1:0];
       lookup_first <= group_first;

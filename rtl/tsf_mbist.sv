@@ -366,23 +366,31 @@ module tsf_mbist (
     end
   end
 
-  // Publish the result, dropping done one cycle before the data clears on core reset
+  // Publish done with the engine's clear. A core reset inside the setup window of the edge that ends a
+  // run can leave the result bits mixed, and done then clears with the engine, so no mixed result is shown
+  // as done. The result bits clear at the first edge that finds core_ready low, after done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+    end else if (!core_ready | start) begin
+      bist_done <= 1'b0;
+    end else if (finish) begin
+      bist_done <= 1'b1;
+    end
+  end
+
+  // Publish the result
   always_ff @(posedge clk) begin
     if (!core_ready) begin
       bist_busy <= 1'b0;
-      bist_done <= 1'b0;
-      if (!bist_done) begin
-        bist_pass <= 1'b0;
-        bist_fail <= '0;
-      end
+      bist_pass <= 1'b0;
+      bist_fail <= '0;
     end else if (start) begin
       bist_busy <= 1'b1;
-      bist_done <= 1'b0;
       bist_pass <= 1'b0;
       bist_fail <= '0;
     end else if (finish) begin
       bist_busy <= 1'b0;
-      bist_done <= 1'b1;
       bist_pass <= ~|cmp_fail;
       bist_fail <= cmp_fail;
     end

@@ -11,15 +11,16 @@ module tsf_registers #(
   // verilator lint_on SYNCASYNCNET
   input  logic                  test_enable,
   output logic                  core_ready,
-  input  logic                  bus_ready,
-  input  logic                  request_toggle,
-  input  logic                  request_write,
-  input  logic [9:0]            request_address,
+  input  logic                  write_toggle,
+  input  logic                  read_toggle,
+  input  logic [9:0]            write_address,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0]           request_data,
-  input  logic [3:0]            request_strobe,
+  input  logic [31:0]           write_data,
+  input  logic [3:0]            write_strobe,
   // verilator lint_on UNUSEDSIGNAL
-  output logic                  answer_toggle,
+  input  logic [9:0]            read_address,
+  output logic                  answer_write_toggle,
+  output logic                  answer_read_toggle,
   output logic                  answer_error,
   output logic [31:0]           answer_data,
   output logic                  map_wr,
@@ -60,8 +61,12 @@ module tsf_registers #(
   localparam logic [9:0] ADDRESS_FORCE_IDLE   = 10'h00A;
 
   logic                  handoff_clear;
-  logic                  request_sample;
-  logic                  request_last;
+  logic                  write_sample;
+  logic                  write_last;
+  logic                  read_sample;
+  logic                  read_last;
+  logic                  new_write;
+  logic                  new_read;
   logic                  access;
   logic [9:0]            held_address;
   logic                  held_write;
@@ -104,37 +109,48 @@ module tsf_registers #(
     .q     (core_ready)
   );
 
-  // Clear the hand-off while either side is in reset
-  assign handoff_clear = ~core_ready | ~bus_ready;
+  // Clear the hand-off while the core is in reset. The bus reset leaves it alone, because the slave
+  // hands over only accesses that it has accepted, and the core finishes them.
+  assign handoff_clear = ~core_ready;
 
-  // Sample the bus request toggle, a timed path from aclk
+  // Sample the bus request toggles, timed paths from aclk
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
-      request_sample <= 1'b0;
-      request_last <= 1'b0;
+      write_sample <= 1'b0;
+      write_last <= 1'b0;
+      read_sample <= 1'b0;
+      read_last <= 1'b0;
     end else begin
-      request_sample <= request_toggle;
-      request_last <= request_sample;
+      write_sample <= write_toggle;
+      write_last <= write_sample;
+      read_sample <= read_toggle;
+      read_last <= read_sample;
     end
   end
 
-  // Copy the held access into clk beside the toggle, so that decoding starts from clk registers
+  // Copy a new access into clk beside its toggle, so that decoding starts from clk registers
+  assign new_write = write_toggle ^ write_sample;
+  assign new_read = read_toggle ^ read_sample;
+
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
       held_address <= '0;
       held_write <= 1'b0;
       held_data <= '0;
       held_strobe <= '0;
-    end else begin
-      held_address <= request_address;
-      held_write <= request_write;
-      held_data <= request_data;
-      held_strobe <= request_strobe;
+    end else if (new_write) begin
+      held_address <= write_address;
+      held_write <= 1'b1;
+      held_data <= write_data;
+      held_strobe <= write_strobe;
+    end else if (new_read) begin
+      held_address <= read_address;
+      held_write <= 1'b0;
     end
   end
 
   // Turn each toggle into one access cycle
-  assign access = request_sample ^ request_last;
+  assign access = (write_sample ^ write_last) | (read_sample ^ read_last);
 
   // Decode the held address
   assign map_window = (held_address[9:8] == 2'b01) | (held_address[9:8] == 2'b10);
@@ -246,21 +262,21 @@ module tsf_registers #(
       map_wr_lanes <= '0;
     end else begin
       map_wr <= write_access & shadow_window & (|held_strobe[2:0]);
-      map_wr_egress <= request_address[7:6];
-      map_wr_slot <= request_address[SLOT_BITS-1:0];
-      map_wr_entry <= {request_data[16], request_data[11:8], request_data[SLOT_BITS-1:0]};
-      map_wr_lanes <= request_strobe[2:0];
+      map_wr_egress <= write_address[7:6];
+      map_wr_slot <= write_address[SLOT_BITS-1:0];
+      map_wr_entry <= {write_data[16], write_data[11:8], write_data[SLOT_BITS-1:0]};
+      map_wr_lanes <= write_strobe[2:0];
     end
   end
 
-  // Point the map read-back at the bus side's address, in step with the held copy
+  // Point the map read-back at the bus side's read address, in step with the held copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_rd_slot <= '0;
       map_rd_active <= 1'b0;
     end else begin
-      map_rd_slot <= request_address[SLOT_BITS-1:0];
-      map_rd_active <= (request_address[9:8] == 2'b10);
+      map_rd_slot <= read_address[SLOT_BITS-1:0];
+      map_rd_active <= (read_address[9:8] == 2'b10);
     end
   end
 
@@ -300,16 +316,13 @@ module tsf_registers #(
     end
   end
 
-  // Answer four cycles after the access, and drop an answer in flight when the hand-off clears. map_rd_slot follows the held address from the cycle
-  // before the access, so the map read-back may take three register stages across the die,
-  // and the read value gets a register of its own before the answer.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reply_wait <= 1'b0;
-      reply_settle <= 1'b0;
-      reply_capture <= 1'b0;
-      reply <= 1'b0;
-    end else if (handoff_clear) begin
+  // Answer four cycles after the access, and drop an answer in flight when the hand-off clears.
+  // map_rd_slot follows the held address from the cycle before the access, so the map read-back
+  // may take three register stages across the die, and the read value gets a register of its own
+  // before the answer. The steps have no asynchronous clear, so that the answer registers never
+  // see them change between clk edges.
+  always_ff @(posedge clk) begin
+    if (handoff_clear) begin
       reply_wait <= 1'b0;
       reply_settle <= 1'b0;
       reply_capture <= 1'b0;
@@ -337,7 +350,10 @@ module tsf_registers #(
     .gated_clk   (answer_clk)
   );
 
-  // Hold the read value one cycle ahead of the answer
+  // Hold the read value one cycle ahead of the answer. It loads at an odd clk edge after the
+  // accepting aclk edge, so when the core reset clears a register inside that edge's setup window
+  // and this copy takes a mixed value, core_ready falls by the next aclk edge after the answer and
+  // the slave ends the read with SLVERR.
   always_ff @(posedge read_clk) begin
     if (handoff_clear) begin
       read_held <= '0;
@@ -346,13 +362,15 @@ module tsf_registers #(
     end
   end
 
-  // Hand the answer to the bus side, cleared with the hand-off.
-  // The toggle stays on the free clock, beside the request sampling.
+  // Echo the request toggles to the bus side, cleared with the hand-off.
+  // The toggles stay on the free clock, beside the request sampling.
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
-      answer_toggle <= 1'b0;
+      answer_write_toggle <= 1'b0;
+      answer_read_toggle <= 1'b0;
     end else if (reply) begin
-      answer_toggle <= request_last;
+      answer_write_toggle <= write_last;
+      answer_read_toggle <= read_last;
     end
   end
 

@@ -101,15 +101,14 @@ reason = "scan test bypasses the reset synchronizer, so the tester drives every 
 [[crossing]]
 scheme = "reset"
 from = ["aresetn"]
-to = ["axi_slave.bus_reset_sync.*"]
-reason = "the bus reset reaches the hand-off registers of the slave only through a tsf_sync of two aclk flops"
+modes = ["func", "bist", "tap"]
+reason = "asserted at once and released through the two clk flops of tsf_reset_sync, whose output clears the bus state of the AXI slave and is timed against aclk"
 
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
-to = ["axi_slave.address_offered", "axi_slave.data_offered", "axi_slave.read_offered", "axi_slave.axi_bvalid",
-      "axi_slave.axi_rvalid", "axi_slave.bus_live", "spare_axi_slave_2_flop_0"]
-reason = "the handshake registers and bus_live clear at once, as the interface asks; AXI4-Lite releases ARESETn on a rising edge of ACLK. The spare flop beside axi_rvalid takes that register's reset, as every spare flop takes its anchor's"
+modes = ["shift", "capture"]
+reason = "scan test bypasses the bus reset synchronizer, so the tester drives the clear of the AXI slave's bus state from the pin between clock pulses"
 
 # Scan is stitched after global placement
 [[inserted]]
