@@ -169,6 +169,8 @@ export DETAIL_ROUTE_TIME_LIMIT = 2700
 # corner's +0.60 ns with room for the extraction's difference from the sign-off's.
 export SIZING_RECOVER_PERCENT = 100
 export SIZING_SETUP_MARGIN = 0.75
+# Paths that the new routes of the sized nets leave below this slack at the slow corner are repaired
+export SIZING_MEND_MARGIN = 0.70
 
 # Power and IR drop of the workloads, at the typical corner
 # The grid must hold every rail within IR_LIMIT_PCT at POWER_SCALE times each workload.

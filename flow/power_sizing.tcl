@@ -115,4 +115,23 @@ check_antennas -report_file $report_dir/antenna_sized.rpt
 read_corner_parasitics $report_dir/sized.spef
 report_slack "sized and routed"
 
+# Mend setup on the new routes, which can be longer than the ones that the sizing timed. The router's
+# repair times the nominal extraction, so its margin adds the allowance for the slow corner's 12% of
+# capacitance to the slow corner's margin.
+source tools/sizing_mend.tcl
+mend_setup [expr {$::env(SIZING_MEND_MARGIN) + $::env(ROUTED_SETUP_MARGIN)}] $report_dir
+set violations 0
+if {[file exists $report_dir/mended_drc.rpt]} {
+  set channel [open $report_dir/mended_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "power_sizing: mended, the router leaves $violations violations"
+if {$violations > 0} {
+  error "power_sizing: $violations routing violations, see $report_dir/mended_drc.rpt"
+}
+check_antennas -report_file $report_dir/antenna_mended.rpt
+read_corner_parasitics $report_dir/mended.spef
+report_slack "mended"
+
 write_db $::env(DB_OUT)
