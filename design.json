@@ -49,12 +49,12 @@
       "+test=changeover +seed=2",
       "+test=boundary +seed=3",
       "+test=skew +seed=4",
-      "+test=reset_core,reset_axi +seed=5",
+      "+test=reset_core,reset_axi,aresetn_pulse +seed=5",
       "+test=reset_tap +seed=7",
       "+test=tap +seed=8",
       "+test=bist +seed=9",
       "+test=bist_fault +seed=10 +sram_fault=macro[7] +sram_fault_addr=180 +fault_macro=7 +sram_pin_fault=macro[2] +pin_fault_macro=2",
-      "+test=bist_reset +seed=11",
+      "+test=bist_reset,bist_egress +seed=11",
       "+test=axi +seed=12",
       "+test=force_idle +seed=13"
     ]

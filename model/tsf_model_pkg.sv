@@ -54,7 +54,8 @@ package tsf_model_pkg;
     BIST_OFF,
     BIST_START,
     BIST_HOLD,
-    BIST_TAIL
+    BIST_TAIL,
+    BIST_END
   } bist_phase_t;
 
   typedef enum int {
@@ -98,6 +99,24 @@ package tsf_model_pkg;
     longint start;
     longint stop;
   } hold_window_t;
+
+  // Egress frames after a run that ended in a window of counter cycles. A frame that starts before the second
+  // boundary after the window's start is held, the frame that starts at the second boundary after the window's
+  // end carries traffic, and each frame between is held or carries traffic whole, as its first bytes show.
+  typedef enum int {
+    FRAME_OPEN,
+    FRAME_HELD,
+    FRAME_TRAFFIC
+  } end_frame_t;
+
+  typedef struct {
+    longint first;
+    longint last;
+    longint released;
+    int     held_frames;
+    int     open_frames;
+    longint data_bytes;
+  } bist_end_t;
 
   typedef struct {
     logic [11:0] addr;
@@ -287,6 +306,14 @@ package tsf_model_pkg;
     hold_window_t holds[$];
     read_check_t  reads[$];
 
+    // frames after the end of a run, for the run of the last item
+    bist_end_t    ends[$];
+    end_frame_t   end_frame;
+    int           end_after_first;
+    int           end_after_last;
+    bit           end_released;
+    bit           end_counting;
+
     // ports forced to idle bytes, as the egress byte of the cycle being checked sees them
     force_change_t force_changes[$];
     logic [3:0]    forced;
@@ -326,6 +353,11 @@ package tsf_model_pkg;
       release_time = -1;
       memory_spoilt = 0;
       forced = '0;
+      end_frame = FRAME_HELD;
+      end_after_first = 0;
+      end_after_last = 0;
+      end_released = 0;
+      end_counting = 0;
       for (int e = 0; e < EGRESS; e++) port_bytes[e] = 0;
       for (int i = 0; i < HISTORY; i++) begin
         in_data[i] = '0;
@@ -552,6 +584,23 @@ package tsf_model_pkg;
       bist_changes.push_back(item);
     endfunction
 
+    // The run ended after counter cycle first and by counter cycle last
+    function void bist_end(longint first, longint last);
+      bist_end_t item;
+      item.first = first;
+      item.last = last;
+      item.released = -1;
+      item.held_frames = 0;
+      item.open_frames = 0;
+      item.data_bytes = 0;
+      ends.push_back(item);
+      end_frame = FRAME_HELD;
+      end_after_first = 0;
+      end_after_last = 0;
+      end_released = 0;
+      bist_phase(first + EGRESS_DELAY, BIST_END);
+    endfunction
+
     // Memory enables held low from start to stop: writes do not happen, reads give stale words
     function void memory_hold(longint start, longint stop);
       hold_window_t item;
@@ -719,6 +768,13 @@ package tsf_model_pkg;
       return bist_changes[index].phase;
     endfunction
 
+    // Ingress writes go on again at the end of a run
+    function bit writes_held(longint cycle);
+      bist_phase_t phase;
+      phase = bist_at(cycle);
+      return phase != BIST_OFF && phase != BIST_END;
+    endfunction
+
     function int idle_index(longint cycle);
       int found;
       found = -1;
@@ -795,6 +851,9 @@ package tsf_model_pkg;
       int          data_bytes;
       int          source_of[EGRESS];
       bit          flushed;
+      bit          held_fits;
+      bit          traffic_fits;
+      bit          after_run[EGRESS];
 
       now = n;
       m = n + EGRESS_DELAY;
@@ -867,6 +926,25 @@ package tsf_model_pkg;
           end
         end
 
+        // frames after the end of a run, held or released whole
+        if (boundary && phase_known) begin
+          end_counting = 0;
+          if (bist_at(m) == BIST_END) begin
+            if (n > ends[$].first) end_after_first++;
+            if (n > ends[$].last) end_after_last++;
+            if (end_released || end_after_last >= 2) end_frame = FRAME_TRAFFIC;
+            else if (end_after_first >= 2) end_frame = FRAME_OPEN;
+            else end_frame = FRAME_HELD;
+            if (end_frame == FRAME_HELD) ends[$].held_frames++;
+            if (end_frame == FRAME_OPEN) ends[$].open_frames++;
+            if (end_frame == FRAME_TRAFFIC && !end_released) begin
+              end_released = 1;
+              end_counting = 1;
+              ends[$].released = n;
+            end
+          end
+        end
+
         // offsets from the pulses in the window after a reference
         if (at_reference) begin
           for (int p = 0; p < PORTS; p++) begin
@@ -900,13 +978,13 @@ package tsf_model_pkg;
         end
 
         // memory write of this counter cycle, nine cycles later in the slice
-        write_spoilt = (bist_at(n + 7) != BIST_OFF) || (bist_at(n + 11) != BIST_OFF);
+        write_spoilt = writes_held(n + 7) || writes_held(n + 11);
         phase = bist_at(n + 9);
         if (phase == BIST_HOLD && !memory_spoilt) begin
           forget_memory();
           memory_spoilt = 1;
         end
-        if (phase == BIST_OFF) memory_spoilt = 0;
+        if (phase == BIST_OFF || phase == BIST_END) memory_spoilt = 0;
         if (phase_known && held(n + 9) != 1) begin
           logic [95:0] word;
           for (int p = 0; p < PORTS; p++) begin
@@ -951,6 +1029,7 @@ package tsf_model_pkg;
         accepted[e] = 0;
         anything[e] = 0;
         is_data[e] = 0;
+        after_run[e] = 0;
         if (in_reset || flushed) begin
           accept[e][0] = idle_now;
           accept[e][1] = idle_before;
@@ -1002,6 +1081,9 @@ package tsf_model_pkg;
               if (is_data[e]) anything[e] = 1;
               is_data[e] = 0;
             end
+            BIST_END: begin
+              after_run[e] = (end_frame != FRAME_TRAFFIC);
+            end
             default: ;
           endcase
           if (forced[e]) begin
@@ -1013,6 +1095,47 @@ package tsf_model_pkg;
           end
         end
       end
+
+      // take an open frame after a run as held or as traffic, from the first bytes that tell them apart
+      if (phase == BIST_END && end_frame == FRAME_OPEN && !in_reset && !flushed && m <= recorded) begin
+        held_fits = 1;
+        traffic_fits = 1;
+        seen_data = out_data[int'(m % HISTORY)];
+        for (int e = 0; e < EGRESS; e++) begin
+          logic [7:0] byte_seen;
+          bit fits;
+          byte_seen = seen_data[8 * e +: 8];
+          if (forced[e]) continue;
+          if (byte_seen !== idle_now && byte_seen !== idle_before) held_fits = 0;
+          fits = anything[e];
+          for (int i = 0; i < accepted[e]; i++)
+            if (byte_seen === accept[e][i]) fits = 1;
+          if (!fits) traffic_fits = 0;
+        end
+        if (traffic_fits && !held_fits) begin
+          end_frame = FRAME_TRAFFIC;
+          end_released = 1;
+          end_counting = 1;
+          ends[$].released = n - count;
+        end else if (!traffic_fits) begin
+          end_frame = FRAME_HELD;
+          ends[$].held_frames++;
+        end
+      end
+      for (int e = 0; e < EGRESS; e++)
+        if (after_run[e] && end_frame != FRAME_TRAFFIC && !forced[e]) begin
+          if (end_frame == FRAME_HELD) begin
+            accept[e][0] = idle_now;
+            accept[e][1] = idle_before;
+            accepted[e] = 2;
+            anything[e] = 0;
+            is_data[e] = 0;
+          end else if (accepted[e] == 1) begin
+            accept[e][1] = idle_now;
+            accept[e][2] = idle_before;
+            accepted[e] = 3;
+          end
+        end
 
       // stale words while the memories are held
       foreach (holds[i])
@@ -1044,7 +1167,10 @@ package tsf_model_pkg;
         for (int i = 0; i < accepted[e]; i++)
           if (byte_seen === accept[e][i]) good = 1;
         if (!good) begin
-          if (accepted[e] == 1)
+          if (after_run[e] && end_frame == FRAME_HELD)
+            fail($sformatf("egress %0d at %0d (slot %0d) is 0x%02h, expected the idle byte 0x%02h: the frame is held after a BIST run",
+                           e, m, count, byte_seen, idle_now));
+          else if (accepted[e] == 1)
             fail($sformatf("egress %0d at %0d (slot %0d) is 0x%02h, expected 0x%02h from port %0d slot %0d", e, m,
                            count, byte_seen, accept[e][0], source_of[e] >> 8, source_of[e] & 8'hFF));
           else
@@ -1056,6 +1182,7 @@ package tsf_model_pkg;
           checked_bytes++;
           data_bytes++;
           port_bytes[e]++;
+          if (end_counting) ends[$].data_bytes++;
         end else begin
           idle_bytes++;
         end

@@ -126,6 +126,7 @@ package tsf_tb_pkg;
     endtask
 
     task run_one(string name);
+      note($sformatf("test %s", name));
       case (name)
         "workload": test_workload();
         "changeover": test_changeover();
@@ -140,6 +141,8 @@ package tsf_tb_pkg;
         "bist_reset": test_bist_reset();
         "axi": test_axi();
         "force_idle": test_force_idle();
+        "bist_egress": test_bist_egress();
+        "aresetn_pulse": test_aresetn_pulse();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask

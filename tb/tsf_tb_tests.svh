@@ -1675,22 +1675,40 @@
     diag_check("during the run");
   endtask
 
+  // The end of a run lies between the BIST_STATUS reads that saw it busy and done, give or take the cycles that
+  // the status takes to reach the register file and the frame counter's place in the lookup pipeline
+  localparam int END_BEFORE = 8;
+  localparam int END_AFTER = 8;
+  longint end_first = 0;
+  longint end_last = 0;
+
+  // With frames set, poll without a pause and give the model the window of the run's end, so that it checks the
+  // egress frames after the run whole: held ones idle in every slot, then traffic byte for byte
   task bist_finish(longint busy_at, bit pass, logic [11:0] fail_map, output logic [31:0] status,
-                             output longint done_at);
+                             output longint done_at, input bit frames = 0);
     logic [1:0] resp;
     longint accepted;
     longint answered;
+    longint last_busy;
     int polls;
     polls = 0;
+    last_busy = busy_at;
     do begin
-      wait_cycles(16);
+      if (!frames) wait_cycles(16);
       axi_read_timed(ADDR_BIST_STATUS, 0, status, resp, accepted, answered);
       read_done(ADDR_BIST_STATUS, status, resp, accepted, answered);
+      if (status[0] === 1'b1) last_busy = accepted;
       polls++;
-    end while (status[0] === 1'b1 && polls < 400);
+    end while (status[0] === 1'b1 && polls < (frames ? 1000 : 400));
     settle();
     done_at = answered;
-    model.bist_phase(done_at, BIST_TAIL);
+    if (frames) begin
+      end_first = last_busy - END_BEFORE;
+      end_last = done_at + END_AFTER;
+      model.bist_end(end_first, end_last);
+    end else begin
+      model.bist_phase(done_at, BIST_TAIL);
+    end
     model.bist_phase(done_at + 3 * vif.slots + 16, BIST_OFF);
     note($sformatf("BIST done after about %0d cycles", done_at - busy_at));
     if (done_at - busy_at < 3000 || done_at - busy_at > 3400)
@@ -2294,6 +2312,336 @@
     end
     axi_check(ADDR_CHANGEOVER);
     wait_frames(2);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Egress after BIST runs that end at five places in the frame: idle through the whole last held frame, then
+  // the maps' traffic byte for byte
+  localparam int TAIL_RUNS = 5;
+  localparam int TAIL_STEP = 13;
+  localparam int TAIL_SOURCES = 4;
+
+  task test_bist_egress();
+    longint busy_at;
+    longint done_at;
+    logic [31:0] result;
+    int first_run;
+    int slot_first;
+    int slot_last;
+
+    // Frame every port, with offsets 0 to 4 and random bytes
+    for (int p = 0; p < 12; p++) vif.port_offset[p] = p % 5;
+    startup();
+    axi_write(ADDR_IDLE_BYTE, 32'h3C);
+    plan_tail();
+    load_and_switch();
+    wait_frames(2);
+
+    first_run = model.ends.size();
+    for (int run = 0; run < TAIL_RUNS; run++) begin
+      wait_slot((run * TAIL_STEP) % vif.slots);
+      bist_start(busy_at);
+      bist_finish(busy_at, 1, 12'h000, result, done_at, 1);
+      slot_first = int'((end_first - vif.gen_frame_cycle) % vif.slots);
+      slot_last = int'((end_last - vif.gen_frame_cycle) % vif.slots);
+      if (slot_first < 0) slot_first += vif.slots;
+      if (slot_last < 0) slot_last += vif.slots;
+      note($sformatf("run %0d ended between cycles %0d and %0d, slots %0d to %0d", run, end_first, end_last, slot_first,
+                     slot_last));
+      wait_frames(3);
+    end
+
+    // Let the model pass the frames after the last run
+    wait_cycles(LAG + 2 * SETTLE + 24);
+    if (model.ends.size() != first_run + TAIL_RUNS)
+      error($sformatf("bench: the model holds %0d run ends, expected %0d", model.ends.size() - first_run, TAIL_RUNS));
+    for (int run = first_run; run < model.ends.size(); run++) begin
+      bist_end_t item;
+      item = model.ends[run];
+      if (item.released < 0) begin
+        error($sformatf("run %0d: no egress frame carried traffic after the run", run - first_run));
+        continue;
+      end
+      note($sformatf("run %0d: %0d frames held whole after the end window opened, %0d open, traffic from the frame at cycle %0d, %0d of its bytes checked",
+                     run - first_run, item.held_frames, item.open_frames, item.released, item.data_bytes));
+      if (item.held_frames < 1) error($sformatf("run %0d: no whole egress frame held after the run", run - first_run));
+      if (item.data_bytes != 4 * vif.slots)
+        error($sformatf("run %0d: %0d data bytes checked in the first traffic frame, expected %0d", run - first_run,
+                        item.data_bytes, 4 * vif.slots));
+    end
+  endtask
+
+  // Equip every entry; the last slots of every port take early ingress slots, which a run leaves with BIST data
+  function void plan_tail();
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < 64; s++)
+        if (s >= vif.slots) plan[e][s] = ENTRY_RESET;
+        else if (s >= vif.slots - TAIL_SOURCES) plan[e][s] = make_entry(0, (3 * e + s) % 12, vif.slots - 1 - s);
+        else plan[e][s] = make_entry(0, $urandom_range(11), $urandom_range(vif.slots - 1));
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // aresetn pulses between two aclk edges, each after an access or half a write, with the next access offered
+  // as aresetn rises
+  localparam real PULSE_START_NS = 1.5;
+  localparam real PULSE_LOW_NS = 11.0;
+  localparam int  PULSE_READY_EDGES = 3;
+  localparam int  PULSE_QUIET_EDGES = 8;
+
+  task test_aresetn_pulse();
+    logic [31:0] entry;
+    logic [31:0] other;
+    longint accepted;
+    startup();
+    plan_random(0);
+    load_and_switch();
+    wait_frames(1);
+
+    note("whole write accepted, BREADY low, then the pulse; a read offered as aresetn rises");
+    entry = make_entry(0, 7, 30);
+    pulse_write_start(shadow_addr(0, 30), entry, 3'b011, accepted);
+    bus_short_pulse();
+    reg_shadow[0][30] = entry;
+    model.shadow_write(accepted, accepted, accepted + 12, 0, 30, entry, 4'hF, 0);
+    pulse_next_read(ADDR_FRAME_SLOTS);
+    pulse_quiet("the write");
+    axi_check(shadow_addr(0, 30));
+
+    note("read accepted, RREADY low, then the pulse; a whole write offered as aresetn rises");
+    wait_quiet();
+    post_edge();
+    vif.axi_araddr = ADDR_DESIGN_ID;
+    vif.axi_arvalid = 1'b1;
+    wait_ready(2, accepted);
+    bus_short_pulse();
+    entry = make_entry(0, 8, 31);
+    pulse_next_write(shadow_addr(1, 30), entry, 3'b011);
+    pulse_quiet("the read");
+    axi_check(shadow_addr(1, 30));
+
+    note("write address accepted alone, then the pulse; a read offered as aresetn rises");
+    entry = make_entry(0, 9, 32);
+    pulse_write_start(shadow_addr(2, 30), entry, 3'b001, accepted);
+    bus_short_pulse();
+    pulse_next_read(shadow_addr(2, 30));
+    note("the data alone must not pair with the address that the pulse dropped");
+    pulse_next_write(shadow_addr(2, 31), entry, 3'b010);
+    axi_check(shadow_addr(2, 30));
+    axi_check(shadow_addr(2, 31));
+
+    note("write data accepted alone, then the pulse; a read offered as aresetn rises");
+    entry = make_entry(0, 10, 33);
+    other = make_entry(0, 11, 34);
+    pulse_write_start(shadow_addr(3, 30), entry, 3'b010, accepted);
+    bus_short_pulse();
+    pulse_next_read(shadow_addr(3, 30));
+    note("the address alone must not pair with the data that the pulse dropped");
+    pulse_next_write(shadow_addr(3, 30), other, 3'b001);
+    axi_check(shadow_addr(3, 30));
+
+    wait_frames(1);
+    for (int e = 0; e < 4; e++) axi_check(active_addr(e, 30));
+  endtask
+
+  // Offer the address (bit 0), the data (bit 1) or both of a write with BREADY low, and wait for the handshakes
+  task pulse_write_start(logic [11:0] addr, logic [31:0] data, logic [2:0] parts, output longint accepted);
+    longint address_at;
+    longint data_at;
+    wait_quiet();
+    post_edge();
+    address_at = 0;
+    data_at = 0;
+    vif.axi_bready = 1'b0;
+    if (parts[0]) begin
+      vif.axi_awaddr = addr;
+      vif.axi_awvalid = 1'b1;
+    end
+    if (parts[1]) begin
+      vif.axi_wdata = data;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_wvalid = 1'b1;
+    end
+    fork
+      if (parts[0]) wait_ready(0, address_at);
+      if (parts[1]) wait_ready(1, data_at);
+    join
+    accepted = (address_at > data_at) ? address_at : data_at;
+  endtask
+
+  // Pull aresetn low from PULSE_START_NS after the last aclk edge for PULSE_LOW_NS, which holds no rising aclk
+  // edge, and return as it rises
+  task bus_short_pulse();
+    realtime since;
+    since = $realtime - vif.aclk_rose;
+    if (since > PULSE_START_NS) error($sformatf("bench: aresetn pulse due %0.3f ns after the edge, now %0.3f ns", PULSE_START_NS, since));
+    else #(PULSE_START_NS - since);
+    vif.aresetn = 1'b0;
+    #(PULSE_LOW_NS);
+    vif.aresetn = 1'b1;
+    last_post_edge = -1.0;
+    note($sformatf("aresetn low for %0.1f ns from %0.1f ns after an aclk edge, %0.3f ns before the next", PULSE_LOW_NS,
+                   PULSE_START_NS, vif.aclk_rose + vif.aclk_period - $realtime));
+  endtask
+
+  // Wait for the handshakes of the parts offered (bit 0 address, bit 1 data, bit 2 read), each at most edges aclk
+  // edges from now. A response that shows meanwhile belongs to no access: the bus monitor reports it, and it is
+  // taken here so that the test goes on.
+  task pulse_accept(logic [2:0] parts, int edges, string what, output bit taken, output longint accepted,
+                               output int waited);
+    logic [2:0] waiting;
+    logic [2:0] ready;
+    waiting = parts;
+    waited = 0;
+    while (waiting != 3'b000 && waited < edges) begin
+      pre_edge();
+      waited++;
+      ready = {vif.axi_arready === 1'b1, vif.axi_wready === 1'b1, vif.axi_awready === 1'b1};
+      if (vif.axi_bvalid === 1'b1 || vif.axi_rvalid === 1'b1) begin
+        note($sformatf("%s taken while %s waits after the aresetn pulse", vif.axi_bvalid === 1'b1 ? "BVALID" : "RVALID", what));
+        vif.axi_bready = vif.axi_bvalid;
+        vif.axi_rready = vif.axi_rvalid;
+      end
+      post_edge();
+      if (waiting[0] && ready[0]) vif.axi_awvalid = 1'b0;
+      if (waiting[1] && ready[1]) vif.axi_wvalid = 1'b0;
+      if (waiting[2] && ready[2]) vif.axi_arvalid = 1'b0;
+      waiting &= ~ready;
+      vif.axi_bready = 1'b0;
+      vif.axi_rready = 1'b0;
+    end
+    settle();
+    taken = (waiting == 3'b000);
+    accepted = vif.cycle;
+  endtask
+
+  // Wait at most RESPONSE_LIMIT aclk cycles for the response of an accepted access
+  task pulse_response(bit read, string what, output bit shown, output logic [1:0] resp, output logic [31:0] data,
+                                 output longint answered);
+    shown = 0;
+    resp = 2'bxx;
+    data = 'x;
+    if (read) vif.axi_rready = 1'b1;
+    else vif.axi_bready = 1'b1;
+    for (int waited = 0; waited < RESPONSE_LIMIT && !shown; waited++) begin
+      pre_edge();
+      if (read ? vif.axi_rvalid === 1'b1 : vif.axi_bvalid === 1'b1) begin
+        shown = 1;
+        resp = read ? vif.axi_rresp : vif.axi_bresp;
+        data = read ? vif.axi_rdata : 32'h0;
+      end
+      post_edge();
+    end
+    settle();
+    answered = vif.cycle;
+    vif.axi_rready = 1'b0;
+    vif.axi_bready = 1'b0;
+    if (!shown) error($sformatf("no response to %s within %0d aclk cycles", what, RESPONSE_LIMIT));
+  endtask
+
+  // Offer a read at once; it must be taken within three aclk edges and answered normally
+  task pulse_next_read(logic [11:0] addr);
+    bit taken;
+    bit shown;
+    longint accepted;
+    longint answered;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int edges;
+    string what;
+    what = $sformatf("the read of 0x%03h", addr);
+    vif.axi_araddr = addr;
+    vif.axi_arvalid = 1'b1;
+    pulse_accept(3'b100, PULSE_READY_EDGES, what, taken, accepted, edges);
+    if (taken) begin
+      note($sformatf("%s taken at aclk edge %0d after aresetn rose", what, edges));
+    end else begin
+      error($sformatf("%s offered as aresetn rose not accepted within %0d aclk edges", what, PULSE_READY_EDGES));
+      pulse_accept(3'b100, RESET_READY_LIMIT, what, taken, accepted, edges);
+      if (!taken) begin
+        bus_recover(what);
+        return;
+      end
+    end
+    pulse_response(1, what, shown, resp, data, answered);
+    if (shown) read_done(addr, data, resp, accepted, answered);
+  endtask
+
+  // Offer a write's address (bit 0), data (bit 1) or both at once. An access completed by both parts must be
+  // taken within three aclk edges and answered normally. A lone part must get no response: it may be taken and
+  // must wait for the other, which is offered after PULSE_QUIET_EDGES edges.
+  task pulse_next_write(logic [11:0] addr, logic [31:0] data, logic [2:0] parts);
+    bit taken;
+    bit shown;
+    longint accepted;
+    longint answered;
+    logic [1:0] resp;
+    logic [31:0] unused;
+    int edges;
+    string what;
+    what = $sformatf("the write of 0x%03h", addr);
+    vif.axi_awaddr = addr;
+    vif.axi_wdata = data;
+    vif.axi_wstrb = 4'hF;
+    if (parts[0]) vif.axi_awvalid = 1'b1;
+    if (parts[1]) vif.axi_wvalid = 1'b1;
+    if (parts != 3'b011) begin
+      align();
+      pulse_accept(parts, RESET_READY_LIMIT, what, taken, accepted, edges);
+      if (!taken) error($sformatf("the lone %s half of %s not accepted", parts[0] ? "address" : "data", what));
+      for (int waited = 0; waited < PULSE_QUIET_EDGES; waited++) begin
+        pre_edge();
+        if (vif.axi_bvalid === 1'b1) begin
+          error($sformatf("BVALID for the lone %s half of %s: it paired with the half that the aresetn pulse dropped",
+                          parts[0] ? "address" : "data", what));
+          vif.axi_bready = 1'b1;
+        end
+        post_edge();
+        vif.axi_bready = 1'b0;
+      end
+      parts = ~parts & 3'b011;
+      if (parts[0]) vif.axi_awvalid = 1'b1;
+      if (parts[1]) vif.axi_wvalid = 1'b1;
+    end
+    pulse_accept(parts, PULSE_READY_EDGES, what, taken, accepted, edges);
+    if (taken) begin
+      note($sformatf("%s taken at aclk edge %0d", what, edges));
+    end else begin
+      error($sformatf("%s offered after the aresetn pulse not accepted within %0d aclk edges", what, PULSE_READY_EDGES));
+      pulse_accept(parts, RESET_READY_LIMIT, what, taken, accepted, edges);
+      if (!taken) begin
+        bus_recover(what);
+        return;
+      end
+    end
+    pulse_response(0, what, shown, resp, unused, answered);
+    if (shown) write_done(addr, data, 4'hF, resp, accepted, answered, 1);
+  endtask
+
+  // Wait a while for a response to the access that the pulse met; the bus monitor reports one that comes
+  task pulse_quiet(string what);
+    for (int waited = 0; waited < PULSE_QUIET_EDGES; waited++) begin
+      pre_edge();
+      if (vif.axi_bvalid === 1'b1 || vif.axi_rvalid === 1'b1) begin
+        note($sformatf("%s taken after the aresetn pulse, for %s that it met", vif.axi_bvalid === 1'b1 ? "BVALID" : "RVALID", what));
+        vif.axi_bready = 1'b1;
+        vif.axi_rready = 1'b1;
+      end
+      post_edge();
+      vif.axi_bready = 1'b0;
+      vif.axi_rready = 1'b0;
+    end
+  endtask
+
+  // Give up on a hung slave: drop every valid and hold aresetn over two aclk edges, so that the test goes on
+  task bus_recover(string what);
+    error($sformatf("the slave hangs on %s; aresetn held over two aclk edges to go on", what));
+    vif.axi_awvalid = 1'b0;
+    vif.axi_wvalid = 1'b0;
+    vif.axi_arvalid = 1'b0;
+    bus_reset(1);
+    repeat (3) post_edge();
+    vif.aresetn = 1'b1;
+    repeat (RESET_READY_LIMIT + 2) post_edge();
   endtask
 
   //--------------------------------------------------------------------------------------------

@@ -15,6 +15,7 @@ TRACER = "port_tracer"
 EDGES = (("clk", "clk+"), ("aclk", "aclk+"), ("tck", "tck+"))
 EDGE_NAMES = {"clk+": "clk rising", "clk-": "clk falling", "aclk+": "aclk rising", "aclk-": "aclk falling",
               "tck+": "tck rising", "tck-": "tck falling"}
+RULES = ("unknown_at_start", "held_last_slot", "read_data_cleared", "added_test")
 OUTPUT = re.compile(r"^output\s+(?:logic|wire|reg)?\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)$")
 
 
@@ -220,7 +221,188 @@ def describe(sample):
     return f"clk cycle {cycle} at {moment} ns ({EDGE_NAMES.get(edge, edge)})"
 
 
-def compare_run(name, reference_dir, candidate_dir, labels):
+def unknown(value):
+    return set(value.lower()) == {"x"}
+
+
+def read_allowances(path):
+    """Port rules of the allowances file, each checked for its kind and fields."""
+    if not path:
+        return []
+    try:
+        rules = json.loads(Path(path).read_text())["ports"]
+    except (OSError, ValueError, KeyError) as error:
+        raise SystemExit(f"port-compare: FAIL allowances {path} unreadable: {error}")
+    for rule in rules:
+        missing = [key for key in ("name", "rule", "runs", "ports", "reason") if key not in rule]
+        if missing or rule["rule"] not in RULES or (rule["rule"] == "added_test" and "test" not in rule):
+            raise SystemExit(f"port-compare: FAIL allowance {rule.get('name')} in {path} is not understood")
+    return rules
+
+
+def rules_of(rules, name):
+    return [rule for rule in rules if rule["runs"] == "*" or name in rule["runs"]]
+
+
+def test_start(log, test):
+    """Line number and clk cycle at which the log shows the test starting."""
+    if not log.is_file():
+        return None, None
+    for number, line in enumerate(log.read_text(errors="replace").splitlines()):
+        match = re.match(r"^\[(\d+)\] [^:]*: test (\w+)$", line)
+        if match and match.group(2) == test:
+            return number, int(match.group(1))
+    return None, None
+
+
+def first_error(log):
+    for number, line in enumerate(log.read_text(errors="replace").splitlines()):
+        if line.startswith("ERROR") or line.startswith("BENCH FAIL"):
+            return number, line
+    return None, None
+
+
+class Run:
+    """Both traces of one run, and the differences that the allowances give them."""
+
+    def __init__(self, name, samples, ports, logs, rules):
+        self.name = name
+        self.samples = samples
+        self.ports = ports
+        self.logs = logs
+        self.rules = rules
+        self.used = {rule["name"]: [] for rule in rules}
+        self.frames = {}
+        self.frame_limit = 0
+        self.cleared = set()
+        self.bytes = None
+        self.starts = {}
+        for rule in rules:
+            if rule["rule"] == "added_test":
+                self.starts[rule["name"]] = test_start(logs[1], rule["test"])[1]
+            if rule["rule"] == "read_data_cleared":
+                self.cleared |= self.read_data_segments(rule)
+            if rule["rule"] == "held_last_slot":
+                self.frame_limit = len(re.findall("^.*" + re.escape(rule["runs_in_log"]), logs[1].read_text(
+                    errors="replace"), re.M)) if logs[1].is_file() else 0
+                self.bytes = [self.launched(trace) for trace in (0, 1)]
+        self.first_known = {}
+        for rule in rules:
+            if rule["rule"] == "unknown_at_start":
+                for port in rule["ports"]:
+                    position = ports.index(port) + 3
+                    self.first_known[port] = next((index for index, (first, _) in enumerate(samples)
+                                                   if not unknown(first[position])), len(samples))
+
+    def field(self, index, trace, port):
+        return self.samples[index][trace][self.ports.index(port) + 3]
+
+    # Bytes at egress by the clk edge that launched them, from the sample at the falling edge after it
+    def launched(self, trace):
+        data = {}
+        pulse = {}
+        for fields in (pair[trace] for pair in self.samples):
+            if fields[2] == "clk-":
+                cycle = int(fields[0])
+                data[cycle] = fields[3 + self.ports.index("egr_data")]
+                pulse[cycle] = fields[3 + self.ports.index("egr_fp")]
+        return data, pulse
+
+    def launch_of(self, index):
+        cycle, moment, edge = self.samples[index][1][:3]
+        cycle = int(cycle)
+        if edge == "clk-":
+            return cycle
+        if edge in ("clk+", "aclk+", "aclk-"):
+            return cycle - 1
+        rising = [fields for fields in (pair[1] for pair in self.samples[max(0, index - 4):index + 1])
+                  if fields[2] == "clk+" and int(fields[0]) == cycle]
+        return cycle - 1 if rising and rising[-1][1] == moment else cycle
+
+    # Slot SLOTS - 1 of a frame that the working RTL holds idle on the lane, where the release shows the
+    # idle byte in every slot but the last
+    def held_last_slot(self, index, lane):
+        launch = self.launch_of(index)
+        (release_data, release_pulse), (working_data, working_pulse) = self.bytes
+        if working_pulse.get(launch + 1) != "f" or release_pulse.get(launch + 1) != "f":
+            return None
+        first = launch
+        while first > 0 and working_pulse.get(first) != "f":
+            first -= 1
+        slots = launch + 1 - first
+        if not 32 <= slots <= 64 or any(release_pulse.get(cycle) != working_pulse.get(cycle)
+                                         for cycle in range(first, launch + 1)):
+            return None
+
+        def lane_of(data, cycle):
+            value = data.get(cycle, "")
+            return value[len(value) - 2 * lane - 2:len(value) - 2 * lane]
+
+        idle = lane_of(working_data, launch)
+        if any(lane_of(working_data, cycle) != idle for cycle in range(first, launch + 1)):
+            return None
+        if any(lane_of(release_data, cycle) != idle for cycle in range(first, launch)):
+            return None
+        if lane_of(release_data, launch) == idle:
+            return None
+        if first not in self.frames and len(self.frames) >= self.frame_limit:
+            return None
+        self.frames[first] = slots
+        return first
+
+    # Stretches where only the working RTL's axi_rdata reads 0, with axi_rvalid low in both, that end
+    # within the rule's cycles with the release's axi_rdata at 0 too
+    def read_data_segments(self, rule):
+        allowed = set()
+        index = 0
+        while index < len(self.samples):
+            if self.field(index, 0, "axi_rdata") == self.field(index, 1, "axi_rdata"):
+                index += 1
+                continue
+            end = index
+            while end < len(self.samples) and self.field(end, 0, "axi_rdata") != self.field(end, 1, "axi_rdata"):
+                end += 1
+            cycles = int(self.samples[end - 1][1][0]) - int(self.samples[index][1][0])
+            settled = end < len(self.samples) and set(self.field(end, 0, "axi_rdata")) == {"0"}
+            quiet = all(self.field(step, trace, "axi_rvalid") == "0" for step in range(index, end) for trace in (0, 1))
+            cleared = all(set(self.field(step, 1, "axi_rdata")) == {"0"} for step in range(index, end))
+            if settled and quiet and cleared and cycles <= rule["cycles"]:
+                allowed |= set(range(index, end))
+            index = end
+        return allowed
+
+    # Name the allowance that takes a differing port at one sample, or None
+    def allowance(self, index, port):
+        release, working = self.samples[index][0], self.samples[index][1]
+        position = self.ports.index(port) + 3
+        for rule in self.rules:
+            if port not in rule["ports"]:
+                continue
+            kind = rule["rule"]
+            if kind == "unknown_at_start":
+                if (index < self.first_known[port] and unknown(release[position])
+                        and set(working[position]) == {"0"}):
+                    return rule
+            elif kind == "held_last_slot":
+                lanes = [lane for lane in range(len(release[position]) // 2)
+                         if release[position][-2 * lane - 2:len(release[position]) - 2 * lane]
+                         != working[position][-2 * lane - 2:len(working[position]) - 2 * lane]]
+                if lanes and all(self.held_last_slot(index, lane) is not None for lane in lanes):
+                    return rule
+            elif kind == "read_data_cleared":
+                if index in self.cleared:
+                    return rule
+            elif kind == "added_test":
+                start = self.starts[rule["name"]]
+                if start is not None and int(working[0]) >= start:
+                    return rule
+        return None
+
+    def use(self, rule, index):
+        self.used[rule["name"]].append(int(self.samples[index][1][0]))
+
+
+def compare_run(name, reference_dir, candidate_dir, labels, rules):
     traces = []
     for folder, label in zip((reference_dir, candidate_dir), labels):
         trace = read_trace(folder / f"{name}.trace")
@@ -241,23 +423,59 @@ def compare_run(name, reference_dir, candidate_dir, labels):
         fail(f"{name}: the traced ports differ: {reference_header} against {candidate_header}")
         return False
     ports = [field.split(":")[0] for field in reference_header]
+    for rule in rules:
+        unknown_ports = [port for port in rule["ports"] if port not in ports]
+        if unknown_ports:
+            fail(f"{name}: allowance {rule['name']} names ports that are not traced: {unknown_ports}")
+            return False
+    logs = (reference_dir / f"{name}.log", candidate_dir / f"{name}.log")
+    pairs = [(first.split(), second.split()) for first, second in zip(reference_samples, candidate_samples)]
+    run = Run(name, pairs, ports, logs, rules)
 
     for index, (first, second) in enumerate(zip(reference_samples, candidate_samples)):
         if first == second:
             continue
-        first_fields = first.split()
-        second_fields = second.split()
+        first_fields, second_fields = pairs[index]
         if first_fields[:3] != second_fields[:3]:
             fail(f"{name}: sample {index + 1} is at {describe(first)} in the {labels[0]} RTL and at "
                  f"{describe(second)} in the {labels[1]} RTL")
             return False
         differing = [port for port, a, b in zip(ports, first_fields[3:], second_fields[3:]) if a != b]
-        port = differing[0]
+        left = []
+        for port in differing:
+            rule = run.allowance(index, port)
+            if rule is None:
+                left.append(port)
+            else:
+                run.use(rule, index)
+        if not left:
+            continue
+        port = left[0]
         position = ports.index(port) + 3
         fail(f"{name}: first difference at {describe(first)}, port {port} is {first_fields[position]} in the "
              f"{labels[0]} RTL and {second_fields[position]} in the {labels[1]} RTL"
-             f"{'' if len(differing) == 1 else ', also ' + ' '.join(differing[1:])}")
+             f"{'' if len(left) == 1 else ', also ' + ' '.join(left[1:])}")
         return False
+
+    # Report each allowance used
+    for rule in rules:
+        cycles = run.used[rule["name"]]
+        if not cycles:
+            continue
+        extent = f"{len(cycles)} samples at clk cycles {cycles[0]} to {cycles[-1]}"
+        if rule["rule"] == "held_last_slot":
+            frames = ", ".join(f"slot {slots - 1} of the frame from cycle {first}" for first, slots in sorted(run.frames.items()))
+            extent += f", the last slot of {len(run.frames)} frames (for {run.frame_limit} BIST runs): {frames}"
+        print(f"port-compare: allowed '{rule['name']}' in {name}: {extent}", flush=True)
+
+    added = [rule for rule in rules if rule["rule"] == "added_test" and run.starts[rule["name"]] is not None]
+    if len(reference_samples) != len(candidate_samples) or traces[0][2] != traces[1][2]:
+        shorter = min(len(reference_samples), len(candidate_samples))
+        if added:
+            print(f"port-compare: allowed '{added[0]['name']}' in {name}: {len(reference_samples)} samples in the "
+                  f"{labels[0]} RTL and {len(candidate_samples)} in the {labels[1]} RTL, compared over the first "
+                  f"{shorter}", flush=True)
+            return shorter
     if len(reference_samples) == len(candidate_samples) and traces[0][2] != traces[1][2]:
         fail(f"{name}: the traces end differently, '{traces[0][2]}' in the {labels[0]} RTL and '{traces[1][2]}' in the "
              f"{labels[1]} RTL")
@@ -267,9 +485,35 @@ def compare_run(name, reference_dir, candidate_dir, labels):
         fail(f"{name}: the traces differ in length, {len(reference_samples)} samples in the {labels[0]} RTL and "
              f"{len(candidate_samples)} in the {labels[1]} RTL, equal over the first {shorter}")
         return False
-    print(f"port-compare: {name}: {len(reference_samples)} samples equal, last at {describe(reference_samples[-1])}",
-          flush=True)
+    allowed = sum(len(cycles) for cycles in run.used.values())
+    print(f"port-compare: {name}: {len(reference_samples)} samples equal"
+          f"{f' but for {allowed} allowed' if allowed else ''}, last at {describe(reference_samples[-1])}", flush=True)
     return len(reference_samples)
+
+
+# An added test must fail on the release RTL, which has the fault that it checks, and only after it starts
+def release_failure(name, rules, folder, result, label):
+    added = [rule for rule in rules if rule["rule"] == "added_test"]
+    if not added:
+        if result["bench"] != "pass":
+            fail(f"{name}: the bench run failed on the {label} RTL (exit {result['status']}, "
+                 f"see {folder / (name + '.log')})")
+            return 1
+        return 0
+    rule = added[0]
+    log = folder / f"{name}.log"
+    if result["bench"] == "pass":
+        fail(f"{name}: the added test {rule['test']} passed on the {label} RTL, which has the fault that it checks")
+        return 1
+    start, _ = test_start(log, rule["test"])
+    error, line = first_error(log) if log.is_file() else (None, None)
+    if start is None or error is None or error < start:
+        fail(f"{name}: the bench run failed on the {label} RTL before the added test {rule['test']} "
+             f"(exit {result['status']}, see {log})")
+        return 1
+    print(f"port-compare: allowed '{rule['name']}' in {name}: the bench fails in the test on the {label} RTL, "
+          f"first with '{line.strip()}'", flush=True)
+    return 0
 
 
 def compare(args):
@@ -277,8 +521,9 @@ def compare(args):
     candidate_dir = Path(args.candidate)
     labels = (args.reference_label, args.candidate_label)
     expected = [name for name, _ in bench_runs(args.design)]
+    rules = read_allowances(args.allowed)
     faults = 0
-    for folder, label in zip((reference_dir, candidate_dir), labels):
+    for side, (folder, label) in enumerate(zip((reference_dir, candidate_dir), labels)):
         path = folder / "runs.json"
         if not path.is_file():
             fail(f"no results of the bench runs of the {label} RTL ({path})")
@@ -289,14 +534,23 @@ def compare(args):
             faults += 1
         for name in expected:
             result = found.get(name)
-            if result and result["bench"] != "pass":
+            if not result:
+                continue
+            if side == 0:
+                faults += release_failure(name, rules_of(rules, name), folder, result, label)
+            elif result["bench"] != "pass":
                 fail(f"{name}: the bench run failed on the {label} RTL (exit {result['status']}, "
                      f"see {folder / (name + '.log')})")
+                faults += 1
+    for rule in rules:
+        if rule["runs"] != "*":
+            for name in sorted(set(rule["runs"]) - set(expected)):
+                fail(f"allowance {rule['name']} names the run {name}, which the design description does not list")
                 faults += 1
 
     samples = 0
     for name in expected:
-        equal = compare_run(name, reference_dir, candidate_dir, labels)
+        equal = compare_run(name, reference_dir, candidate_dir, labels, rules_of(rules, name))
         if equal is False:
             faults += 1
         else:
@@ -305,7 +559,7 @@ def compare(args):
         print(f"port-compare: FAIL {faults} faults between the {labels[0]} and {labels[1]} RTL")
         return 1
     print(f"port-compare: PASS every output port equal on every clk, aclk and tck edge of the {len(expected)} bench "
-          f"runs, {samples} samples, {labels[1]} RTL against {labels[0]}")
+          f"runs, {samples} samples, {labels[1]} RTL against {labels[0]}, but for the allowances printed above")
     return 0
 
 
@@ -337,6 +591,7 @@ def main():
     check.add_argument("--candidate", required=True)
     check.add_argument("--reference-label", default="reference")
     check.add_argument("--candidate-label", default="candidate")
+    check.add_argument("--allowed", help="allowances file, whose port rules name the differences allowed")
 
     args = parser.parse_args()
     return {"tracer": write_tracer, "run": run_bench, "compare": compare}[args.command](args)

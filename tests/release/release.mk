@@ -12,10 +12,14 @@ RELEASE_TIMEOUT = 300
 RELEASE_BENCH_INSTANCE = tsf_slice_tb.dut
 RELEASE_CELL_MODELS = $(CELL_MODELS)
 
-# Bad copies: a model and a design description kept whole, and patches of the working RTL
-RELEASE_MODEL_CASES = tests/cases/release_model_egress_delay.sv
-RELEASE_DESIGN_CASES = tests/cases/release_design_missing_run.json
-RELEASE_PORT_CASES = tests/cases/release_late_egress.patch tests/cases/release_gate_missed_enable.patch
+# Differences from the release that the working tree is allowed, each named
+RELEASE_ALLOWED = tests/release/allowed.json
+
+# Bad copies: models and design descriptions kept whole, and patches of the working RTL
+RELEASE_MODEL_CASES = tests/cases/release_model_egress_delay.sv tests/cases/release_model_hold_extra_frame.sv
+RELEASE_DESIGN_CASES = tests/cases/release_design_missing_run.json tests/cases/release_design_added_elsewhere.json
+RELEASE_PORT_CASES = tests/cases/release_late_egress.patch tests/cases/release_gate_missed_enable.patch \
+  tests/cases/release_hold_late_start.patch
 
 # Revision of the working RTL, which the release's copy is moved to
 RELEASE_REVISION = $(shell sed -n "s/^ *localparam logic \[3:0\] REVISION = 4'h\([0-9A-Fa-f]\);.*/\1/p" rtl/tsf_slice.sv)
@@ -32,7 +36,7 @@ release-source:
 model-compare: release-source
 	@echo "== model and bench runs against release $(RELEASE_NAME)"
 	python3 tests/release/model_compare.py --release $(RELEASE_SOURCE) --model model --design design.json \
-	  --name "release $(RELEASE_NAME)" 2>&1 | tee $(RELEASE_DIR)/model_compare.log
+	  --name "release $(RELEASE_NAME)" --allowed $(RELEASE_ALLOWED) 2>&1 | tee $(RELEASE_DIR)/model_compare.log
 	@grep -q '^model-compare: PASS' $(RELEASE_DIR)/model_compare.log
 
 # Move the release's RTL to the working revision, and write the tracer for the ports of both
@@ -66,7 +70,7 @@ port-compare: $(RELEASE_DIR)/traces_$(RELEASE_NAME)/runs.json $(RELEASE_DIR)/tra
 	@echo "== output ports of the working RTL against release $(RELEASE_NAME)"
 	python3 tests/release/port_compare.py compare --design design.json --reference $(RELEASE_DIR)/traces_$(RELEASE_NAME) \
 	  --candidate $(RELEASE_DIR)/traces_working --reference-label $(RELEASE_NAME) --candidate-label working \
-	  2>&1 | tee $(RELEASE_DIR)/port_compare.log
+	  --allowed $(RELEASE_ALLOWED) 2>&1 | tee $(RELEASE_DIR)/port_compare.log
 	@grep -q '^port-compare: PASS' $(RELEASE_DIR)/port_compare.log
 
 # Require a check to fail on a bad copy, with the given line in its log
@@ -92,13 +96,13 @@ release-compare-cases: release-source $(RELEASE_DIR)/traces_$(RELEASE_NAME)/runs
 	  echo "== model-compare with the model $$case, must fail"; \
 	  mkdir -p $$folder && cp -r model $$folder/ && cp $$case $$folder/model/$(RELEASE_MODEL_FILE); \
 	  $(call release_must_fail,python3 tests/release/model_compare.py --release $(RELEASE_SOURCE) --model $$folder/model \
-	    --design design.json,$$folder.log,^model-compare: FAIL model/); \
+	    --design design.json --allowed $(RELEASE_ALLOWED),$$folder.log,^model-compare: FAIL model/); \
 	done
 	@for case in $(RELEASE_DESIGN_CASES); do \
 	  folder=$(RELEASE_CASES_DIR)/$$(basename $${case%.*}); \
 	  echo "== model-compare with the design description $$case, must fail"; \
 	  $(call release_must_fail,python3 tests/release/model_compare.py --release $(RELEASE_SOURCE) --model model \
-	    --design $$case,$$folder.log,^model-compare: FAIL design.json bench); \
+	    --design $$case --allowed $(RELEASE_ALLOWED),$$folder.log,^model-compare: FAIL design.json bench); \
 	done
 	@for case in $(RELEASE_PORT_CASES); do \
 	  folder=$(RELEASE_CASES_DIR)/$$(basename $${case%.*}); \
@@ -112,7 +116,7 @@ release-compare-cases: release-source $(RELEASE_DIR)/traces_$(RELEASE_NAME)/runs
 	  echo "== port-compare of the copy with $$case, must fail"; \
 	  $(call release_must_fail,python3 tests/release/port_compare.py compare --design design.json \
 	    --reference $(RELEASE_DIR)/traces_$(RELEASE_NAME) --candidate $$folder/traces --reference-label $(RELEASE_NAME) \
-	    --candidate-label "bad copy",$$folder.log,$(RELEASE_PORT_FAULT)); \
+	    --candidate-label "bad copy" --allowed $(RELEASE_ALLOWED),$$folder.log,$(RELEASE_PORT_FAULT)); \
 	done
 	@echo "release-compare-cases: PASS both checks failed on every bad copy" | tee -a $(RELEASE_CASES_DIR)/cases.new
 	@mv $(RELEASE_CASES_DIR)/cases.new $(RELEASE_CASES_DIR)/cases.pass
