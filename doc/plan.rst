@@ -270,11 +270,11 @@ all paths between ``clk`` and ``aclk``, in all modes, on top of the 210 ps
 setup and 50 ps hold uncertainty of each clock.
 
 The AXI slave hands each access to the register file as a set of ``aclk``
-registers that stay stable until the access is answered, with a write toggle
-and a read toggle that mark a new access. The register file copies them into
-``clk`` registers beside the toggles, decodes the access from the copies, and
-turns a toggle into a pulse of one ``clk`` cycle, so that an access acts
-once. Read data and
+registers that stay stable until the access is answered, with a count of
+writes and a count of reads that mark a new access. The register file copies
+them into ``clk`` registers beside the counts, decodes the access from the
+copies, and turns each step of a count into a pulse of one ``clk`` cycle, so
+that an access acts once. Read data and
 the completion go back the same way, four ``clk`` cycles after the access
 (see *Lookup and read-back*).
 
@@ -341,24 +341,29 @@ the release and takes an access at the third, as with a release in step with
 
 The slave hands an access to the core through registers that ``aresetn``
 does not clear, because a write accepted in full before the reset must still
-be applied. There is a write toggle and a read toggle, and the address, data
-and strobes of each part. A data register loads from the pins while its part
-is not frozen, and freezes from the edge that accepts its part until the core
-has answered. The freeze flags and the toggles are single flops that sample
-the bus state, which the reset may clear inside their setup window. Each
-settles either way without breaking an access, because a data register's
-enable comes from a freeze flag's output, which changes only at edges, and a
-toggle that flips hands over parts that were frozen before or load from the
-pins at the same edge. An access that the reset meets is therefore applied
-whole or dropped whole. The core echoes both toggles with its answer, and
-the slave finishes an access once both echoes match, so the answer of an
-access that a bus reset left in flight can never finish a later one. The
-toggles, the core's copies of them and the answer registers are cleared
-synchronously while the core is in reset, through ``core_ready``, a
-``tsf_sync`` of two ``clk`` flops that samples the core's synchronized reset.
+be applied. There is a two-bit count of writes and one of reads, each
+stepped in Gray code by an access of its kind, and the address, data and
+strobes of each part. A data register loads from the pins while its part is
+not frozen, and freezes from the edge that accepts its part until the core
+has answered. The freeze flags and the one flop of a count that steps are
+single flops that sample the bus state, which the reset may clear inside
+their setup window. Each settles either way without breaking an access,
+because a data register's enable comes from a freeze flag's output, which
+changes only at edges, and a count that steps hands over parts that were
+frozen before or load from the pins at the same edge. An access that the
+reset meets is therefore applied whole or dropped whole. The core echoes
+both counts with its answer, and the slave finishes an access once both
+echoes match. An access that a bus reset left in flight can be followed by
+the next one before its echo returns, three ``aclk`` edges after the release.
+A one-bit toggle would then return to the value of the echo from before the
+reset and end the new access with the old answer, while the two-bit count
+stays apart from it. The counts, the core's copies of them and the answer
+registers are cleared synchronously while the core is in reset, through
+``core_ready``, a ``tsf_sync`` of two ``clk`` flops that samples the core's
+synchronized reset.
 
 In the core, the answer steps of the register file have no asynchronous
-clear, so that the answer toggles, data and error always load together. The
+clear, so that the answer echoes, data and error always load together. The
 copy of the read value loads at an odd ``clk`` edge after the accepting
 ``aclk`` edge. A core reset inside that edge's setup window can leave it
 holding a mix of old and cleared bits, but ``core_ready`` is then low at the
@@ -1470,7 +1475,7 @@ held copies of an access, the map write fields and the read-back stages
 stay on the free clock, because each loads in a cycle of its own after the
 access (edges 1 to 5 of an AXI read of a map), and one gate per group on
 the access would clock only the first. The request sample and last flags
-and the answer toggles stay free, so the hand-off from ``aclk`` takes the
+and the answer echoes stay free, so the hand-off from ``aclk`` takes the
 same cycles.
 
 Rules for every new gate

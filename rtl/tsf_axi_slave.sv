@@ -24,16 +24,16 @@ module tsf_axi_slave (
   output logic [1:0]  axi_rresp,
   output logic        axi_rvalid,
   input  logic        axi_rready,
-  output logic        write_toggle,
-  output logic        read_toggle,
+  output logic [1:0]  write_count,
+  output logic [1:0]  read_count,
   output logic [9:0]  write_address,
   output logic [31:0] write_data,
   output logic [3:0]  write_strobe,
   output logic [9:0]  read_address,
   input  logic        core_ready,
   input  logic        core_live,
-  input  logic        answer_write_toggle,
-  input  logic        answer_read_toggle,
+  input  logic [1:0]  answer_write_count,
+  input  logic [1:0]  answer_read_count,
   input  logic        answer_error,
   input  logic [31:0] answer_data
 );
@@ -80,8 +80,8 @@ module tsf_axi_slave (
   assign launch = write_launch | read_handshake;
   assign access_write = launch ? write_launch : busy_write;
 
-  // Finish an access once the core has echoed its toggle, or at once when the core is in reset
-  assign answered = busy & core_ready & (answer_write_toggle == write_toggle) & (answer_read_toggle == read_toggle);
+  // Finish an access once the core has echoed both counts, or at once when the core is in reset
+  assign answered = busy & core_ready & (answer_write_count == write_count) & (answer_read_count == read_count);
   assign interrupted = (busy | launch) & ~core_ready;
   assign respond = answered | interrupted;
   assign respond_error = interrupted | answer_error;
@@ -143,17 +143,23 @@ module tsf_axi_slave (
   assign axi_rresp = {response_error, 1'b0};
 
   // Hand the access to the core through registers that the bus reset does not clear, so that an access
-  // accepted before the reset still reaches the core. Each toggle and each freeze flag below is one flop
-  // that samples the bus state, which the reset can clear inside its setup window. Either value it settles
-  // to leaves the access whole: the data registers load only from the pins, enabled by the freeze flags'
-  // outputs, and a toggle that flips hands over data that was already frozen or loads at the same edge.
+  // accepted before the reset still reaches the core. Each access steps a count of its kind in Gray code,
+  // so one flop of the count and each freeze flag below are single flops that sample the bus state, which
+  // the reset can clear inside their setup window. Either value each settles to leaves the access whole:
+  // the data registers load only from the pins, enabled by the freeze flags' outputs, and a count that
+  // steps hands over data that was already frozen or loads at the same edge. Two bits keep an echo from
+  // before a bus reset apart from the count of the next access, which a toggle would share.
   always_ff @(posedge aclk) begin
     if (!core_ready) begin
-      write_toggle <= 1'b0;
-      read_toggle <= 1'b0;
+      write_count <= '0;
+      read_count <= '0;
     end else begin
-      write_toggle <= write_toggle ^ write_launch;
-      read_toggle <= read_toggle ^ read_handshake;
+      if (write_launch) begin
+        write_count <= {write_count[0], ~write_count[1]};
+      end
+      if (read_handshake) begin
+        read_count <= {read_count[0], ~read_count[1]};
+      end
     end
   end
 

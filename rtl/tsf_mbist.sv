@@ -368,7 +368,8 @@ module tsf_mbist (
 
   // Publish done with the engine's clear. A core reset inside the setup window of the edge that ends a
   // run can leave the result bits mixed, and done then clears with the engine, so no mixed result is shown
-  // as done. The result bits clear at the first edge that finds core_ready low, after done.
+  // as done. The result bits keep the last run through a core reset, so that the TAP, which sees done two
+  // tck edges late, copies a whole result; the register file reads them only with done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
@@ -383,8 +384,6 @@ module tsf_mbist (
   always_ff @(posedge clk) begin
     if (!core_ready) begin
       bist_busy <= 1'b0;
-      bist_pass <= 1'b0;
-      bist_fail <= '0;
     end else if (start) begin
       bist_busy <= 1'b1;
       bist_pass <= 1'b0;

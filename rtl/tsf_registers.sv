@@ -11,16 +11,16 @@ module tsf_registers #(
   // verilator lint_on SYNCASYNCNET
   input  logic                  test_enable,
   output logic                  core_ready,
-  input  logic                  write_toggle,
-  input  logic                  read_toggle,
+  input  logic [1:0]            write_count,
+  input  logic [1:0]            read_count,
   input  logic [9:0]            write_address,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]           write_data,
   input  logic [3:0]            write_strobe,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [9:0]            read_address,
-  output logic                  answer_write_toggle,
-  output logic                  answer_read_toggle,
+  output logic [1:0]            answer_write_count,
+  output logic [1:0]            answer_read_count,
   output logic                  answer_error,
   output logic [31:0]           answer_data,
   output logic                  map_wr,
@@ -61,10 +61,10 @@ module tsf_registers #(
   localparam logic [9:0] ADDRESS_FORCE_IDLE   = 10'h00A;
 
   logic                  handoff_clear;
-  logic                  write_sample;
-  logic                  write_last;
-  logic                  read_sample;
-  logic                  read_last;
+  logic [1:0]            write_sample;
+  logic [1:0]            write_last;
+  logic [1:0]            read_sample;
+  logic [1:0]            read_last;
   logic                  new_write;
   logic                  new_read;
   logic                  access;
@@ -113,24 +113,24 @@ module tsf_registers #(
   // hands over only accesses that it has accepted, and the core finishes them.
   assign handoff_clear = ~core_ready;
 
-  // Sample the bus request toggles, timed paths from aclk
+  // Sample the bus request counts, timed paths from aclk
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
-      write_sample <= 1'b0;
-      write_last <= 1'b0;
-      read_sample <= 1'b0;
-      read_last <= 1'b0;
+      write_sample <= '0;
+      write_last <= '0;
+      read_sample <= '0;
+      read_last <= '0;
     end else begin
-      write_sample <= write_toggle;
+      write_sample <= write_count;
       write_last <= write_sample;
-      read_sample <= read_toggle;
+      read_sample <= read_count;
       read_last <= read_sample;
     end
   end
 
-  // Copy a new access into clk beside its toggle, so that decoding starts from clk registers
-  assign new_write = write_toggle ^ write_sample;
-  assign new_read = read_toggle ^ read_sample;
+  // Copy a new access into clk beside its count, so that decoding starts from clk registers
+  assign new_write = (write_count != write_sample);
+  assign new_read = (read_count != read_sample);
 
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
@@ -149,8 +149,8 @@ module tsf_registers #(
     end
   end
 
-  // Turn each toggle into one access cycle
-  assign access = (write_sample ^ write_last) | (read_sample ^ read_last);
+  // Turn each step of a count into one access cycle
+  assign access = (write_sample != write_last) | (read_sample != read_last);
 
   // Decode the held address
   assign map_window = (held_address[9:8] == 2'b01) | (held_address[9:8] == 2'b10);
@@ -308,7 +308,7 @@ module tsf_registers #(
         ADDRESS_ALARMS: read_value[12:0] = alarms;
         ADDRESS_OFFSETS_LOW: read_value = offsets_low;
         ADDRESS_OFFSETS_HIGH: read_value = offsets_high;
-        ADDRESS_BIST_STATUS: read_value[15:0] = {bist_fail, 1'b0, bist_pass, bist_done, bist_busy};
+        ADDRESS_BIST_STATUS: read_value[15:0] = {bist_fail & {12{bist_done}}, 1'b0, bist_pass & bist_done, bist_done, bist_busy};
         ADDRESS_BIST_DIAG: read_value = bist_diag;
         ADDRESS_FORCE_IDLE: read_value[3:0] = force_idle;
         default: ;
@@ -362,15 +362,15 @@ module tsf_registers #(
     end
   end
 
-  // Echo the request toggles to the bus side, cleared with the hand-off.
-  // The toggles stay on the free clock, beside the request sampling.
+  // Echo the request counts to the bus side, cleared with the hand-off.
+  // The echoes stay on the free clock, beside the request sampling.
   always_ff @(posedge clk) begin
     if (handoff_clear) begin
-      answer_write_toggle <= 1'b0;
-      answer_read_toggle <= 1'b0;
+      answer_write_count <= '0;
+      answer_read_count <= '0;
     end else if (reply) begin
-      answer_write_toggle <= write_last;
-      answer_read_toggle <= read_last;
+      answer_write_count <= write_last;
+      answer_read_count <= read_last;
     end
   end
 

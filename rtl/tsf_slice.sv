@@ -53,14 +53,14 @@ module tsf_slice #(
   logic                      bus_core_live;
   logic                      core_ready;
   logic                      bus_rst_n;
-  logic                      write_toggle;
-  logic                      read_toggle;
+  logic [1:0]                write_count;
+  logic [1:0]                read_count;
   logic [9:0]                write_address;
   logic [31:0]               write_data;
   logic [3:0]                write_strobe;
   logic [9:0]                read_address;
-  logic                      answer_write_toggle;
-  logic                      answer_read_toggle;
+  logic [1:0]                answer_write_count;
+  logic [1:0]                answer_read_count;
   logic                      answer_error;
   logic [31:0]               answer_data;
   logic                      bist_request;
@@ -278,37 +278,37 @@ module tsf_slice #(
   );
 
   tsf_axi_slave axi_slave (
-    .aclk                (aclk),
-    .bus_rst_n           (bus_rst_n),
-    .axi_awaddr          (axi_awaddr),
-    .axi_awvalid         (axi_awvalid),
-    .axi_awready         (axi_awready),
-    .axi_wdata           (axi_wdata),
-    .axi_wstrb           (axi_wstrb),
-    .axi_wvalid          (axi_wvalid),
-    .axi_wready          (axi_wready),
-    .axi_bresp           (axi_bresp),
-    .axi_bvalid          (axi_bvalid),
-    .axi_bready          (axi_bready),
-    .axi_araddr          (axi_araddr),
-    .axi_arvalid         (axi_arvalid),
-    .axi_arready         (axi_arready),
-    .axi_rdata           (axi_rdata),
-    .axi_rresp           (axi_rresp),
-    .axi_rvalid          (axi_rvalid),
-    .axi_rready          (axi_rready),
-    .write_toggle        (write_toggle),
-    .read_toggle         (read_toggle),
-    .write_address       (write_address),
-    .write_data          (write_data),
-    .write_strobe        (write_strobe),
-    .read_address        (read_address),
-    .core_ready          (core_ready),
-    .core_live           (bus_core_live),
-    .answer_write_toggle (answer_write_toggle),
-    .answer_read_toggle  (answer_read_toggle),
-    .answer_error        (answer_error),
-    .answer_data         (answer_data)
+    .aclk               (aclk),
+    .bus_rst_n          (bus_rst_n),
+    .axi_awaddr         (axi_awaddr),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_bresp          (axi_bresp),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_araddr         (axi_araddr),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .write_count        (write_count),
+    .read_count         (read_count),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .write_strobe       (write_strobe),
+    .read_address       (read_address),
+    .core_ready         (core_ready),
+    .core_live          (bus_core_live),
+    .answer_write_count (answer_write_count),
+    .answer_read_count  (answer_read_count),
+    .answer_error       (answer_error),
+    .answer_data        (answer_data)
   );
 
   // Design revision, on straps that a metal change can move
@@ -321,41 +321,41 @@ module tsf_slice #(
   tsf_registers #(
     .SLOTS (SLOTS)
   ) registers (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .test_enable         (test_enable),
-    .core_ready          (core_ready),
-    .write_toggle        (write_toggle),
-    .read_toggle         (read_toggle),
-    .write_address       (write_address),
-    .write_data          (write_data),
-    .write_strobe        (write_strobe),
-    .read_address        (read_address),
-    .answer_write_toggle (answer_write_toggle),
-    .answer_read_toggle  (answer_read_toggle),
-    .answer_error        (answer_error),
-    .answer_data         (answer_data),
-    .map_wr              (map_wr),
-    .map_wr_egress       (map_wr_egress),
-    .map_wr_slot         (map_wr_slot),
-    .map_wr_entry        (map_wr_entry),
-    .map_wr_lanes        (map_wr_lanes),
-    .map_rd_slot         (map_rd_slot),
-    .map_rd_active       (map_rd_active),
-    .map_rd_entry        (map_rd_entry),
-    .frame_boundary      (frame_boundary),
-    .map_copy            (map_copy),
-    .idle_byte           (idle_byte),
-    .force_idle          (force_idle),
-    .port_alarm_set      (port_alarm_set),
-    .ref_alarm_set       (ref_alarm_set),
-    .port_offset         (port_offset),
-    .bist_busy           (bist_busy),
-    .bist_done           (bist_done),
-    .bist_pass           (bist_pass),
-    .bist_fail           (bist_fail),
-    .bist_diag           (bist_diag),
-    .revision            (revision)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_enable        (test_enable),
+    .core_ready         (core_ready),
+    .write_count        (write_count),
+    .read_count         (read_count),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .write_strobe       (write_strobe),
+    .read_address       (read_address),
+    .answer_write_count (answer_write_count),
+    .answer_read_count  (answer_read_count),
+    .answer_error       (answer_error),
+    .answer_data        (answer_data),
+    .map_wr             (map_wr),
+    .map_wr_egress      (map_wr_egress),
+    .map_wr_slot        (map_wr_slot),
+    .map_wr_entry       (map_wr_entry),
+    .map_wr_lanes       (map_wr_lanes),
+    .map_rd_slot        (map_rd_slot),
+    .map_rd_active      (map_rd_active),
+    .map_rd_entry       (map_rd_entry),
+    .frame_boundary     (frame_boundary),
+    .map_copy           (map_copy),
+    .idle_byte          (idle_byte),
+    .force_idle         (force_idle),
+    .port_alarm_set     (port_alarm_set),
+    .ref_alarm_set      (ref_alarm_set),
+    .port_offset        (port_offset),
+    .bist_busy          (bist_busy),
+    .bist_done          (bist_done),
+    .bist_pass          (bist_pass),
+    .bist_fail          (bist_fail),
+    .bist_diag          (bist_diag),
+    .revision           (revision)
   );
 
   tsf_mbist mbist (
