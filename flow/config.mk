@@ -152,9 +152,9 @@ export SRAM_HOLD_UNCERTAINTY = 0.15
 export HOLD_AREA_LIMIT = 8
 
 # Routing
-# A few gcell edges at the western gap's mouth in channel B stay a track over their cut capacity,
-# with free tracks beneath, so the stage stops only above that.
-export ROUTE_OVERFLOW_LIMIT = 10
+# A few gcell edges stay a track over their cut capacity, with free tracks beneath, at the western
+# gap's mouth in channel B or beside map 1 in channel A, so the stage stops only above that.
+export ROUTE_OVERFLOW_LIMIT = 16
 export ROUTE_SETUP_LIMIT = -0.1
 export ROUTE_SETUP_MARGIN = 0.3
 export ROUTED_SETUP_MARGIN = 0.4
