@@ -3,8 +3,10 @@ Interface of tsf_slice
 
 This page specifies what you see at the ports and registers of ``tsf_slice``
 releases 2.0, 2.1 and 3.0. It is complete enough to build a testbench from. Release
-2.1 differs from 2.0 in the FORCE_IDLE register and the revision alone, and 3.0
-differs from 2.1 in the revision alone. Sizes follow the parameter
+2.1 differs from 2.0 in the FORCE_IDLE register and the revision alone. Release
+3.0 differs from 2.1 in the revision, in the last slot of the last egress frame
+held after a BIST run, which is idle, and in the reset of the AXI4-Lite slave,
+which every ``aresetn`` pulse now applies in full. Sizes follow the parameter
 ``SLOTS`` (timeslots per frame, 32 to 64) and ``SLOT_BITS``, the width of a
 slot number, which is 6 for 33 to 64 slots and 5 for 32.
 
@@ -148,17 +150,24 @@ count than the wrap restarts the counter and sets the reference alarm, except
 the first reference after the core leaves reset, which restarts the counter
 without an alarm.
 
+A frame boundary is every return of the counter to slot 0, by a wrap or by a
+restart.
+
 The slot memory has two pages, written and read alternately. The write page
-changes when the counter returns to slot 0, by a wrap or by a restart at slot
-``SLOTS``/2 or later. A restart earlier in the frame keeps the page. The page
-therefore never changes twice within ``SLOTS``/2 cycles. The read side always
-uses the other page, so a read and a write never meet on one address.
+changes at every wrap, and at a restart by a reference that comes
+``SLOTS``/2 + 1 to ``SLOTS`` - 1 cycles after the previous reference, counted
+modulo ``SLOTS``. A reference that comes 1 to ``SLOTS``/2 cycles after it keeps
+the page. The page therefore never changes twice within ``SLOTS``/2 cycles. The
+read side always uses the other page, so a read and a write never meet on one
+address.
 
 For each port, a frame pulse that comes 0 to 4 cycles after the reference sets
-that port's offset. A pulse at any other time, or a frame of ``SLOTS`` cycles
-after the reference without a pulse, sets the port's alarm and keeps the last
-good offset. A port's offset is 0 after reset, and its measurement starts at
-the first reference after the core leaves reset.
+that port's offset. A pulse at any other time sets the port's alarm and keeps
+the last good offset, and so do ``SLOTS`` cycles after a reference without any
+pulse of the port. A misplaced pulse counts as a pulse there, and a frame that
+the next reference cuts short sets no such alarm. A port's offset is 0 after
+reset, and its measurement starts at the first reference after the core leaves
+reset.
 
 Connection maps and changeover
 ------------------------------
@@ -169,7 +178,10 @@ write the shadow maps over AXI4-Lite and request a changeover by writing 1 to
 boundary at which the flag is already set, all four active maps copy their
 shadow maps at once. Egress slot 0 of the following egress frame is then the
 first slot to use the new maps, on all four ports. The copy clears the pending
-flag and adds one to the changeover count.
+flag and adds one to the changeover count. The copy is made at the ``clk`` edge
+seven edges before the one that launches ``egr_fp`` of the first egress frame
+with the new maps. In the table, a write or request is in the cycle of the copy
+when the edge at which it acts is the copy's edge.
 
 ================================================ ===========================================
 Case                                             Outcome
@@ -179,6 +191,11 @@ shadow write in the same cycle as the copy       the copy takes the old entry; t
 changeover request while one is pending          merged: one copy, the count rises by one
 changeover request in the cycle of the copy      waits for the next frame boundary
 shadow write and changeover in the same access   not possible: they are different registers
+read of ACTIVE_MAP or CHANGEOVER near the copy   returns the value after the copy when the
+                                                 copy is made by ``clk`` edge 2 (ACTIVE_MAP)
+                                                 or ``clk`` edge 4 (CHANGEOVER), counted
+                                                 from the edge that accepts the read, and
+                                                 the value before it otherwise
 ================================================ ===========================================
 
 Both maps reset to all entries unequipped, so the egress ports send the idle
@@ -227,7 +244,8 @@ Address            Name                        Access Reset        Fields
                                                                    (wraps at 65,536)
 0x00C              IDLE_BYTE                   RW     0x00         [7:0] byte sent in unequipped slots
 0x010              ALARMS                      RW1C   0            [11:0] ingress port alarms, [12] reference alarm;
-                                                                   write 1 clears a bit
+                                                                   write 1 clears a bit, each bit with its own byte
+                                                                   lane
 0x014              OFFSETS_LOW                 RO     0            offset of port p (0 to 7) in [4p+2:4p]
 0x018              OFFSETS_HIGH                RO     0            offset of port p (8 to 11) in [4(p-8)+2:4(p-8)]
 0x020              BIST_STATUS                 RO     0            [0] busy, [1] done, [2] pass, [3] 0,
@@ -265,16 +283,21 @@ first. When a read address waits beside only one half of a write, the read goes
 first. The slave never accepts a second access before the master has taken
 the response of the first.
 
-Each access reaches the core as one ``clk`` cycle. Registers change only at
-that cycle, so an access never acts twice.
+Each access reaches the core as one ``clk`` cycle, so it never acts twice.
+Count the ``aclk`` edge that completes it as ``clk`` edge 0, as under *Forced
+idle*. A write to a shadow map entry changes the entry at ``clk`` edge 3, and
+every other write, a changeover request included, acts at ``clk`` edge 2. A
+read returns a map entry as it stood after ``clk`` edge 2, and any other
+register as it stood after ``clk`` edge 4.
 
 Resets
 ------
 
-Each reset acts on its own domain. While a domain is in reset, no port in front
-of it accepts a transfer. For the AXI4-Lite port this holds at ``aclk`` edges:
-the logic behind it is the register file in the core domain, whose reset the
-slave sees through a synchronizer, as stated below.
+Each reset acts on its own domain, in full, for a low pulse of any length.
+While a domain is in reset, no port in front of it accepts a transfer. For the
+AXI4-Lite port this holds at ``aclk`` edges: the logic behind it is the register
+file in the core domain, whose reset the slave sees through a synchronizer, as
+stated below.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -301,10 +324,13 @@ An access is complete at the edge that accepts its last part: the read
 address, or the later of a write's address and data. An access that is
 complete at one of those edges after ``rst_n`` falls is answered with
 ``SLVERR`` (read data 0). So is an access that was complete before ``rst_n``
-fell and was not yet answered at the first rising ``aclk`` edge after it (the
-second when ``rst_n`` falls inside that edge's setup window). A write
-answered with ``SLVERR`` this way may or may not have been applied, and the
-reset clears every register that a write can reach in any case.
+fell and whose response was not launched by the first rising ``aclk`` edge
+after it (the second when ``rst_n`` falls inside that edge's setup window). A
+response launched by that first edge is the normal one. When ``rst_n`` falls
+inside the first edge's setup window, a response launched by the second edge is
+either the normal one or ``SLVERR``. A write answered with ``SLVERR`` this way
+may or may not have been applied, and the reset clears every register that a
+write can reach in any case.
 
 One part of a write that is accepted in that window waits for the other, and
 the edge that completes the write decides. Because the slave leaves an idle
@@ -317,18 +343,31 @@ is not taken while it does.
 
 The core leaves reset at most three ``clk`` cycles after ``rst_n`` rises. The slot
 counter then runs from slot 0 and is restarted by the first reference.
-Egress frames start from the counter, with idle bytes in every slot.
+Egress frames start from the counter, with idle bytes in every slot. Counting
+the first rising ``clk`` edge that finds ``rst_n`` high as edge 0, the first
+``egr_fp`` is launched by edge 8, and the next ones every ``SLOTS`` cycles
+until the first reference.
 
 ``aresetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-Asserting ``aresetn`` resets the AXI4-Lite slave at once: ``axi_bvalid``,
-``axi_rvalid`` and all three ready outputs go low. A write whose address and
-data were both accepted before the reset is applied, and gets no response. A
-write of which only one part was accepted is dropped whole. A read that was
-accepted gets no response. Maps, traffic, the changeover flag, FORCE_IDLE and
-a running BIST are not affected. The slave accepts accesses again at most three ``aclk``
-cycles after ``aresetn`` rises.
+Asserting ``aresetn`` resets the AXI4-Lite slave at once, for a low pulse of
+any length and at any phase of ``aclk``: ``axi_bvalid``, ``axi_rvalid`` and all
+three ready outputs go low, and the slave drops every response that it has not
+given. A write whose address and data were both accepted before the reset is
+applied, and gets no response. A write of which only one part was accepted is
+dropped whole, and its other part, offered later, starts a new write. A read
+that was accepted gets no response. When ``aresetn`` falls inside the setup
+window of the edge that would accept the last part of an access, the access is
+either taken or dropped, whole in both cases, and a taken write is applied
+without a response. Maps, traffic, the changeover flag, FORCE_IDLE and a
+running BIST are not affected.
+
+The whole slave leaves reset at one ``aclk`` edge, and it takes an access again
+at the third rising ``aclk`` edge after ``aresetn`` rises at the latest, or at
+the fourth when ``aresetn`` rises inside the recovery window of a ``clk`` edge
+that is also an ``aclk`` edge. An access that the reset left in the core does
+not delay the next one.
 
 ``trst_n`` alone
 ~~~~~~~~~~~~~~~~
@@ -368,10 +407,16 @@ Code   Instruction Length Data register
 0x2    BIST_CTRL   1      Update-DR with 1 requests a BIST run; Capture-DR loads
                           1 while a request waits for the engine
 0x3    BIST_STATUS 16     Capture-DR only: [0] busy, [1] done, [2] pass,
-                          [3] core in reset, [15:4] fail map
+                          [3] core in reset, [15:4] fail map; done and the
+                          result show one ``tck`` cycle after busy falls, or
+                          in the same cycle when the two flags reach ``tck``
+                          at different edges, so a capture never reads busy
+                          and done both 1, and one at the end of a run can
+                          read both 0
 0x4    SCAN_CTRL   2      [0] clock gates open during capture, [1] memories idle
-                          during capture; both 0 after ``trst_n``; Capture-DR
-                          loads the current settings
+                          during capture; both 0 after ``trst_n``, and kept
+                          through a Test-Logic-Reset reached with ``tms``;
+                          Capture-DR loads the current settings
 0x5    BIST_DIAG   32     Capture-DR only: the record of the last run (fields as
                           BIST_DIAG), or 0 while the TAP's copy of done is low or a
                           BIST request or its acknowledge is pending
