@@ -2219,6 +2219,20 @@
     axi_check(ADDR_BIST_STATUS);
     axi_check(ADDR_BIST_DIAG);
 
+    note("write answers decoded from the write's own address, not the read before it");
+    // Precede each write by a read with the other answer. The read address stays on its way to the core
+    // after the read, so a write decoded from it is answered as that read was.
+    axi_write(ADDR_DESIGN_ID, 32'hFFFF_FFFF);
+    axi_check(12'h02C);
+    axi_write(ADDR_IDLE_BYTE, 32'h0000_005A);
+    axi_check(ADDR_IDLE_BYTE);
+    axi_write(12'h02C, 32'hFFFF_FFFF);
+    axi_check(active_addr(1, 0));
+    axi_write(active_addr(1, 0), 32'hFFFF_FFFF);
+    axi_check(12'h3FC);
+    axi_write(shadow_addr(2, 9), ENTRY_RESET);
+    axi_check(shadow_addr(2, 9));
+
     note("byte lanes of a map entry and of the registers");
     map_write(2, 9, ENTRY_RESET);
     axi_write(shadow_addr(2, 9), 32'h0000_0B2F, 4'b0001);
