@@ -31,3 +31,8 @@ TIMED_LOG_FORMAT = --annotation '^\[sdf\] ' --annotation-matched '([0-9]+)/([0-9
   --annotation-zero '([0-9]+) not found' '([0-9]+) CELLTYPE mismatch' '([0-9]+) unresolved' 'parse errors ([0-9]+)' \
   'skipped constructs ([0-9]+)' \
   --time-column t_event --check-column check --instance-column instance --time-unit-ns 0.001
+
+# Simulator command of the reset phase sweeps
+
+# Run four-state with every timing check reporting and its notifier at rest, on one thread
+RESET_PHASE_SIM = poppy sim --threads 1 --build-threads 1 +no_notifier --top reset_phase_tb -f
