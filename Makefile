@@ -200,6 +200,7 @@ $(LAYOUT_DIR)/%.chains: $(LAYOUT_DIR)/%.check ;
 include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
+include tests/reset_phase/reset_phase.mk
 include tests/pins/pins.mk
 include tests/release/release.mk
 include tests/bounds/bounds.mk

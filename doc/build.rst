@@ -51,6 +51,9 @@ Target                       Check
                              bad copies of the layout (``tests/cases``)
 ``make timed-checks``        BIST, TAP, scan capture and scan shift on the routed netlist
                              with its delays at the slow and fast corners (``tests/timed``)
+``make reset-phase``         ``rst_n`` and ``aresetn`` edges swept across the clock edges on
+                             the routed netlist with its delays at both corners, judged at
+                             the ports (``tests/reset_phase``)
 ``make handoff-checks``      the hand-off views, their read-back in a small top, the
                              timing model against the routed netlist (``handoff/``)
 ``make pins-check``          pins and outline against those of release 1.1; a copy with

@@ -20,7 +20,7 @@ BENCH_HEADERS = $(wildcard $(TB_DIR)/*.svh)
 BENCH_INCLUDES = -I$(abspath $(TB_DIR)) -I$(abspath $(MODEL_DIR))
 
 .PHONY: scan-shift reset-x ir-workloads netlist-bench checks
-checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks handoff-checks pins-check
+checks: scan-shift reset-x netlist-bench ir-workloads check-cases timed-checks handoff-checks pins-check reset-phase
 
 # Shift through every chain of the routed netlist
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan
