@@ -1,7 +1,7 @@
 # Reset phase sweeps of the routed netlist
 
 RESET_PHASE_DIR = $(CHECKS_DIR)/reset_phase
-RESET_PHASE_SCENARIOS = pulse release assert core_read core_write
+RESET_PHASE_SCENARIOS = pulse release assert core_read core_write handoff
 RESET_PHASE_JUDGE = python3 tests/reset_phase/judge_phase.py
 RESET_PHASE_TB = tests/reset_phase/reset_phase_tb.sv
 
@@ -12,6 +12,7 @@ RESET_PHASE_RANGE_release = -3000 1000 10
 RESET_PHASE_RANGE_assert = -3000 1000 10
 RESET_PHASE_RANGE_core_read = -1000 500 25
 RESET_PHASE_RANGE_core_write = -1000 500 25
+RESET_PHASE_RANGE_handoff = -3000 500 10
 reset_phase_plusargs = +scenario=$(1) +from_ps=$(word 1,$(RESET_PHASE_RANGE_$(1))) \
   +to_ps=$(word 2,$(RESET_PHASE_RANGE_$(1))) +step_ps=$(word 3,$(RESET_PHASE_RANGE_$(1)))
 

@@ -43,6 +43,11 @@ module reset_phase_tb;
   localparam logic [31:0] TARGET_VALUE = 32'h0000_0F05;
   localparam int NEIGHBOUR_SLOTS[7] = '{0, 2, 3, 8, 9, 10, 11};
 
+  // Hand-off sweep values
+  localparam logic [7:0] HANDOFF_IDLE = 8'h5A;
+  localparam logic [31:0] HANDOFF_RO_DATA = 32'h0000_00C3;
+  localparam real HANDOFF_PULSE_NS = 1.0;
+
   // Pins
   logic        clk = 1'b0;
   logic        aclk = 1'b0;
@@ -230,7 +235,8 @@ module reset_phase_tb;
         if (handshake_now[i] !== handshake_seen[i]) begin
           if ($isunknown(handshake_now[i]))
             fail($sformatf("%s went to %b", handshake_names[i], handshake_now[i]));
-          else if ($realtime - aclk_rose > DRIVE_NS && !(aresetn === 1'b0 && handshake_now[i] === 1'b0))
+          else if ($realtime - aclk_rose > DRIVE_NS &&
+                   !(handshake_now[i] === 1'b0 && (aresetn === 1'b0 || $realtime - aresetn_fell <= DRIVE_NS)))
             fail($sformatf("%s changed to %b between aclk edges, %0.3f ns after the last rising edge",
                            handshake_names[i], handshake_now[i], $realtime - aclk_rose));
         end
@@ -779,6 +785,98 @@ module reset_phase_tb;
     end
   endtask
 
+  // Access before the swept one, whose answer the slave must not give again
+  task automatic handoff_before(bit write_access, string what);
+    access_t access;
+    if (write_access) begin
+      axi_write(ADDR_DESIGN_ID, HANDOFF_RO_DATA, access);
+      if (access.outcome != DONE || access.resp !== SLVERR)
+        fail($sformatf("%s, write to DESIGN_ID: %s, expected SLVERR", what, access_text(access)));
+    end else begin
+      read_expect(ADDR_IDLE_BYTE, {24'h0, HANDOFF_IDLE}, what);
+    end
+  endtask
+
+  // Pulse aresetn so that it rises near the edge that would accept a read or write, then offer the next access
+  task automatic handoff_sweep(bit write_access);
+    access_t access;
+    realtime to_accept;
+    realtime rise_at;
+    realtime earliest;
+    realtime latest;
+    logic [31:0] design_id;
+    logic [31:0] expected;
+    logic [7:0] value;
+    string kind;
+    kind = write_access ? "write" : "read";
+    earliest = -1.0;
+    latest = -1.0;
+
+    // Time the access without a reset
+    begin_point($sformatf("hand-off, %s, calibration", kind));
+    write_okay(ADDR_IDLE_BYTE, {24'h0, HANDOFF_IDLE}, "setup");
+    handoff_before(write_access, "calibration");
+    if (write_access) axi_write(ADDR_IDLE_BYTE, {24'h0, next_value()}, access);
+    else axi_read(ADDR_DESIGN_ID, access);
+    if (access.outcome != DONE || access.resp !== OKAY || (!write_access && access.data[31:4] !== DESIGN_ID_HIGH)) begin
+      fail($sformatf("calibration %s: %s", kind, access_text(access)));
+      return;
+    end
+    if (!write_access) design_id = access.data;
+    to_accept = access.accepted - access.offered;
+    end_point($sformatf("accepted %0.3f ns after the offer", to_accept));
+
+    for (int phase = from_ps; phase <= to_ps; phase += step_ps) begin
+      begin_point($sformatf("hand-off, %s, aresetn rises %0d ps from the accepting edge", kind, phase));
+      handoff_before(write_access, "access before");
+
+      // Offer the access across the pulse
+      rise_at = $realtime + to_accept + phase / 1000.0;
+      fork
+        pulse_exact(0, rise_at - HANDOFF_PULSE_NS, rise_at);
+        if (write_access) axi_write(ADDR_IDLE_BYTE, {24'h0, next_value()}, access);
+        else axi_read(ADDR_DESIGN_ID, access);
+      join
+      if (access.outcome != ABANDONED)
+        fail($sformatf("%s met by the pulse: %s, expected no response", kind, access_text(access)));
+
+      // Offer the next access at once, to another register for a read
+      after_release();
+      if (write_access) begin
+        value = next_value();
+        expected = {24'h0, value};
+        axi_write(ADDR_IDLE_BYTE, expected, access);
+        if (access.outcome != DONE || access.resp !== OKAY)
+          fail($sformatf("write of 0x%02h to IDLE_BYTE after the release: %s, expected OKAY", value,
+                         access_text(access)));
+      end else begin
+        expected = 32'(slots);
+        axi_read(ADDR_FRAME_SLOTS, access);
+        if (access.outcome != DONE || access.resp !== OKAY || access.data !== expected)
+          fail($sformatf("FRAME_SLOTS read after the release: %s, expected OKAY 0x%08h", access_text(access),
+                         expected));
+      end
+      check_release(access, kind);
+      if (access.outcome == DONE) begin
+        if (earliest < 0.0 || access.accepted - aresetn_rose < earliest) earliest = access.accepted - aresetn_rose;
+        if (access.accepted - aresetn_rose > latest) latest = access.accepted - aresetn_rose;
+      end
+
+      // Read back what the accesses left
+      if (write_access) read_expect(ADDR_IDLE_BYTE, expected, "IDLE_BYTE after the write");
+      else read_expect(ADDR_DESIGN_ID, design_id, "DESIGN_ID after the release");
+      end_point((access.outcome == DONE) ? $sformatf("%s after the release accepted %0.3f ns after it, %s", kind,
+                                                     access.accepted - aresetn_rose, access_text(access))
+                                         : access_text(access));
+      if (point_failed) begin
+        recover();
+        write_okay(ADDR_IDLE_BYTE, {24'h0, HANDOFF_IDLE}, "setup");
+      end
+    end
+    $display("reset_phase: hand-off, %s: the next %s accepted %0.3f to %0.3f ns after aresetn rose", kind, kind,
+             earliest, latest);
+  endtask
+
   // Stop a run that hangs
   initial begin
     longint watchdog_ns;
@@ -811,6 +909,10 @@ module reset_phase_tb;
         "core_read": core_sweep(0);
         "core_write": core_sweep(1);
         "pulse": pulse_points();
+        "handoff": begin
+          handoff_sweep(0);
+          handoff_sweep(1);
+        end
         default: fail($sformatf("no scenario %s", scenario));
       endcase
     end
