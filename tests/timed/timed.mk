@@ -201,9 +201,12 @@ $(SCAN_CAPTURE_DIR)/scan_capture.pass: $(SCAN_CAPTURE_RESULTS) $(SCAN_CAPTURE_DI
 	  echo "must fail: mask $$case, $$(grep '^SCAN FAIL: mask' $(SCAN_CAPTURE_DIR)/mask_$$case.check)"; done >> $@.new
 	@mv $@.new $@
 
-# Scan shift through every chain with the clock trees' real skew
+# Scan shift through every chain with the clock trees' real skew, with the clocks in phase at the pins and with
+# aclk and tck TIMED_SHIFT_SKEW ns against clk
 TIMED_SHIFT_DIR = $(TIMED_DIR)/scan_shift
-TIMED_SHIFT_RESULTS = $(foreach corner,$(TIMED_CORNERS),$(TIMED_SHIFT_DIR)/scan_shift_$(corner).result)
+TIMED_SHIFT_SKEW = -2
+TIMED_SHIFT_RESULTS = $(foreach corner,$(TIMED_CORNERS),$(TIMED_SHIFT_DIR)/scan_shift_$(corner).result \
+    $(TIMED_SHIFT_DIR)/scan_shift_skewed_$(corner).result)
 
 timed-scan-shift: $(TIMED_DIR)/scan_shift.pass
 
@@ -212,11 +215,15 @@ $(TIMED_SHIFT_DIR)/real.f: $(TIMED_DIR)/layout.sha tests/scan/scan_shift.py test
 	python3 tests/scan/scan_shift.py --chains $(TIMED_CHAINS) --netlist $(TIMED_NETLIST) --out $(@D) \
 	  --models $(CELL_MODELS) $(SRAM_MODEL) --testbench tests/scan/scan_shift_tb.sv
 
+$(TIMED_SHIFT_DIR)/scan_shift_skewed_%.result: $(TIMED_SHIFT_DIR)/real.f $(LAYOUT_DIR)/6_final_%.sdf tests/timed/judge_run.py
+	$(call timed_run,scan_shift_skewed,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=$(TIMED_SHIFT_SKEW))
+
 $(TIMED_SHIFT_DIR)/scan_shift_%.result: $(TIMED_SHIFT_DIR)/real.f $(LAYOUT_DIR)/6_final_%.sdf tests/timed/judge_run.py
 	$(call timed_run,scan_shift,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=0)
 
-# See the shift fail at each corner on the copy without lockup latches, with the clocks in phase at the pins
-# The trees alone then skew the clocks: tck reaches its registers 1.6 ns before clk at the slow corner.
+# See the shift fail at each corner on the copy without lockup latches, with aclk and tck TIMED_SHIFT_SKEW ns
+# against clk, where the netlist with its latches passes. With the clocks in phase at the pins the trees' own
+# skew (tck about 0.7 ns ahead of clk at the slow corner) is less than the delay of the hops on the 3.0 layout.
 TIMED_NO_LOCKUP_CHECKS = $(foreach corner,$(TIMED_CORNERS),$(TIMED_SHIFT_DIR)/no_lockup_$(corner).check)
 
 $(TIMED_SHIFT_DIR)/no_lockup_%.sdf: $(LAYOUT_DIR)/6_final_%.sdf $(TIMED_DIR)/layout.sha tests/timed/sdf_without_lockups.py
@@ -226,7 +233,7 @@ $(TIMED_SHIFT_DIR)/no_lockup_%.check: $(TIMED_SHIFT_DIR)/real.f $(TIMED_SHIFT_DI
 	@echo "== scan shift without lockup latches, $* corner, must fail"
 	@rm -f $@
 	@$(TIMED_SHIFT_SIM) $(@D)/no_lockup.f $(call timed_sdf,scan_shift_tb.dut,$*,$(@D)/no_lockup_$*.sdf) \
-	  $(call timed_report,$(@D)/no_lockup_$*.tchk) +skew_ns=0 > $(@D)/no_lockup_$*.log 2>&1 || true
+	  $(call timed_report,$(@D)/no_lockup_$*.tchk) +skew_ns=$(TIMED_SHIFT_SKEW) > $(@D)/no_lockup_$*.log 2>&1 || true
 	@if $(TIMED_JUDGE) --name "scan_shift $*, no lockup latches" --log $(@D)/no_lockup_$*.log --pass-line '^SCAN PASS' \
 	  --report $(@D)/no_lockup_$*.tchk $(TIMED_LOG_FORMAT) --out $(@D)/no_lockup_$*.result > $@.log; then \
 	  echo "TIMED FAIL: the chains without lockup latches passed at the $* corner"; exit 1; fi
