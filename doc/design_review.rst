@@ -903,6 +903,100 @@ tree*) and its reports.
        give the difference at each corner.
      - sign-off slack; the clock report's ``aclk`` and ``clk`` rows
 
+Repairs of release 3.0 review
+-----------------------------
+
+The 3.0 RTL was repaired after its first layout in two places: the traffic
+hold after a BIST run and the reset of the AXI slave (*Resets* and *Memory
+BIST* in the design plan). A1 and A2 are those faults, found on the 3.0 RTL
+by working cases through it at the ports. A3 to A7 come from a reviewer who
+had no part in the repairs and worked cases through them, edge by edge, in
+copies of the slave and register file with a reset tree delay added by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - After a BIST run, slot ``SLOTS`` - 1 of the last held egress frame
+       carried a word of the run (0xF8 on egress port 0, whose entry names
+       ingress slot 7 of page 0), because the hold ends at the frame
+       boundary of the first lookup stage and acts at the second.
+     - medium
+     - Each map keeps a copy of ``traffic_hold`` beside its first lookup
+       stage, so the second stage is held one cycle longer.
+     - ``test=bist_egress`` in the ``bist_reset`` run (five runs ending at
+       different slots), which fails on the earlier RTL
+   * - A2
+     - ``aresetn`` cleared the handshake registers from the pin and the rest
+       of the slave through a synchronizer without a clear: a pulse between
+       two ``aclk`` edges left ``axi_bvalid`` for the write it met, or hung
+       the slave after half a write; a release next to an edge dropped a
+       write; an assertion at the accepting edge could launch a request with
+       the address of the previous access (FORCE_IDLE 0x5). In the core,
+       ``reply`` was cleared by the core reset and the answer registers were
+       not, so a reset at the reply edge could answer a read with stale data.
+     - high
+     - ``bus_reset``, a ``tsf_reset_sync`` of two ``clk`` flops, clears the
+       slave's bus state at once and releases it at one ``aclk`` edge; the
+       hand-off takes no bus reset, its data registers load from the pins
+       under freeze flags, and the answer steps of the register file take no
+       asynchronous clear.
+     - ``test=aresetn_pulse`` in the reset run; ``make reset-phase`` at both
+       corners, whose pulse runs and assertion sweep fail on the layout
+       before the repairs
+   * - A3
+     - With one-bit toggles, a pulse ending just before the edge that accepts
+       a read lets that read reach the core while the slave resets; the next
+       access, taken three ``aclk`` edges after the release, toggles back to
+       the value of the echo from before the reset and ends with the earlier
+       read's data and OKAY.
+     - medium
+     - Each kind of access steps a two-bit count in Gray code, whose echo of
+       an access in flight differs from the next access's count.
+     - the hand-off scenario of ``make reset-phase``, which fails at 247 of
+       704 points at the slow corner on the layout with toggles (``bbd5fb5``)
+       and passes on the layout with counts
+   * - A4
+     - A short ``rst_n`` pulse that ``core_ready`` shows for one ``clk``
+       cycle alone would clear the core's copies of the counts but not the
+       slave's, and the last write would act again.
+     - low
+     - No fault in the slice: the reviewer's copy drove the register file
+       with the pin. ``tsf_reset_sync`` holds the core reset until the
+       second ``clk`` edge after the pin rises, so ``core_ready`` is low for
+       at least two ``clk`` cycles, which hold an ``aclk`` edge.
+     - ``test=reset_core``; the ``rst_n`` sweeps of ``make reset-phase``
+   * - A5
+     - The three-cycle bound on the next access after ``aresetn`` rises is
+       missed by the recovery window of the synchronizer's first flop at an
+       ``aclk`` edge.
+     - low
+     - The interface gives the fourth edge for that case.
+     - the release sweep of ``make reset-phase`` (every point taken by the
+       third edge on the 3.0 layout)
+   * - A6
+     - The TAP sees done two ``tck`` edges late, so after a core reset it
+       could copy the BIST result once the core had cleared it, and show
+       done with pass 0 and no failing macro.
+     - low
+     - The result bits keep the last run through a core reset and clear
+       when a run starts; the register file reads them gated by done.
+     - not covered at that phase by a test; listed
+   * - A7
+     - A reference that restarts the counter early in the frame after a BIST
+       run makes a short frame whose boundary ends the hold early, so the
+       first frame after the hold can read words of the run.
+     - low
+     - Not fixed: the interface counts every return to slot 0 as a frame
+       boundary, and the plan states the case.
+     - not covered by a test; listed
+
 Adopted rules
 -------------
 

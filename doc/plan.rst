@@ -506,6 +506,9 @@ and holds the second stage one cycle longer. The hold therefore ends with a
 whole egress frame, slot ``SLOTS`` - 1 included. Ingress writes resume
 when the run ends, so the first egress frame after the hold reads a page that
 was written with traffic in the frame before, not one that holds BIST data.
+A reference that restarts the counter early in the frame after the run makes
+a short frame, whose boundary counts, and the first egress frame after the
+hold can then read words of the run.
 
 You start a run from the TAP. The TAP holds the request until it sees the
 engine's synchronized acknowledge. The engine acknowledges a request when it

@@ -56,6 +56,10 @@ Gates by 16 slots (trial)   (trial)     sign-off timing +0.611   0.000    +0.061
 Spines of 3 members (trial) (trial)     route stopped   n/a      n/a      n/a      12        n/a   n/a
 All gates on spines (trial) (trial)     final           +0.727   0.000    +0.085   n/a       0     n/a
 3.0, rebuilt tree, run      ``3eaa436`` SIGNOFF PASS    +0.738   0.000    +0.098   6         0     2,103,402
+Repaired RTL, first layout  ``bbd5fb5`` final           +0.468   0.000    +0.066   n/a       0     2,099,993
+Sizing mend                 ``512f041`` sign-off timing +0.816   0.000    +0.090   n/a       0     2,102,397
+Two-bit counts              ``415ab1c`` route stopped   n/a      n/a      n/a      11        n/a   n/a
+Repairs, whole run          ``05e8ec8`` record fails    +0.772   0.000    +0.091   11        0     2,114,611
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -125,6 +129,11 @@ Records
 - *Release 3.0: power recovery*: the 3.0 layout against 2.1, power by group
   and unit, the planned and built ``clk`` tree and its four attempts, timing,
   area, buses, the sign-off runs and the project's checks, and what failed.
+- *Release 3.0: repairs of the BIST hold and the AXI reset*: the two faults,
+  the tests that fail before the repairs and pass after them, the sizing
+  stage's setup mend and the route stage's limit, the whole sign-off run and
+  the project's checks on the repaired layout against the earlier 3.0
+  layout, and what was not run.
 - *Releases of tsf_slice*: the targets table of release 2.0 with the run
   behind each figure, what release 2.0 changed, closed and left open, and the
   RTL freeze.
