@@ -113,7 +113,7 @@ registers (mean, least and greatest), measured on the final layout of
 release 3.0 with the flow's extracted parasitics, one corner at a time, each
 register taken halfway between its early and late arrival as the sign-off
 takes it (``make final``, ``build/flow/reports/8_final/clocks.rpt``). The
-``clk`` tree of 3.0 is a planned tree, about 0.43 ns shorter at the slow
+``clk`` tree of 3.0 is a planned tree, about 0.45 ns shorter at the slow
 corner than that of 2.0 and 2.1 (1.77 ns by the same measure), so rebalance
 the chip's tree when 3.0 replaces 2.1. The macros see the clock about
 0.5 ns before the registers, which the read path uses. The pins, pin order
@@ -122,15 +122,15 @@ and outline are those of 2.0 and 2.1.
 =========================== ======================= ======================= =======================
 Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
 =========================== ======================= ======================= =======================
-``clk``, 8,986 registers    1.342 (1.247 to 1.427)  0.878 (0.817 to 0.947)  0.609 (0.568 to 0.665)
-``clk``, 12 macros          0.805 (0.745 to 0.891)  0.547 (0.500 to 0.608)  0.395 (0.357 to 0.442)
-``aclk``, 79 registers      1.453 (1.430 to 1.461)  0.904 (0.900 to 0.910)  0.606 (0.600 to 0.610)
-``tck``, 75 registers       0.588 (0.538 to 0.598)  0.370 (0.337 to 0.379)  0.244 (0.222 to 0.258)
+``clk``, 9,001 registers    1.324 (1.231 to 1.423)  0.864 (0.802 to 0.926)  0.598 (0.555 to 0.651)
+``clk``, 12 macros          0.796 (0.731 to 0.867)  0.541 (0.490 to 0.598)  0.392 (0.349 to 0.438)
+``aclk``, 92 registers      1.479 (1.453 to 1.489)  0.920 (0.917 to 0.926)  0.617 (0.609 to 0.620)
+``tck``, 75 registers       0.781 (0.726 to 0.798)  0.496 (0.471 to 0.508)  0.335 (0.323 to 0.348)
 =========================== ======================= ======================= =======================
 
 Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
 pin must stay within 100 ps of the ``clk`` pin, so ``aclk`` follows the
-``clk`` figure. Its registers then see the clock 0.11 ns (slow) to 0.00 ns
+``clk`` figure. Its registers then see the clock 0.16 ns (slow) to 0.02 ns
 (fast) after the ``clk`` registers. The block's own timing covers that
 inside the block, and the AXI budgets, which count from the ``aclk``
 registers, move by the same amount against the chip's AXI registers.
@@ -139,10 +139,12 @@ Resets
 ------
 
 The block has three active-low resets, one for each clock domain, and you can
-assert each alone. ``rst_n`` and ``aresetn`` may be asserted at any time.
-The block releases them through synchronizers of its own. The core is ready at
-most three ``clk`` cycles after ``rst_n`` rises, and the AXI slave accepts
-accesses again at most three ``aclk`` cycles after ``aresetn`` rises. While
+assert each alone. ``rst_n`` and ``aresetn`` may be asserted at any time, for
+a low pulse of any length. The block releases them through synchronizers of
+its own. The core is ready at most three ``clk`` cycles after ``rst_n`` rises,
+and the AXI slave takes an access again by the third ``aclk`` edge after
+``aresetn`` rises (the fourth when it rises inside the recovery window of the
+bus reset synchronizer at an ``aclk`` edge). While
 ``test_mode`` is high, ``rst_n`` resets the core directly.
 
 The block samples ``rst_n`` on ``aclk`` through a synchronizer of its own,
@@ -185,19 +187,19 @@ is:
 ======================== ============== ============================================
 Workload                 Power          Source
 ======================== ============== ============================================
-Full traffic             113.7 mW       sign-off power check (106.2 mW in the
+Full traffic             106.1 mW       sign-off power check (100.4 mW in the
                                         project's own run)
-BIST on all 12 macros    75.9 mW        sign-off power check over the BIST window
-                                        (67.8 mW in the project's own run)
-Scan shift at 25 MHz     23.1 mW        the project's own run, random bits in
+BIST on all 12 macros    73.6 mW        sign-off power check over the BIST window
+                                        (66.2 mW in the project's own run)
+Scan shift at 25 MHz     25.5 mW        the project's own run, random bits in
                                         every chain
 ======================== ============== ============================================
 
-The figures come from the final layout of release 2.1 (*ECO 2: forced idle in
-metal* in ``runs/``), and are those of 2.0 within 0.1 mW. Release 1.1 drew
-113.8, 76.8 and 23.4 mW.
+The figures come from the repaired layout of release 3.0 (*Release 3.0:
+repairs of the BIST hold and the AXI reset* in ``runs/``). Release 2.1 drew
+113.7, 75.9 and 23.1 mW, and 2.0 the same within 0.1 mW.
 
-Budget the chip's grid for 1.25 times full traffic, about 142 mW, at 1.2 V on
+Budget the chip's grid for 1.25 times full traffic, about 133 mW, at 1.2 V on
 the six VDD taps and the six VSS taps.
 
 Test pins
