@@ -60,6 +60,7 @@ Repaired RTL, first layout  ``bbd5fb5`` final           +0.468   0.000    +0.066
 Sizing mend                 ``512f041`` sign-off timing +0.816   0.000    +0.090   n/a       0     2,102,397
 Two-bit counts              ``415ab1c`` route stopped   n/a      n/a      n/a      11        n/a   n/a
 Repairs, whole run          ``05e8ec8`` record fails    +0.772   0.000    +0.091   11        0     2,114,611
+Repairs, run with record    ``05e8ec8`` SIGNOFF PASS    +0.772   0.000    +0.091   11        0     2,114,611
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records

@@ -89,6 +89,7 @@ Repaired RTL, first layout  ``bbd5fb5`` final           +0.468   0.000    +0.066
 Sizing mend                 ``512f041`` sign-off timing +0.816   0.000    +0.090   n/a       0     2,102,397
 Two-bit counts              ``415ab1c`` route stopped   n/a      n/a      n/a      11        n/a   n/a
 Repairs, whole run          ``05e8ec8`` record fails    +0.772   0.000    +0.091   11        0     2,114,611
+Repairs, run with record    ``05e8ec8`` SIGNOFF PASS    +0.772   0.000    +0.091   11        0     2,114,611
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Slack and hold are the sign-off's where it ran, else the flow's report;
@@ -103,6 +104,16 @@ goals, and failed the record alone, on one count::
    PASS  goals        19 of 19 items passed, 0 s
    FAIL  record       23 of 24 items passed, 0 s
            fail excepted_endpoints: 47766, recorded as 47638 (within 0.02)
+
+The run again with ``--record`` wrote the figures of this layout to
+``runs/signoff.csv`` (commit ``6937171``) and passed::
+
+   PASS  mutants      2 of 2 items passed, 197 s
+   PASS  slack        105 of 105 items passed, 199 s
+   PASS  drc          3 of 3 items passed, 2315 s
+   PASS  goals        19 of 19 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tsf_slice: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ================================== ================== ============== ==========
 Figure                             3.0, ``3eaa436``   3.0, repaired  Bound
