@@ -148,10 +148,24 @@ release-bounds`` fails on scan shift power alone::
 
    bounds: FAIL scan shift power by own run 25.450 mW, at most 23.05 mW
 
+The trial metal change to revision 6 on a copy of the repaired layout
+(``make restrap``) passed the seven checks of its configuration, frozen base
+layers, pins, pin order and outline included, and the copy with one added
+buffer failed the frozen check::
+
+   PASS  frozen       4 of 4 items passed, 166 s
+   PASS  drc          3 of 3 items passed, 2420 s
+   SIGNOFF PARTIAL tsf_slice_restrap (not signed off): 7 passed; ...
+   FAIL  frozen       3 of 4 items passed, 53 s
+   the copy with an added buffer failed the frozen check
+
+A fresh clone of ``6937171`` with an empty build rebuilt the synthesized
+netlist, the routed netlist and the final DEF byte for byte, and
+``.ci/run`` passed its eight steps in a clone with an empty ``HOME``.
+
 What was not done
 -----------------
 
-The trial re-strap of the revision and its sign-off configuration were not
-run on the repaired layout, and no clean-checkout ``make signoff`` was run
-for it. The scan shift bound stays open in ``signoff/pending``, so 3.0 is
-not released.
+The scan shift bound stays open in ``signoff/pending``, so ``make signoff``
+stops at the release bounds and 3.0 is not released; the release bars were
+not run.
