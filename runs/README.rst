@@ -61,6 +61,7 @@ Sizing mend                 ``512f041`` sign-off timing +0.816   0.000    +0.090
 Two-bit counts              ``415ab1c`` route stopped   n/a      n/a      n/a      11        n/a   n/a
 Repairs, whole run          ``05e8ec8`` record fails    +0.772   0.000    +0.091   11        0     2,114,611
 Repairs, run with record    ``05e8ec8`` SIGNOFF PASS    +0.772   0.000    +0.091   11        0     2,114,611
+Repairs, fresh clone run    ``f7922e2`` SIGNOFF PASS    +0.772   0.000    +0.091   11        0     2,114,611
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records

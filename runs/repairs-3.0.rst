@@ -160,7 +160,13 @@ buffer failed the frozen check::
    the copy with an added buffer failed the frozen check
 
 A fresh clone of ``6937171`` with an empty build rebuilt the synthesized
-netlist, the routed netlist and the final DEF byte for byte, and
+netlist, the routed netlist and the final DEF byte for byte, and its whole
+sign-off run (``make signoff-main`` at ``f7922e2``) compared all recorded
+figures::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tsf_slice: 31 passed; not applicable: rebuilt, levels, faults
+
 ``.ci/run`` passed its eight steps in a clone with an empty ``HOME``.
 
 What was not done
