@@ -54,7 +54,7 @@
       "+test=tap +seed=8",
       "+test=bist +seed=9",
       "+test=bist_fault +seed=10 +sram_fault=macro[7] +sram_fault_addr=180 +fault_macro=7 +sram_pin_fault=macro[2] +pin_fault_macro=2",
-      "+test=bist_reset,bist_egress +seed=11",
+      "+test=bist_reset,bist_egress,bist_restart +seed=11",
       "+test=axi +seed=12",
       "+test=force_idle +seed=13"
     ]

@@ -11,6 +11,7 @@ module tsf_frame_timer #(
   output logic [SLOT_BITS-1:0] write_slot,
   output logic                 write_page,
   output logic                 frame_boundary,
+  output logic                 frame_wrap,
   output logic                 ref_alarm_set
 );
 
@@ -92,6 +93,15 @@ module tsf_frame_timer #(
       frame_boundary <= 1'b0;
     end else begin
       frame_boundary <= reference_delay[1] | (lookup_slot_next == SLOT_LAST);
+    end
+  end
+
+  // Mark the same boundary when the counter reaches it by a wrap, which closes a whole frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_wrap <= 1'b0;
+    end else begin
+      frame_wrap <= (lookup_slot_next == SLOT_LAST);
     end
   end
 

@@ -35,7 +35,9 @@ module tsf_mbist (
   output logic [31:0] bist_diag_record,
   output logic        write_hold,
   output logic        traffic_hold,
-  input  logic        frame_boundary
+  input  logic        frame_boundary,
+  input  logic        frame_wrap,
+  input  logic        write_page
 );
 
   typedef enum logic [2:0] {
@@ -87,7 +89,9 @@ module tsf_mbist (
   logic [7:0] compare_tag_address;
   logic [2:0] fail_tag_step;
   logic [7:0] fail_tag_address;
-  logic       frame_seen;
+  logic       frame_clean;
+  logic [1:0] page_whole;
+  logic [1:0] page_whole_next;
   logic       recorded;
   logic [3:0] fail_macro;
   logic [2:0] fail_step;
@@ -345,23 +349,32 @@ module tsf_mbist (
   assign bist_diag_record = {recorded, 3'b000, fail_macro, fail_step, fail_bit, fail_address, fail_count};
   assign bist_diag = bist_done ? bist_diag_record : '0;
 
-  // Hold ingress writes for the run, and egress traffic until two frame boundaries after it
+  // Note at each frame boundary after the run which pages a whole frame begun after the run has written.
+  // A boundary that a wrap reaches closes a whole frame, slot 0 to SLOTS - 1, whose page is still the write
+  // page; a frame that a restart cuts short may leave words of the run in its page.
+  assign page_whole_next = page_whole | ({2{frame_wrap & frame_clean}} & {write_page, ~write_page});
+
+  // Hold ingress writes for the run, and egress traffic until both pages have been written whole after it,
+  // so that no page read after the hold, at any later reference, holds a word of the run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_hold <= 1'b0;
       traffic_hold <= 1'b0;
-      frame_seen <= 1'b0;
+      frame_clean <= 1'b0;
+      page_whole <= '0;
     end else if (start) begin
       write_hold <= 1'b1;
       traffic_hold <= 1'b1;
-      frame_seen <= 1'b0;
+      frame_clean <= 1'b0;
+      page_whole <= '0;
     end else begin
       if (finish) begin
         write_hold <= 1'b0;
       end
       if ((phase == IDLE) & traffic_hold & frame_boundary) begin
-        frame_seen <= 1'b1;
-        traffic_hold <= ~frame_seen;
+        frame_clean <= 1'b1;
+        page_whole <= page_whole_next;
+        traffic_hold <= ~&page_whole_next;
       end
     end
   end

@@ -78,6 +78,7 @@ module tsf_slice #(
   logic [SLOT_BITS-1:0]      write_slot;
   logic                      write_page;
   logic                      frame_boundary;
+  logic                      frame_wrap;
   logic                      ref_alarm_set;
 
   logic                      map_wr;
@@ -172,6 +173,7 @@ module tsf_slice #(
     .write_slot       (write_slot),
     .write_page       (write_page),
     .frame_boundary   (frame_boundary),
+    .frame_wrap       (frame_wrap),
     .ref_alarm_set    (ref_alarm_set)
   );
 
@@ -393,7 +395,9 @@ module tsf_slice #(
     .bist_diag_record (bist_diag_record),
     .write_hold      (write_hold),
     .traffic_hold    (traffic_hold),
-    .frame_boundary  (frame_boundary)
+    .frame_boundary  (frame_boundary),
+    .frame_wrap      (frame_wrap),
+    .write_page      (write_page)
   );
 
   tsf_tap #(

@@ -142,6 +142,7 @@ package tsf_tb_pkg;
         "axi": test_axi();
         "force_idle": test_force_idle();
         "bist_egress": test_bist_egress();
+        "bist_restart": test_bist_restart();
         "aresetn_pulse": test_aresetn_pulse();
         default: error($sformatf("unknown test %s", name));
       endcase

@@ -1685,7 +1685,7 @@
   // With frames set, poll without a pause and give the model the window of the run's end, so that it checks the
   // egress frames after the run whole: held ones idle in every slot, then traffic byte for byte
   task bist_finish(longint busy_at, bit pass, logic [11:0] fail_map, output logic [31:0] status,
-                             output longint done_at, input bit frames = 0);
+                             output longint done_at, input bit frames = 0, input int tail_frames = 4);
     logic [1:0] resp;
     longint accepted;
     longint answered;
@@ -1706,10 +1706,11 @@
       end_first = last_busy - END_BEFORE;
       end_last = done_at + END_AFTER;
       model.bist_end(end_first, end_last);
+      if (restart_wanted) restart_reference();
     end else begin
       model.bist_phase(done_at, BIST_TAIL);
     end
-    model.bist_phase(done_at + 3 * vif.slots + 16, BIST_OFF);
+    model.bist_phase(done_at + tail_frames * vif.slots + 16, BIST_OFF);
     note($sformatf("BIST done after about %0d cycles", done_at - busy_at));
     if (done_at - busy_at < 3000 || done_at - busy_at > 3400)
       error($sformatf("BIST took %0d cycles, expected about 10 x 256 + 4 x 128", done_at - busy_at));
@@ -2362,7 +2363,7 @@
       if (slot_last < 0) slot_last += vif.slots;
       note($sformatf("run %0d ended between cycles %0d and %0d, slots %0d to %0d", run, end_first, end_last, slot_first,
                      slot_last));
-      wait_frames(3);
+      wait_frames(4);
     end
 
     // Let the model pass the frames after the last run
@@ -2378,7 +2379,7 @@
       end
       note($sformatf("run %0d: %0d frames held whole after the end window opened, %0d open, traffic from the frame at cycle %0d, %0d of its bytes checked",
                      run - first_run, item.held_frames, item.open_frames, item.released, item.data_bytes));
-      if (item.held_frames < 1) error($sformatf("run %0d: no whole egress frame held after the run", run - first_run));
+      if (item.held_frames < 2) error($sformatf("run %0d: %0d whole egress frames held after the run, expected 2 or more", run - first_run, item.held_frames));
       if (item.data_bytes != 4 * vif.slots)
         error($sformatf("run %0d: %0d data bytes checked in the first traffic frame, expected %0d", run - first_run,
                         item.data_bytes, 4 * vif.slots));
@@ -2392,6 +2393,139 @@
         if (s >= vif.slots) plan[e][s] = ENTRY_RESET;
         else if (s >= vif.slots - TAIL_SOURCES) plan[e][s] = make_entry(0, (3 * e + s) % 12, vif.slots - 1 - s);
         else plan[e][s] = make_entry(0, $urandom_range(11), $urandom_range(vif.slots - 1));
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Egress after BIST runs with a reference that restarts the counter early or late in a frame after the run's end.
+  // The model holds every egress frame whole until both pages have been written whole by frames begun after the
+  // end, then checks traffic byte for byte; no egress byte may be a word that the run left. Each run is planned to
+  // end at a slot of a generator frame (A), and the reference that ends frame A + 1 or A + 2 is moved to come 3 to
+  // SLOTS - 1 cycles after the one before it. The first run has no restart and gives the run's length.
+  localparam int RESTART_RUNS = 8;
+  localparam int RESTART_MARGIN = 2;
+
+  // Frame after A whose reference is moved (0: none), cycles from its reference to the next one, and the slot
+  // of A at which the end window is planned to be centred, each as a share of SLOTS where it scales with it
+  function void restart_case(int run, output int frame, output int period, output int end_slot);
+    int half;
+    half = vif.slots / 2;
+    frame = 1;
+    end_slot = 30;
+    case (run)
+      0: begin frame = 0; period = vif.slots; end
+      1: period = 17;
+      2: period = 3;
+      3: period = half;
+      4: period = half + 1;
+      5: period = vif.slots - 1;
+      6: begin frame = 2; period = half + 1; end_slot = vif.slots - 11; end
+      default: begin frame = 2; period = 9; end_slot = vif.slots - 11; end
+    endcase
+  endfunction
+
+  // Set by the test before a run: the frame after A whose reference is moved, and the period it gets
+  int  restart_frame = 0;
+  int  restart_period = 0;
+  bit  restart_planned = 0;
+  bit  restart_wanted = 0;
+
+  // Called as soon as the end window is known: find frame A, which holds the window's start away from its
+  // reference, and move the reference that ends frame A + restart_frame (the period of a frame is taken at its own
+  // reference). The end may lie in frame A + 1 where the window runs on into it; the model takes either.
+  task restart_reference();
+    int     end_frame_index;
+    longint end_frame_start;
+    restart_planned = 0;
+    end_frame_index = int'(vif.gen_frames);
+    end_frame_start = vif.gen_frame_cycle;
+    while (end_frame_start > end_first) begin
+      end_frame_index--;
+      end_frame_start -= vif.slots;
+    end
+    note($sformatf("end window at slots %0d to %0d of generator frame %0d", end_first - end_frame_start,
+                   end_last - end_frame_start, end_frame_index));
+    if (restart_frame == 0) begin
+      restart_planned = 1;
+      return;
+    end
+    if (end_first - end_frame_start < RESTART_MARGIN) return;
+    while (vif.gen_frames < end_frame_index + restart_frame - 1) wait_slot(0);
+    if (vif.gen_frames != end_frame_index + restart_frame - 1) begin
+      note($sformatf("the end was seen in generator frame %0d, too late for frame %0d", vif.gen_frames,
+                     end_frame_index + restart_frame));
+      return;
+    end
+    vif.gen_next_period = restart_period;
+    restart_planned = 1;
+    note($sformatf("the reference after frame A + %0d comes %0d cycles after its own (%s)", restart_frame,
+                   restart_period, (restart_period <= vif.slots / 2) ? "early, the page is kept" : "late, the page changes"));
+  endtask
+
+  task test_bist_restart();
+    longint busy_at;
+    longint done_at;
+    longint wait_at;
+    logic [31:0] result;
+    int first_run;
+    int end_slot;
+    int length;
+    int planned;
+
+    for (int p = 0; p < 12; p++) vif.port_offset[p] = p % 5;
+    startup();
+    axi_write(ADDR_IDLE_BYTE, 32'h3C);
+    plan_restart();
+    load_and_switch();
+    wait_frames(2);
+
+    first_run = model.ends.size();
+    length = -1;
+    planned = 0;
+    for (int run = 0; run < RESTART_RUNS; run++) begin
+      restart_case(run, restart_frame, restart_period, end_slot);
+      // Start so that the end window is centred on end_slot of its frame
+      if (length < 0) wait_slot(0);
+      else wait_slot(((end_slot - length) % vif.slots + vif.slots) % vif.slots);
+      wait_at = vif.cycle;
+      note($sformatf("run %0d", run));
+      bist_start(busy_at);
+      restart_wanted = 1;
+      bist_finish(busy_at, 1, 12'h000, result, done_at, 1, 8);
+      restart_wanted = 0;
+      if (length < 0) length = int'((end_first + end_last) / 2 - wait_at);
+      if (restart_planned) planned++;
+      else error($sformatf("bench: run %0d: the planned case was not met", run));
+      wait_frames(6);
+    end
+
+    // Let the model pass the frames after the last run
+    wait_cycles(LAG + 2 * SETTLE + 24);
+    if (planned != RESTART_RUNS) error($sformatf("bench: %0d of %0d cases met", planned, RESTART_RUNS));
+    if (model.ends.size() != first_run + RESTART_RUNS)
+      error($sformatf("bench: the model holds %0d run ends, expected %0d", model.ends.size() - first_run, RESTART_RUNS));
+    for (int run = first_run; run < model.ends.size(); run++) begin
+      bist_end_t item;
+      item = model.ends[run];
+      if (item.released < 0) begin
+        error($sformatf("run %0d: no egress frame carried traffic after the run", run - first_run));
+        continue;
+      end
+      note($sformatf("run %0d: %0d frames held whole after the end window opened, %0d open, traffic from the frame at cycle %0d, %0d of its bytes checked",
+                     run - first_run, item.held_frames, item.open_frames, item.released, item.data_bytes));
+      if (item.held_frames < 2) error($sformatf("run %0d: %0d whole egress frames held after the run, expected 2 or more",
+                                                run - first_run, item.held_frames));
+      if (item.data_bytes != 4 * vif.slots)
+        error($sformatf("run %0d: %0d data bytes checked in the first traffic frame, expected %0d", run - first_run,
+                        item.data_bytes, 4 * vif.slots));
+    end
+  endtask
+
+  // Equip every entry, egress slot s taking ingress slot s, so that every word of the read page goes out
+  function void plan_restart();
+    for (int e = 0; e < 4; e++)
+      for (int s = 0; s < 64; s++)
+        if (s >= vif.slots) plan[e][s] = ENTRY_RESET;
+        else plan[e][s] = make_entry(0, (3 * e + s) % 12, s);
   endfunction
 
   //--------------------------------------------------------------------------------------------
