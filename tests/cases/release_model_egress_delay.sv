@@ -100,9 +100,11 @@ package tsf_model_pkg;
     longint stop;
   } hold_window_t;
 
-  // Egress frames after a run that ended in a window of counter cycles. A frame that starts before the second
-  // boundary after the window's start is held, the frame that starts at the second boundary after the window's
-  // end carries traffic, and each frame between is held or carries traffic whole, as its first bytes show.
+  // Egress frames after a run that ended in a window of counter cycles. The hold ends at the first frame boundary
+  // by which both pages have been written whole, slot 0 to SLOTS - 1 in one frame, by frames begun after the run's
+  // end. A frame that starts before that boundary for an end at the window's start is held, the frame that starts
+  // at that boundary for an end at the window's end carries traffic, and each frame between is held or carries
+  // traffic whole, as its first bytes show.
   typedef enum int {
     FRAME_OPEN,
     FRAME_HELD,
@@ -285,6 +287,10 @@ package tsf_model_pkg;
     logic [7:0] mem_data[2][MAX_SLOTS][PORTS];
     bit         mem_known[2][MAX_SLOTS][PORTS];
     bit         memory_spoilt;
+    // words that a BIST run left and that no write since the earliest end of the run can have replaced;
+    // traffic after a run whose end window is known must never read one, until a core reset
+    bit         mem_run[2][MAX_SLOTS][PORTS];
+    bit         run_words_checked;
 
     // connection maps and changeover
     logic [31:0] shadow[EGRESS][MAX_SLOTS];
@@ -309,8 +315,8 @@ package tsf_model_pkg;
     // frames after the end of a run, for the run of the last item
     bist_end_t    ends[$];
     end_frame_t   end_frame;
-    int           end_after_first;
-    int           end_after_last;
+    bit           end_clean[2];
+    logic [1:0]   end_whole[2];
     bit           end_released;
     bit           end_counting;
 
@@ -354,10 +360,16 @@ package tsf_model_pkg;
       memory_spoilt = 0;
       forced = '0;
       end_frame = FRAME_HELD;
-      end_after_first = 0;
-      end_after_last = 0;
+      for (int a = 0; a < 2; a++) begin
+        end_clean[a] = 0;
+        end_whole[a] = '0;
+      end
       end_released = 0;
       end_counting = 0;
+      run_words_checked = 0;
+      for (int g = 0; g < 2; g++)
+        for (int s = 0; s < MAX_SLOTS; s++)
+          for (int p = 0; p < PORTS; p++) mem_run[g][s][p] = 0;
       for (int e = 0; e < EGRESS; e++) port_bytes[e] = 0;
       for (int i = 0; i < HISTORY; i++) begin
         in_data[i] = '0;
@@ -453,6 +465,7 @@ package tsf_model_pkg;
     // Clear what rst_n clears; the memory keeps data but the model no longer knows where
     function void reset_state(longint cycle);
       in_reset = 1;
+      run_words_checked = 0;
       phase_known = 0;
       frame_known = 0;
       count = 0;
@@ -595,9 +608,12 @@ package tsf_model_pkg;
       item.data_bytes = 0;
       ends.push_back(item);
       end_frame = FRAME_HELD;
-      end_after_first = 0;
-      end_after_last = 0;
+      for (int a = 0; a < 2; a++) begin
+        end_clean[a] = 0;
+        end_whole[a] = '0;
+      end
       end_released = 0;
+      run_words_checked = 1;
       bist_phase(first + EGRESS_DELAY, BIST_END);
     endfunction
 
@@ -828,6 +844,8 @@ package tsf_model_pkg;
       bit          at_reference;
       bit          boundary;
       bit          restart;
+      bit          closing_whole;
+      bit          closing_page;
       bit          write_spoilt;
       longint      m;
       logic [7:0]  accept[EGRESS][3];
@@ -854,12 +872,15 @@ package tsf_model_pkg;
       bit          held_fits;
       bit          traffic_fits;
       bit          after_run[EGRESS];
+      bit          run_word[EGRESS];
 
       now = n;
       m = n + EGRESS_DELAY;
       apply_events(n);
       boundary = 0;
       restart = 0;
+      closing_whole = 0;
+      closing_page = page;
       at_reference = (ref_at(n) === 1'b1);
 
       // core reset
@@ -882,6 +903,7 @@ package tsf_model_pkg;
             boundary = 1;
             frame_known = 0;
           end else if (count + 1 == slots) begin
+            closing_whole = 1;
             count = 0;
             page = !page;
             boundary = 1;
@@ -896,6 +918,7 @@ package tsf_model_pkg;
         end else if (phase_known) begin
           count++;
           if (count == slots) begin
+            closing_whole = 1;
             count = 0;
             page = !page;
             boundary = 1;
@@ -926,14 +949,19 @@ package tsf_model_pkg;
           end
         end
 
-        // frames after the end of a run, held or released whole
+        // frames after the end of a run, held or released whole: for an end at each edge of the window, the
+        // first boundary after the end starts a clean frame, and a clean frame that a wrap closes has written
+        // its page whole
         if (boundary && phase_known) begin
           end_counting = 0;
           if (bist_at(m) == BIST_END) begin
-            if (n > ends[$].first) end_after_first++;
-            if (n > ends[$].last) end_after_last++;
-            if (end_released || end_after_last >= 2) end_frame = FRAME_TRAFFIC;
-            else if (end_after_first >= 2) end_frame = FRAME_OPEN;
+            for (int a = 0; a < 2; a++)
+              if (n > ((a == 0) ? ends[$].first : ends[$].last)) begin
+                if (end_clean[a] && closing_whole) end_whole[a][closing_page] = 1'b1;
+                end_clean[a] = 1;
+              end
+            if (end_released || end_whole[1] == 2'b11) end_frame = FRAME_TRAFFIC;
+            else if (end_whole[0] == 2'b11) end_frame = FRAME_OPEN;
             else end_frame = FRAME_HELD;
             if (end_frame == FRAME_HELD) ends[$].held_frames++;
             if (end_frame == FRAME_OPEN) ends[$].open_frames++;
@@ -983,6 +1011,9 @@ package tsf_model_pkg;
         if (phase == BIST_HOLD && !memory_spoilt) begin
           forget_memory();
           memory_spoilt = 1;
+          for (int g = 0; g < 2; g++)
+            for (int s = 0; s < MAX_SLOTS; s++)
+              for (int p = 0; p < PORTS; p++) mem_run[g][s][p] = 1;
         end
         if (phase == BIST_OFF || phase == BIST_END) memory_spoilt = 0;
         if (phase_known && held(n + 9) != 1) begin
@@ -991,6 +1022,7 @@ package tsf_model_pkg;
             word = data_at(n + offset[p]);
             mem_data[page][count][p] = word[8 * p +: 8];
             mem_known[page][count][p] = !write_spoilt && held(n + 9) == 0 && !$isunknown(word[8 * p +: 8]);
+            if (!writes_held(n + EGRESS_DELAY)) mem_run[page][count][p] = 0;
           end
           mark_written(page, count);
         end
@@ -1030,6 +1062,7 @@ package tsf_model_pkg;
         anything[e] = 0;
         is_data[e] = 0;
         after_run[e] = 0;
+        run_word[e] = 0;
         if (in_reset || flushed) begin
           accept[e][0] = idle_now;
           accept[e][1] = idle_before;
@@ -1053,6 +1086,7 @@ package tsf_model_pkg;
             source_slot = int'(entry[5:0] & slot_mask[5:0]);
             source_of[e] = source_port * 256 + source_slot;
             if (!mem_known[!page][source_slot][source_port]) anything[e] = 1;
+            run_word[e] = mem_run[!page][source_slot][source_port];
             accept[e][0] = mem_data[!page][source_slot][source_port];
             accepted[e] = 1;
             is_data[e] = 1;
@@ -1150,6 +1184,13 @@ package tsf_model_pkg;
       end
       seen_data = out_data[int'(m % HISTORY)];
       seen_fp = out_fp[int'(m % HISTORY)];
+
+      // traffic after a run reads no word that the run left
+      if (run_words_checked && !(phase == BIST_END && end_frame != FRAME_TRAFFIC) && rst_at(m) === 1'b1)
+        for (int e = 0; e < EGRESS; e++)
+          if (is_data[e] && run_word[e])
+            fail($sformatf("egress %0d at %0d (slot %0d) is 0x%02h from port %0d slot %0d of page %0d, a word that the BIST run left and no traffic has written since",
+                           e, m, count, seen_data[8 * e +: 8], source_of[e] >> 8, source_of[e] & 8'hFF, !page));
       if (rst_at(m) !== 1'b1) begin
         if (seen_data !== 32'h0 || seen_fp !== 4'h0)
           fail($sformatf("egress at %0d during core reset: data 0x%08h fp %b, expected 0", m, seen_data, seen_fp));

@@ -15,7 +15,7 @@ TRACER = "port_tracer"
 EDGES = (("clk", "clk+"), ("aclk", "aclk+"), ("tck", "tck+"))
 EDGE_NAMES = {"clk+": "clk rising", "clk-": "clk falling", "aclk+": "aclk rising", "aclk-": "aclk falling",
               "tck+": "tck rising", "tck-": "tck falling"}
-RULES = ("unknown_at_start", "held_last_slot", "read_data_cleared", "added_test")
+RULES = ("unknown_at_start", "held_last_slot", "held_next_frame", "read_data_cleared", "added_test")
 OUTPUT = re.compile(r"^output\s+(?:logic|wire|reg)?\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)$")
 
 
@@ -273,6 +273,7 @@ class Run:
         self.rules = rules
         self.used = {rule["name"]: [] for rule in rules}
         self.frames = {}
+        self.next_frames = {}
         self.frame_limit = 0
         self.cleared = set()
         self.bytes = None
@@ -282,7 +283,7 @@ class Run:
                 self.starts[rule["name"]] = test_start(logs[1], rule["test"])[1]
             if rule["rule"] == "read_data_cleared":
                 self.cleared |= self.read_data_segments(rule)
-            if rule["rule"] == "held_last_slot":
+            if rule["rule"] in ("held_last_slot", "held_next_frame"):
                 self.frame_limit = len(re.findall("^.*" + re.escape(rule["runs_in_log"]), logs[1].read_text(
                     errors="replace"), re.M)) if logs[1].is_file() else 0
                 self.bytes = [self.launched(trace) for trace in (0, 1)]
@@ -350,6 +351,41 @@ class Run:
         self.frames[first] = slots
         return first
 
+    # A frame that the working RTL holds idle on the lane after a frame that it also held, where the release held
+    # that frame in every slot but maybe the last: the frame that the release sent as traffic after the second
+    # frame boundary after a run's end
+    def held_next_frame(self, index, lane):
+        launch = self.launch_of(index)
+        (release_data, release_pulse), (working_data, working_pulse) = self.bytes
+        first = launch
+        while first > 0 and working_pulse.get(first) != "f":
+            first -= 1
+        end = launch + 1
+        while end in working_pulse and working_pulse.get(end) != "f":
+            end += 1
+        before = first - 1
+        while before > 0 and working_pulse.get(before) != "f":
+            before -= 1
+        if working_pulse.get(first) != "f" or working_pulse.get(end) != "f" or working_pulse.get(before) != "f":
+            return None
+        if not 32 <= end - first <= 64 or not 32 <= first - before <= 64 or any(
+                release_pulse.get(cycle) != working_pulse.get(cycle) for cycle in range(before, end + 1)):
+            return None
+
+        def lane_of(data, cycle):
+            value = data.get(cycle, "")
+            return value[len(value) - 2 * lane - 2:len(value) - 2 * lane]
+
+        idle = lane_of(working_data, launch)
+        if any(lane_of(working_data, cycle) != idle for cycle in range(before, end)):
+            return None
+        if any(lane_of(release_data, cycle) != idle for cycle in range(before, first - 1)):
+            return None
+        if first not in self.next_frames and len(self.next_frames) >= self.frame_limit:
+            return None
+        self.next_frames[first] = end - first
+        return first
+
     # Stretches where only the working RTL's axi_rdata reads 0, with axi_rvalid low in both, that end
     # within the rule's cycles with the release's axi_rdata at 0 too
     def read_data_segments(self, rule):
@@ -388,6 +424,12 @@ class Run:
                          if release[position][-2 * lane - 2:len(release[position]) - 2 * lane]
                          != working[position][-2 * lane - 2:len(working[position]) - 2 * lane]]
                 if lanes and all(self.held_last_slot(index, lane) is not None for lane in lanes):
+                    return rule
+            elif kind == "held_next_frame":
+                lanes = [lane for lane in range(len(release[position]) // 2)
+                         if release[position][-2 * lane - 2:len(release[position]) - 2 * lane]
+                         != working[position][-2 * lane - 2:len(working[position]) - 2 * lane]]
+                if lanes and all(self.held_next_frame(index, lane) is not None for lane in lanes):
                     return rule
             elif kind == "read_data_cleared":
                 if index in self.cleared:
@@ -466,6 +508,9 @@ def compare_run(name, reference_dir, candidate_dir, labels, rules):
         if rule["rule"] == "held_last_slot":
             frames = ", ".join(f"slot {slots - 1} of the frame from cycle {first}" for first, slots in sorted(run.frames.items()))
             extent += f", the last slot of {len(run.frames)} frames (for {run.frame_limit} BIST runs): {frames}"
+        if rule["rule"] == "held_next_frame":
+            frames = ", ".join(f"the frame of {slots} slots from cycle {first}" for first, slots in sorted(run.next_frames.items()))
+            extent += f", {len(run.next_frames)} frames (for {run.frame_limit} BIST runs): {frames}"
         print(f"port-compare: allowed '{rule['name']}' in {name}: {extent}", flush=True)
 
     added = [rule for rule in rules if rule["rule"] == "added_test" and run.starts[rule["name"]] is not None]

@@ -16,7 +16,7 @@ RELEASE_CELL_MODELS = $(CELL_MODELS)
 RELEASE_ALLOWED = tests/release/allowed.json
 
 # Bad copies: models and design descriptions kept whole, and patches of the working RTL
-RELEASE_MODEL_CASES = tests/cases/release_model_egress_delay.sv tests/cases/release_model_hold_extra_frame.sv
+RELEASE_MODEL_CASES = tests/cases/release_model_egress_delay.sv tests/cases/release_model_hold_one_page.sv
 RELEASE_DESIGN_CASES = tests/cases/release_design_missing_run.json tests/cases/release_design_added_elsewhere.json
 RELEASE_PORT_CASES = tests/cases/release_late_egress.patch tests/cases/release_gate_missed_enable.patch \
   tests/cases/release_hold_late_start.patch
