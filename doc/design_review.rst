@@ -912,6 +912,7 @@ BIST* in the design plan). A1 and A2 are those faults, found on the 3.0 RTL
 by working cases through it at the ports. A3 to A7 come from a reviewer who
 had no part in the repairs and worked cases through them, edge by edge, in
 copies of the slave and register file with a reset tree delay added by hand.
+A second repair of the hold mended A7, with a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -989,13 +990,21 @@ copies of the slave and register file with a reset tree delay added by hand.
        when a run starts; the register file reads them gated by done.
      - not covered at that phase by a test; listed
    * - A7
-     - A reference that restarts the counter early in the frame after a BIST
-       run makes a short frame whose boundary ends the hold early, so the
-       first frame after the hold can read words of the run.
-     - low
-     - Not fixed: the interface counts every return to slot 0 as a frame
-       boundary, and the plan states the case.
-     - not covered by a test; listed
+     - A reference that restarts the counter in the frame after a BIST run
+       makes a short frame whose boundary ended the hold, so the first frame
+       after the hold read words of the run (0xBC, the complement pattern of
+       word 3, on egress port 0 after an early restart). Ending the hold
+       after one whole frame is not enough either: a late restart in the
+       first traffic frame turns the read side to the page in which the run
+       ended, whose words before the end are the run's.
+     - medium
+     - The hold ends when both pages have been written whole by frames begun
+       after the run's end: the frame timer marks the boundaries that a wrap
+       reaches, and the engine notes each page written whole.
+     - ``test=bist_restart`` in the ``bist_reset`` run (eight runs, restarts
+       early and late in the first and second frame after the end), which
+       fails on the earlier RTL and on a copy that ends the hold after one
+       whole frame
 
 Adopted rules
 -------------

@@ -279,7 +279,10 @@ Running BIST over the TAP
 
 BIST tests all 12 macros at once. Ingress bytes are not written during the
 run, about 22 us, and the egress ports send idle bytes from its start until
-the second frame boundary after its end. Before you start it, ``clk`` must run
+both pages of the slot memory have been written whole by frames begun after
+its end: the third frame boundary after the end with a reference every
+``SLOTS`` cycles, later where a reference restarts the counter (*Memory
+BIST* in *Interface of tsf_slice*). Before you start it, ``clk`` must run
 at 140 MHz, ``rst_n`` must be high and ``test_mode`` and ``scan_en`` must be
 low. Data registers shift least significant bit first.
 

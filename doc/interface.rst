@@ -479,9 +479,20 @@ request still set when the core leaves reset       acknowledged without a run, s
 ================================================== ========================================
 
 During a run, ingress traffic is not written, because the run overwrites the
-slot memory. From the start of a run until the second frame boundary after
-its end, every egress slot carries the idle byte, so the egress ports send
-idle bytes for one to two frames after the run. Frame pulses continue.
+slot memory. From the start of a run, every egress slot carries the idle byte
+until the first frame boundary by which each of the two pages has been
+written whole, slots 0 to ``SLOTS`` - 1 within one frame, by frames that began
+after the run's end. A frame that a reference restart ends before its slot
+``SLOTS`` - 1 writes no page whole. The hold ends at a frame boundary, so
+each egress frame after the run carries the idle byte in every slot or
+traffic in every slot, and no egress byte after the run is a word that the
+run wrote, whatever references come. With a reference every ``SLOTS`` cycles
+the hold ends at the third frame boundary after the run's end, so the egress
+ports send idle bytes for two to three frames after the run. A restart before
+that boundary puts the end off: it comes at the latest at the end of the
+second of two frames in a row that run whole, counted from the first frame
+boundary after the run's end, and while every reference restarts the
+counter before its wrap the hold lasts. Frame pulses continue.
 
 Busy reads 1 from the start of a run to its end. The fail map and the pass
 bit read 0 during a run and are loaded when it ends, with done.

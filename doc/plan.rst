@@ -499,16 +499,32 @@ A run takes 3,072 cycles plus a few idle cycles between elements, about
 memory, so traffic is held by two signals of the engine. ``write_hold`` stops
 the write valid at W1 for the run only. ``traffic_hold`` sends every lookup as
 unequipped, so that every egress slot carries the idle byte, from the start of
-the run until the second frame boundary after its end. The frame boundary
-marks the first lookup stage's last slot, while the hold acts at the second
-stage, so each map keeps a copy of ``traffic_hold`` beside its first stage
-and holds the second stage one cycle longer. The hold therefore ends with a
-whole egress frame, slot ``SLOTS`` - 1 included. Ingress writes resume
-when the run ends, so the first egress frame after the hold reads a page that
-was written with traffic in the frame before, not one that holds BIST data.
-A reference that restarts the counter early in the frame after the run makes
-a short frame, whose boundary counts, and the first egress frame after the
-hold can then read words of the run.
+the run until both pages of the slot memory have been written whole by
+traffic. Ingress writes resume when the run ends, in the middle of a frame,
+and the first frame boundary after the end starts the first frame whose
+writes all come after it (``frame_clean``). The frame timer marks a boundary
+that a wrap reaches (``frame_wrap``, a register beside ``frame_boundary``): the
+frame that it closes ran from slot 0 to ``SLOTS`` - 1 and wrote its page,
+still ``write_page`` at that boundary, in every word. Such a frame, begun
+after the run's end, sets that page's bit of ``page_whole``, and the hold
+ends at the boundary that sets the second bit. With a reference every
+``SLOTS`` cycles this is the third frame boundary after the run's end, and
+at the latest it is the end of the second of two frames in a row that run
+whole.
+
+One whole page would not be enough. A frame that a reference restart cuts
+short writes its page only up to the restart, and the page it leaves to the
+read side after a late restart, or keeps writing after an early one, can
+still hold words of the run behind the restart. If the hold ended after one
+whole frame, a late restart in the first traffic frame would turn the read
+side to the page in which the run ended, whose words before the run's end
+are the run's. With both pages whole, every word that a later frame reads,
+after any reference, was written by traffic after the run.
+
+The frame boundary marks the first lookup stage's last slot, while the hold
+acts at the second stage, so each map keeps a copy of ``traffic_hold`` beside
+its first stage and holds the second stage one cycle longer. The hold
+therefore ends with a whole egress frame, slot ``SLOTS`` - 1 included.
 
 You start a run from the TAP. The TAP holds the request until it sees the
 engine's synchronized acknowledge. The engine acknowledges a request when it
