@@ -9,6 +9,8 @@ from pathlib import Path
 
 RESET_FELL = re.compile(r"^timed: rst_n fell at ([0-9.]+) ns")
 SCAN_INPUT = re.compile(r"^timed: scan input of (\S+) changed with scan enable low at ([0-9.]+) ns")
+SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)\)")
+SDF_CHECK = re.compile(r"^\s*\((SETUP|HOLD) \((?:posedge|negedge) (\w+)\) \(posedge CLK\) \(([-0-9.]*):[-0-9.]*:([-0-9.]*)\)\)")
 
 
 def read_violations(path, columns):
@@ -20,6 +22,42 @@ def read_violations(path, columns):
         if missing:
             raise ValueError(f"{path}: no column {', '.join(missing)} in the violation report")
     return rows
+
+
+def sdf_limits(path, instances, values):
+    """Setup and hold limits in ps of the named instances, by check and pin, from the SDF's timing checks."""
+    limits = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            match = SDF_INSTANCE.match(line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                current = name if name in instances else None
+                continue
+            if current is None:
+                continue
+            match = SDF_CHECK.match(line)
+            if match:
+                kind, pin, low, high = match.groups()
+                value = high if values == "max" else low
+                if value:
+                    check = "$setup" if kind == "SETUP" else "$hold"
+                    limits.setdefault((current, check), []).append((pin, float(value) * 1000.0))
+    return limits
+
+
+def local_name(instance, scope):
+    """The instance's name inside the annotated scope, or None outside it."""
+    if not scope:
+        return instance
+    return instance[len(scope) + 1:] if instance.startswith(scope + ".") else None
+
+
+def data_pin_only(limits, instance, check, limit, tolerance):
+    """True where the row's limit is that of the D pin's check alone, and of no scan input or enable check."""
+    pins = {pin for pin, value in limits.get((instance, check), []) if abs(value - limit) <= tolerance}
+    return pins == {"D"}
 
 
 def check_annotation(lines, pattern, matched, zero_counts):
@@ -58,6 +96,12 @@ def main():
     parser.add_argument("--excused-checks", nargs="*", default=["$setup", "$hold", "$setuphold"])
     parser.add_argument("--scan-input-match-ns", type=float, default=0.001)
     parser.add_argument("--synchronizer-first", help="regular expression of the first stages of synchronizers")
+    parser.add_argument("--scan-enable-high-sdf",
+                        help="SDF of a run whose scan enable is held high throughout, to tell the D pin's checks by limit")
+    parser.add_argument("--sdf-values", choices=("min", "max"), help="SDF values annotated in that run")
+    parser.add_argument("--sdf-scope", default="", help="instance on which the SDF was annotated")
+    parser.add_argument("--limit-column", default="limit")
+    parser.add_argument("--limit-tolerance-ps", type=float, default=1.0)
     parser.add_argument("--seconds", type=int)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -91,6 +135,20 @@ def main():
         # Excuse too a check on a scan flop whose scan input, driven by a lockup latch, changed at the checked
         # time while its scan enable was low, since the cell models check that input whatever the enable holds
         scan_changes = [(match.group(1), float(match.group(2))) for match in map(SCAN_INPUT.match, lines) if match]
+        # In a run whose scan enable is held high, excuse a check on the functional data input of a scan flop:
+        # the flop takes its scan input, and the cell models check the D pin whatever the enable holds. The
+        # violation report names no pin, so a row counts as the D pin's only where its limit is that of the D
+        # pin's check of the instance in the SDF, and of no scan input or enable check
+        data_limits = {}
+        if args.scan_enable_high_sdf:
+            if not args.sdf_values:
+                problems.append("--scan-enable-high-sdf needs --sdf-values")
+            else:
+                names = {local_name(row[args.instance_column], args.sdf_scope) for row in rows}
+                try:
+                    data_limits = sdf_limits(args.scan_enable_high_sdf, names - {None}, args.sdf_values)
+                except OSError as problem:
+                    problems.append(f"no SDF for the data pin checks: {problem}")
         for row in rows:
             event = float(row[args.time_column]) * args.time_unit_ns
             check = row[args.check_column]
@@ -106,6 +164,11 @@ def main():
             elif (args.synchronizer_first and re.search(args.synchronizer_first, instance)
                   and check in args.excused_checks):
                 explained.append(f"first stage of a synchronizer, whose input is asynchronous: {entry}")
+            elif (args.scan_enable_high_sdf and check in ("$setup", "$hold") and args.limit_column in row
+                  and data_pin_only(data_limits, local_name(instance, args.sdf_scope), check, float(row[args.limit_column]),
+                                    args.limit_tolerance_ps)):
+                explained.append(f"functional data input of a scan flop, scan enable high: {entry}, "
+                                 f"limit {float(row[args.limit_column]):.0f} ps of the D pin")
             else:
                 unexplained.append(entry)
         if unexplained:

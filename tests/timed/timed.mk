@@ -41,7 +41,7 @@ define timed_run
 	  $(3) $(call timed_sdf,$(4),$(2),$(LAYOUT_DIR)/6_final_$(2).sdf) $(call timed_report,$(@D)/$(1)_$(2).tchk) $(6) \
 	    > $(@D)/$(1)_$(2).log 2>&1 || true; \
 	  $(TIMED_JUDGE) --name "$(1) $(2)" --log $(@D)/$(1)_$(2).log --pass-line '$(5)' --report $(@D)/$(1)_$(2).tchk \
-	    $(TIMED_LOG_FORMAT) --synchronizer-first '$(TIMED_SYNC_FIRST)' --seconds $$((SECONDS - start)) --out $@
+	    $(TIMED_LOG_FORMAT) --synchronizer-first '$(TIMED_SYNC_FIRST)' $(7) --seconds $$((SECONDS - start)) --out $@
 endef
 
 # First stages of the synchronizers, whose checks may fail where an asynchronous input changes
@@ -215,11 +215,31 @@ $(TIMED_SHIFT_DIR)/real.f: $(TIMED_DIR)/layout.sha tests/scan/scan_shift.py test
 	python3 tests/scan/scan_shift.py --chains $(TIMED_CHAINS) --netlist $(TIMED_NETLIST) --out $(@D) \
 	  --models $(CELL_MODELS) $(SRAM_MODEL) --testbench tests/scan/scan_shift_tb.sv
 
+# The shift runs hold scan enable high throughout, so a check of a scan flop's D pin has no meaning there; the
+# judge tells that pin's checks by their limits in the corner's SDF
+timed_shift_judge = --scan-enable-high-sdf $(LAYOUT_DIR)/6_final_$(1).sdf --sdf-values $(TIMED_SDF_VALUES_$(1)) \
+  --sdf-scope scan_shift_tb.dut
+
 $(TIMED_SHIFT_DIR)/scan_shift_skewed_%.result: $(TIMED_SHIFT_DIR)/real.f $(LAYOUT_DIR)/6_final_%.sdf tests/timed/judge_run.py
-	$(call timed_run,scan_shift_skewed,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=$(TIMED_SHIFT_SKEW))
+	$(call timed_run,scan_shift_skewed,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=$(TIMED_SHIFT_SKEW),$(call timed_shift_judge,$*))
 
 $(TIMED_SHIFT_DIR)/scan_shift_%.result: $(TIMED_SHIFT_DIR)/real.f $(LAYOUT_DIR)/6_final_%.sdf tests/timed/judge_run.py
-	$(call timed_run,scan_shift,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=0)
+	$(call timed_run,scan_shift,$*,$(TIMED_SHIFT_SIM) $<,scan_shift_tb.dut,^SCAN PASS,+skew_ns=0,$(call timed_shift_judge,$*))
+
+# See the judge refuse a D pin excuse where the row's limit is that of the scan input: the first row of the slow
+# skewed run's report with its limit set to the SCD setup limit of its instance, from the SDF
+$(TIMED_SHIFT_DIR)/scan_pin_limit.check: $(TIMED_SHIFT_DIR)/scan_shift_skewed_slow.result tests/timed/judge_run.py \
+    tests/timed/scan_pin_row.py
+	@echo "== judge of the skewed shift with one row at the scan input's limit, must fail"
+	@rm -f $@
+	python3 tests/timed/scan_pin_row.py --report $(@D)/scan_shift_skewed_slow.tchk --sdf $(LAYOUT_DIR)/6_final_slow.sdf \
+	  --sdf-values max --sdf-scope scan_shift_tb.dut --out $(@D)/scan_pin_limit.tchk
+	@if $(TIMED_JUDGE) --name "scan_shift_skewed slow, a row at the scan input's limit" \
+	  --log $(@D)/scan_shift_skewed_slow.log --pass-line '^SCAN PASS' --report $(@D)/scan_pin_limit.tchk \
+	  $(TIMED_LOG_FORMAT) $(call timed_shift_judge,slow) --out $(@D)/scan_pin_limit.result > $@.log; then \
+	  cat $@.log; echo "TIMED FAIL: the judge excused a row at the scan input's limit"; exit 1; fi
+	@grep -q "unexplained: " $@.log || { cat $@.log; exit 1; }
+	@{ head -n 1 $@.log; grep -m 1 "unexplained: " $@.log; } | tee $@
 
 # See the shift fail at each corner on the copy without lockup latches, with aclk and tck TIMED_SHIFT_SKEW ns
 # against clk, where the netlist with its latches passes. With the clocks in phase at the pins the trees' own
@@ -242,7 +262,8 @@ $(TIMED_SHIFT_DIR)/no_lockup_%.check: $(TIMED_SHIFT_DIR)/real.f $(TIMED_SHIFT_DI
 	@grep -q "^SCAN FAIL" $(@D)/no_lockup_$*.log || { tail -n 5 $(@D)/no_lockup_$*.log; exit 1; }
 	@{ head -n 1 $@.log; grep "^SCAN FAIL" $(@D)/no_lockup_$*.log; } | tee $@
 
-$(TIMED_DIR)/scan_shift.pass: $(TIMED_SHIFT_RESULTS) $(TIMED_NO_LOCKUP_CHECKS)
+$(TIMED_DIR)/scan_shift.pass: $(TIMED_SHIFT_RESULTS) $(TIMED_NO_LOCKUP_CHECKS) $(TIMED_SHIFT_DIR)/scan_pin_limit.check
 	@head -q -n 1 $(TIMED_SHIFT_RESULTS) > $@.new
 	@for check in $(TIMED_NO_LOCKUP_CHECKS); do echo "must fail: $$(head -n 1 $$check | cut -d: -f1), $$(tail -n 1 $$check)"; done >> $@.new
+	@echo "must fail: $$(head -n 1 $(TIMED_SHIFT_DIR)/scan_pin_limit.check | cut -d: -f1)" >> $@.new
 	@mv $@.new $@
