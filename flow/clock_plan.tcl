@@ -108,6 +108,27 @@ proc centre {places} {
 # Copy a clock gate whose registers lie in more than one channel or band, one copy for each
 # The compare registers of a macro sit on both sides of its row, and one gate there took a branch of
 # five levels round the macros. A copy takes every input of the gate, so it opens exactly as the gate does.
+# Within a channel, registers more than CTS_COPY_GAP apart along it form groups of their own, each
+# copied however small: the diagnosis registers of a comparator sit by the engine, up to 1,000 um from
+# its compare registers, and one such gate made the latest branch of the tree, 0.1 ns after every other.
+proc x_groups {loads gap} {
+  set placed [lsort -real -index 0 [lmap load $loads {list [lindex [pin_place $load] 0] $load}]]
+  set groups {}
+  set group {}
+  set last ""
+  foreach item $placed {
+    lassign $item x load
+    if {$last ne "" && $x - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last $x
+  }
+  lappend groups $group
+  return $groups
+}
+
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set clk_net [get_nets -of_objects [get_ports clk]]
 proc region_of {x y} {
@@ -124,17 +145,31 @@ foreach pin [net_loads $clk_net] {
   foreach load [net_loads [output_net $cell]] {
     dict lappend regions [region_of {*}[pin_place $load]] $load
   }
-  if {[dict size $regions] < 2} {
+  set groups {}
+  set far {}
+  foreach loads [dict values $regions] {
+    set parts [x_groups $loads $::env(CTS_COPY_GAP)]
+    lappend groups {*}$parts
+    if {[llength $parts] > 1} {
+      lappend far {*}$parts
+    }
+  }
+  if {[llength $groups] < 2} {
     continue
   }
-  set by_size [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict values $regions]]
+  set by_size [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
   set gate [sta::sta_to_db_inst $cell]
   foreach loads [lrange $by_size 1 end] {
-    if {[llength $loads] < $::env(CTS_COPY_MIN_LOADS)} {
+    if {[llength $loads] < $::env(CTS_COPY_MIN_LOADS) && $loads ni $far} {
       continue
     }
     set region [region_of {*}[pin_place [lindex $loads 0]]]
     set name "[$gate getName]_$region"
+    set suffix 1
+    while {[$block findInst $name] ne "NULL"} {
+      incr suffix
+      set name "[$gate getName]_$region$suffix"
+    }
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     foreach iterm [$gate getITerms] {
       set net [$iterm getNet]

@@ -133,8 +133,10 @@ export CTS_ROOT_LOADS = 4
 export CTS_SPINE_LOADS = 5
 export CTS_BRANCH_LOADS = 128
 export CTS_BRANCH_LEAF_CELL = sg13g2_buf_4
-# A gate is copied for each further channel or band that holds four or more of its registers.
+# A gate is copied for each further channel or band that holds four or more of its registers, and for
+# each further group of its registers that lies more than 200 um along a channel from the others.
 export CTS_COPY_MIN_LOADS = 4
+export CTS_COPY_GAP = 200
 # Branches that end more than 0.12 ns before the latest are delayed to that, 0.04 ns at a time.
 export CTS_BALANCE_SPREAD = 0.12
 export CTS_BALANCE_TOLERANCE = 0.04
