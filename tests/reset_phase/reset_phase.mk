@@ -32,8 +32,9 @@ $(foreach corner,$(TIMED_CORNERS),reset-phase-$(subst _,-,$(1))-$(corner): $(RES
 endef
 $(foreach scenario,$(RESET_PHASE_SCENARIOS),$(eval $(call reset_phase_targets,$(scenario))))
 
-# Take the netlist and its SDF as they stand, so that no flow stage is started from here
-$(RESET_PHASE_DIR)/layout.sha: FORCE
+# Take the netlist as it stands, so that no flow stage is started from here, and its SDF made again where
+# the layout changed: under make -j the sweeps would otherwise read the SDF of the layout before
+$(RESET_PHASE_DIR)/layout.sha: $(TIMED_SDF) FORCE
 	@for file in $(TIMED_NETLIST) $(TIMED_SDF); do \
 	  [ -f $$file ] || { echo "PHASE FAIL: $$file is missing, build the layout and its SDF (make timed-sdf) first"; exit 1; }; \
 	done
