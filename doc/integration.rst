@@ -122,10 +122,10 @@ and outline are those of 2.0 and 2.1.
 =========================== ======================= ======================= =======================
 Clock                       Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
 =========================== ======================= ======================= =======================
-``clk``, 9,001 registers    1.324 (1.231 to 1.423)  0.864 (0.802 to 0.926)  0.598 (0.555 to 0.651)
-``clk``, 12 macros          0.796 (0.731 to 0.867)  0.541 (0.490 to 0.598)  0.392 (0.349 to 0.438)
-``aclk``, 92 registers      1.479 (1.453 to 1.489)  0.920 (0.917 to 0.926)  0.617 (0.609 to 0.620)
-``tck``, 75 registers       0.781 (0.726 to 0.798)  0.496 (0.471 to 0.508)  0.335 (0.323 to 0.348)
+``clk``, 9,004 registers    1.317 (1.187 to 1.407)  0.860 (0.777 to 0.940)  0.597 (0.539 to 0.665)
+``clk``, 12 macros          0.801 (0.711 to 0.891)  0.544 (0.471 to 0.616)  0.394 (0.335 to 0.455)
+``aclk``, 92 registers      1.480 (1.461 to 1.486)  0.922 (0.916 to 0.926)  0.618 (0.612 to 0.621)
+``tck``, 75 registers       1.338 (1.292 to 1.356)  0.865 (0.830 to 0.885)  0.594 (0.559 to 0.620)
 =========================== ======================= ======================= =======================
 
 Balance the chip's ``clk`` and ``tck`` trees to their figures. The ``aclk``
@@ -187,16 +187,16 @@ is:
 ======================== ============== ============================================
 Workload                 Power          Source
 ======================== ============== ============================================
-Full traffic             106.1 mW       sign-off power check (100.4 mW in the
+Full traffic             106.3 mW       sign-off power check (100.5 mW in the
                                         project's own run)
-BIST on all 12 macros    73.6 mW        sign-off power check over the BIST window
-                                        (66.2 mW in the project's own run)
+BIST on all 12 macros    73.7 mW        sign-off power check over the BIST window
+                                        (66.3 mW in the project's own run)
 Scan shift at 25 MHz     25.5 mW        the project's own run, random bits in
                                         every chain
 ======================== ============== ============================================
 
-The figures come from the repaired layout of release 3.0 (*Release 3.0:
-repairs of the BIST hold and the AXI reset* in ``runs/``). Release 2.1 drew
+The figures come from the layout of release 3.0 built from its repaired RTL
+(*Release 3.0: the BIST hold and reference restarts* in ``runs/``). Release 2.1 drew
 113.7, 75.9 and 23.1 mW, and 2.0 the same within 0.1 mW.
 
 Budget the chip's grid for 1.25 times full traffic, about 133 mW, at 1.2 V on
@@ -207,7 +207,7 @@ Test pins
 
 ``test_mode`` and ``scan_en`` must be low in service and during BIST. Drive
 them from the chip's test controller or from test pins. ``scan_in[15:0]`` and
-``scan_out[15:0]`` are the ends of 16 chains of 567 or 568 flops, shifted at
+``scan_out[15:0]`` are the ends of 16 chains of 571 or 572 flops, shifted at
 25 MHz while ``test_mode`` and ``scan_en`` are high.
 
 Scan test

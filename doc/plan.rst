@@ -1529,7 +1529,11 @@ buffer below it and no gate waits below leaf buffers. A gate whose
 registers lie in more than one channel or band is copied for each further
 region with four or more of them, the copy taking every input of the gate,
 so that no gated branch crosses a macro row (the compare registers of a
-macro sit on both sides of its row). The registers that no gate drives are
+macro sit on both sides of its row). Within a region, registers of one gate
+that lie more than 200 um apart along the channel form groups, and each
+further group gets a copy however small: a comparator's diagnosis registers
+sit by the engine, up to 1,000 um from its compare registers, and one gate
+over both made the latest branch of the tree. The registers that no gate drives are
 cut along x into branches of at most 128, each with its buffer at the centre
 of its registers. The two macros of a bank take their four clock pins each
 from a macro feed of their own on the spine.
@@ -1541,9 +1545,9 @@ library's fanout limit). Given these nets alone, the builder keeps the
 root, spines and macro feeds as laid out. It balances each net's tree on
 its own, so a last step delays each branch or gate that ends more than
 0.12 ns before the latest one, by buffers at its input, until it is within
-that window. The whole ``clk`` tree thus ends in one window (0.18 ns from
-the earliest to the latest register, against 0.22 ns for the tree that the
-builder balanced in one run). A chain that passes from one branch to
+that window. The whole ``clk`` tree thus ends in one window (0.18 to
+0.22 ns from the earliest to the latest register on the 3.0 layouts, against
+0.22 ns for the tree that the builder balanced in one run). A chain that passes from one branch to
 another is timed for hold in shift mode at both corners and has no lockup
 latch there, which T1 of *Design review of tsf_slice* keeps open, and
 latches stay where a chain passes between ``clk``, ``aclk`` and ``tck``. The builder's estimates take the technology LEF's

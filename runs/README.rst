@@ -62,6 +62,9 @@ Two-bit counts              ``415ab1c`` route stopped   n/a      n/a      n/a   
 Repairs, whole run          ``05e8ec8`` record fails    +0.772   0.000    +0.091   11        0     2,114,611
 Repairs, run with record    ``05e8ec8`` SIGNOFF PASS    +0.772   0.000    +0.091   11        0     2,114,611
 Repairs, fresh clone run    ``f7922e2`` SIGNOFF PASS    +0.772   0.000    +0.091   11        0     2,114,611
+Hold mend, first layout     ``2273b01`` bounds fail     +0.985   0.000    +0.098   8         0     2,100,840
+Gate groups of 4 (trial)    (trial)     final           +1.009   0.000    +0.082   15        n/a   2,139,583
+Hold mend, run with record  ``bf78a57`` SIGNOFF PASS    +0.964   0.000    +0.094   10        0     2,117,990
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records
@@ -136,6 +139,11 @@ Records
   stage's setup mend and the route stage's limit, the whole sign-off run and
   the project's checks on the repaired layout against the earlier 3.0
   layout, and what was not run.
+- *Release 3.0: the BIST hold and reference restarts*: the fault that a
+  reference restart after a BIST run exposed, why one whole page is not
+  enough, the test that fails before the mend, the first layout and its
+  spread, the clock plan's gate copies, the whole sign-off run and the
+  project's checks on the new layout.
 - *Releases of tsf_slice*: the targets table of release 2.0 with the run
   behind each figure, what release 2.0 changed, closed and left open, and the
   RTL freeze.
