@@ -4,9 +4,11 @@ Interface of tsf_slice
 This page specifies what you see at the ports and registers of ``tsf_slice``
 releases 2.0, 2.1 and 3.0. It is complete enough to build a testbench from. Release
 2.1 differs from 2.0 in the FORCE_IDLE register and the revision alone. Release
-3.0 differs from 2.1 in the revision, in the last slot of the last egress frame
-held after a BIST run, which is idle, and in the reset of the AXI4-Lite slave,
-which every ``aresetn`` pulse now applies in full. Sizes follow the parameter
+3.0 differs from 2.1 in the revision, in the egress frames held after a BIST
+run, which are idle in every slot, the last one included, and last until both
+pages of the slot memory have been written whole after the run, and in the
+reset of the AXI4-Lite slave, which every ``aresetn`` pulse now applies in
+full. Sizes follow the parameter
 ``SLOTS`` (timeslots per frame, 32 to 64) and ``SLOT_BITS``, the width of a
 slot number, which is 6 for 33 to 64 slots and 5 for 32.
 

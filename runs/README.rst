@@ -65,6 +65,7 @@ Repairs, fresh clone run    ``f7922e2`` SIGNOFF PASS    +0.772   0.000    +0.091
 Hold mend, first layout     ``2273b01`` bounds fail     +0.985   0.000    +0.098   8         0     2,100,840
 Gate groups of 4 (trial)    (trial)     final           +1.009   0.000    +0.082   15        n/a   2,139,583
 Hold mend, run with record  ``bf78a57`` SIGNOFF PASS    +0.964   0.000    +0.094   10        0     2,117,990
+Hold mend, fresh clone run  ``32121ff`` SIGNOFF PASS    +0.964   0.000    +0.094   10        0     2,117,990
 =========================== =========== =============== ======== ======== ======== ========= ===== ===========
 
 Records

@@ -187,3 +187,41 @@ Under ``make -j``, the reset phase sweeps could start before the SDF of a
 new layout was written, and once read the SDF of the layout before (their
 annotation check failed on 4,188 cells not found). The sweeps now make the
 SDF first.
+
+The trial metal change to revision 6 on a copy of this layout (``make
+restrap`` and ``make signoff-restrap``) passed the seven checks of its
+configuration, and the copy with one added buffer failed the frozen check::
+
+   PASS  frozen       4 of 4 items passed, 190 s
+   PASS  drc          3 of 3 items passed, 2440 s
+   SIGNOFF PARTIAL tsf_slice_restrap (not signed off): 7 passed; ...
+   FAIL  frozen       3 of 4 items passed, 68 s
+   the copy with an added buffer failed the frozen check
+
+A fresh clone of ``32121ff`` with an empty build rebuilt the synthesized
+netlist, the routed netlist and the final DEF byte for byte (the GDS differs
+in its time stamps), and its whole sign-off run (``make signoff-main``)
+compared every recorded figure::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tsf_slice: 31 passed; not applicable: rebuilt, levels, faults
+
+``.ci/run`` passed its eight steps in a clone with an empty ``HOME``, in
+280 s.
+
+What was not done
+-----------------
+
+* The scan shift bound stays open in ``signoff/pending``, so ``make signoff``
+  stops at the release bounds and 3.0 has no release commit; the release
+  bars were not run.
+* The ``tck`` tree of the new layout is eight levels deep, where the layout
+  before had a shallow one; the cause was not traced.
+* A core reset clears the hold but not the slot memory, so after an
+  ``rst_n`` that stops a run, a map switched in before both pages have been
+  written again can send words of the run. No test switches a map in right
+  after such a reset, and the interface does not say what such a frame
+  carries.
+* ``bist_restart`` runs at 64 slots only, and the model judges the end of a
+  run from a window of about 40 cycles, so a hold that ended a frame early or
+  late where a boundary falls inside that window would pass as an open frame.
